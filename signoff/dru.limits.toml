@@ -1,0 +1,97 @@
+# Disparity refinement unit, flat, ASAP7: the specification's limits.
+kind = "block"
+kit = "asap7"
+
+# about 48,000 instances are planned; this is the ceiling, twice the estimate
+cells = 96000
+
+[limits]
+# 3% per rail at 1.25 times the larger load; static drop is linear in current,
+# so the workload's own drop may be at most 3 / 1.25 = 2.4%
+ir_drop_pct = 2.4
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeram_256x128 = 2.0
+fakeram_256x64 = 1.2
+
+# clocks: the core clock at speed, then the same pin as the scan clock
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "bist"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func", "bist", "tap"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["tck"]
+modes = ["func", "bist", "tap"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.027]
+
+# ports in the scan modes: half the scan clock's period
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# scan and TAP ports elsewhere: half the period of their clock
+[[timing.port]]
+name = ["scan_*", "test_mode", "tdi", "tms", "tdo"]
+modes = ["func", "bist", "tap"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# stream input from the stereo engine, west edge
+[[timing.port]]
+name = ["in_*"]
+modes = ["func", "bist", "tap"]
+input_ns = [0.0, 0.355]
+
+# stream output to the vision DMA, east edge
+[[timing.port]]
+name = ["out_*"]
+modes = ["func", "bist", "tap"]
+output_ns = [0.0, 0.445]
+
+# APB3, south edge
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "pslverr"]
+modes = ["func", "bist", "tap"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# throughput: output pixels per core cycle while a line streams at full rate
+[[goal]]
+figure = "bench_pixels_per_cycle"
+min = 2.0
+
+# output latency beyond two programmed line times, in core cycles
+[[goal]]
+figure = "bench_latency_extra_cycles"
+min = 0
+max = 16
