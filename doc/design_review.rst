@@ -1,0 +1,150 @@
+=================================================
+Disparity refinement unit: design review findings
+=================================================
+
+The architecture was reviewed before any design work by working concrete cases
+through it: area and pins against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Findings 1 to 9 come from that review, and findings 10 to 13 from a
+second review of the architecture once its open points had been settled. Only faults
+shown with a failing case are listed. No requirement was eased.
+
+The last column names the testbench run (``workload``, ``bist_pass``,
+``bist_fault``, ``resets``, ``spacing``, ``line_ends``, ``limits``,
+``protocol``, ``lt_change``, ``apb``) or the implementation step that covers
+the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Buffers and tables chosen by the line number within the frame. With
+       frames back to back, the first line of a frame takes buffer 0 and
+       table 0 while the last lines of the previous frame are still being
+       output from them. With an odd line count the buffers collide as well.
+     - high
+     - Free-running modulo-2 and modulo-3 selectors advance at every accepted
+       SOL. Only ``rst_n`` and the restart after BIST clear them, and each
+       line descriptor carries its own selector values.
+     - ``workload`` and ``spacing`` runs, back-to-back frames of an odd line
+       count with lines exactly ``LINE_TIME`` apart, checked against the
+       model
+   * - 2
+     - Output read and forward write on one line-buffer macro. The read is
+       timed from line ``t-2``'s SOL and the write from line ``t``'s. At a
+       spacing of ``LINE_TIME + d`` for suitable ``d``, the read of word
+       ``w+2`` and the write of word ``w`` fall on one macro in one cycle,
+       for every word.
+     - medium
+     - An arbiter on each macro: the output read wins, a losing write waits
+       one cycle in a one-word holding register, and backward-sweep reads
+       come last. The bound on ``L`` allows the one-cycle slip.
+     - ``spacing`` run, line spacings ``LINE_TIME + 0`` to ``+ 7`` mixed
+   * - 3
+     - Pixels at the ends of a line judged with another line's data. Pixel 3
+       with a disparity of 10 pixels indexes a window entry that holds pixel
+       4,089 of the previous line, and can pass. The last pixel's classifier
+       neighbour would be pixel 0 of the next line.
+     - medium
+     - A rounded disparity larger than the pixel's column fails the check.
+       The last pixel of a line has no right neighbour.
+     - ``line_ends`` run
+   * - 4
+     - TAP deaf to the first two ``tck`` edges after ``trst_n``. With a
+       release synchronizer the controller stays in Test-Logic-Reset for two
+       edges, and a host's first instruction is lost.
+     - medium
+     - ``trst_n`` clears and releases the TAP directly, and is listed as a
+       reset crossing of its own with that reason.
+     - ``bist_pass`` run, which reads IDCODE and starts BIST from the first
+       edge after ``trst_n`` rises
+   * - 5
+     - ``bist`` mode timed with ``clk`` and ``tck`` only. The APB registers
+       are unclocked there and the APB ports have no budget.
+     - medium
+     - The ``bist`` mode is ``func`` with the case analysis on the BIST
+       select reversed, with all three clocks and every port budget.
+     - static timing in the ``bist`` mode, before and after layout
+   * - 6
+     - Shorter ``LINE_TIME`` applied with lines in flight. Going from 4,000
+       to 2,048 at a SOF, the old frame's last line and the new frame's first
+       line need the output at once, and a line of the new frame overwrites
+       a buffer about 1,950 cycles before it is read. An APB reset alone
+       could load the reset value and do the same.
+     - high
+     - Shadows reach the core only on an explicit commit, never from a
+       reset. A new ``LINE_TIME`` waits until every line in flight has left
+       the output, with input dropped until then. ``LINE_TIME`` resets to
+       65,535.
+     - ``lt_change`` run across back-to-back frames, and the ``resets`` run
+       with ``presetn`` alone in mid-traffic
+   * - 7
+     - Registers with an asynchronous clear. The kit has no scan flop with a
+       clear, so counters, valid bits, scheduler, sweep, BIST and APB state
+       would map to DFFASRHQNx1 and fall off every chain.
+     - high
+     - Every register takes a synchronous reset from its domain's reset
+       pipeline, except the pipeline's first two stages and the TAP.
+     - chain report after scan stitching (every flop on a chain except the
+       listed ones), and the scan shift simulation through every chain
+   * - 8
+     - Macro power counted twice. The fakeram Liberty files charge 1.345 pJ
+       on each clock edge, about 3 mW a macro at speed, so with the
+       specification's figures added the ten macros would count 46.8 mW
+       instead of 15.2 mW.
+     - high
+     - Sign-off reads fakeram views with the power groups removed and the
+       timing unchanged, made at build time. Each bump is fed over its pad,
+       and the bump array is read strictly as a 50 um checkerboard.
+     - sign-off power and IR analysis on the ``workload`` and ``bist_pass``
+       activity, with the macro power in the report equal to 15.2 mW
+   * - 9
+     - The sign-off cell ceiling of 96,000, with the size check's ratio of
+       1.5, lets a netlist of 144,000 cells pass, three times the estimate.
+     - medium
+     - No change. The ceiling is set at twice the estimate because synthesis
+       settings alone move the count by about half. Nearness to 48,000 is
+       judged by the first synthesis, which sets ``LANES`` and corrects the
+       planned size.
+     - run record of the first synthesis and the ``LANES`` decision
+   * - 10
+     - Torn reset. A reset synchronizer whose output is asserted
+       asynchronously, feeding synchronous resets, reaches some registers at
+       one edge and some at the next. A configuration arriving in that cycle
+       can be loaded in part, and ``out_valid`` can go metastable.
+     - high
+     - Two plain flops follow each reset synchronizer, so every register of
+       the domain enters and leaves reset at one edge.
+     - ``resets`` run (a reset in each cycle of a commit), and static timing
+       of the reset path
+   * - 11
+     - Class of a run that holds both occlusion and mismatch pixels, left
+       open by the architecture, so the model and the RTL could disagree.
+     - medium
+     - The run is an occlusion run if any of its failed pixels is an
+       occlusion, and the whole run, absorbed pixels included, takes that
+       class.
+     - ``line_ends`` run
+   * - 12
+     - Output reads and forward writes meeting on a run table. Table
+       ``t mod 3`` is written again by line ``t+3`` while the output may
+       still be reading line ``t``'s last records.
+     - medium
+     - None needed in the logic. The specification (Line schedule and
+       memories) derives that the output's last record read of line ``t`` precedes line ``t+3``'s first record
+       write (``L <= D_F + R_T``), and an assertion in the table arbiter
+       checks it.
+     - ``line_ends`` and ``workload`` runs
+   * - 13
+     - Three runs closing in a line's last beat, against two record writes a
+       cycle (one per table macro).
+     - high
+     - A record write queue writes one record per macro per cycle. The third
+       record goes a cycle later, and the backward sweep starts after it.
+     - ``line_ends`` run

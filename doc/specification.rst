@@ -1,0 +1,821 @@
+=========================================
+Disparity refinement unit: specification
+=========================================
+
+The disparity refinement unit (``dru``) takes the left and right disparity
+maps of a stereo engine in raster order, checks each left disparity against
+the right map, classifies the pixels that fail, fills every run of failed
+pixels from its neighbours and delivers one refined disparity and a class per
+pixel. It is a flat ASAP7 block clocked at 1.125 GHz (889 ps), with ten SRAM
+macros, scan, a March C- memory BIST and an IEEE 1149.1 TAP. Data enters on
+the west edge and leaves on the east edge.
+
+The block takes ``LANES`` pixels in every core cycle. ``LANES`` is 2, which
+gives 2.25 Gpixel/s and a 4,096-pixel line in 2,048 cycles. A line of
+``n`` beats leaves as ``n`` consecutive beats, and its first output beat
+follows its first input beat by exactly ``2 * LINE_TIME + L`` core cycles,
+where ``LINE_TIME`` is the programmed line period and ``L = 10``. The
+latency limit allows ``L`` up to 16.
+
+The main sizes follow from the line length. A line holds up to 4,096 pixels
+(2,048 beats), so a line buffer of eight-pixel words needs 512 words, held in
+two 256-word macros. A table of 512 runs of one 64-bit record each needs two
+256-word macros. Two line buffers and three run tables give the ten macros:
+four ``fakeram_256x128`` and six ``fakeram_256x64`` of the kit.
+
+Ports
+=====
+
+The ports are listed here by edge. Their widths, timing and protocols are
+given in the interface specification, in the section on ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - Edge
+     - Ports
+     - Clock
+   * - West
+     - ``in_valid``, ``in_sof``, ``in_eof``, ``in_sol``, ``in_eol``,
+       ``in_left[23:0]``, ``in_right[23:0]``, ``in_boundary[1:0]``
+     - ``clk``
+   * - East
+     - ``out_valid``, ``out_sof``, ``out_eof``, ``out_sol``, ``out_eol``,
+       ``out_disp[23:0]``, ``out_class[3:0]``
+     - ``clk``
+   * - South
+     - ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``,
+       ``prdata[31:0]``, ``pready``, ``pslverr``
+     - ``pclk``
+   * - North
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``tck``, ``tms``, ``tdi``,
+       ``tdo``, ``trst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     -
+
+Lane ``l`` of a disparity bus is bits ``[12*l +: 12]`` and of the class bus
+bits ``[2*l +: 2]``. Lane 0 is the leftmost pixel of the beat, so the pixel
+column of lane ``l`` in beat ``k`` is ``x = 2*k + l``. Disparities are
+unsigned 12-bit values in 8.4 fixed point.
+
+Pixel function
+==============
+
+The function is defined on one line at a time. For a line of ``N`` pixels,
+``x = 0 .. N-1``, the inputs are the left disparity ``dL[x]``, the right
+disparity ``dR[x]`` and the boundary flag ``b[x]``, which marks a segment
+boundary between pixels ``x-1`` and ``x``. ``b[0]`` is ignored. The
+tolerance ``TOL`` (12 bits, 8.4) and the island width ``IW`` (4 bits, 0 to
+15) are those in effect for the line. The reference model implements exactly
+the rules below.
+
+Consistency check
+-----------------
+
+The left disparity is rounded to a whole pixel, ``idx = (dL[x] + 8) >> 4``,
+which lies between 0 and 256. A pixel fails if ``idx > x``, because the
+matching right pixel would lie before the start of the line. Otherwise it
+passes if and only if ``|dL[x] - dR[x - idx]| <= TOL``.
+
+The right disparities are held in a window of the last ``256 + LANES`` = 258
+values. Entry 0 is the newest, lane ``LANES-1`` of the current beat, so lane
+``l`` finds ``dR[x - idx]`` at entry ``(LANES - 1 - l) + idx``, which lies
+between 0 and 257. Because of the ``idx > x`` rule no window entry from an
+earlier line is ever used.
+
+Classifier
+----------
+
+A failed pixel is an occlusion if ``x < N-1`` and ``dL[x+1] > dL[x] + 16``,
+that is, if the left disparity rises by more than one pixel towards the right
+neighbour. Otherwise it is a mismatch. The last pixel of a line has no right
+neighbour and is always a mismatch when it fails. Boundary flags play no part
+in the classification.
+
+Forward sweep
+-------------
+
+The forward sweep walks the line from left to right and builds runs of failed
+pixels. Its state is an open run (start ``s``, end ``e``, occlusion flag) and
+a count ``v`` of valid pixels seen since the run's last failed pixel. At each
+pixel ``x`` the rules apply in this order:
+
+1. If ``x == 0`` or ``b[x] == 1``, an open run is closed with end ``e``, and
+   its ``v`` pending valid pixels are not absorbed. ``v`` is cleared.
+2. A failed pixel opens a run with ``s = e = x`` and the pixel's occlusion
+   flag if none is open. If a run is open, the pixel extends it to
+   ``e = x``, the pending valid pixels are absorbed into it, and the run's
+   occlusion flag is ORed with the pixel's. ``v`` is cleared in both cases.
+3. A passed pixel with a run open increments ``v``, and the run is closed
+   with end ``e`` when ``v >= IW``. With ``IW`` 0 or 1 a run therefore
+   closes at its first following valid pixel and absorbs nothing. A passed
+   pixel with no run open changes nothing.
+
+A run still open after pixel ``N-1`` is closed with end ``e``. Runs are
+numbered ``k = 0, 1, ...`` in the order of their starts, and run ``k`` is
+recorded if ``k < 512``. If a line has 513 runs or more, the start of run 512
+is the line's overflow column, the sticky OVERFLOW status bit is set, and the
+16-bit overflow line counter is incremented (it saturates at 65,535).
+
+Candidates
+----------
+
+Each run has up to two candidates, taken from the passed pixels just outside
+it. The left candidate is valid if ``s > 0`` and ``b[s] == 0``, and its value
+is ``dL[s-1]``. The right candidate is valid if ``e < N-1`` and
+``b[e+1] == 0``, and its value is ``dL[e+1]``. Both pixels are always passed
+pixels outside any run, since a failed neighbour without a boundary between
+would have joined the run.
+
+The forward sweep records the left candidate when it writes the run's record.
+The backward sweep, during the next line time, walks the line's records from
+the last to the first, reads pixel ``e+1`` of each from the line buffer, and
+rewrites the record with the right candidate.
+
+Run class
+---------
+
+A run is an occlusion run if any failed pixel in it is an occlusion, and a
+mismatch run otherwise. A run that holds both kinds is therefore an occlusion
+run. The whole run takes its class, including the valid pixels that it has
+absorbed.
+
+Fill rules
+----------
+
+An occlusion run with both candidates is filled with ``min(L, R)``, the
+background side. A mismatch run with both candidates is filled with
+``(L + R) >> 1``, formed from the 13-bit sum and rounded down. A run of either
+class with one valid candidate is filled with that candidate. A run with no
+valid candidate is invalid.
+
+Output classes
+--------------
+
+Each pixel leaves with the first of these rules that applies:
+
+1. If the line overflowed and ``x`` is at or beyond the overflow column, the
+   class is 3 (invalid) and the disparity 0.
+2. If ``x`` lies in a recorded run, the pixel takes the run's fill and class
+   (1 occlusion filled, 2 mismatch filled), or class 3 with disparity 0 if
+   the run has no candidate.
+3. Otherwise the pixel passed and lies outside every run, and it leaves with
+   class 0 (valid) and disparity ``dL[x]``.
+
+Records and line-buffer formats
+===============================
+
+A run record is one 64-bit word of a run-table macro. Run ``k`` of a line is
+held in table macro ``k & 1`` (even or odd) at address ``k >> 1``, so the 512
+runs of a table fill the 256 words of its two macros.
+
+.. list-table:: Run record
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [11:0]
+     - start column ``s``
+   * - [23:12]
+     - end column ``e``
+   * - [25:24]
+     - class (1 occlusion, 2 mismatch)
+   * - [37:26]
+     - left candidate
+   * - [38]
+     - left candidate valid
+   * - [50:39]
+     - right candidate (written by the backward sweep)
+   * - [51]
+     - right candidate valid
+   * - [63:52]
+     - zero
+
+A line-buffer word holds eight pixels of 15 bits. Pixel ``j`` of the word
+lies in bits ``[15*j +: 15]`` as ``{boundary, class[1:0], disparity[11:0]}``,
+and bits ``[127:120]`` are zero. The stored class is 0 for a passed pixel, 1
+for a failed occlusion and 2 for a failed mismatch. Word ``w`` of a line
+(pixels ``8w`` to ``8w+7``) lies in macro ``w & 1`` of the line's buffer at
+address ``w >> 1``. A line whose length is not a multiple of eight pixels has
+its partial last word written at its end.
+
+Pipeline
+========
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``dru_ingress``
+     - port registers, line and beat counters, protocol checks, pending and
+       active configuration, sticky status
+   * - ``dru_window``
+     - shift-register file of the last 258 right disparities in 17 banks of
+       16 entries (the last holds two), clock-gated by beat valid
+   * - ``dru_check``
+     - rounded index per lane, two-stage select, tolerance test
+   * - ``dru_classify``
+     - occlusion or mismatch for every failed pixel
+   * - ``dru_fwd_sweep``
+     - run building, island absorption, boundary breaks, left candidates,
+       record write queue
+   * - ``dru_line_buffer``
+     - packs eight pixels a word, arbiters of the four line-buffer macros
+   * - ``dru_run_tables``
+     - arbiters of the six run-table macros
+   * - ``dru_bwd_sweep``
+     - walks the previous line's records in reverse for right candidates
+   * - ``dru_output``
+     - reads records and pixel words, fills, output registers
+   * - ``dru_schedule``
+     - line descriptors, selectors and the fixed output timing
+   * - ``dru_apb_regs``
+     - APB3 slave, configuration shadows, status copy
+   * - ``dru_mbist``
+     - March C- engine and the macro select
+   * - ``dru_tap``
+     - 1149.1 controller and its data registers
+
+The front units (``dru_ingress`` to ``dru_classify``) are grouped in
+``dru_front`` and the back units (``dru_fwd_sweep`` to ``dru_schedule``) in
+``dru_back``. The SRAM macros, the clock gate, the clock mux and the
+synchronizers are used only through their wrappers (``dru_sram_256x128``,
+``dru_sram_256x64``, ``dru_clock_gate``, ``dru_clock_mux``, ``dru_sync``,
+``dru_reset_sync``), and the ten macro wrappers are instantiated in ``dru``
+itself, next to their BIST multiplexers.
+
+The stream passes these steps, one beat a cycle:
+
+1. Port registers.
+2. Window shift and index. Each lane's index is computed and registered in one
+   copy for each window bank, so each copy drives about 200 loads rather than
+   the 3,100 flops of the window.
+3. Bank select. Each bank picks one of its 16 entries with the low four index
+   bits, and the 17 results of each lane are registered.
+4. Bank pick. The high index bits pick the bank. Both select stages see the
+   window as it stood in one cycle, so the window keeps shifting.
+5. Tolerance test.
+6. Classification. The rule for lane 1 needs lane 0 of the next beat, which
+   is taken from one stage further back in the pipeline.
+7. Forward sweep, which takes both pixels of a beat in one cycle.
+8. Line-buffer packing and write, and record writes through the queue.
+
+The classified beat leaves ``dru_front`` a fixed number of edges after the
+port registers sample it (``CLASSIFY_DEPTH`` in the package ``dru_pkg``), and
+the scheduler times the output from that. The output side reads the line's
+descriptor, reads records and pixel words ahead of need, forms the fill and
+drives the output registers. The output's first beat leaves exactly
+``2 * LINE_TIME + 10`` cycles after the input SOL beat, whatever the data and
+whether or not later lines arrive.
+
+Every macro input (address, data and enables) is registered right before the
+wrapper, and every read output is registered right after it, so that the
+BIST multiplexer and the wire across a channel each have most of a cycle.
+
+Line schedule and memories
+==========================
+
+Line ``t`` is swept forward while it arrives, its records are swept backward
+during line time ``t+1``, and it is output during line time ``t+2``. Buffers
+and tables are chosen by two selectors, modulo 2 and modulo 3, which advance
+at every accepted SOL beat. Only ``rst_n`` and the restart after BIST clear
+them to 0, so the first line after a clear uses buffer 0 and table 0. The
+selectors do not follow the line number within a frame, because back-to-back
+frames with an odd line count would otherwise collide.
+
+.. list-table:: Macro use during line time t
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Store
+     - Macros
+     - Use
+   * - Line buffer ``t mod 2``
+     - 2 ``fakeram_256x128``
+     - output reads of line ``t-2``, then forward writes of line ``t`` into
+       the same words
+   * - Line buffer ``(t-1) mod 2``
+     - 2 ``fakeram_256x128``
+     - backward-sweep reads of line ``t-1``
+   * - Table ``t mod 3``
+     - 2 ``fakeram_256x64``
+     - forward record writes of line ``t``
+   * - Table ``(t-1) mod 3``
+     - 2 ``fakeram_256x64``
+     - backward-sweep reads and rewrites of line ``t-1``
+   * - Table ``(t-2) mod 3``
+     - 2 ``fakeram_256x64``
+     - output record reads of line ``t-2``
+
+The scheduler keeps a descriptor for each line in flight in a four-entry
+FIFO: output start time, beat count, SOF and EOF flags, buffer and table
+selectors, recorded run count, overflow flag and overflow column.
+
+Timing inequalities
+-------------------
+
+The schedule is safe when input lines are no closer than ``LINE_TIME``
+(written ``T`` below). Let ``S_t`` be the edge at which line ``t``'s SOL beat
+is sampled, so ``S_{t+1} - S_t >= T``, and let ``n_t`` be its beat count,
+with ``n_t <= 2048 <= T``. The pipeline depths, counted in edges from the
+sampling of a beat, are:
+
+* ``D_W``, to the line-buffer write of the word that the beat completes,
+  before any arbitration slip
+* ``D_F``, to the record write of a run that the beat closes, before any
+  queue delay
+* ``R_B``, the lead of the output's read of a line-buffer word over the
+  output edge of the first beat that needs it
+* ``R_T``, the lead of the output's read of a record over the output edge of
+  the first beat that needs it
+
+A word holds four beats at two lanes.
+
+**Read before rewrite.** The output reads word ``w`` of line ``t-2`` at
+``S_{t-2} + 2T + L + 4w - R_B``, which is at most ``S_t + L + 4w - R_B`` for
+every spacing of at least ``T``. Line ``t`` writes word ``w`` at
+``S_t + 4w + 3 + D_W`` at the earliest, or ``S_t + 4w + D_W`` when the line
+ends in the word's first beat and the partial word is written at once. The
+output read wins a meeting in one cycle, so the read comes first when
+
+    ``L <= D_W + R_B``.
+
+**Backward sweep time.** The last record of line ``t`` is written by
+``S_t + n_t + D_F``, one cycle later than its closing beat's depth if it is
+the third record of the last beat. The sweep must end before the output reads
+line ``t``'s first record, at ``S_t + 2T + L - R_T``, and before line ``t+2``
+writes into the same buffer, at ``S_t + 2T + D_W`` at the earliest. With
+``n_t <= T`` and ``L >= R_T`` the sweep has at least
+
+    ``T - D_F`` cycles,
+
+which is at least ``2048 - D_F``. It needs two table accesses for each record
+(a read and a rewrite) and one line-buffer read, so up to 512 records take at
+most 1,536 accesses even if none overlap. That leaves about 500 cycles at the
+shortest ``LINE_TIME`` for the pipeline's fill and for arbitration waits. The
+only waits it can meet are for the output's reads of line ``t-2`` in the same
+buffer (one every eight cycles on a macro). These overlap the sweep only for
+about as many cycles as line ``t`` is shorter than line ``t-2``, and a shorter
+line gives the sweep the same number of extra cycles.
+
+**Last word before the sweep.** The sweep's first line-buffer read follows
+its first record read, so it comes after the line's last word write, even
+with a one-cycle slip, when ``D_W <= D_F + 1``.
+
+**Table tail.** Table ``t mod 3`` is next written by line ``t+3``. The output
+reads line ``t``'s last record no later than
+``S_t + 2T + L + n_t - 1 - R_T``, and line ``t+3`` writes its first record no
+earlier than ``S_t + 3T + D_F``, when a run closes in its first beat. The
+worst case is a line of ``n_t = T = 2048`` beats, and the read comes first
+when
+
+    ``L <= D_F + R_T``.
+
+A simulation assertion in the table arbiter checks that an output read and a
+forward write never meet on one macro in one cycle.
+
+**Bound on L.** Together these give
+``R_T <= L <= min(D_W + R_B, D_F + R_T, 16)``, with ``D_W <= D_F + 1``.
+``L`` is fixed at 10, and the RTL's stage counts must meet these bounds.
+
+Macro bandwidth
+---------------
+
+The table counts accesses per macro in one line time at the shortest
+``LINE_TIME`` of 2,048 cycles, with 4,096-pixel lines and 512 runs a line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Macro
+     - Accesses
+     - Per macro
+     - Share
+   * - Line buffer being written
+     - 256 writes, 256 output reads
+     - 512
+     - 25%
+   * - Line buffer being swept
+     - up to 512 reads
+     - up to 512
+     - up to 25%
+   * - Table being written
+     - 256 record writes
+     - 256
+     - 12.5%
+   * - Table being swept
+     - 256 reads, 256 rewrites
+     - 512
+     - 25%
+   * - Table being output
+     - 256 record reads
+     - 256
+     - 12.5%
+
+No macro is busier than one cycle in four over a line time. The peak rate is
+set by the forward sweep. A beat can close at most two runs, one in each lane
+(a boundary or island closing at lane 0, then at lane 1), and the last beat of
+a line can close a third. Two runs closed in one beat are consecutive, so they
+lie in different table macros and are written in one cycle. The record write
+queue (four entries, at most one record per macro per cycle) writes a third
+record one cycle later, and the backward sweep starts only after it.
+
+Arbitration
+===========
+
+The line-buffer write of a word and the output's read of another word of the
+same macro are timed from different lines, so they can meet. Each line-buffer
+macro has a fixed-priority arbiter:
+
+1. output read
+2. forward write, which waits one cycle in a one-word holding register when it
+   loses
+3. backward-sweep read, which waits for a grant
+
+A macro sees at most one output read and one forward write in any eight
+cycles, so a write waits at most one cycle and the backward sweep is never
+held for more than two.
+
+Each run-table macro has the same order (output read, then queued record
+write, then backward-sweep access). The table inequalities above keep the
+output and the forward writes apart, so the order matters only between the
+backward sweep and the other two, at the edges of a line time.
+
+During BIST the engine owns every macro through a multiplexer on each macro
+port, selected by the BIST select register (``bist_active`` in
+``dru_mbist``), and the datapath makes no macro access.
+
+Configuration and commit
+========================
+
+The configuration is written into shadow registers in the APB domain and
+reaches the core only on an explicit commit. A CONTROL write with COMMIT or
+CLEAR_STATUS set sends the shadows, and the two flags, to the core over a
+four-phase request and acknowledge handshake. The payload is held stable while
+the request is high, and the core loads it at the rising edge of its
+synchronized request. A second four-phase handshake sends a snapshot of the
+core's status to the APB domain continuously: the sticky bits, the pending or
+draining flag, the overflow count and the active ``LINE_TIME``.
+
+The core applies a committed tolerance and island width at the next accepted
+SOF beat. A new ``LINE_TIME`` is applied only with nothing in flight. The
+next SOF beat that would otherwise be accepted is dropped instead, with
+DROPPED set, input is dropped until the output of the last line in flight has
+ended, and then the whole configuration is applied and the core waits for the
+next SOF. A commit that arrives before the pending configuration is applied
+replaces it. A reset of either side never loads a configuration, and a
+handshake cut by a reset is abandoned. The interface specification gives the
+outcome of every such case.
+
+BIST
+====
+
+The BIST engine runs March C- on every macro selected in the TEST_SETUP mask,
+all in parallel at the core clock:
+
+* M0 up (w0)
+* M1 up (r0, w1)
+* M2 up (r1, w0)
+* M3 down (r0, w1)
+* M4 down (r1, w0)
+* M5 up (r0)
+
+The data words are all zeros and all ones, and every address 0 to 255 is
+used. Each macro takes ten operations per address, so a run takes at least
+2,560 core cycles (2.3 us at speed). Every selected macro is accessed in every
+cycle, so a BIST run with the full mask is also the all-macro load of the IR
+drop analysis.
+
+.. list-table:: Macro numbers
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Number
+     - Macro
+     - Wrapper instance
+   * - 0, 1
+     - line buffer 0, even and odd words
+     - ``u_sram_lb0_even``, ``u_sram_lb0_odd``
+   * - 2, 3
+     - line buffer 1, even and odd words
+     - ``u_sram_lb1_even``, ``u_sram_lb1_odd``
+   * - 4, 5
+     - table 0, even and odd runs
+     - ``u_sram_rt0_even``, ``u_sram_rt0_odd``
+   * - 6, 7
+     - table 1, even and odd runs
+     - ``u_sram_rt1_even``, ``u_sram_rt1_odd``
+   * - 8, 9
+     - table 2, even and odd runs
+     - ``u_sram_rt2_even``, ``u_sram_rt2_odd``
+
+Inside every wrapper the macro instance is ``u_macro``.
+
+A start takes the macros from the datapath. Input is dropped (DROPPED is
+set), the output is held invalid, and the lines in flight are abandoned. When
+the run ends, the datapath state is cleared (descriptors, selectors and
+sweeps) and the core waits for the next SOF. The result is FAIL if any read
+mismatched, with the first failing macro (the lowest number if several fail
+in that cycle), its address and its march element, and a 12-bit saturating
+count of failing word reads summed over the macros. ``rst_n`` aborts a run
+and clears the result.
+
+The kit's fakeram simulation models OR each write into the old word, so the
+project's simulation models of the two macros write the word as given and
+take injected faults for the BIST runs.
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It has BYPASS,
+IDCODE and three private instructions (BIST_CTRL, BIST_STATUS and
+TEST_SETUP), and no boundary-scan register, since the SoC's pads own that.
+``trst_n`` clears the TAP's flops directly, without a synchronizer, so the
+controller moves on the first rising ``tck`` edge after release. TDO changes
+on the falling edge of ``tck``. A BIST start crosses from ``tck`` to ``clk``
+by a four-phase handshake that carries the macro mask. BUSY and DONE return
+through synchronizers, and the result fields are captured only while the
+synchronized DONE is 1, when they are static. The codes and registers are in
+the interface specification.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.889 ns, 10 ns in the scan modes
+     - datapath, BIST engine, core side of every crossing
+   * - ``pclk``
+     - 4.0 ns
+     - APB registers and shadows
+   * - ``tck``
+     - 20 ns
+     - TAP controller and its data registers
+
+The three clocks are asynchronous to each other. Every crossing is one of
+these: a two-flop synchronizer (``dru_sync``) on a single level, a four-phase
+handshake whose payload is held stable while its request is high, or a field
+that is static while the signal that qualifies it is synchronized.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - From, to
+     - Signal
+     - Scheme
+   * - ``pclk``, ``clk``
+     - configuration, commit and clear
+     - four-phase handshake, 34-bit payload
+   * - ``clk``, ``pclk``
+     - status snapshot
+     - four-phase handshake, 40-bit payload
+   * - ``clk``, ``pclk``
+     - core reset state
+     - synchronizer
+   * - ``tck``, ``clk``
+     - BIST start with macro mask
+     - four-phase handshake, 10-bit payload
+   * - ``clk``, ``tck``
+     - BIST BUSY and DONE, core reset state
+     - synchronizers
+   * - ``clk``, ``tck``
+     - BIST result fields
+     - static while synchronized DONE is 1
+
+The window's clock is gated by beat valid through ``dru_clock_gate`` (the
+kit's ICGx1, with its test enable on ``scan_en``). In test mode the ``pclk``
+domain is clocked from ``clk`` through ``dru_clock_mux``. The kit has no clock
+multiplexer cell, and the wrapper uses an AND-OR gate, which is glitch-free
+because its select (``test_mode``) is static in every mode.
+
+Resets
+======
+
+``rst_n`` and ``presetn`` each pass through a reset pipeline in their own
+domain (``dru_reset_sync``). Two flops with an asynchronous clear are followed
+by two plain flops, whose output is the domain's active-high synchronous
+reset. No other register has an asynchronous clear, because the kit's scan
+flop has none. ``trst_n`` clears the TAP directly.
+
+The two plain flops fix the torn reset. With only the two clearing flops, the
+synchronous reset would be asserted at any moment within a cycle. Some
+registers would then see it at one edge and some at the next, so that a
+configuration arriving in that cycle could be loaded in part, and
+``out_valid`` could go metastable. The plain stages retime the assertion as
+well as the release, so every register of the domain enters and leaves reset
+at one edge. The assertion reaches the domain two edges after the reset pin
+falls, and the release four edges after it rises.
+
+In test mode (``test_mode`` = 1) the domain reset of both the ``clk`` and the
+``pclk`` domain is ``rst_n`` directly, through a multiplexer after the plain
+stages, so that the reset is controllable from the pin during scan.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Datapath, scheduler, selectors, active configuration, status and BIST
+       engine are reset. The output is invalid, and input is dropped until
+       the first SOF after release. A BIST run is aborted and its status
+       reads idle. The APB shadows and the TAP keep their state.
+   * - ``presetn``
+     - APB registers and shadows are reset. The core keeps its active
+       configuration and keeps streaming.
+   * - ``trst_n``
+     - The TAP enters Test-Logic-Reset, with IDCODE selected and the
+       TEST_SETUP mask at all ones. A BIST run continues.
+
+No port accepts a transfer while the logic behind it is in reset. Stream
+input is dropped while the core is in reset, ``pready`` is 0 while the APB
+domain is in reset, and the TAP stays in Test-Logic-Reset while ``trst_n`` is
+low.
+
+The minimum length of each of ``rst_n``, ``presetn`` and ``trst_n`` is
+200 ns. A reset must last long enough for its own pipeline and for every
+other domain that has to see it:
+
+* the core's pipeline needs two ``clk`` edges to assert (2 ns)
+* the APB domain sees the core reset through a synchronizer and abandons a
+  commit in flight within three ``pclk`` edges (12 ns), and its own pipeline
+  needs two ``pclk`` edges to assert (8 ns)
+* the TAP side sees the core reset through a synchronizer and drops a BIST
+  start request within four ``tck`` periods (80 ns), and the core's request
+  synchronizer then needs two ``clk`` edges to clear.
+
+The ``tck`` term is the largest, and 200 ns covers it 2.5 times over.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - What is timed
+   * - ``func``
+     - all three clocks at speed, with the BIST select held off
+   * - ``bist``
+     - as ``func``, all three clocks and every port budget, with the BIST
+       select held on
+   * - ``tap``
+     - the TAP and its crossings, with every clock defined
+   * - ``shift``
+     - ``clk`` at 10 ns, ``test_mode`` 1, ``scan_en`` 1
+   * - ``capture``
+     - ``clk`` at 10 ns, ``test_mode`` 1, ``scan_en`` 0
+
+Each mode has its own constraint file in ``constraints/``. The ``bist`` mode
+differs from ``func`` only in the case analysis on the BIST select register,
+so that the macro paths are timed through the BIST multiplexer's other input.
+
+Scan
+====
+
+Scan uses the kit's scan flops, swapped in after the floorplan and stitched
+by placement after a first global placement, into 16 chains whose lengths lie
+within four flops of each other, with no hop longer than 25 um. Every flop is
+on a chain except the first two stages of each reset pipeline and the TAP's
+flops. The synchronizers of ``dru_sync`` are plain flops and are on chains.
+A lockup latch (DLLx1) is placed wherever a chain passes from one clock
+tree to another. The kit's scan flop has only an inverted output, so a chain
+inverts at every flop whose QN drives the next scan input, and the scan
+definitions give the inversion of each chain.
+
+The scan ports are declared in the RTL with ``scan_out`` tied low, and
+``scan_in`` and ``scan_en`` are read there only by the clock gate, until scan
+insertion connects them. ``scan_en`` is given its own buffer tree.
+
+Floorplan
+=========
+
+The core is a rectangle twice as wide as tall at 54% utilization, counting
+standard cells, tap cells and macros over the core area. The macros cover
+9,831 um² (four ``fakeram_256x128`` of 16.72 x 84 um and six
+``fakeram_256x64`` of 16.72 x 42 um). Standard cells after the clock tree and
+repair are estimated at about 6,000 um², so the core needs
+(9,831 + 6,000) / 0.54 = 29,300 um², which with a 2:1 aspect ratio gives
+about 242 x 121 um. These are estimates. The first synthesis gives the cell
+area, and the outline is frozen at RTL freeze.
+
+* West zone, the full height and about 55 um wide: ingress, window, select,
+  check, classifier and forward sweep. The window banks are spread over the
+  whole height, each with its first select stage beside it, to keep the mux
+  trees from crowding the input pins.
+* Macro row, flush with the north edge: seven columns 84 um tall (four
+  line-buffer macros and three stacks of two table macros), 117 um of macro
+  width. Macro pins lie on one side edge on M4, so columns stand back to back
+  in pairs, and each pin edge faces the west zone or a channel of about
+  14 um. The channels
+  hold the macro interface registers and the hold buffers that the macro pins
+  need. Orientations are R0 and MY only.
+* A corridor under the macro row, 121 - 84 = 37 um tall, carries the stream
+  across and holds the backward sweep, the BIST engine and the APB registers,
+  which face the APB pins on the south edge.
+* East zone: output stage and output registers against the ``out_*`` pins.
+
+The stream input pins lie on the west edge (55 pins), the output pins on the
+east edge (33), the APB pins on the south edge (81), and clocks, resets, TAP
+and scan on the north edge (43), over the west and east zones and not over
+the macros. Signals are routed on M1 to M7, and power uses M8 and M9.
+
+Power grid and IR drop
+======================
+
+The grid has the cell rails, straps on the lower layers as the router allows,
+and a mesh on M8 and M9. The macros' supply pins are horizontal M4 stripes,
+reached by M5 straps over each macro. The bumps are taken at a 50 um pitch
+with VDD and VSS alternating in a checkerboard, which is the stricter reading
+of the bump pitch, and each bump is given to the analysis as feed points on
+the M9 straps under its pad.
+
+The limit is a static drop of 3% per rail at 1.25 times the larger of two
+loads, the dense-scene workload at full rate and all-macro BIST. Static drop
+is linear in current, so this is a drop of 3 / 1.25 = 2.4% at the measured
+load, which is the figure that sign-off checks. Both loads are measured from
+the testbench's workload and BIST runs, and the larger one is signed off.
+
+The macros count at the specification's 2.0 mW per ``fakeram_256x128`` and
+1.2 mW per ``fakeram_256x64``, 15.2 mW for the ten. The kit's fakeram Liberty
+files also charge 1.345 pJ on each clock edge, about 3 mW a macro at
+1.125 GHz, and 128.9 uW of leakage. Counted together with the specification's
+figures, they would charge the macros twice. Sign-off therefore reads copies
+of the two fakeram Liberty files with their power groups removed and their
+timing unchanged, made from the kit's files at build time. The logic's power
+comes from the workload run's activity. A first estimate of about 20 mW of
+logic with the macros' 15.2 mW on a core of about 0.029 mm² gives a density
+near 1.2 W/mm².
+
+Timing budgets
+==============
+
+The macros have a typical-corner Liberty view only (0.7 V, 25 C), so their
+arcs carry a 10% derate and the figures that rest on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Path
+     - Budget
+     - Derivation
+   * - ``clk`` register to register
+     - 862 ps
+     - 889 ps less 27 ps setup uncertainty, with 5% on-chip variation
+   * - Macro read to register
+     - about 600 ps (estimate)
+     - 862 ps less the macro's 218 ps clock to output (240 ps derated) and
+       the capturing flop's setup
+   * - Register to macro input
+     - about 800 ps (estimate)
+     - 862 ps less the macro's 50 ps setup (55 ps derated), for the BIST
+       multiplexer and the wire across the channel
+   * - Macro input hold
+     - 55 ps plus 8 ps
+     - the macro's 50 ps hold, derated, with the hold uncertainty, met by
+       hold buffers in the channels
+   * - Stream input
+     - 507 ps inside
+     - 355 ps outside, against the mean clock arrival: 889 - 355 - 27
+   * - Stream output
+     - 417 ps inside
+     - 445 ps outside: 889 - 445 - 27
+   * - APB in and out
+     - 1,973 ps inside
+     - 2.0 ns outside at 4.0 ns: 4,000 - 2,000 - 27
+   * - Scan ports
+     - 5 ns outside
+     - half of the 10 ns scan clock
+   * - ``tms``, ``tdi``
+     - 10 ns outside
+     - half of the 20 ns ``tck``
+   * - ``tdo``
+     - 10 ns outside
+     - half of ``tck``, against the falling edge that launches it
+   * - Hold, FF and SS
+     - 8 ps uncertainty
+     - hold buffers under 8% of cell area
+   * - Cell mix
+     - SLVT at most 35% of cells
+     -
+   * - Throughput
+     - 2 pixels a cycle
+     - 2,048 cycles for a 4,096-pixel line
+   * - Latency
+     - ``2 * LINE_TIME + 10``
+     - ``L = 10`` against the limit of 16
