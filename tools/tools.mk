@@ -1,0 +1,37 @@
+# tool paths and calls for the top Makefile and the layout flow
+SYNTH_EXE ?= /usr/local/bin/gatesyn
+export OPENROAD_EXE ?= /usr/local/bin/laypnr
+PICTURE_EXE ?= /usr/local/bin/openroad
+PYTHON ?= python3
+
+THREADS ?= 4
+export NUM_CORES = $(THREADS)
+export SYNTH_THREADS = $(THREADS)
+
+export SYNTH_VT ?= LVT RVT SLVT
+export SYNTH_MACROS = fakeram_256x128 fakeram_256x64
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*
+export SYNTH_PARAMETERS ?=
+
+# synthesis: run in the output folder, with its log beside it
+synth_command = cd $(1) && $(SYNTH_EXE) --run-record run.json $(CURDIR)/tools/synth.tcl > synth.log 2>&1
+
+# one session of the router on a script
+pnr_command = $(OPENROAD_EXE) -threads $(THREADS) -exit $(1)
+
+picture_command = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -threads $(THREADS) -no_splash -exit $(1)
+
+# four-state simulation of a file list: $(call sim_4state_command,LIST,TOP,SEED)
+SIM_4STATE_EXE ?= /usr/local/bin/poppy
+sim_4state_command = $(SIM_4STATE_EXE) sim -f $(1) -nospecify --top $(2) --seed $(3) --threads $(THREADS)
+
+# equivalence of a netlist with the RTL: $(call equiv_command,WORK,NETLIST),
+# with the design's settings in the EQUIV_ variables
+EQUIV_EXE ?= /usr/local/bin/eqcheck
+equiv_command = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) $(CURDIR)/tools/equiv.sh \
+  --work $(1) --netlist $(2) --stages $(EQUIV_STAGES) --top $(EQUIV_TOP) --threads $(THREADS) \
+  --wall $(EQUIV_WALL_SECONDS) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) \
+  $(foreach clock,$(EQUIV_CLOCKS),--clock $(clock)) $(foreach constant,$(EQUIV_CONSTANTS),--constant $(constant)) \
+  $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
+  $(foreach parameter,$(SYNTH_PARAMETERS),--parameter $(parameter)) \
+  $(foreach source,$(abspath $(SOURCES)),--source $(source))
