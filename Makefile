@@ -1,0 +1,104 @@
+include tools/tools.mk
+
+BUILD ?= build/flow
+SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC ?= constraints/func.sdc
+export SYNTH_PARAMETERS ?=
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_PATH = $(abspath $(BUILD))
+RESULTS = $(BUILD_PATH)/results/asap7/dru/base
+STAMPS = $(BUILD_PATH)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_PATH) FLOW_BUILD=$(BUILD_PATH) \
+  SDC_FILE=$(abspath $(SDC)) SYNTH_NETLIST_FILES=$(BUILD_PATH)/synth/dru.v
+
+# A stage runs again when the content of its inputs, or of an earlier
+# stage's inputs, changes: each stamp is named by a hash of them.
+content_key = $(shell (echo '$(2)'; cat $(1)) 2>/dev/null | sha256sum | cut -c1-16)
+
+synth_key := $(call content_key,$(SOURCES) $(SDC) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk,$(SOURCES) $(SYNTH_PARAMETERS) $(SYNTH_VT))
+floorplan_key := $(call content_key,flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pdn.tcl flow/write_def.tcl,$(synth_key))
+place_key := $(call content_key,flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl,$(floorplan_key))
+cts_key := $(call content_key,flow/config.mk,$(place_key))
+route_key := $(call content_key,flow/config.mk,$(cts_key))
+
+.PHONY: synth floorplan place cts route final check check-mutants signoff clean
+synth: $(STAMPS)/synth.$(synth_key)
+floorplan: $(STAMPS)/floorplan.$(floorplan_key)
+place: $(STAMPS)/place.$(place_key)
+cts: $(STAMPS)/cts.$(cts_key)
+route: $(STAMPS)/route.$(route_key)
+final: route
+	$(ORFS) do-final
+
+# synthesis
+$(STAMPS)/synth.$(synth_key): export SYNTH_OUT_DIR = $(BUILD_PATH)/synth
+$(STAMPS)/synth.$(synth_key): export SYNTH_TOP = dru
+$(STAMPS)/synth.$(synth_key): export SYNTH_SDC = $(abspath $(SDC))
+$(STAMPS)/synth.$(synth_key): export SYNTH_SOURCES = $(abspath $(SOURCES))
+$(STAMPS)/synth.$(synth_key): export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+$(STAMPS)/synth.$(synth_key):
+	rm -f $(STAMPS)/synth.* $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.*
+	rm -rf $(BUILD_PATH)/synth && mkdir -p $(BUILD_PATH)/synth $(STAMPS) $(RESULTS)
+	$(call synth_command,$(BUILD_PATH)/synth)
+	cp $(BUILD_PATH)/synth/dru.v $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(SDC))" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	touch $@
+
+# floorplan, macros, scan swap, taps and power grid
+$(STAMPS)/floorplan.$(floorplan_key): | $(STAMPS)/synth.$(synth_key)
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.*
+	$(ORFS) do-floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=2_write_def \
+	  STAGE_ODB=$(RESULTS)/2_floorplan.odb STAGE_DEF=$(BUILD_PATH)/dru_floorplan.def
+	touch $@
+
+# placement, scan stitching after global placement
+$(STAMPS)/place.$(place_key): | $(STAMPS)/floorplan.$(floorplan_key)
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.*
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
+	  STAGE_ODB=$(RESULTS)/3_place.odb STAGE_DEF=$(BUILD_PATH)/dru_place.def
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	  STAGE_ODB=$(RESULTS)/3_place.odb STAGE_SDC=$(RESULTS)/3_place.sdc \
+	  TIMING_REPORT=$(BUILD_PATH)/reports/place_timing.rpt
+	$(ORFS) run OPENROAD_EXE="$(PICTURE_EXE)" QT_QPA_PLATFORM=offscreen \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture \
+	  STAGE_DEF=$(BUILD_PATH)/dru_place.def PICTURE=$(BUILD_PATH)/reports/place.png
+	touch $@
+
+# later stages of the same flow
+$(STAMPS)/cts.$(cts_key): | $(STAMPS)/place.$(place_key)
+	rm -f $(STAMPS)/cts.* $(STAMPS)/route.*
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.$(route_key): | $(STAMPS)/cts.$(cts_key)
+	rm -f $(STAMPS)/route.*
+	$(ORFS) do-route
+	touch $@
+
+# floorplan and scan targets on the placed design
+check: place
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_PATH)/dru_place.def --config flow/config.mk
+
+# each broken copy of the placed design must fail the check with a finding
+# that the design itself does not have
+check-mutants: place
+	$(PYTHON) tests/make_bad_floorplan.py --def $(BUILD_PATH)/dru_place.def --out $(BUILD_PATH)/mutants
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_PATH)/dru_place.def --config flow/config.mk \
+	  | grep '^FAIL' | sort > $(BUILD_PATH)/mutants/design.fail || true
+	for mutant in $(BUILD_PATH)/mutants/*.def; do \
+	  $(PYTHON) scripts/check_floorplan.py --def $$mutant --config flow/config.mk > $$mutant.log; \
+	  grep '^FAIL' $$mutant.log | sort | comm -13 $(BUILD_PATH)/mutants/design.fail - > $$mutant.new; \
+	  if [ ! -s $$mutant.new ]; then echo "$$mutant: not caught"; exit 1; fi; \
+	  echo "$$mutant: caught"; cat $$mutant.new; \
+	done
+
+signoff:
+	@echo "signoff: not part of the flow yet" && false
+
+clean:
+	rm -rf $(BUILD_PATH)

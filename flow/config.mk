@@ -1,0 +1,59 @@
+export DESIGN_NAME = dru
+export DESIGN_NICKNAME = dru
+export PLATFORM = asap7
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+export DESIGN_HOME ?= $(abspath $(FLOW_DIR)/..)
+export FLOW_BUILD ?= $(DESIGN_HOME)/build/flow
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(FLOW_BUILD)/synth/dru.v
+export SDC_FILE ?= $(DESIGN_HOME)/constraints/func.sdc
+export NUM_CORES ?= 4
+
+# libraries: slow corner for synthesis, both corners for repair
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets this list after the design's configuration is read, so
+# the override keeps it. DFFHQx4 has no scan twin, and clock gates stand only
+# in their wrapper.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
+
+# floorplan
+export UTILIZATION_TARGET = 54
+export GROWTH_RESERVE = 0.12
+export UTILIZATION_PLACE_ALLOWANCE = 2
+export CORE_ASPECT = 2
+export CORE_MARGIN_UM = 2.0
+export WEST_ZONE_UM = 55
+export CHANNEL_UM = 14
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.40
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_HOP_UM = 20
+export SCAN_CHAIN_FILE = $(FLOW_BUILD)/scan/chains.txt
+
+# repair
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)layer_rc.tcl

@@ -1,0 +1,71 @@
+# core outline from the synthesized netlist: twice as wide as tall, sized so
+# that cells, taps and macros fill UTILIZATION_TARGET percent of it once scan,
+# the clock tree and repair have added their share
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc master_area { master } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# cells now
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } else {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if { [string match DFFHQN* [$master getName]] } {
+      incr flops
+    }
+  }
+}
+
+# scan swap, then the reserve for tree, repair and hold buffers
+set plain [$db findMaster DFFHQNx1_ASAP7_75t_R]
+set scan [$db findMaster SDFHx1_ASAP7_75t_R]
+set scan_growth [expr {$flops * ([master_area $scan] - [master_area $plain])}]
+set final_cells [expr {($cell_area + $scan_growth) * (1.0 + $::env(GROWTH_RESERVE))}]
+
+# taps every 25 um in every row, and two end caps
+foreach lib [$db getLibs] {
+  set found [$lib findSite $::env(PLACE_SITE)]
+  if { $found != "NULL" } {
+    set site $found
+  }
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set tap [$db findMaster $::env(TAP_CELL_NAME)]
+set target [expr {$::env(UTILIZATION_TARGET) / 100.0}]
+set core_area [expr {($final_cells + $macro_area) / $target}]
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
+  set width [expr {$height * $::env(CORE_ASPECT)}]
+  set taps [expr {($height / $row_height) * (2 + ceil($width / 25.0))}]
+  set core_area [expr {($final_cells + $macro_area + $taps * [master_area $tap]) / $target}]
+}
+
+# rows and sites on whole numbers, with the height an even number of rows
+set rows [expr {2 * round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height / 2)}]
+set height [expr {$rows * $row_height}]
+set sites [expr {round($height * $::env(CORE_ASPECT) / $site_width)}]
+set width [expr {$sites * $site_width}]
+set margin_x [expr {$site_width * round($::env(CORE_MARGIN_UM) / $site_width)}]
+set margin_y [expr {$row_height * round($::env(CORE_MARGIN_UM) / $row_height)}]
+
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+  [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
+  [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
+
+puts [format "outline: cells %.1f um2 (%d flops, scan %+.1f), reserve %.0f%%, macros %.1f um2" \
+  $cell_area $flops $scan_growth [expr {100 * $::env(GROWTH_RESERVE)}] $macro_area]
+puts [format "outline: core %.3f x %.3f um (%d rows), %.1f um2, die %s" \
+  $width $height $rows [expr {$width * $height}] $::env(DIE_AREA)]

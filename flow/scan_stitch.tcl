@@ -1,0 +1,365 @@
+# scan chains by placement: one path through every scan flop, cut into
+# balanced chains, with a lockup latch wherever the path changes clock domain
+source [file join [file dirname [info script]] scan_common.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set strip_width 6.0
+
+# macro outlines, and stretches of x with and without a macro above
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macros [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+set edges [list $core_lx $core_ux]
+foreach macro $macros {
+  lappend edges [lindex $macro 0] [lindex $macro 2]
+}
+set edges [lsort -real -unique $edges]
+set segments {}
+for { set i 0 } { $i < [llength $edges] - 1 } { incr i } {
+  set left [lindex $edges $i]
+  set right [lindex $edges [expr {$i + 1}]]
+  if { $right - $left < 0.5 } {
+    continue
+  }
+  set middle [expr {($left + $right) / 2.0}]
+  set covered 0
+  foreach macro $macros {
+    if { $middle > [lindex $macro 0] && $middle < [lindex $macro 2] } {
+      set covered 1
+    }
+  }
+  if { [llength $segments] > 0 && [lindex $segments end 2] == $covered } {
+    lset segments end 1 $right
+  } else {
+    lappend segments [list $left $right $covered]
+  }
+}
+
+# Strips run the full height, west to east, up and down in turn. Each
+# segment has an even number of them, so that the path enters and leaves it
+# at the foot of the core and never jumps a macro's height.
+set strip_edges {}
+foreach segment $segments {
+  lassign $segment left right covered
+  set count [expr {max(2, 2 * round(($right - $left) / (2 * $strip_width)))}]
+  for { set k 0 } { $k < $count } { incr k } {
+    lappend strip_edges [expr {$left + ($k + 1) * ($right - $left) / $count}]
+  }
+}
+
+# scan flops, with those that global placement left over a macro taken to
+# the nearest edge that legalization will push them to
+array set members {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set inside 0
+  set moves {}
+  foreach macro $macros {
+    lassign $macro left bottom right top
+    if { $x > $left && $x < $right && $y > $bottom && $y < $top } {
+      set inside 1
+    }
+    if { $y > $bottom && $y < $top } {
+      lappend moves [list [expr {abs($x - $left)}] [expr {$left - 0.5}] $y]
+      lappend moves [list [expr {abs($right - $x)}] [expr {$right + 0.5}] $y]
+    }
+    if { $x > $left && $x < $right } {
+      lappend moves [list [expr {abs($y - $bottom)}] $x [expr {$bottom - 0.5}]]
+    }
+  }
+  if { $inside } {
+    foreach move [lsort -real -index 0 $moves] {
+      lassign $move distance to_x to_y
+      set free 1
+      foreach macro $macros {
+        lassign $macro left bottom right top
+        if { $to_x > $left && $to_x < $right && $to_y > $bottom && $to_y < $top } {
+          set free 0
+        }
+      }
+      if { $free } {
+        set x $to_x
+        set y $to_y
+        break
+      }
+    }
+  }
+  set strip 0
+  while { $strip < [llength $strip_edges] - 1 && $x >= [lindex $strip_edges $strip] } {
+    incr strip
+  }
+  lappend members($strip) [list $inst $x $y [clock_domain $inst]]
+}
+
+set path {}
+for { set strip 0 } { $strip < [llength $strip_edges] } { incr strip } {
+  if { [info exists members($strip)] } {
+    set order [expr {$strip % 2 == 0 ? "-increasing" : "-decreasing"}]
+    lappend path {*}[lsort -real $order -index 2 $members($strip)]
+  }
+}
+
+# Sparse flops, such as a few macro registers alone in a channel, leave long
+# hops. Each end of a long hop is moved beside a flop within reach where that
+# lowers the number of long hops, preferring its own clock domain; two long
+# hops whose ends lie close are then swapped by reversing the path between.
+global px py pd instance before after bucket first reach
+set reach $::env(SCAN_HOP_UM)
+set count [llength $path]
+for { set i 0 } { $i < $count } { incr i } {
+  lassign [lindex $path $i] instance($i) px($i) py($i) pd($i)
+  set before($i) [expr {$i - 1}]
+  set after($i) [expr {$i + 1 < $count ? $i + 1 : -1}]
+  lappend bucket([expr {int($px($i) / $reach)}],[expr {int($py($i) / $reach)}]) $i
+}
+set first 0
+
+proc hop { a b } {
+  if { $a < 0 || $b < 0 } {
+    return 0.0
+  }
+  return [expr {abs($::px($a) - $::px($b)) + abs($::py($a) - $::py($b))}]
+}
+
+proc long { a b } {
+  return [expr {[hop $a $b] > $::reach}]
+}
+
+proc change { a b } {
+  if { $a < 0 || $b < 0 } {
+    return 0
+  }
+  return [expr {$::pd($a) != $::pd($b)}]
+}
+
+proc neighbours { p } {
+  set found {}
+  set column [expr {int($::px($p) / $::reach)}]
+  set row [expr {int($::py($p) / $::reach)}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$column + $dx}],[expr {$row + $dy}]
+      if { [info exists ::bucket($key)] } {
+        foreach q $::bucket($key) {
+          if { $q != $p && [hop $p $q] <= $::reach } {
+            lappend found $q
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc relocate { p } {
+  set pp $::before($p)
+  set np $::after($p)
+  set removal [expr {[long $pp $np] - [long $pp $p] - [long $p $np]}]
+  set removal_changes [expr {[change $pp $np] - [change $pp $p] - [change $p $np]}]
+  set best_gain 0
+  set best_cost 0
+  set best {}
+  foreach q [neighbours $p] {
+    foreach {a b} [list $q $::after($q) $::before($q) $q] {
+      if { $a < 0 || $b < 0 || $a == $p || $b == $p } {
+        continue
+      }
+      set gain [expr {-$removal - ([long $a $p] + [long $p $b] - [long $a $b])}]
+      set cost [expr {10.0 * ($removal_changes + [change $a $p] + [change $p $b] - [change $a $b]) \
+        + [hop $a $p] + [hop $p $b] - [hop $a $b]}]
+      if { $gain > $best_gain || ($gain == $best_gain && $gain > 0 && $cost < $best_cost) } {
+        set best_gain $gain
+        set best_cost $cost
+        set best [list $a $b]
+      }
+    }
+  }
+  if { $best_gain <= 0 } {
+    return 0
+  }
+  if { $pp >= 0 } {
+    set ::after($pp) $np
+  } else {
+    set ::first $np
+  }
+  if { $np >= 0 } {
+    set ::before($np) $pp
+  }
+  lassign $best a b
+  set ::after($a) $p
+  set ::before($p) $a
+  set ::after($p) $b
+  set ::before($b) $p
+  return 1
+}
+
+proc position { p } {
+  set index 0
+  for { set i $::first } { $i >= 0 && $i != $p } { set i $::after($i) } {
+    incr index
+  }
+  return $index
+}
+
+# a -> a2 and b -> b2 become a -> b and a2 -> b2, with a2 .. b reversed
+proc untangle { a } {
+  set a2 $::after($a)
+  foreach b [neighbours $a] {
+    set b2 $::after($b)
+    if { $b2 < 0 || $b == $a2 || [long $a2 $b2] || ![long $b $b2] } {
+      continue
+    }
+    if { [position $b] < [position $a] } {
+      continue
+    }
+    set segment {}
+    for { set i $a2 } { $i != $b2 } { set i $::after($i) } {
+      lappend segment $i
+    }
+    set previous $a
+    foreach i [lreverse $segment] {
+      set ::after($previous) $i
+      set ::before($i) $previous
+      set previous $i
+    }
+    set ::after($previous) $b2
+    set ::before($b2) $previous
+    return 1
+  }
+  return 0
+}
+
+for { set pass 0 } { $pass < 20 } { incr pass } {
+  set moved 0
+  for { set i $first } { $i >= 0 } { set i $after($i) } {
+    if { $after($i) >= 0 && [long $i $after($i)] } {
+      set next $after($i)
+      incr moved [relocate $i]
+      if { [long $before($next) $next] } {
+        incr moved [relocate $next]
+      }
+    }
+  }
+  for { set i $first } { $i >= 0 } { set i $after($i) } {
+    if { $after($i) >= 0 && [long $i $after($i)] } {
+      incr moved [untangle $i]
+    }
+  }
+  if { $moved == 0 } {
+    break
+  }
+}
+set path {}
+set long_hops 0
+for { set i $first } { $i >= 0 } { set i $after($i) } {
+  lappend path [list $instance($i) $px($i) $py($i) $pd($i)]
+  if { $after($i) >= 0 && [long $i $after($i)] } {
+    incr long_hops
+  }
+}
+
+# balanced chains; none ends on the first stage of a synchronizer
+set chain_count $::env(SCAN_CHAINS)
+set total [llength $path]
+set chains {}
+set start 0
+for { set c 0 } { $c < $chain_count } { incr c } {
+  set length [expr {$total / $chain_count + ($c < $total % $chain_count ? 1 : 0)}]
+  set chain [lrange $path $start [expr {$start + $length - 1}]]
+  set start [expr {$start + $length}]
+  for { set k [expr {[llength $chain] - 1}] } { $k > 0 } { incr k -1 } {
+    if { ![string match *first_stage* [[lindex $chain $k 0] getName]] } {
+      break
+    }
+  }
+  if { $k != [llength $chain] - 1 } {
+    set last [lindex $chain $k]
+    set chain [lreplace $chain $k $k]
+    lappend chain $last
+  }
+  lappend chains $chain
+}
+
+# wiring
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set lockups 0
+file mkdir [file dirname $::env(SCAN_CHAIN_FILE)]
+set listing [open $::env(SCAN_CHAIN_FILE) w]
+puts $listing "chain\tposition\tinstance\tkind\tinverts\tx_um\ty_um\tdomain"
+for { set c 0 } { $c < $chain_count } { incr c } {
+  set previous_net [port_net "scan_in\[$c\]"]
+  set previous_domain ""
+  set previous_clock NULL
+  set position 0
+  foreach member [lindex $chains $c] {
+    lassign $member inst x y domain
+    if { $previous_domain != "" && $domain != $previous_domain } {
+      set name "scan_lockup_${c}_$position"
+      set latch [odb::dbInst_create $block $latch_master $name]
+      set latch_out [odb::dbNet_create $block "${name}_q"]
+      [$latch findITerm CLK] connect $previous_clock
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm Q] connect $latch_out
+      $latch setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $latch setPlacementStatus PLACED
+      puts $listing [format "%d\t%d\t%s\tlockup\t0\t%.3f\t%.3f\t%s" $c $position $name $x $y $previous_domain]
+      set previous_net $latch_out
+      incr lockups
+      incr position
+    }
+    [$inst findITerm SI] connect $previous_net
+    set output [$inst findITerm QN]
+    if { [$output getNet] == "NULL" } {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    }
+    set previous_net [$output getNet]
+    set previous_domain $domain
+    set previous_clock [[$inst findITerm CLK] getNet]
+    puts $listing [format "%d\t%d\t%s\tflop\t1\t%.3f\t%.3f\t%s" $c $position [$inst getName] $x $y $domain]
+    incr position
+  }
+
+  # the port was tied low until now
+  set port [$block findBTerm "scan_out\[$c\]"]
+  set port_net [$port getNet]
+  if { $port_net == "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_out\[$c\]"]
+    $port connect $port_net
+  }
+  foreach iterm [$port_net getITerms] {
+    set driver [$iterm getInst]
+    if { [string match TIE* [[$driver getMaster] getName]] } {
+      odb::dbInst_destroy $driver
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$c"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+}
+close $listing
+
+set lengths {}
+foreach chain $chains {
+  lappend lengths [llength $chain]
+}
+puts "scan: $total flops in $chain_count chains of [lsort -integer -unique $lengths], $lockups lockup latches, $long_hops hops over $reach um, listed in $::env(SCAN_CHAIN_FILE)"

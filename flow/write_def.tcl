@@ -1,0 +1,3 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
