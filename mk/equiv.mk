@@ -1,0 +1,50 @@
+# keep the including Makefile's default goal
+equiv_default_goal := $(.DEFAULT_GOAL)
+
+EQUIV = build/equiv
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+THREADS ?= 4
+
+# the placed layout, with scan flops swapped and chains stitched
+EQUIV_DEF ?= $(BUILD_PATH)/dru_place.def
+EQUIV_STAGES ?= $(BUILD_PATH)/synth/stages
+
+# every clock of the block; scan held off, and its outputs are no function
+EQUIV_TOP = dru
+EQUIV_CLOCKS = clk pclk tck
+EQUIV_CONSTANTS = scan_en=0
+EQUIV_REMOVED_PORTS = scan_out
+EQUIV_WALL_SECONDS = 600
+
+# the libraries of synthesis, at the slow corner
+EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBERTY = $(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+  $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
+  $(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)/fakeram_256x64.lib
+EQUIV_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+EQUIV_LEF = $(EQUIV_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(EQUIV_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(EQUIV_LEF_DIR)/fakeram_256x128.lef $(EQUIV_LEF_DIR)/fakeram_256x64.lef
+
+.PHONY: equiv equiv-netlist equiv-bad
+
+# netlist of the placed layout, without taps and scan outputs
+equiv-netlist: place
+	mkdir -p $(EQUIV)/place
+	LEF_FILES="$(EQUIV_LEF)" DEF_FILE=$(EQUIV_DEF) VERILOG_FILE=$(EQUIV)/place/dru.v \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/def_to_verilog.tcl > $(EQUIV)/place/write.log 2>&1
+	$(PYTHON) scripts/netlist_copy.py --input $(EQUIV)/place/dru.v --output $(EQUIV)/place/dru_check.v \
+	  $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) --drop-unconnected 'TAPCELL_ASAP7_75t_\w+'
+
+equiv: equiv-netlist
+	$(call equiv_command,$(EQUIV)/place/check,$(EQUIV)/place/dru_check.v)
+
+# gates of the placed netlist with two inputs exchanged must each fail
+equiv-bad: equiv-netlist
+	$(PYTHON) tests/equiv_bad.py --netlist $(EQUIV)/place/dru_check.v --work $(EQUIV)/bad -- \
+	  $(call equiv_command,{work},{netlist})
+
+.DEFAULT_GOAL := $(equiv_default_goal)
