@@ -1,4 +1,6 @@
 include tools/tools.mk
+include mk/checks.mk
+-include mk/equiv.mk
 
 BUILD ?= build/flow
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
