@@ -1,6 +1,6 @@
 include tools/tools.mk
 include mk/checks.mk
--include mk/equiv.mk
+include mk/equiv.mk
 
 BUILD ?= build/flow
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -22,7 +22,7 @@ content_key = $(shell (echo '$(2)'; cat $(1)) 2>/dev/null | sha256sum | cut -c1-
 synth_key := $(call content_key,$(SOURCES) $(SDC) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk,$(SOURCES) $(SYNTH_PARAMETERS) $(SYNTH_VT))
 floorplan_key := $(call content_key,flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pdn.tcl flow/write_def.tcl,$(synth_key))
 place_key := $(call content_key,flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl,$(floorplan_key))
-cts_key := $(call content_key,flow/config.mk,$(place_key))
+cts_key := $(call content_key,flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl,$(place_key))
 route_key := $(call content_key,flow/config.mk,$(cts_key))
 
 .PHONY: synth floorplan place cts route final check check-mutants signoff clean
@@ -75,6 +75,11 @@ $(STAMPS)/place.$(place_key): | $(STAMPS)/floorplan.$(floorplan_key)
 $(STAMPS)/cts.$(cts_key): | $(STAMPS)/place.$(place_key)
 	rm -f $(STAMPS)/cts.* $(STAMPS)/route.*
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=4_write_def \
+	  STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_DEF=$(BUILD_PATH)/dru_cts.def
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_timing STAGE_PARASITICS=placement \
+	  STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_SDC=$(RESULTS)/4_cts.sdc \
+	  TIMING_REPORT=$(BUILD_PATH)/reports/cts_timing.rpt
 	touch $@
 
 $(STAMPS)/route.$(route_key): | $(STAMPS)/cts.$(cts_key)

@@ -38,6 +38,7 @@ equiv-netlist: place
 	  $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/def_to_verilog.tcl > $(EQUIV)/place/write.log 2>&1
 	$(PYTHON) scripts/netlist_copy.py --input $(EQUIV)/place/dru.v --output $(EQUIV)/place/dru_check.v \
 	  $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) --drop-unconnected 'TAPCELL_ASAP7_75t_\w+'
+	@echo "equiv: $$(grep -c '^ *SDFH' $(EQUIV)/place/dru_check.v) scan flops, $$(grep -c '^ *DLLx1' $(EQUIV)/place/dru_check.v) lockup latches"
 
 equiv: equiv-netlist
 	$(call equiv_command,$(EQUIV)/place/check,$(EQUIV)/place/dru_check.v)

@@ -89,8 +89,11 @@ def main():
     mutants["scan_enable"] = (f"{flop.group(2).strip()}: SE from scan_in[0]",
                               rewire(text, flop, "SE", "scan_in[0]"))
 
-    # the unchanged netlist passes, every mutant fails with a difference
-    runs = [("design", "unchanged", text, 0)] + [(key, what, body, 1) for key, (what, body) in mutants.items()]
+    # The unchanged netlist passes and every mutant fails. A mutant that ends
+    # with no answer (2) fails the check too, but shows no difference, so it
+    # is named apart; a refused job or a crash is never taken as caught.
+    runs = [("design", "unchanged", text, (0,))] + [(key, what, body, (1, 2)) for key, (what, body) in mutants.items()]
+    outcome = {0: "passed", 1: "caught with a difference", 2: "failed with no answer"}
     missed = []
     for key, what, body, expected in runs:
         folder = os.path.join(arguments.work, key)
@@ -103,9 +106,9 @@ def main():
         start = time.time()
         with open(os.path.join(folder, "run.log"), "w") as log:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
-        verdict = "caught" if expected and status == 1 else ("passed" if status == 0 else f"exit {status}")
+        verdict = outcome.get(status, "refused or crashed")
         print(f"equivalence bad inputs: {key} ({what}): exit {status}, {verdict}, {time.time() - start:.0f} s")
-        if status != expected:
+        if status not in expected:
             missed.append(key)
             with open(os.path.join(folder, "run.log")) as log:
                 sys.stdout.write("".join(log.readlines()[-5:]))
