@@ -55,6 +55,8 @@ module dru_apb_regs (
   assign status_view = core_in_reset ? 40'd0 : status_snapshot;
 
   // decode
+  logic ready_after_reset;
+
   assign respond = psel && !(penable && pready);
 
   always_comb begin
@@ -127,7 +129,13 @@ module dru_apb_regs (
     end
   end
 
-  assign pready = !rst && !rst_async;
+  // registered so that no reset reaches the ports in one cycle, and in test
+  // mode no port-to-port path runs through the reset bypass
+  always_ff @(posedge pclk) begin
+    ready_after_reset <= !rst;
+  end
+
+  assign pready = ready_after_reset && !rst_async;
   assign pslverr = pready && response_error;
   assign prdata = pready ? response_data : 32'd0;
 

@@ -35,7 +35,6 @@ module dru_reset_sync (
   // from the test reset in the functional modes.
   logic test_mode_n;
   logic rst_out_n;
-  logic rst_async_n;
 
   INVx1_ASAP7_75t_R u_test_mode_inv (
     .A (test_mode),
@@ -56,17 +55,10 @@ module dru_reset_sync (
   );
 
   // Asserted at once with the input, for ports that must stop a transfer
-  // before the plain stages pass the reset on.
-  AO22x1_ASAP7_75t_R u_async_bypass (
-    .A1 (test_rst_n),
-    .A2 (test_mode),
-    .B1 (clear_second_n),
-    .B2 (test_mode_n),
-    .Y  (rst_async_n)
-  );
-
+  // before the plain stages pass the reset on. Not bypassed in test mode,
+  // where the functional reset input is held inactive.
   INVx1_ASAP7_75t_R u_async_inv (
-    .A (rst_async_n),
+    .A (clear_second_n),
     .Y (rst_async)
   );
 
