@@ -280,6 +280,9 @@ A SOL beat is judged as follows.
 * In LINE the open line ends at the previous beat, MISSING_EOL is set, and
   the SOL beat is judged as in IDLE.
 
+A commit that reaches the core in WAIT_SOF with no line in flight is applied
+at once, ``LINE_TIME`` included, and no SOF is dropped for it.
+
 An accepted SOL beat's pixels are the line's first two pixels. If it carries
 ``in_sof`` and a configuration is pending, the pending tolerance and island
 width apply from this line on. If the pending ``LINE_TIME`` differs from the
@@ -612,8 +615,8 @@ Requests that meet
        ``out_eol``. The lines in flight are abandoned. After the run the
        selectors are 0 and the ingress waits for the next SOF
    * - Commit during a BIST run
-     - loaded as pending. After the run it applies as usual, so a new
-       ``LINE_TIME`` drops the first SOF after the run and is then applied
+     - applied at once, because the datapath is flushed and waits for a
+       frame with no line in flight
    * - TAP access during a BIST run
      - IDCODE, BYPASS and BIST_STATUS (BUSY 1, DONE 0) work. A BIST_CTRL
        start is ignored. A TEST_SETUP update is kept for the next run

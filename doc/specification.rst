@@ -462,12 +462,14 @@ synchronized request. A second four-phase handshake sends a snapshot of the
 core's status to the APB domain continuously: the sticky bits, the pending or
 draining flag, the overflow count and the active ``LINE_TIME``.
 
-The core applies a committed tolerance and island width at the next accepted
-SOF beat. A new ``LINE_TIME`` is applied only with nothing in flight. The
-next SOF beat that would otherwise be accepted is dropped instead, with
-DROPPED set, input is dropped until the output of the last line in flight has
-ended, and then the whole configuration is applied and the core waits for the
-next SOF. A commit that arrives before the pending configuration is applied
+A commit that reaches the core while it waits for a frame (after reset, BIST
+or a drain) with no line in flight is applied at once, ``LINE_TIME``
+included. This is how the block is configured after reset. Otherwise the core
+applies a committed tolerance and island width at the next accepted SOF beat.
+A new ``LINE_TIME`` is applied only with nothing in flight. The next SOF beat
+that would otherwise be accepted is dropped instead, with DROPPED set, input
+is dropped until the output of the last line in flight has ended, and then
+the whole configuration is applied and the core waits for the next SOF. A commit that arrives before the pending configuration is applied
 replaces it. A reset of either side never loads a configuration, and a
 handshake cut by a reset is abandoned. The interface specification gives the
 outcome of every such case.
