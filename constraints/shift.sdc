@@ -15,6 +15,10 @@ set_case_analysis 1 [get_ports test_mode]
 # scan chains shifting
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds rst_n released while it shifts, so the reset bypass
+# carries no transition in this mode.
+set_case_analysis 1 [get_ports rst_n]
+
 source [file join $constraints boundary.tcl]
 source [file join $constraints scan_clock.tcl]
 source [file join $constraints jtag.tcl]

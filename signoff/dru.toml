@@ -51,9 +51,15 @@ reason = "each raw reset clears only the first two stages of its domain's reset 
 scheme = "other"
 from = ["trst_n"]
 modes = ["func", "bist", "tap"]
-reason = "trst_n clears the TAP flops directly, so that the controller leaves Test-Logic-Reset on the first rising tck edge after release; tms is held high by the host while it rises"
+reason = "trst_n clears the TAP flops directly, so that the controller leaves Test-Logic-Reset on the first rising tck edge after release; with tms high at release every edge keeps it in Test-Logic-Reset, so a late release is harmless"
 
 # the test modes bypass the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["shift", "capture"]
+reason = "presetn clears only the first two stages of the APB reset synchronizer, which the test-mode bypass leaves unobserved"
+
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
@@ -70,15 +76,6 @@ from = [
   "u_tap.bist_req", "u_mbist.start_ack", "u_mbist.bist_active", "u_mbist.done",
 ]
 reason = "four-phase handshakes and level signals through two-flop synchronizers"
-
-# In the bist mode the engine is held running, so the start handshake never
-# loads the mask there.
-[[crossing]]
-scheme = "static"
-from = ["u_tap.bist_mask"]
-to = ["u_mbist.mask"]
-modes = ["bist"]
-reason = "with the BIST select held on, the mask register's load is off and the mask stays as it was loaded at the start"
 
 # held payloads
 [[crossing]]
@@ -119,3 +116,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # BIST run (test=bist_pass) has been measured against it.
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
