@@ -3,6 +3,9 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
 
 [files]
 synth = "$flow/synth/dru.v"
@@ -112,9 +115,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The dense-scene stream is taken as the larger load until the all-macro
-# BIST run (test=bist_pass) has been measured against it.
+# The two loads of the IR budget: the dense-scene stream (default) and the
+# all-macro BIST run, chosen with -D power_run=test=bist_pass
+# -D power_from=bist_start_ns -D power_to=bist_end_ns; the larger is signed off.
 [power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

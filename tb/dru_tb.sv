@@ -767,11 +767,19 @@ module dru_tb;
     status = data[BIST_STATUS_BITS-1:0];
   endtask
 
+  // the all-macro load for power: a window well inside the first run
+  bit bist_window_wanted = 1'b0;
+
   task automatic bist_start();
     logic [63:0] data;
     tap_ir(IR_BIST_CTRL);
     tap_dr(1, 64'd1, data);
     if (data[0] !== 1'b0) fail("BIST_CTRL capture is not 0");
+    if (bist_window_wanted) begin
+      $display("FIGURE bist_start_ns %0.1f", $realtime + 100.0);
+      $display("FIGURE bist_end_ns %0.1f", $realtime + 2100.0);
+      bist_window_wanted = 1'b0;
+    end
   endtask
 
   task automatic test_setup_scan(input logic [9:0] mask, output logic [9:0] previous);
@@ -953,6 +961,7 @@ module dru_tb;
 
     // from the first tck edge after trst_n
     tap_read_idcode("IDCODE from the first tck edge after trst_n");
+    bist_window_wanted = 1'b1;
     bist_expect_pass("all-macro BIST after reset");
 
     // instruction decode
