@@ -80,10 +80,13 @@ module dru_line_buffer #(
     end
   end
 
+  // constant part selects, one slot at a time
   always_ff @(posedge clk) begin
-    if (cls_valid) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        word[15*(slot*LANES+lane) +: 15] <= {cls_boundary[lane], cls_fail[lane] & ~cls_occl[lane], cls_fail[lane] & cls_occl[lane], cls_left[12*lane +: 12]};
+    for (int place = 0; place < BEATS_PER_WORD; place++) begin
+      if (cls_valid && slot == SLOT_BITS'(place)) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          word[15*(place*LANES+lane) +: 15] <= {cls_boundary[lane], cls_fail[lane] & ~cls_occl[lane], cls_fail[lane] & cls_occl[lane], cls_left[12*lane +: 12]};
+        end
       end
     end
   end
