@@ -186,8 +186,18 @@ module dru_line_buffer #(
   end
 
 `ifndef SYNTHESIS
+  // checks start once the domain has been through a reset, so that a
+  // random power-up state is not judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (checks_armed && !clear) begin
       assert (!(hold_valid & ~mid_grant[hold_macro]))
         else $error("line buffer: held write lost its second cycle");
       assert (!(hold_valid & write_pending & (hold_macro == write_macro)))

@@ -456,8 +456,18 @@ module dru_output #(
   assign idle = ~read_active & ~stage_valid[0] & ~stage_valid[1] & ~stage_valid[2] & ~stage_valid[3] & ~fetch_active & ~waiting & (request == '0) & (bank_count[0] == '0) & (bank_count[1] == '0) & (tag_valid[0] == '0) & (tag_valid[1] == '0);
 
 `ifndef SYNTHESIS
+  // checks start once the domain has been through a reset, so that a
+  // random power-up state is not judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!clear && stage_valid[DELAY-1]) begin
+    if (checks_armed && !clear && stage_valid[DELAY-1]) begin
       assert (window_short == '0)
         else $error("output: run record not fetched in time");
     end

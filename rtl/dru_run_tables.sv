@@ -164,8 +164,18 @@ module dru_run_tables #(
 `ifndef SYNTHESIS
   // the output's last read of a table comes before the next forward write
   // to it, so the two never meet
+  // checks start once the domain has been through a reset, so that a
+  // random power-up state is not judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (checks_armed && !clear) begin
       for (int m = 0; m < 6; m++) begin
         assert (!(high_request[m] & mid_request[m]))
           else $error("run tables: output read and forward write meet on macro %0d", m);

@@ -214,8 +214,18 @@ module dru_schedule
   end
 
 `ifndef SYNTHESIS
+  // checks start once the domain has been through a reset, so that a
+  // random power-up state is not judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (checks_armed && !clear) begin
       assert (!(accept & slot_valid[write_pointer]))
         else $error("schedule: no free line descriptor");
       assert (!(start & ~(slot_forward[start_pointer] & slot_swept[start_pointer])))

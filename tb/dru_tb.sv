@@ -96,6 +96,18 @@ module dru_tb;
     .paddr(paddr), .psel(psel), .penable(penable), .pwrite(pwrite), .pwdata(pwdata),
     .prdata(prdata), .pready(pready), .pslverr(pslverr));
 
+  // The APB domain runs on a clock derived from pclk inside the design, so
+  // its outputs are read as they stand before each rising edge, not at it.
+  logic [31:0] prdata_sampled;
+  logic pready_sampled;
+  logic pslverr_sampled;
+
+  always @(negedge pclk) begin
+    prdata_sampled <= prdata;
+    pready_sampled <= pready;
+    pslverr_sampled <= pslverr;
+  end
+
   // clocks
   real clk_period_ns = 0.889;
   real clk_high_ns = 0.444;
@@ -317,21 +329,127 @@ module dru_tb;
     end
   end
 
-  // apb master; the first accesses after presetn wait for the domain's reset pipeline
-  bit apb_lock = 1'b0;
+  // Tasks are inlined at every call when the bench is verilated, so the bus drivers and
+  // the longer procedures run in processes of their own. A caller queues a request and
+  // waits for its reply, which takes no simulated time.
+
+  // A procedure starts a delta after its call, when a clock edge of the same instant
+  // may have passed, so its first bus request uses the clock levels seen at the call.
+  bit procedure_running = 1'b0;
+  realtime procedure_called_at = -1.0;
+  logic procedure_pclk = 1'b0;
+  logic procedure_tck = 1'b0;
+
+  function automatic logic pclk_at_call();
+    return (procedure_running && $realtime == procedure_called_at) ? procedure_pclk : pclk;
+  endfunction
+
+  function automatic logic tck_at_call();
+    return (procedure_running && $realtime == procedure_called_at) ? procedure_tck : tck;
+  endfunction
+
+  // apb master
   realtime apb_ready_at = 0.0;
 
-  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output logic error, output int waits,
-                            output bit completed);
-    while (apb_lock) @(posedge pclk);
-    apb_lock = 1'b1;
-    if ($realtime < apb_ready_at) #(apb_ready_at - $realtime);
+  typedef enum int {
+    APB_READ, APB_WRITE, APB_WRITE_REFUSED, APB_READ_REFUSED, APB_EXPECT, APB_POLL, APB_COMMIT,
+    APB_PRESETN_ACCESS
+  } apb_kind_t;
+
+  typedef struct {
+    apb_kind_t kind;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    real timeout_ns;
+    string what;
+    realtime queued_at;
+    logic pclk_at_queue;
+  } apb_request_t;
+
+  typedef struct {
+    logic [31:0] data;
+    bit completed;
+    realtime done_time;
+  } apb_reply_t;
+
+  apb_request_t apb_requests[$];
+  apb_reply_t apb_replies[int];
+  int apb_issued = 0;
+  int apb_served = 0;
+  event apb_answered;
+
+  task automatic apb_call(input apb_kind_t kind, input logic [11:0] address, input logic [31:0] data,
+                          input logic [31:0] mask, input real timeout_ns, input string what,
+                          output apb_reply_t reply);
+    int ticket;
+    ticket = apb_issued;
+    apb_requests.push_back('{kind, address, data, mask, timeout_ns, what, $realtime, pclk_at_call()});
+    apb_issued++;
+    while (apb_served <= ticket) @(apb_answered);
+    reply = apb_replies[ticket];
+    apb_replies.delete(ticket);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    apb_reply_t reply;
+    apb_call(APB_READ, address, '0, '0, 0.0, "", reply);
+    data = reply.data;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    apb_reply_t reply;
+    apb_call(APB_WRITE, address, data, '0, 0.0, "", reply);
+  endtask
+
+  task automatic apb_write_refused(input logic [11:0] address, input logic [31:0] data, input string why);
+    apb_reply_t reply;
+    apb_call(APB_WRITE_REFUSED, address, data, '0, 0.0, why, reply);
+  endtask
+
+  task automatic apb_read_refused(input logic [11:0] address);
+    apb_reply_t reply;
+    apb_call(APB_READ_REFUSED, address, '0, '0, 0.0, "", reply);
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    apb_reply_t reply;
+    apb_call(APB_EXPECT, address, expected, '0, 0.0, what, reply);
+  endtask
+
+  // polls until (register & mask) == value
+  task automatic apb_poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                          input real timeout_ns, input string what, output logic [31:0] data);
+    apb_reply_t reply;
+    apb_call(APB_POLL, address, value, mask, timeout_ns, what, reply);
+    data = reply.data;
+  endtask
+
+  task automatic wait_not_busy(input string what);
+    logic [31:0] data;
+    apb_poll(REG_CONTROL, CONTROL_BUSY, 32'd0, 2000.0, {what, ": CONTROL.BUSY"}, data);
+  endtask
+
+  // commit written on CONTROL with its access phase ending at done_time
+  task automatic commit_at(output realtime done_time, output bit completed);
+    apb_reply_t reply;
+    apb_call(APB_COMMIT, REG_CONTROL, CONTROL_COMMIT, '0, 0.0, "", reply);
+    done_time = reply.done_time;
+    completed = reply.completed;
+  endtask
+
+  // bus side of the apb master
+  task automatic apb_access(input bit at_edge, input logic write, input logic [11:0] address,
+                            input logic [31:0] data, output logic [31:0] read_data, output logic error,
+                            output int waits, output bit completed);
+    if (!at_edge) begin
+      if ($realtime < apb_ready_at) #(apb_ready_at - $realtime);
+      @(posedge pclk);
+    end
     completed = 1'b0;
     waits = 0;
     read_data = 'x;
     error = 1'bx;
-    @(posedge pclk);
     psel <= 1'b1;
     penable <= 1'b0;
     pwrite <= write;
@@ -342,10 +460,10 @@ module dru_tb;
     forever begin
       @(posedge pclk);
       if (presetn !== 1'b1) break;
-      if (pready === 1'b1) begin
+      if (pready_sampled === 1'b1) begin
         completed = 1'b1;
-        read_data = prdata;
-        error = pslverr;
+        read_data = prdata_sampled;
+        error = pslverr_sampled;
         break;
       end
       waits++;
@@ -354,79 +472,320 @@ module dru_tb;
     psel <= 1'b0;
     penable <= 1'b0;
     pwrite <= 1'b0;
-    apb_lock = 1'b0;
   endtask
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+  task automatic apb_checked_read(input bit at_edge, input logic [11:0] address, output logic [31:0] data);
     logic error;
     int waits;
     bit completed;
-    apb_access(1'b0, address, '0, data, error, waits, completed);
+    apb_access(at_edge, 1'b0, address, '0, data, error, waits, completed);
     if (!completed) fail($sformatf("APB read of 0x%03h did not complete", address));
     else if (waits != 0) fail($sformatf("APB read of 0x%03h took %0d wait states", address, waits));
     else if (error !== 1'b0) fail($sformatf("APB read of 0x%03h: unexpected PSLVERR", address));
   endtask
 
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+  task automatic apb_serve(input apb_request_t request, output apb_reply_t reply);
     logic [31:0] read_data;
     logic error;
     int waits;
     bit completed;
-    apb_access(1'b1, address, data, read_data, error, waits, completed);
-    if (!completed) fail($sformatf("APB write of 0x%03h did not complete", address));
-    else if (waits != 0) fail($sformatf("APB write of 0x%03h took %0d wait states", address, waits));
-    else if (error !== 1'b0) fail($sformatf("APB write of 0x%0h to 0x%03h: unexpected PSLVERR", data, address));
-  endtask
-
-  task automatic apb_write_refused(input logic [11:0] address, input logic [31:0] data, input string why);
-    logic [31:0] read_data;
-    logic error;
-    int waits;
-    bit completed;
-    apb_access(1'b1, address, data, read_data, error, waits, completed);
-    if (!completed || waits != 0 || error !== 1'b1)
-      fail($sformatf("APB write of 0x%0h to 0x%03h (%s): expected PSLVERR, got completed=%0b waits=%0d pslverr=%b",
-                     data, address, why, completed, waits, error));
-  endtask
-
-  task automatic apb_read_refused(input logic [11:0] address);
-    logic [31:0] read_data;
-    logic error;
-    int waits;
-    bit completed;
-    apb_access(1'b0, address, '0, read_data, error, waits, completed);
-    if (!completed || waits != 0 || error !== 1'b1 || read_data !== 32'd0)
-      fail($sformatf("APB read of unmapped 0x%03h: expected PSLVERR and 0, got completed=%0b pslverr=%b data=0x%0h",
-                     address, completed, error, read_data));
-  endtask
-
-  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
-    logic [31:0] data;
-    apb_read(address, data);
-    if (data !== expected)
-      fail($sformatf("%s: register 0x%03h expected 0x%0h, got 0x%0h", what, address, expected, data));
-  endtask
-
-  // polls until (register & mask) == value
-  task automatic apb_poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
-                          input real timeout_ns, input string what, output logic [31:0] data);
     realtime limit;
-    limit = $realtime + timeout_ns;
-    forever begin
-      apb_read(address, data);
-      if ((data & mask) === value) break;
-      if ($realtime > limit) begin
-        fail($sformatf("%s: register 0x%03h stayed 0x%0h (waited for 0x%0h under mask 0x%0h)",
-                       what, address, data, value, mask));
-        break;
+    bit at_edge;
+    reply.data = 'x;
+    reply.completed = 1'b0;
+    reply.done_time = 0.0;
+    case (request.kind)
+      APB_READ: apb_checked_read(1'b1, request.address, reply.data);
+      APB_WRITE: begin
+        apb_access(1'b1, 1'b1, request.address, request.data, read_data, error, waits, completed);
+        if (!completed) fail($sformatf("APB write of 0x%03h did not complete", request.address));
+        else if (waits != 0) fail($sformatf("APB write of 0x%03h took %0d wait states", request.address, waits));
+        else if (error !== 1'b0)
+          fail($sformatf("APB write of 0x%0h to 0x%03h: unexpected PSLVERR", request.data, request.address));
       end
+      APB_WRITE_REFUSED: begin
+        apb_access(1'b1, 1'b1, request.address, request.data, read_data, error, waits, completed);
+        if (!completed || waits != 0 || error !== 1'b1)
+          fail($sformatf("APB write of 0x%0h to 0x%03h (%s): expected PSLVERR, got completed=%0b waits=%0d pslverr=%b",
+                         request.data, request.address, request.what, completed, waits, error));
+      end
+      APB_READ_REFUSED: begin
+        apb_access(1'b1, 1'b0, request.address, '0, read_data, error, waits, completed);
+        if (!completed || waits != 0 || error !== 1'b1 || read_data !== 32'd0)
+          fail($sformatf("APB read of unmapped 0x%03h: expected PSLVERR and 0, got completed=%0b pslverr=%b data=0x%0h",
+                         request.address, completed, error, read_data));
+      end
+      APB_EXPECT: begin
+        apb_checked_read(1'b1, request.address, reply.data);
+        if (reply.data !== request.data)
+          fail($sformatf("%s: register 0x%03h expected 0x%0h, got 0x%0h", request.what, request.address,
+                         request.data, reply.data));
+      end
+      APB_POLL: begin
+        limit = $realtime + request.timeout_ns;
+        at_edge = 1'b1;
+        forever begin
+          apb_checked_read(at_edge, request.address, reply.data);
+          at_edge = 1'b0;
+          if ((reply.data & request.mask) === request.data) break;
+          if ($realtime > limit) begin
+            fail($sformatf("%s: register 0x%03h stayed 0x%0h (waited for 0x%0h under mask 0x%0h)",
+                           request.what, request.address, reply.data, request.data, request.mask));
+            break;
+          end
+        end
+      end
+      APB_COMMIT: begin
+        reply.done_time = $realtime + 2.0 * PCLK_PERIOD_NS;
+        psel <= 1'b1;
+        penable <= 1'b0;
+        pwrite <= 1'b1;
+        paddr <= request.address;
+        pwdata <= request.data;
+        @(posedge pclk);
+        penable <= 1'b1;
+        @(posedge pclk);
+        reply.completed = pready_sampled === 1'b1 && pslverr_sampled === 1'b0;
+        psel <= 1'b0;
+        penable <= 1'b0;
+        pwrite <= 1'b0;
+      end
+      APB_PRESETN_ACCESS: apb_presetn_access();
+      default: fail($sformatf("unknown APB request %0d", request.kind));
+    endcase
+  endtask
+
+  // A request starts at the first pclk edge after it was queued. One queued at the
+  // instant of an edge takes that edge only if pclk had not yet risen, as a direct call
+  // would. After presetn the domain's reset pipeline must let go first.
+  function automatic bit apb_request_due();
+    if (apb_served == apb_issued) return 1'b0;
+    if (apb_requests[0].queued_at == $realtime && apb_requests[0].pclk_at_queue !== 1'b0) return 1'b0;
+    if (apb_requests[0].kind == APB_COMMIT || apb_requests[0].kind == APB_PRESETN_ACCESS) return 1'b1;
+    return $realtime > apb_ready_at;
+  endfunction
+
+  always begin : apb_service
+    apb_request_t request;
+    apb_reply_t reply;
+    @(posedge pclk);
+    if (apb_request_due()) begin
+      request = apb_requests.pop_front();
+      apb_serve(request, reply);
+      apb_replies[apb_served] = reply;
+      apb_served++;
+      -> apb_answered;
+    end
+  end
+
+  // presetn asserted one pclk edge after the request, with an access held through the reset
+  task automatic apb_presetn_access();
+    realtime asserted;
+    int waits;
+    #1.0;
+    presetn = 1'b0;
+    asserted = $realtime;
+
+    // an access presented in reset sees pready, pslverr and prdata low once the reset pipeline has asserted
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = REG_ID;
+    repeat (3) @(posedge pclk);
+    penable <= 1'b1;
+    repeat (37) begin
+      @(posedge pclk);
+      if (pready_sampled !== 1'b0 || pslverr_sampled !== 1'b0 || prdata_sampled !== 32'd0)
+        fail($sformatf("presetn low: pready=%b pslverr=%b prdata=0x%0h", pready_sampled, pslverr_sampled, prdata_sampled));
+      penable <= 1'b1;
+    end
+    psel <= 1'b0;
+    penable <= 1'b0;
+    #(asserted + RESET_NS - $realtime);
+
+    // read of ID in the first cycle after release
+    presetn = 1'b1;
+    psel = 1'b1;
+    penable = 1'b0;
+    paddr = REG_ID;
+    @(posedge pclk);
+    penable <= 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (pready_sampled === 1'b1 || waits == 8) break;
+      if (pslverr_sampled !== 1'b0 || prdata_sampled !== 32'd0)
+        fail($sformatf("first access after presetn, wait state %0d: pslverr=%b prdata=0x%0h", waits, pslverr_sampled, prdata_sampled));
+      waits++;
+    end
+    if (pready_sampled !== 1'b1 || pslverr_sampled !== 1'b0 || prdata_sampled !== ID_VALUE || waits > 4)
+      fail($sformatf("first access after presetn: %0d wait states, pready=%b pslverr=%b prdata=0x%0h",
+                     waits, pready_sampled, pslverr_sampled, prdata_sampled));
+    psel <= 1'b0;
+    penable <= 1'b0;
+  endtask
+
+  // tap driver: steps start in the low phase of tck; tdo is sampled at the rising edge
+  realtime tap_aligned_at = -1.0;
+  bit tap_in_reset = 1'b0;
+
+  task automatic tap_align();
+    if ($realtime != tap_aligned_at) begin
+      @(negedge tck);
+      tap_aligned_at = $realtime;
     end
   endtask
 
-  task automatic wait_not_busy(input string what);
-    logic [31:0] data;
-    apb_poll(REG_CONTROL, CONTROL_BUSY, 32'd0, 2000.0, {what, ": CONTROL.BUSY"}, data);
+  typedef enum int {TAP_IR, TAP_DR, TAP_QUIET_STEP} tap_kind_t;
+
+  typedef struct {
+    tap_kind_t kind;
+    int length;
+    logic [63:0] data;
+    realtime queued_at;
+    logic tck_at_queue;
+    bit aligned;
+  } tap_request_t;
+
+  tap_request_t tap_requests[$];
+  logic [63:0] tap_replies[int];
+  int tap_issued = 0;
+  int tap_served = 0;
+  event tap_requested;
+  event tap_answered;
+
+  task automatic tap_call(input tap_kind_t kind, input int length, input logic [63:0] data,
+                          output logic [63:0] reply);
+    int ticket;
+    ticket = tap_issued;
+    tap_requests.push_back('{kind, length, data, $realtime, tck_at_call(), $realtime == tap_aligned_at});
+    tap_issued++;
+    -> tap_requested;
+    while (tap_served <= ticket) @(tap_answered);
+    reply = tap_replies[ticket];
+    tap_replies.delete(ticket);
   endtask
+
+  task automatic tap_ir(input logic [3:0] instruction);
+    logic [63:0] reply;
+    tap_call(TAP_IR, 4, {60'd0, instruction}, reply);
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    tap_call(TAP_DR, length, data_in, data_out);
+  endtask
+
+  task automatic tap_quiet_step(input logic tms_value);
+    logic [63:0] reply;
+    tap_call(TAP_QUIET_STEP, 1, {63'd0, tms_value}, reply);
+  endtask
+
+  // bus side of the tap driver
+  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+    @(negedge tck);
+    tap_aligned_at = $realtime;
+  endtask
+
+  task automatic tap_checked_step(input logic tms_value);
+    logic value;
+    tap_step(tms_value, 1'b0, value);
+    if (value !== 1'b0) fail("tdo is not 0 outside the shift states");
+  endtask
+
+  // scans start in Run-Test/Idle; after trst_n the first step leaves Test-Logic-Reset
+  task automatic tap_idle();
+    tap_align();
+    if (tap_in_reset) begin
+      tap_in_reset = 1'b0;
+      tap_checked_step(1'b0);
+    end
+  endtask
+
+  task automatic tap_ir_scan(input logic [3:0] instruction);
+    logic [3:0] captured;
+    logic value;
+    tap_idle();
+    tap_checked_step(1'b1);
+    tap_checked_step(1'b1);
+    tap_checked_step(1'b0);
+    tap_checked_step(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, instruction[i], value);
+      captured[i] = value;
+    end
+    tap_checked_step(1'b1);
+    tap_checked_step(1'b0);
+    if (captured !== IR_CAPTURE)
+      fail($sformatf("TAP IR capture expected %b, got %b", IR_CAPTURE, captured));
+  endtask
+
+  // the update edge is the rising edge that ends the step after the last shift
+  task automatic tap_dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic value;
+    tap_idle();
+    tap_checked_step(1'b1);
+    tap_checked_step(1'b0);
+    tap_checked_step(1'b0);
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], value);
+      data_out[i] = value;
+    end
+    tap_checked_step(1'b1);
+    tap_checked_step(1'b0);
+  endtask
+
+  // A scan starts at once where the last step left tck aligned, else at the next falling
+  // edge of tck, with the apb master's rule for a request at the instant of an edge.
+  logic tck_before = 1'b0;
+  bit tck_fell = 1'b0;
+
+  function automatic bit tap_request_due();
+    if (tap_served == tap_issued) return 1'b0;
+    if (tap_requests[0].kind == TAP_QUIET_STEP || tap_requests[0].aligned) return 1'b1;
+    return tck_fell && (tap_requests[0].queued_at != $realtime || tap_requests[0].tck_at_queue === 1'b1);
+  endfunction
+
+  always begin : tap_service
+    tap_request_t request;
+    logic [63:0] reply;
+    tck_before = tck;
+    @(tck or tap_requested);
+    tck_fell = tck_before === 1'b1 && tck === 1'b0;
+    if (tap_request_due()) begin
+      if (tck_fell) tap_aligned_at = $realtime;
+      request = tap_requests.pop_front();
+      reply = '0;
+      case (request.kind)
+        TAP_IR: tap_ir_scan(request.data[3:0]);
+        TAP_DR: tap_dr_scan(request.length, request.data, reply);
+        TAP_QUIET_STEP: tap_checked_step(request.data[0]);
+        default: fail($sformatf("unknown TAP request %0d", request.kind));
+      endcase
+      tap_replies[tap_served] = reply;
+      tap_served++;
+      -> tap_answered;
+    end
+  end
+
+  // time from an aligned start to the update edge of an n-bit DR scan
+  function automatic real tap_dr_update_delay(input int length);
+    return TCK_PERIOD_NS / 2.0 + TCK_PERIOD_NS * (3 + length);
+  endfunction
+
+  typedef struct packed {
+    logic [11:0] count;
+    logic [2:0] element;
+    logic [7:0] address;
+    logic [3:0] macro;
+    logic fail;
+    logic done;
+    logic busy;
+  } bist_status_t;
 
   // configuration: shadows, commit with status clear, wait until applied
   logic [15:0] active_line_time = 16'hFFFF;
@@ -438,29 +797,9 @@ module dru_tb;
     wait_input_drained();
   endtask
 
-  task automatic apply_config(input logic [15:0] line_time, input logic [11:0] tolerance,
-                              input logic [3:0] island, input string what);
-    logic [31:0] data;
-    logic [31:0] old_line_time;
-    wait_not_busy(what);
-    apb_read(REG_ACTIVE_LINE_TIME, old_line_time);
-    apb_write(REG_LINE_TIME, {16'd0, line_time});
-    apb_write(REG_TOLERANCE, {20'd0, tolerance});
-    apb_write(REG_ISLAND_WIDTH, {28'd0, island});
-    apb_write(REG_CONTROL, CONTROL_COMMIT | CONTROL_CLEAR);
-    wait_not_busy(what);
-    #200.0;
-    apb_read(REG_ACTIVE_LINE_TIME, data);
-    if (old_line_time[15:0] != line_time && data[15:0] != line_time) begin
-      apb_poll(REG_STATUS, 32'h17F, STATUS_PENDING, 1000.0, {what, ": STATUS with a new LINE_TIME pending"}, data);
-      drive_frame_start();
-      apb_poll(REG_ACTIVE_LINE_TIME, 32'hFFFF_FFFF, {16'd0, line_time}, 5000.0, {what, ": ACTIVE_LINE_TIME"}, data);
-      apb_poll(REG_STATUS, 32'h17F, {25'd0, STATUS_DROPPED}, 2000.0, {what, ": STATUS after the drain"}, data);
-      apb_write(REG_CONTROL, CONTROL_CLEAR);
-      wait_not_busy(what);
-    end
-    apb_poll(REG_STATUS, 32'h07F, 32'd0, 2000.0, {what, ": STATUS after clear"}, data);
-    active_line_time = line_time;
+  task automatic wait_input_drained();
+    while (input_queue.size() != 0) @(posedge clk);
+    @(posedge clk);
   endtask
 
   // case files
@@ -485,7 +824,154 @@ module dru_tb;
     return 1'b1;
   endfunction
 
+  // longer procedures, each run by the procedure service
+  typedef enum int {
+    DO_APPLY_CONFIG, DO_LOAD_CASE, DO_START_CASE, DO_FINISH_CASE, DO_CHECK_CASE_STATUS, DO_RUN_CASE,
+    DO_READ_IDCODE, DO_BIST_READ_STATUS, DO_BIST_START, DO_TEST_SETUP_SCAN, DO_BIST_WAIT_DONE,
+    DO_BIST_RUN, DO_BIST_EXPECT_PASS, DO_CHECK_APB_RESET_VALUES, DO_CHECK_TAP_RESET_VALUES, DO_TEST_BYPASS
+  } procedure_kind_t;
+
+  typedef struct {
+    procedure_kind_t kind;
+    logic [63:0] value;
+    string text;
+    realtime called_at;
+    logic pclk_at_call;
+    logic tck_at_call;
+  } procedure_request_t;
+
+  procedure_request_t procedure_requests[$];
+  logic [63:0] procedure_replies[int];
+  int procedure_issued = 0;
+  int procedure_served = 0;
+  event procedure_requested;
+  event procedure_answered;
+
+  task automatic procedure_call(input procedure_kind_t kind, input logic [63:0] value, input string text,
+                                output logic [63:0] reply);
+    int ticket;
+    ticket = procedure_issued;
+    procedure_requests.push_back('{kind, value, text, $realtime, pclk, tck});
+    procedure_issued++;
+    -> procedure_requested;
+    while (procedure_served <= ticket) @(procedure_answered);
+    reply = procedure_replies[ticket];
+    procedure_replies.delete(ticket);
+  endtask
+
+  task automatic apply_config(input logic [15:0] line_time, input logic [11:0] tolerance,
+                              input logic [3:0] island, input string what);
+    logic [63:0] reply;
+    procedure_call(DO_APPLY_CONFIG, {32'd0, line_time, tolerance, island}, what, reply);
+  endtask
+
   task automatic load_case(input string name);
+    logic [63:0] reply;
+    procedure_call(DO_LOAD_CASE, '0, name, reply);
+  endtask
+
+  task automatic start_case(output longint start);
+    logic [63:0] reply;
+    procedure_call(DO_START_CASE, '0, "", reply);
+    start = reply;
+  endtask
+
+  task automatic finish_case(input longint start);
+    logic [63:0] reply;
+    procedure_call(DO_FINISH_CASE, start, "", reply);
+  endtask
+
+  task automatic check_case_status();
+    logic [63:0] reply;
+    procedure_call(DO_CHECK_CASE_STATUS, '0, "", reply);
+  endtask
+
+  task automatic run_case(input string name);
+    logic [63:0] reply;
+    procedure_call(DO_RUN_CASE, '0, name, reply);
+  endtask
+
+  task automatic tap_read_idcode(input string what);
+    logic [63:0] reply;
+    procedure_call(DO_READ_IDCODE, '0, what, reply);
+  endtask
+
+  task automatic bist_read_status(output bist_status_t status);
+    logic [63:0] reply;
+    procedure_call(DO_BIST_READ_STATUS, '0, "", reply);
+    status = reply[BIST_STATUS_BITS-1:0];
+  endtask
+
+  task automatic bist_start();
+    logic [63:0] reply;
+    procedure_call(DO_BIST_START, '0, "", reply);
+  endtask
+
+  task automatic test_setup_scan(input logic [9:0] mask, output logic [9:0] previous);
+    logic [63:0] reply;
+    procedure_call(DO_TEST_SETUP_SCAN, {54'd0, mask}, "", reply);
+    previous = reply[9:0];
+  endtask
+
+  task automatic bist_wait_done(input string what, output bist_status_t status);
+    logic [63:0] reply;
+    procedure_call(DO_BIST_WAIT_DONE, '0, what, reply);
+    status = reply[BIST_STATUS_BITS-1:0];
+  endtask
+
+  task automatic bist_run(input string what, output bist_status_t status);
+    logic [63:0] reply;
+    procedure_call(DO_BIST_RUN, '0, what, reply);
+    status = reply[BIST_STATUS_BITS-1:0];
+  endtask
+
+  task automatic bist_expect_pass(input string what);
+    logic [63:0] reply;
+    procedure_call(DO_BIST_EXPECT_PASS, '0, what, reply);
+  endtask
+
+  task automatic check_apb_reset_values(input string what);
+    logic [63:0] reply;
+    procedure_call(DO_CHECK_APB_RESET_VALUES, '0, what, reply);
+  endtask
+
+  task automatic check_tap_reset_values(input string what);
+    logic [63:0] reply;
+    procedure_call(DO_CHECK_TAP_RESET_VALUES, '0, what, reply);
+  endtask
+
+  task automatic test_bypass(input logic [3:0] instruction);
+    logic [63:0] reply;
+    procedure_call(DO_TEST_BYPASS, {60'd0, instruction}, "", reply);
+  endtask
+
+  // procedure bodies, called only from the procedure service
+  task automatic apply_config_steps(input logic [15:0] line_time, input logic [11:0] tolerance,
+                                    input logic [3:0] island, input string what);
+    logic [31:0] data;
+    logic [31:0] old_line_time;
+    wait_not_busy(what);
+    apb_read(REG_ACTIVE_LINE_TIME, old_line_time);
+    apb_write(REG_LINE_TIME, {16'd0, line_time});
+    apb_write(REG_TOLERANCE, {20'd0, tolerance});
+    apb_write(REG_ISLAND_WIDTH, {28'd0, island});
+    apb_write(REG_CONTROL, CONTROL_COMMIT | CONTROL_CLEAR);
+    wait_not_busy(what);
+    #200.0;
+    apb_read(REG_ACTIVE_LINE_TIME, data);
+    if (old_line_time[15:0] != line_time && data[15:0] != line_time) begin
+      apb_poll(REG_STATUS, 32'h17F, STATUS_PENDING, 1000.0, {what, ": STATUS with a new LINE_TIME pending"}, data);
+      drive_frame_start();
+      apb_poll(REG_ACTIVE_LINE_TIME, 32'hFFFF_FFFF, {16'd0, line_time}, 5000.0, {what, ": ACTIVE_LINE_TIME"}, data);
+      apb_poll(REG_STATUS, 32'h17F, {25'd0, STATUS_DROPPED}, 2000.0, {what, ": STATUS after the drain"}, data);
+      apb_write(REG_CONTROL, CONTROL_CLEAR);
+      wait_not_busy(what);
+    end
+    apb_poll(REG_STATUS, 32'h07F, 32'd0, 2000.0, {what, ": STATUS after clear"}, data);
+    active_line_time = line_time;
+  endtask
+
+  task automatic load_case_steps(input string name);
     string folder;
     folder = {cases_dir, "/", name};
     foreach (case_config[i]) case_config[i] = '1;
@@ -530,7 +1016,7 @@ module dru_tb;
   endtask
 
   // start of the loaded case's stream, respecting the line spacing from earlier traffic
-  task automatic start_case(output longint start);
+  task automatic start_case_steps(output longint start);
     longint spacing;
     longint earliest;
     spacing = (case_line_time > active_line_time) ? case_line_time : active_line_time;
@@ -573,7 +1059,7 @@ module dru_tb;
     endcase
   endtask
 
-  task automatic finish_case(input longint start);
+  task automatic finish_case_steps(input longint start);
     wait_edge(start + case_last + 1);
     if (expect_queue.size() != 0) begin
       fail($sformatf("case %s: %0d expected beats never checked", case_name, expect_queue.size()));
@@ -585,7 +1071,7 @@ module dru_tb;
     end
   endtask
 
-  task automatic check_case_status();
+  task automatic check_case_status_steps();
     logic [31:0] status;
     logic [31:0] overflow;
     #300.0;
@@ -600,15 +1086,172 @@ module dru_tb;
                      case_name, case_config[5][15:0], overflow[15:0]));
   endtask
 
-  task automatic run_case(input string name);
+  task automatic run_case_steps(input string name);
     longint start;
-    load_case(name);
-    apply_config(case_line_time, case_tolerance, case_island, {"setup of ", name});
-    start_case(start);
-    finish_case(start);
-    check_case_status();
+    load_case_steps(name);
+    apply_config_steps(case_line_time, case_tolerance, case_island, {"setup of ", name});
+    start_case_steps(start);
+    finish_case_steps(start);
+    check_case_status_steps();
     $display("case %s done at %0.1f ns, %0d errors so far", name, $realtime, error_count);
   endtask
+
+  task automatic tap_read_idcode_steps(input string what);
+    logic [63:0] data;
+    tap_dr(32, 64'd0, data);
+    if (data[31:0] !== IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE expected 0x%08h, got 0x%08h", what, IDCODE_VALUE, data[31:0]));
+  endtask
+
+  task automatic bist_read_status_steps(output bist_status_t status);
+    logic [63:0] data;
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(BIST_STATUS_BITS, 64'd0, data);
+    status = data[BIST_STATUS_BITS-1:0];
+  endtask
+
+  // the all-macro load for power: a window well inside the first run
+  bit bist_window_wanted = 1'b0;
+
+  task automatic bist_start_steps();
+    logic [63:0] data;
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 64'd1, data);
+    if (data[0] !== 1'b0) fail("BIST_CTRL capture is not 0");
+    if (bist_window_wanted) begin
+      $display("FIGURE bist_start_ns %0.1f", $realtime + 100.0);
+      $display("FIGURE bist_end_ns %0.1f", $realtime + 2100.0);
+      bist_window_wanted = 1'b0;
+    end
+  endtask
+
+  task automatic test_setup_scan_steps(input logic [9:0] mask, output logic [9:0] previous);
+    logic [63:0] data;
+    tap_ir(IR_TEST_SETUP);
+    tap_dr(TEST_SETUP_BITS, {54'd0, mask}, data);
+    previous = data[9:0];
+  endtask
+
+  // polls BIST_STATUS (IR already loaded) until DONE
+  task automatic bist_wait_done_steps(input string what, output bist_status_t status);
+    logic [63:0] data;
+    int polls;
+    polls = 0;
+    forever begin
+      tap_dr(BIST_STATUS_BITS, 64'd0, data);
+      status = data[BIST_STATUS_BITS-1:0];
+      if (status.busy === 1'b1 && status[29:2] !== '0)
+        fail($sformatf("%s: BIST_STATUS fields not 0 while BUSY: 0x%08h", what, status));
+      if (status.busy === 1'b0 && status.done === 1'b1) break;
+      polls++;
+      if (polls > 40) begin
+        fail($sformatf("%s: BIST did not finish, status 0x%08h", what, status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic bist_run_steps(input string what, output bist_status_t status);
+    bist_status_t first;
+    logic [63:0] data;
+    bist_start_steps();
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(BIST_STATUS_BITS, 64'd0, data);
+    first = data[BIST_STATUS_BITS-1:0];
+    if (first.busy !== 1'b1 || first.done !== 1'b0 || first[29:2] !== '0)
+      fail($sformatf("%s: BIST_STATUS right after start expected BUSY alone, got 0x%08h", what, first));
+    bist_wait_done_steps(what, status);
+  endtask
+
+  task automatic bist_expect_pass_steps(input string what);
+    bist_status_t status;
+    bist_run_steps(what, status);
+    if (status.done !== 1'b1 || status.fail !== 1'b0 || status.count !== 12'd0)
+      fail($sformatf("%s: BIST expected pass, status 0x%08h", what, status));
+  endtask
+
+  task automatic check_apb_reset_values_steps(input string what);
+    logic [31:0] data;
+    apb_expect(REG_ID, ID_VALUE, what);
+    apb_expect(REG_CONTROL, 32'd0, what);
+    apb_expect(REG_LINE_TIME, 32'h0000_FFFF, what);
+    apb_expect(REG_TOLERANCE, 32'h0000_0010, what);
+    apb_expect(REG_ISLAND_WIDTH, 32'h0000_0004, what);
+    apb_poll(REG_ACTIVE_LINE_TIME, 32'hFFFF_FFFF, 32'h0000_FFFF, 1000.0, {what, ": ACTIVE_LINE_TIME"}, data);
+    apb_expect(REG_STATUS, 32'd0, what);
+    apb_expect(REG_OVERFLOW_COUNT, 32'd0, what);
+  endtask
+
+  task automatic check_tap_reset_values_steps(input string what);
+    logic [9:0] mask;
+    bist_status_t status;
+    tap_read_idcode_steps(what);
+    test_setup_scan_steps(10'h3FF, mask);
+    expect_equal({what, ": TEST_SETUP"}, mask, 10'h3FF);
+    bist_read_status_steps(status);
+    expect_equal({what, ": BIST_STATUS"}, status, 30'd0);
+  endtask
+
+  task automatic test_bypass_steps(input logic [3:0] instruction);
+    logic [63:0] data;
+    tap_ir(instruction);
+    tap_dr(9, 64'h0B5, data);
+    if (data[8:0] !== {8'hB5, 1'b0})
+      fail($sformatf("instruction %b: bypass expected 0x%03h out, got 0x%03h", instruction, {8'hB5, 1'b0}, data[8:0]));
+  endtask
+
+  initial forever begin : procedure_service
+    procedure_request_t request;
+    logic [63:0] reply;
+    longint start;
+    logic [9:0] previous;
+    bist_status_t status;
+    while (procedure_served == procedure_issued) @(procedure_requested);
+    request = procedure_requests.pop_front();
+    procedure_running = 1'b1;
+    procedure_called_at = request.called_at;
+    procedure_pclk = request.pclk_at_call;
+    procedure_tck = request.tck_at_call;
+    reply = '0;
+    case (request.kind)
+      DO_APPLY_CONFIG: apply_config_steps(request.value[31:16], request.value[15:4], request.value[3:0], request.text);
+      DO_LOAD_CASE: load_case_steps(request.text);
+      DO_START_CASE: begin
+        start_case_steps(start);
+        reply = start;
+      end
+      DO_FINISH_CASE: finish_case_steps(request.value);
+      DO_CHECK_CASE_STATUS: check_case_status_steps();
+      DO_RUN_CASE: run_case_steps(request.text);
+      DO_READ_IDCODE: tap_read_idcode_steps(request.text);
+      DO_BIST_READ_STATUS: begin
+        bist_read_status_steps(status);
+        reply = {34'd0, status};
+      end
+      DO_BIST_START: bist_start_steps();
+      DO_TEST_SETUP_SCAN: begin
+        test_setup_scan_steps(request.value[9:0], previous);
+        reply = {54'd0, previous};
+      end
+      DO_BIST_WAIT_DONE: begin
+        bist_wait_done_steps(request.text, status);
+        reply = {34'd0, status};
+      end
+      DO_BIST_RUN: begin
+        bist_run_steps(request.text, status);
+        reply = {34'd0, status};
+      end
+      DO_BIST_EXPECT_PASS: bist_expect_pass_steps(request.text);
+      DO_CHECK_APB_RESET_VALUES: check_apb_reset_values_steps(request.text);
+      DO_CHECK_TAP_RESET_VALUES: check_tap_reset_values_steps(request.text);
+      DO_TEST_BYPASS: test_bypass_steps(request.value[3:0]);
+      default: fail($sformatf("unknown procedure %0d", request.kind));
+    endcase
+    procedure_running = 1'b0;
+    procedure_replies[procedure_served] = reply;
+    procedure_served++;
+    -> procedure_answered;
+  end
 
   // middle beat of the first output line, as a case cycle
   function automatic longint first_line_middle();
@@ -664,169 +1307,6 @@ module dru_tb;
       void'(input_queue.pop_back());
   endtask
 
-  task automatic wait_input_drained();
-    while (input_queue.size() != 0) @(posedge clk);
-    @(posedge clk);
-  endtask
-
-  // tap driver: steps start in the low phase of tck; tdo is sampled at the rising edge
-  realtime tap_aligned_at = -1.0;
-  bit tap_in_reset = 1'b0;
-
-  task automatic tap_align();
-    if ($realtime != tap_aligned_at) begin
-      @(negedge tck);
-      tap_aligned_at = $realtime;
-    end
-  endtask
-
-  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
-    @(negedge tck);
-    tap_aligned_at = $realtime;
-  endtask
-
-  task automatic tap_quiet_step(input logic tms_value);
-    logic value;
-    tap_step(tms_value, 1'b0, value);
-    if (value !== 1'b0) fail("tdo is not 0 outside the shift states");
-  endtask
-
-  // scans start in Run-Test/Idle; after trst_n the first step leaves Test-Logic-Reset
-  task automatic tap_idle();
-    tap_align();
-    if (tap_in_reset) begin
-      tap_in_reset = 1'b0;
-      tap_quiet_step(1'b0);
-    end
-  endtask
-
-  task automatic tap_ir(input logic [3:0] instruction);
-    logic [3:0] captured;
-    logic value;
-    tap_idle();
-    tap_quiet_step(1'b1);
-    tap_quiet_step(1'b1);
-    tap_quiet_step(1'b0);
-    tap_quiet_step(1'b0);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, instruction[i], value);
-      captured[i] = value;
-    end
-    tap_quiet_step(1'b1);
-    tap_quiet_step(1'b0);
-    if (captured !== IR_CAPTURE)
-      fail($sformatf("TAP IR capture expected %b, got %b", IR_CAPTURE, captured));
-  endtask
-
-  // the update edge is the rising edge that ends the step after the last shift
-  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    logic value;
-    tap_idle();
-    tap_quiet_step(1'b1);
-    tap_quiet_step(1'b0);
-    tap_quiet_step(1'b0);
-    data_out = '0;
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], value);
-      data_out[i] = value;
-    end
-    tap_quiet_step(1'b1);
-    tap_quiet_step(1'b0);
-  endtask
-
-  // time from an aligned start to the update edge of an n-bit DR scan
-  function automatic real tap_dr_update_delay(input int length);
-    return TCK_PERIOD_NS / 2.0 + TCK_PERIOD_NS * (3 + length);
-  endfunction
-
-  task automatic tap_read_idcode(input string what);
-    logic [63:0] data;
-    tap_dr(32, 64'd0, data);
-    if (data[31:0] !== IDCODE_VALUE)
-      fail($sformatf("%s: IDCODE expected 0x%08h, got 0x%08h", what, IDCODE_VALUE, data[31:0]));
-  endtask
-
-  typedef struct packed {
-    logic [11:0] count;
-    logic [2:0] element;
-    logic [7:0] address;
-    logic [3:0] macro;
-    logic fail;
-    logic done;
-    logic busy;
-  } bist_status_t;
-
-  task automatic bist_read_status(output bist_status_t status);
-    logic [63:0] data;
-    tap_ir(IR_BIST_STATUS);
-    tap_dr(BIST_STATUS_BITS, 64'd0, data);
-    status = data[BIST_STATUS_BITS-1:0];
-  endtask
-
-  // the all-macro load for power: a window well inside the first run
-  bit bist_window_wanted = 1'b0;
-
-  task automatic bist_start();
-    logic [63:0] data;
-    tap_ir(IR_BIST_CTRL);
-    tap_dr(1, 64'd1, data);
-    if (data[0] !== 1'b0) fail("BIST_CTRL capture is not 0");
-    if (bist_window_wanted) begin
-      $display("FIGURE bist_start_ns %0.1f", $realtime + 100.0);
-      $display("FIGURE bist_end_ns %0.1f", $realtime + 2100.0);
-      bist_window_wanted = 1'b0;
-    end
-  endtask
-
-  task automatic test_setup_scan(input logic [9:0] mask, output logic [9:0] previous);
-    logic [63:0] data;
-    tap_ir(IR_TEST_SETUP);
-    tap_dr(TEST_SETUP_BITS, {54'd0, mask}, data);
-    previous = data[9:0];
-  endtask
-
-  // polls BIST_STATUS (IR already loaded) until DONE
-  task automatic bist_wait_done(input string what, output bist_status_t status);
-    logic [63:0] data;
-    int polls;
-    polls = 0;
-    forever begin
-      tap_dr(BIST_STATUS_BITS, 64'd0, data);
-      status = data[BIST_STATUS_BITS-1:0];
-      if (status.busy === 1'b1 && status[29:2] !== '0)
-        fail($sformatf("%s: BIST_STATUS fields not 0 while BUSY: 0x%08h", what, status));
-      if (status.busy === 1'b0 && status.done === 1'b1) break;
-      polls++;
-      if (polls > 40) begin
-        fail($sformatf("%s: BIST did not finish, status 0x%08h", what, status));
-        break;
-      end
-    end
-  endtask
-
-  task automatic bist_run(input string what, output bist_status_t status);
-    bist_status_t first;
-    logic [63:0] data;
-    bist_start();
-    tap_ir(IR_BIST_STATUS);
-    tap_dr(BIST_STATUS_BITS, 64'd0, data);
-    first = data[BIST_STATUS_BITS-1:0];
-    if (first.busy !== 1'b1 || first.done !== 1'b0 || first[29:2] !== '0)
-      fail($sformatf("%s: BIST_STATUS right after start expected BUSY alone, got 0x%08h", what, first));
-    bist_wait_done(what, status);
-  endtask
-
-  task automatic bist_expect_pass(input string what);
-    bist_status_t status;
-    bist_run(what, status);
-    if (status.done !== 1'b1 || status.fail !== 1'b0 || status.count !== 12'd0)
-      fail($sformatf("%s: BIST expected pass, status 0x%08h", what, status));
-  endtask
-
   // resets
   task automatic reset_all_min_length();
     @(negedge tck);
@@ -841,28 +1321,6 @@ module dru_tb;
     tap_in_reset = 1'b1;
     apb_ready_at = $realtime + 10.0 * PCLK_PERIOD_NS;
     active_line_time = 16'hFFFF;
-  endtask
-
-  task automatic check_apb_reset_values(input string what);
-    logic [31:0] data;
-    apb_expect(REG_ID, ID_VALUE, what);
-    apb_expect(REG_CONTROL, 32'd0, what);
-    apb_expect(REG_LINE_TIME, 32'h0000_FFFF, what);
-    apb_expect(REG_TOLERANCE, 32'h0000_0010, what);
-    apb_expect(REG_ISLAND_WIDTH, 32'h0000_0004, what);
-    apb_poll(REG_ACTIVE_LINE_TIME, 32'hFFFF_FFFF, 32'h0000_FFFF, 1000.0, {what, ": ACTIVE_LINE_TIME"}, data);
-    apb_expect(REG_STATUS, 32'd0, what);
-    apb_expect(REG_OVERFLOW_COUNT, 32'd0, what);
-  endtask
-
-  task automatic check_tap_reset_values(input string what);
-    logic [9:0] mask;
-    bist_status_t status;
-    tap_read_idcode(what);
-    test_setup_scan(10'h3FF, mask);
-    expect_equal({what, ": TEST_SETUP"}, mask, 10'h3FF);
-    bist_read_status(status);
-    expect_equal({what, ": BIST_STATUS"}, status, 30'd0);
   endtask
 
   // figures of the workload run
@@ -908,14 +1366,6 @@ module dru_tb;
   endtask
 
   // bist
-  task automatic test_bypass(input logic [3:0] instruction);
-    logic [63:0] data;
-    tap_ir(instruction);
-    tap_dr(9, 64'h0B5, data);
-    if (data[8:0] !== {8'hB5, 1'b0})
-      fail($sformatf("instruction %b: bypass expected 0x%03h out, got 0x%03h", instruction, {8'hB5, 1'b0}, data[8:0]));
-  endtask
-
   task automatic bist_in_traffic();
     longint start;
     longint target;
@@ -1075,19 +1525,23 @@ module dru_tb;
     in_left = '0;
     in_right = '0;
     in_boundary = '0;
+    // changed a moment after each edge, so that every simulator samples the
+    // beat of the edge itself
     for (int i = 1; i < 8; i++) begin
       @(posedge clk);
-      in_sof <= 1'b0;
-      in_sol <= 1'b0;
-      in_eol <= i == 7;
-      in_eof <= i == 7;
+      #0.05;
+      in_sof = 1'b0;
+      in_sol = 1'b0;
+      in_eol = i == 7;
+      in_eof = i == 7;
     end
     @(posedge clk);
-    in_valid <= 1'b0;
-    in_sof <= 1'b0;
-    in_sol <= 1'b0;
-    in_eol <= 1'b0;
-    in_eof <= 1'b0;
+    #0.05;
+    in_valid = 1'b0;
+    in_sof = 1'b0;
+    in_sol = 1'b0;
+    in_eol = 1'b0;
+    in_eof = 1'b0;
     driver_on = 1'b1;
     active_line_time = 16'hFFFF;
     report_cut("rst_n");
@@ -1103,59 +1557,14 @@ module dru_tb;
   task automatic reset_apb_in_traffic();
     longint start;
     longint target;
-    realtime asserted;
     logic [31:0] data;
-    int waits;
+    apb_reply_t reply;
     load_case("short_a");
     apply_config(case_line_time, case_tolerance, case_island, "setup of short_a");
     start_case(start);
     target = start + first_line_middle();
     wait_edge(target);
-    while (apb_lock) @(posedge pclk);
-    apb_lock = 1'b1;
-    @(posedge pclk);
-    #1.0;
-    presetn = 1'b0;
-    asserted = $realtime;
-
-    // an access presented in reset sees pready, pslverr and prdata low once the reset pipeline has asserted
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = 1'b0;
-    paddr = REG_ID;
-    repeat (3) @(posedge pclk);
-    penable <= 1'b1;
-    repeat (37) begin
-      @(posedge pclk);
-      if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'd0)
-        fail($sformatf("presetn low: pready=%b pslverr=%b prdata=0x%0h", pready, pslverr, prdata));
-      penable <= 1'b1;
-    end
-    psel <= 1'b0;
-    penable <= 1'b0;
-    #(asserted + RESET_NS - $realtime);
-
-    // read of ID in the first cycle after release
-    presetn = 1'b1;
-    psel = 1'b1;
-    penable = 1'b0;
-    paddr = REG_ID;
-    @(posedge pclk);
-    penable <= 1'b1;
-    waits = 0;
-    forever begin
-      @(posedge pclk);
-      if (pready === 1'b1 || waits == 8) break;
-      if (pslverr !== 1'b0 || prdata !== 32'd0)
-        fail($sformatf("first access after presetn, wait state %0d: pslverr=%b prdata=0x%0h", waits, pslverr, prdata));
-      waits++;
-    end
-    if (pready !== 1'b1 || pslverr !== 1'b0 || prdata !== ID_VALUE || waits > 4)
-      fail($sformatf("first access after presetn: %0d wait states, pready=%b pslverr=%b prdata=0x%0h",
-                     waits, pready, pslverr, prdata));
-    psel <= 1'b0;
-    penable <= 1'b0;
-    apb_lock = 1'b0;
+    apb_call(APB_PRESETN_ACCESS, REG_ID, '0, '0, 0.0, "", reply);
 
     #100.0;
     wait_not_busy("after presetn");
@@ -1299,27 +1708,6 @@ module dru_tb;
   endtask
 
   // resets across the clock-crossing handshakes
-  // commit written on CONTROL with its access phase ending at done_time
-  task automatic commit_at(output realtime done_time, output bit completed);
-    while (apb_lock) @(posedge pclk);
-    apb_lock = 1'b1;
-    @(posedge pclk);
-    done_time = $realtime + 2.0 * PCLK_PERIOD_NS;
-    psel <= 1'b1;
-    penable <= 1'b0;
-    pwrite <= 1'b1;
-    paddr <= REG_CONTROL;
-    pwdata <= CONTROL_COMMIT;
-    @(posedge pclk);
-    penable <= 1'b1;
-    @(posedge pclk);
-    completed = pready === 1'b1 && pslverr === 1'b0;
-    psel <= 1'b0;
-    penable <= 1'b0;
-    pwrite <= 1'b0;
-    apb_lock = 1'b0;
-  endtask
-
   task automatic pulse_reset(input int which, input real delay_ns);
     fork
       begin
@@ -1665,6 +2053,63 @@ module dru_tb;
     apb_expect(REG_LINE_TIME, 32'd2500, "LINE_TIME through rst_n");
   endtask
 
+  // each run in a process of its own, which keeps the generated functions small
+  typedef enum int {RUN_NONE, RUN_WORKLOAD, RUN_CASE, RUN_BIST_PASS, RUN_BIST_FAULT, RUN_RESETS,
+                    RUN_HANDSHAKES, RUN_APB} run_t;
+  run_t run_selected = RUN_NONE;
+  bit run_finished = 1'b0;
+  event run_started;
+  event run_ended;
+
+  initial begin : workload_run
+    while (run_selected != RUN_WORKLOAD) @(run_started);
+    test_workload();
+    run_finished = 1'b1;
+    -> run_ended;
+  end
+
+  initial begin : case_run
+    while (run_selected != RUN_CASE) @(run_started);
+    test_case_run(test_name);
+    run_finished = 1'b1;
+    -> run_ended;
+  end
+
+  initial begin : bist_pass_run
+    while (run_selected != RUN_BIST_PASS) @(run_started);
+    test_bist_pass();
+    run_finished = 1'b1;
+    -> run_ended;
+  end
+
+  initial begin : bist_fault_run
+    while (run_selected != RUN_BIST_FAULT) @(run_started);
+    test_bist_fault();
+    run_finished = 1'b1;
+    -> run_ended;
+  end
+
+  initial begin : resets_run
+    while (run_selected != RUN_RESETS) @(run_started);
+    test_resets();
+    run_finished = 1'b1;
+    -> run_ended;
+  end
+
+  initial begin : handshakes_run
+    while (run_selected != RUN_HANDSHAKES) @(run_started);
+    test_handshakes();
+    run_finished = 1'b1;
+    -> run_ended;
+  end
+
+  initial begin : apb_run
+    while (run_selected != RUN_APB) @(run_started);
+    test_apb();
+    run_finished = 1'b1;
+    -> run_ended;
+  end
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
@@ -1673,15 +2118,20 @@ module dru_tb;
     reset_all_min_length();
     monitor_on = 1'b1;
     case (test_name)
-      "workload": test_workload();
-      "spacing", "line_ends", "limits", "protocol", "lt_change": test_case_run(test_name);
-      "bist_pass": test_bist_pass();
-      "bist_fault": test_bist_fault();
-      "resets": test_resets();
-      "handshakes": test_handshakes();
-      "apb": test_apb();
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload": run_selected = RUN_WORKLOAD;
+      "spacing", "line_ends", "limits", "protocol", "lt_change": run_selected = RUN_CASE;
+      "bist_pass": run_selected = RUN_BIST_PASS;
+      "bist_fault": run_selected = RUN_BIST_FAULT;
+      "resets": run_selected = RUN_RESETS;
+      "handshakes": run_selected = RUN_HANDSHAKES;
+      "apb": run_selected = RUN_APB;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        run_finished = 1'b1;
+      end
     endcase
+    -> run_started;
+    while (!run_finished) @(run_ended);
     wait_cycles(16);
     finish_run();
   end
