@@ -113,6 +113,7 @@ module dru_tb;
   real clk_high_ns = 0.444;
   real clk_low_ns = 0.445;
   bit clk_hold = 1'b0;
+  bit pclk_hold_high = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -132,7 +133,7 @@ module dru_tb;
     forever begin
       pclk = 1'b1;
       #(PCLK_PERIOD_NS / 2.0);
-      pclk = 1'b0;
+      if (!pclk_hold_high) pclk = 1'b0;
       #(PCLK_PERIOD_NS / 2.0);
     end
   end
@@ -1414,6 +1415,20 @@ module dru_tb;
     bist_window_wanted = 1'b1;
     bist_expect_pass("all-macro BIST after reset");
 
+    // a start that meets a stopped core clock waits for the core to take it
+    @(negedge clk);
+    clk_hold = 1'b1;
+    bist_start();
+    #(20.0 * TCK_PERIOD_NS);
+    clk_hold = 1'b0;
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(BIST_STATUS_BITS, 64'd0, data);
+    if (data[1:0] !== 2'b01)
+      fail($sformatf("BIST start over a stopped core clock: expected BUSY once the clock resumed, got 0x%08h", data[31:0]));
+    bist_wait_done("BIST start over a stopped core clock", status);
+    if (status.fail !== 1'b0)
+      fail($sformatf("BIST start over a stopped core clock: expected pass, got 0x%08h", status));
+
     // instruction decode
     test_bypass(IR_BYPASS);
     test_bypass(4'b0000);
@@ -1681,9 +1696,21 @@ module dru_tb;
     scan_en = 1'b0;
     scan_in = 16'h0000;
     wait_cycles(16);
+
+    // in test mode the APB registers run on clk: with pclk stopped high, a
+    // core reset still takes pready down and back up
+    pclk_hold_high = 1'b1;
+    wait (pclk === 1'b1);
+    wait_cycles(4);
     rst_n = 1'b0;
     wait_cycles(16);
+    if (pready !== 1'b0)
+      fail($sformatf("test mode, pclk stopped: pready=%b while rst_n is low", pready));
     rst_n = 1'b1;
+    wait_cycles(16);
+    if (pready !== 1'b1)
+      fail($sformatf("test mode, pclk stopped: pready=%b after rst_n", pready));
+    pclk_hold_high = 1'b0;
     wait_cycles(16);
     test_mode = 1'b0;
     wait_cycles(16);

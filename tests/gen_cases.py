@@ -304,6 +304,21 @@ def case_line_ends():
     for x in range(8, 64, 2):
         make_fail(left, right, x)
     case.add_line(starts[11], left, right, boundary, eof=1)
+
+    # every window entry selected by both lanes, against distinct right values
+    width = 800
+    left = []
+    for x in range(width):
+        if x < 257:
+            index = (x * 7) % (x + 1)
+        else:
+            index = ((x - 257) // 2) % 257
+        left.append(16 * index)
+    right = [rng.below(MAX_DISPARITY + 1) for x in range(width)]
+    for x in range(0, width, 3):
+        target = x - index_of(left[x])
+        right[target] = clip(left[x] + rng.between(-8, 8))
+    case.add_line(FIRST_CYCLE + 2048 * 12, left, right, [0] * width, sof=1, eof=1)
     return case
 
 
