@@ -35,3 +35,8 @@ equiv_command = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) $(CURDIR)/tool
   $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
   $(foreach parameter,$(SYNTH_PARAMETERS),--parameter $(parameter)) \
   $(foreach source,$(abspath $(SOURCES)),--source $(source))
+
+# Options of the router's own that the layout settings name by purpose: the
+# clock tree's skew bound (CTS_MAX_SKEW, in ps) and extraction for timing.
+export CTS_TOOL_ARGS = -max_skew $$(CTS_MAX_SKEW)
+export EXTRACT_TIMING_ARGS = -for_timing
