@@ -1,6 +1,7 @@
 include tools/tools.mk
 include mk/checks.mk
 include mk/equiv.mk
+include mk/ci.mk
 
 BUILD ?= build/flow
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -23,16 +24,16 @@ synth_key := $(call content_key,$(SOURCES) $(SDC) $(wildcard constraints/*) tool
 floorplan_key := $(call content_key,flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pdn.tcl flow/write_def.tcl,$(synth_key))
 place_key := $(call content_key,flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl,$(floorplan_key))
 cts_key := $(call content_key,flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl,$(place_key))
-route_key := $(call content_key,flow/config.mk,$(cts_key))
+route_key := $(call content_key,flow/config.mk flow/stage_report.tcl,$(cts_key))
+final_key := $(call content_key,flow/config.mk flow/layer_rc.tcl flow/picture.tcl,$(route_key))
 
-.PHONY: synth floorplan place cts route final check check-mutants signoff clean
+.PHONY: synth floorplan place cts route final eco gds views check check-mutants signoff clean
 synth: $(STAMPS)/synth.$(synth_key)
 floorplan: $(STAMPS)/floorplan.$(floorplan_key)
 place: $(STAMPS)/place.$(place_key)
 cts: $(STAMPS)/cts.$(cts_key)
 route: $(STAMPS)/route.$(route_key)
-final: route
-	$(ORFS) do-final
+final: $(STAMPS)/final.$(final_key)
 
 # synthesis
 $(STAMPS)/synth.$(synth_key): export SYNTH_OUT_DIR = $(BUILD_PATH)/synth
@@ -82,10 +83,72 @@ $(STAMPS)/cts.$(cts_key): | $(STAMPS)/place.$(place_key)
 	  TIMING_REPORT=$(BUILD_PATH)/reports/cts_timing.rpt
 	touch $@
 
+# global route judged on its own report, then detailed route and fill
 $(STAMPS)/route.$(route_key): | $(STAMPS)/cts.$(cts_key)
-	rm -f $(STAMPS)/route.*
-	$(ORFS) do-route
+	rm -f $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/eco.*
+	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_1_timing STAGE_PARASITICS=global_routing \
+	  STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_SDC=$(RESULTS)/5_1_grt.sdc \
+	  TIMING_REPORT=$(BUILD_PATH)/reports/grt_timing.rpt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
+
+# final database, DEF, netlist, parasitics and the merged GDS
+$(STAMPS)/final.$(final_key): | $(STAMPS)/route.$(route_key)
+	rm -f $(STAMPS)/final.* $(STAMPS)/eco.*
+	$(ORFS) do-final
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.def $(BUILD_PATH)/dru_final.def
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_timing STAGE_PARASITICS=extracted \
+	  STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SDC=$(RESULTS)/6_final.sdc \
+	  TIMING_REPORT=$(BUILD_PATH)/reports/final_timing.rpt
+	$(ORFS) run OPENROAD_EXE="$(PICTURE_EXE)" QT_QPA_PLATFORM=offscreen \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture \
+	  STAGE_DEF=$(BUILD_PATH)/dru_final.def PICTURE=$(BUILD_PATH)/reports/final.png
+	touch $@
+
+# ECO on the routed database, as a variant of its own: repair with the
+# sign-off run's parasitics where they exist, route the touched nets, refill
+ECO_RESULTS = $(BUILD_PATH)/results/asap7/dru/eco
+ECO_SPEF_DIR ?= build/signoff-slack/parasitics
+eco_key := $(call content_key,flow/eco.tcl $(wildcard constraints/*),$(final_key) $(wildcard $(ECO_SPEF_DIR)/*.spef))
+
+eco: $(STAMPS)/eco.$(eco_key)
+$(STAMPS)/eco.$(eco_key): | $(STAMPS)/final.$(final_key)
+	rm -f $(STAMPS)/eco.*
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(abspath $(SDC)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(BUILD_PATH)/dru_eco.def
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_timing \
+	  STAGE_PARASITICS=extracted STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_SDC=$(ECO_RESULTS)/6_final.sdc \
+	  TIMING_REPORT=$(BUILD_PATH)/reports/eco_timing.rpt
+	$(ORFS) run OPENROAD_EXE="$(PICTURE_EXE)" QT_QPA_PLATFORM=offscreen \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=6_eco_picture \
+	  STAGE_DEF=$(BUILD_PATH)/dru_eco.def PICTURE=$(BUILD_PATH)/reports/eco.png
+	touch $@
+
+# the hand-off layout
+gds: eco
+
+# hand-off views of the layout after the ECO, each corner's timing model in
+# a session of its own
+VIEWS = $(BUILD_PATH)/views
+VIEW_RESULTS = $(ECO_RESULTS)
+views: eco
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_SDC=$(VIEW_RESULTS)/6_final.sdc \
+	    VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) || exit 1; \
+	done
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v $(VIEW_RESULTS)/6_final.spef $(VIEW_RESULTS)/6_final.sdc $(VIEWS)/
+
+# the README's picture of the hand-off layout, small enough to commit
+doc/layout.png: eco
+	convert $(BUILD_PATH)/reports/eco.png -resize 820x -colors 48 +dither PNG8:$@
 
 # floorplan and scan targets on the placed design
 check: place

@@ -56,4 +56,19 @@ export SCAN_CHAIN_FILE = $(FLOW_BUILD)/scan/chains.txt
 # repair
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)clock_tree.tcl
+export CTS_MAX_SKEW = 20
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L $(CTS_TOOL_ARGS)
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again after the tree and timing is repaired in the same hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)clock_tree_repair.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# final report and layout; the fakerams have no layout of their own
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)layer_rc.tcl
+export GDS_ALLOW_EMPTY = fakeram_256x.*

@@ -31,12 +31,21 @@ set columns {
   {MY {u_sram_rt1_even u_sram_rt1_odd}}
   {R0 {u_sram_rt2_even u_sram_rt2_odd}}
 }
+# The macros' pins lie on M4 at whole pitches from their foot, so each foot
+# is put on the M4 track pitch above its row: off the tracks the router finds
+# no access to the pins.
+set pin_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitchY]) / $dbu}]
+
+# Back-to-back macros stand apart by the spacing that wide M4 needs, since
+# their obstructions fill the whole outline on that layer.
+set back_to_back 0.072
+
 set x [expr {$core_lx + $::env(WEST_ZONE_UM)}]
 set column 0
 set macro_bottom $core_uy
 foreach entry $columns {
   lassign $entry orientation wrappers
-  set x [expr {$core_lx + $site_width * round(($x - $core_lx) / $site_width)}]
+  set x [expr {$core_lx + $site_width * ceil(($x - $core_lx) / $site_width - 1e-6)}]
   set top $core_uy
   foreach wrapper $wrappers {
     set inst [find_macro $wrapper]
@@ -44,12 +53,13 @@ foreach entry $columns {
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
     set y [expr {$core_ly + $row_height * floor(($top - $height - $core_ly) / $row_height)}]
+    set y [expr {$pin_pitch * ceil($y / $pin_pitch - 1e-6)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     set top $y
     set macro_bottom [expr {min($macro_bottom, $y)}]
   }
-  set x [expr {$x + $width}]
+  set x [expr {$x + $width + $back_to_back}]
   incr column
   if { $column % 2 == 0 } {
     set x [expr {$x + $::env(CHANNEL_UM)}]

@@ -266,35 +266,127 @@ for { set pass 0 } { $pass < 20 } { incr pass } {
     break
   }
 }
+# A long hop that is left has its ends drawn toward each other before the
+# cells are legalized, each as far as its other hop allows.
+proc inside_macro { x y } {
+  foreach macro $::scan_macros {
+    lassign $macro left bottom right top
+    if { $x > $left - 1.0 && $x < $right + 1.0 && $y > $bottom - 1.0 && $y < $top + 1.0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc draw_closer { moving anchor other } {
+  set best -1
+  for { set step 1 } { $step <= 20 } { incr step } {
+    set t [expr {$step / 20.0}]
+    set x [expr {$::px($moving) + $t * ($::px($anchor) - $::px($moving))}]
+    set y [expr {$::py($moving) + $t * ($::py($anchor) - $::py($moving))}]
+    set far [expr {$other < 0 ? 0.0 : abs($x - $::px($other)) + abs($y - $::py($other))}]
+    if { $far > $::reach } {
+      break
+    }
+    if { ![inside_macro $x $y] } {
+      set best $t
+      set best_x $x
+      set best_y $y
+    }
+  }
+  if { $best < 0 } {
+    return 0
+  }
+  set inst $::instance($moving)
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($best_x * $dbu - ([$box xMax] - [$box xMin]) / 2.0)}] \
+    [expr {round($best_y * $dbu - ([$box yMax] - [$box yMin]) / 2.0)}]
+  set ::px($moving) $best_x
+  set ::py($moving) $best_y
+  return 1
+}
+
+set ::scan_macros $macros
+set drawn 0
+for { set i $first } { $i >= 0 } { set i $after($i) } {
+  set j $after($i)
+  if { $j >= 0 && [long $i $j] } {
+    incr drawn [draw_closer $j $i $after($j)]
+    if { [long $i $j] } {
+      incr drawn [draw_closer $i $j $before($i)]
+    }
+  }
+}
+
 set path {}
-set long_hops 0
 for { set i $first } { $i >= 0 } { set i $after($i) } {
   lappend path [list $instance($i) $px($i) $py($i) $pd($i)]
-  if { $after($i) >= 0 && [long $i $after($i)] } {
+}
+
+# Each synchronizer's first stage is followed at once by its own second
+# stage, so that it feeds nothing else.
+set index {}
+for { set k 0 } { $k < [llength $path] } { incr k } {
+  dict set index [[lindex $path $k 0] getName] $k
+}
+set paired 0
+foreach name [dict keys $index] {
+  if { ![regsub {\.first_stage\$} $name {.q$} partner] || ![dict exists $index $partner] } {
+    continue
+  }
+  set names [lmap entry $path { [lindex $entry 0] getName }]
+  set from [lsearch -exact $names $partner]
+  set entry [lindex $path $from]
+  set path [lreplace $path $from $from]
+  set to [expr {[lsearch -exact $names $name] + ($from < [lsearch -exact $names $name] ? 0 : 1)}]
+  set path [linsert $path $to $entry]
+  incr paired
+}
+
+set long_hops 0
+for { set k 1 } { $k < [llength $path] } { incr k } {
+  lassign [lindex $path [expr {$k - 1}]] inst x0 y0
+  lassign [lindex $path $k] inst x1 y1
+  if { abs($x1 - $x0) + abs($y1 - $y0) > $reach } {
     incr long_hops
   }
 }
 
-# balanced chains; none ends on the first stage of a synchronizer
+# Balanced chains, cut near even shares of the path. A chain ends on a flop
+# of the core clock, whose port budget times scan_out, and never between
+# the two stages of a synchronizer.
+proc chain_end_ok { path cut } {
+  lassign [lindex $path [expr {$cut - 1}]] inst x y domain
+  return [expr {$domain == "clk" && ![string match *first_stage* [$inst getName]]}]
+}
+
 set chain_count $::env(SCAN_CHAINS)
 set total [llength $path]
-set chains {}
-set start 0
-for { set c 0 } { $c < $chain_count } { incr c } {
-  set length [expr {$total / $chain_count + ($c < $total % $chain_count ? 1 : 0)}]
-  set chain [lrange $path $start [expr {$start + $length - 1}]]
-  set start [expr {$start + $length}]
-  for { set k [expr {[llength $chain] - 1}] } { $k > 0 } { incr k -1 } {
-    if { ![string match *first_stage* [[lindex $chain $k 0] getName]] } {
+set cuts {}
+for { set c 1 } { $c < $chain_count } { incr c } {
+  set target [expr {round(double($total) * $c / $chain_count)}]
+  set cut -1
+  foreach offset {0 -1 1 -2 2 -3 3 -4 4} {
+    if { [chain_end_ok $path [expr {$target + $offset}]] } {
+      set cut [expr {$target + $offset}]
       break
     }
   }
-  if { $k != [llength $chain] - 1 } {
-    set last [lindex $chain $k]
-    set chain [lreplace $chain $k $k]
-    lappend chain $last
+  if { $cut < 0 } {
+    error "scan: no chain end on a core clock flop near position $target"
   }
-  lappend chains $chain
+  lappend cuts $cut
+}
+lappend cuts $total
+if { ![chain_end_ok $path $total] } {
+  puts "scan: the last chain ends on [[lindex $path end 0] getName], off the core clock"
+}
+set chains {}
+set start 0
+foreach cut $cuts {
+  lappend chains [lrange $path $start [expr {$cut - 1}]]
+  set start $cut
 }
 
 # wiring
@@ -305,7 +397,14 @@ file mkdir [file dirname $::env(SCAN_CHAIN_FILE)]
 set listing [open $::env(SCAN_CHAIN_FILE) w]
 puts $listing "chain\tposition\tinstance\tkind\tinverts\tx_um\ty_um\tdomain"
 for { set c 0 } { $c < $chain_count } { incr c } {
-  set previous_net [port_net "scan_in\[$c\]"]
+  # each chain enters through a buffer of its own beside its first flop
+  lassign [lindex $chains $c 0] first_inst first_x first_y
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$c"]
+  set previous_net [odb::dbNet_create $block "scan_in_buffer_${c}_y"]
+  [$buffer findITerm A] connect [port_net "scan_in\[$c\]"]
+  [$buffer findITerm Y] connect $previous_net
+  $buffer setLocation [expr {round($first_x * $dbu)}] [expr {round($first_y * $dbu)}]
+  $buffer setPlacementStatus PLACED
   set previous_domain ""
   set previous_clock NULL
   set position 0
@@ -362,4 +461,7 @@ set lengths {}
 foreach chain $chains {
   lappend lengths [llength $chain]
 }
-puts "scan: $total flops in $chain_count chains of [lsort -integer -unique $lengths], $lockups lockup latches, $long_hops hops over $reach um, listed in $::env(SCAN_CHAIN_FILE)"
+puts "scan: $total flops in $chain_count chains of [lsort -integer -unique $lengths], $lockups lockup latches, $paired synchronizers paired, $drawn flops drawn closer, $long_hops hops over $reach um, listed in $::env(SCAN_CHAIN_FILE)"
+
+# supplies of the new port buffers and latches
+global_connect

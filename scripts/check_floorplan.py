@@ -272,11 +272,13 @@ def check_macros(design, masters, settings, core, report):
 
     site_width = 0.054
     row_height = 0.27
+    pin_pitch = 0.048
     off_grid = [n for n, b in macros.items()
                 if abs((b[0] - core[0]) / site_width - round((b[0] - core[0]) / site_width)) > 1e-3
-                or abs((b[1] - core[1]) / row_height - round((b[1] - core[1]) / row_height)) > 1e-3
+                or (abs((b[1] - core[1]) / row_height - round((b[1] - core[1]) / row_height)) > 1e-3
+                    and abs(b[1] / pin_pitch - round(b[1] / pin_pitch)) > 1e-3)
                 or b[0] < core[0] or b[2] > core[2] or b[1] < core[1] or b[3] > core[3]]
-    report("macro grid", not off_grid, "on the placement grid, inside the core" if not off_grid else " ".join(off_grid))
+    report("macro grid", not off_grid, "on the site and row or pin track grid, inside the core" if not off_grid else " ".join(off_grid))
 
     tops = sorted({round(b[3], 3) for b in macros.values()})
     flush = all(core[3] - b[3] < row_height or any(

@@ -9,8 +9,8 @@ power_to = "workload_end_ns"
 
 [files]
 synth = "$flow/synth/dru.v"
-def = "$flow/dru_final.def"
-gds = "$flow/results/asap7/dru/base/6_final.gds"
+def = "$flow/dru_eco.def"
+gds = "$flow/results/asap7/dru/eco/6_final.gds"
 
 [[mode]]
 name = "func"

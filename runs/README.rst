@@ -1,0 +1,113 @@
+Runs
+====
+
+Each row is one run of the flow from the placed design on, or of sign-off on
+its result, in the order they were made. Slacks are the worst over the
+corners. Rows up to detailed routing give the flow's own timing at that
+stage (estimated wires, with the flow's constraints, which leave
+``scan_en`` free), and rows with a sign-off run give sign-off's figures over
+every mode and corner. Cell area counts standard cells without taps and
+fill. The records beside this file describe the runs that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - own clock tree (see Clock tree from the project's own settings)
+     - clock tree
+     - -88.0
+     - -10,895
+     - +13.4
+     - not routed
+     - not routed
+     - 6,006
+   * - macro feet on rows (see Macro pin access and spacing)
+     - global route, stopped
+     - -88.0
+     - -10,895
+     - +13.4
+     - no access to 1,902 macro pins
+     - not routed
+     - 6,006
+   * - macro feet on the M4 pitch (see Macro pin access and spacing)
+     - detailed route
+     - -51.2
+     - -6,547
+     - +19.8
+     - 0
+     - 4
+     - 6,096
+   * - first GDS, sign-off slack and electrical (see First sign-off timing of a routed layout)
+     - GDS
+     - -802.8
+     - -25,690
+     - +2.0
+     - 0
+     - 0
+     - 6,056
+   * - new RTL, placed (see Scan chains after the layout)
+     - placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - final GDS, sign-off slack and electrical
+     - GDS
+     - +20.7
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 5,995
+   * - final GDS, full sign-off (see Full sign-off of the first clean route)
+     - GDS
+     - +20.7
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 5,995
+   * - macro clock buffers and grid via rows, sign-off slack, electrical and clocks (see Full sign-off of the first clean route)
+     - GDS
+     - +75.4
+     - 0
+     - +5.6
+     - 11 edges by one track on M6 (5 after repair)
+     - 0
+     - 6,095
+   * - M6 reserve cut to 15 % (reverted)
+     - GDS
+     - not signed off
+     - not signed off
+     - not signed off
+     - 10 edges by one track on M6 (5 after repair)
+     - 0
+     - 6,065
+   * - ECO on the hand-off layout, sign-off slack, electrical and clocks (see ECO on the routed database)
+     - GDS
+     - +75.4
+     - 0
+     - +5.6
+     - as above
+     - 0
+     - 6,095
+
+The first GDS row's TNS is sign-off's sum over the 34 capture-mode endpoints
+at the slow corner. The DRC column counts the router's markers; the layout
+deck was run on the full sign-off row only (271 judged markers, see its
+record). Global routing of the last two layouts ends with M6 edges one
+track over their adjusted capacity at the channel mouth between
+``u_sram_lb0_odd`` and ``u_sram_lb1_even`` by the north edge, where the
+detailed router finds free tracks; lowering M6's reserve did not remove it,
+so this stays a miss. Two plain-text excerpts beside the records hold the summary of the
+full sign-off run and its worst setup and hold paths.
