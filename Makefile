@@ -2,6 +2,7 @@ include tools/tools.mk
 include mk/checks.mk
 include mk/equiv.mk
 include mk/ci.mk
+include mk/signoff.mk
 
 BUILD ?= build/flow
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -166,9 +167,6 @@ check-mutants: place
 	  if [ ! -s $$mutant.new ]; then echo "$$mutant: not caught"; exit 1; fi; \
 	  echo "$$mutant: caught"; cat $$mutant.new; \
 	done
-
-signoff:
-	@echo "signoff: not part of the flow yet" && false
 
 clean:
 	rm -rf $(BUILD_PATH)

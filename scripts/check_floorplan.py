@@ -122,7 +122,9 @@ def parse_statement(design, section, text):
             "y": int(place.group(3)) if place else None}
     elif section == "NETS":
         name = unescape(text.split()[1])
-        design["nets"][name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", text)]
+        # connections stand before the first property; routing follows it
+        connections = text.split(" + ")[0]
+        design["nets"][name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", connections)]
     elif section == "SPECIALNETS":
         for element in re.split(r"\+ ROUTED |\bNEW ", text)[1:]:
             if re.match(r"(M\d+) \d+ .*?\(.*?\)\s*\(", element) and "DRCFILL" not in element:
@@ -243,6 +245,9 @@ def check_outline(design, masters, settings, stage, report):
         if master is None or master["size"] is None:
             raise CheckError(f"no LEF size for {component['master']}")
         area = master["size"][0] * master["size"][1]
+        # fill and decap cells only take up what the rows leave over
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
         if master["class"].startswith("BLOCK"):
             macro_area += area
         else:

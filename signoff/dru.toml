@@ -3,14 +3,16 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
+layout = "eco"
+variant = "eco"
 power_run = "test=workload"
 power_from = "workload_start_ns"
 power_to = "workload_end_ns"
 
 [files]
 synth = "$flow/synth/dru.v"
-def = "$flow/dru_eco.def"
-gds = "$flow/results/asap7/dru/eco/6_final.gds"
+def = "$flow/dru_$layout.def"
+gds = "$flow/results/asap7/dru/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

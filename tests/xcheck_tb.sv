@@ -104,7 +104,9 @@ module xcheck_tb;
   int apb_transfers = 0;
   logic [31:0] idcode_read = 'x;
 
-  // control outputs, sampled in the middle of every clk cycle
+  // control outputs, sampled in the middle of every clk cycle; scan_out is no
+  // control output: in functional mode it shows the last flop of each chain,
+  // a data register without reset
   always @(negedge clk) begin
     if (checking) begin
       samples++;
@@ -116,7 +118,6 @@ module xcheck_tb;
       check_known("pready", 32'(pready));
       check_known("pslverr", 32'(pslverr));
       check_known("tdo", 32'(tdo));
-      check_known("scan_out", 32'(scan_out));
       if (out_valid === 1'b1)
         beats_out++;
     end

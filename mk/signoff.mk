@@ -1,0 +1,47 @@
+SIGNOFF_OUT ?= build/signoff/dru
+SIGNOFF_JOBS ?= 8
+FINAL_DEF = $(BUILD_PATH)/dru_eco.def
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+TARGET_LEF = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_TARGETS = $(PYTHON) scripts/check_targets.py $(foreach lef,$(TARGET_LEF),--lef $(lef))
+
+.PHONY: signoff signoff-layout signoff-run signoff-bist-load signoff-own targets targets-bad
+
+# every result from the sources, then the sign-off command and the project's
+# own checks; each step runs even when an earlier verdict is not a pass, and
+# the target fails at the end if any of them failed
+signoff: signoff-layout
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-bist-load || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+# the routed layout, the parasitics of a sign-off timing run on it for the
+# ECO, then the ECO and the hand-off views
+signoff-layout: macro-views
+	$(MAKE) --no-print-directory final
+	$(SIGNOFF) run signoff/dru.toml -D layout=final -D variant=base --only parasitics,slack \
+	  --out $(ECO_SPEF_DIR:/parasitics=) -j $(SIGNOFF_JOBS) || true
+	$(MAKE) --no-print-directory eco views
+
+# the whole sign-off, with the dense-scene workload as the power load
+signoff-run: macro-views
+	$(SIGNOFF) run signoff/dru.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record
+
+# power and static drop with the all-macro BIST run as the load
+signoff-bist-load: macro-views
+	$(SIGNOFF) run signoff/dru.toml -D power_run=test=bist_pass -D power_from=bist_start_ns \
+	  -D power_to=bist_end_ns --only power,ir --out $(SIGNOFF_OUT)-bist -j $(SIGNOFF_JOBS)
+
+# targets that the sign-off command does not measure, on the final layout
+signoff-own: targets
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk --stage final
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
+
+targets:
+	$(CHECK_TARGETS) --def $(FINAL_DEF)
+
+targets-bad:
+	$(PYTHON) tests/check_targets_bad.py --def $(FINAL_DEF) --work build/checks/targets_bad -- $(CHECK_TARGETS)
