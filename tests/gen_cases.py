@@ -49,6 +49,7 @@ class Case:
     events: list = field(default_factory=list)
     designed: dict = field(default_factory=dict)
     overflow_columns: dict = field(default_factory=dict)
+    edge_sofs: list = field(default_factory=list)
     core: object = None
     words: list = None
 
@@ -487,13 +488,19 @@ def case_lt_change():
     case.commit(starts[-1] + 1000, 2048, 0x018, 2)
     drain_end = starts[-1] + 2 * 4000 + model.PIPELINE_DELAY + MAX_PIXELS // LANES
 
-    # next frame at the new pace: its sof is dropped and the drain runs
+    # next frame at the new pace: its sof is dropped and the drain runs; a
+    # frame start one cycle before the drain ends is dropped too
     start = 12100
     row = 0
     while row == 0 or start < drain_end + DRAIN_GUARD:
         line(start, 512, row, sof=row == 0)
         start += 2048
         row += 1
+    exact_end = drain_end_of(case)
+    assert exact_end not in range(start - 2048, start - 2048 + 256)
+    case.edge_sofs.append(exact_end - 1)
+    case.add_line(exact_end - 1, [160] * 64, [160] * 64, [0] * 64, sof=1, eof=1)
+    case.beats.sort(key=lambda beat: beat.cycle)
 
     # two frames back to back at 2048
     for row in range(6):
@@ -501,19 +508,24 @@ def case_lt_change():
         last = start
         start += 2048
 
-    # longer time committed: drop, drain, then frames at 3000
+    # longer time committed: drop, drain, then frames at 3000, the first
+    # starting in the very cycle in which the drain ends
     case.commit(last + 800, 3000, 0x010, 4)
-    drain_end = last + 2 * 2048 + model.PIPELINE_DELAY + 1024 // LANES
-    row = 0
-    while row == 0 or start < drain_end + DRAIN_GUARD:
-        line(start, 256, row, sof=row == 0)
-        start += 2048
-        row += 1
+    line(start, 256, 0, sof=1)
+    exact_end = drain_end_of(case)
+    case.edge_sofs.append(exact_end)
+    start = exact_end
     line(start, 1024, 0, sof=1)
     line(start + 3000, 1024, 1)
     line(start + 5500, 256, 2)
     line(start + 6000, 1024, 2, eof=1)
     return case
+
+
+def drain_end_of(case):
+    events = sorted(case.events, key=lambda event: event.cycle)
+    core = model.simulate(case.config, case.beats, events)
+    return core.drain_log[-1]
 
 
 def case_short(name, seed):
@@ -553,7 +565,8 @@ def run_case(case):
                            if bit is not None), \
                 "%s: status change near the clear at %d" % (case.name, event.cycle)
     for drain_end in core.drain_log:
-        assert all(abs(cycle - drain_end) > DRAIN_GUARD for cycle in sof_cycles), \
+        assert all(abs(cycle - drain_end) > DRAIN_GUARD for cycle in sof_cycles
+                   if cycle not in case.edge_sofs), \
             "%s: sof beat near the drain end at %d" % (case.name, drain_end)
     assert core.pending is None and core.state != "drain", case.name
 
