@@ -1,6 +1,6 @@
 CI_OUT ?= build/ci
 SIGNOFF ?= signoff
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow place-checks early macro-views
 

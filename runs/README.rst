@@ -101,6 +101,14 @@ something.
      - as above
      - 0
      - 6,095
+   * - whole sign-off of the hand-off layout (see Whole sign-off of the hand-off layout)
+     - GDS
+     - +75.4
+     - 0
+     - +5.6
+     - as above
+     - 0 (deck on 65 of 325 windows)
+     - 6,095
 
 The first GDS row's TNS is sign-off's sum over the 34 capture-mode endpoints
 at the slow corner. The DRC column counts the router's markers; the layout
