@@ -11,7 +11,9 @@ macros, scan, a March C- memory BIST and an IEEE 1149.1 TAP. Data enters on
 the west edge and leaves on the east edge.
 
 The block takes ``LANES`` pixels in every core cycle. ``LANES`` is 2, which
-gives 2.25 Gpixel/s and a 4,096-pixel line in 2,048 cycles. A line of
+gives 2.25 Gpixel/s and a 4,096-pixel line in 2,048 cycles. Four lanes would
+need more record bandwidth than two table macros give (up to five runs can
+close in a line's last beat), so the parameter is fixed at 2. A line of
 ``n`` beats leaves as ``n`` consecutive beats, and its first output beat
 follows its first input beat by exactly ``2 * LINE_TIME + L`` core cycles,
 where ``LINE_TIME`` is the programmed line period and ``L = 10``. The
@@ -380,7 +382,13 @@ forward write never meet on one macro in one cycle.
 
 **Bound on L.** Together these give
 ``R_T <= L <= min(D_W + R_B, D_F + R_T, 16)``, with ``D_W <= D_F + 1``.
-``L`` is fixed at 10, and the RTL's stage counts must meet these bounds.
+``L`` is fixed at 10. In the RTL the classified beat leaves the front four
+edges after the port registers, which makes ``D_W + R_B = 14`` and
+``D_F + R_T = 12``, so ``L`` has four cycles of margin against the line
+buffers and two against the tables. The back end's own unit simulation,
+with line spacings of ``LINE_TIME`` to ``LINE_TIME + 7``, saw read-to-write
+gaps of at least four cycles on the line buffers and five on the tables, and
+produced wrong data only when ``L`` was raised to 15.
 
 Macro bandwidth
 ---------------
@@ -709,16 +717,31 @@ Floorplan
 The core is a rectangle twice as wide as tall at 54% utilization, counting
 standard cells, tap cells and macros over the core area. The macros cover
 9,831 um² (four ``fakeram_256x128`` of 16.72 x 84 um and six
-``fakeram_256x64`` of 16.72 x 42 um). Standard cells after the clock tree and
-repair are estimated at about 6,000 um², so the core needs
-(9,831 + 6,000) / 0.54 = 29,300 um², which with a 2:1 aspect ratio gives
-about 242 x 121 um. These are estimates. The first synthesis gives the cell
-area, and the outline is frozen at RTL freeze.
+``fakeram_256x64`` of 16.72 x 42 um). The first synthesis gave 4,478 um² of
+standard cells, and the outline script adds the exact growth of the scan
+swap, the tap cells and a 12% reserve for the clock tree and repair, which
+gives a core of 243.0 x 121.5 um (29,524.5 um²). The routed layout uses
+6,227 um² of standard and tap cells, 54.4% of the core with the macros.
+
+At RTL freeze the outline is fixed as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 246.996 x 125.280 um, 30,943.7 um²
+   * - Core
+     - 243.000 x 121.500 um, 29,524.5 um²
+   * - Utilization (standard cells, taps and macros over the core)
+     - 54%
 
 * West zone, the full height and about 55 um wide: ingress, window, select,
-  check, classifier and forward sweep. The window banks are spread over the
-  whole height, each with its first select stage beside it, to keep the mux
-  trees from crowding the input pins.
+  check, classifier and forward sweep. The placer keeps each window bank
+  beside its first select stage. Fixed regions that spread the banks over
+  the whole height were tried once and cost 224 ps on register-to-register
+  paths at placement, so the banks are placed freely within the zone.
 * Macro row, flush with the north edge: seven columns 84 um tall (four
   line-buffer macros and three stacks of two table macros), 117 um of macro
   width. Macro pins lie on one side edge on M4, so columns stand back to back
