@@ -40,3 +40,6 @@ equiv_command = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) $(CURDIR)/tool
 # clock tree's skew bound (CTS_MAX_SKEW, in ps) and extraction for timing.
 export CTS_TOOL_ARGS = -max_skew $$(CTS_MAX_SKEW)
 export EXTRACT_TIMING_ARGS = -for_timing
+
+# the simulator's Verilator-compatible compile, for the scan shift simulation
+SCAN_SIM_EXE ?= /usr/local/bin/poppy verilate
