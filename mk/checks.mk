@@ -4,7 +4,7 @@ checks_default_goal := $(.DEFAULT_GOAL)
 CHECKS = build/checks
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-VERILATOR ?= verilator
+VERILATOR ?= $(SCAN_SIM_EXE)
 YOSYS_EXE ?= yosys
 THREADS ?= 4
 
