@@ -146,6 +146,8 @@ views: eco
 	    VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) || exit 1; \
 	done
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v $(VIEW_RESULTS)/6_final.spef $(VIEW_RESULTS)/6_final.sdc $(VIEWS)/
+	cp -r constraints $(VIEWS)/constraints
+	cp $(BUILD_PATH)/scan/chains.txt $(VIEWS)/scan_chains.txt
 
 # the README's picture of the hand-off layout, small enough to commit
 doc/layout.png: eco

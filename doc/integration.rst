@@ -154,14 +154,17 @@ the SoC.
 
 The macros count at the specification's 2.0 mW per ``fakeram_256x128`` and
 1.2 mW per ``fakeram_256x64``, 15.2 mW in all. The block's total power comes
-from the sign-off power analysis with the activity of the testbench's
-workload run, and is recorded with the sign-off results. Until that run,
-about 35 mW in all is an estimate.
+from the sign-off power analysis at the typical corner with the activity
+of the testbench's workload run: 34.7 mW with the dense-scene stream and
+30.4 mW with all ten macros under BIST (whole sign-off of the hand-off
+layout, recorded in runs/). The macro figures are the specification's, so
+both totals are estimates for the macros' share.
 
 Views
 =====
 
-The Makefile builds the hand-off views from the final routed database.
+``make views`` builds the hand-off views from the routed database after the
+ECO, into ``build/flow/views``.
 
 .. list-table::
    :header-rows: 1
@@ -175,17 +178,20 @@ The Makefile builds the hand-off views from the final routed database.
        their LEF stands for them
    * - LEF
      - abstract of the block: outline, pins with their layers, and
-       obstructions on M1 to M9
+       obstructions
    * - Liberty
-     - one view for each sign-off corner (SS, TT and FF). The macros' arcs
-       come from their typical-only views with a 10% derate, so the macro
-       paths in every corner are estimates
+     - one view for the slow corner and one for the fast corner, each written
+       in a session of its own. The macros' arcs come from their
+       typical-only views, so the macro paths are estimates
    * - Netlist
      - final Verilog netlist, with scan chains and lockup latches
    * - SPEF
-     - extracted parasitics of the final layout, one for each RC corner
+     - extracted parasitics of the final layout (ASAP7 has one set of RC
+       rules for both corners)
    * - SDC
-     - one file for each mode: ``func``, ``bist``, ``tap``, ``shift`` and
-       ``capture``
+     - the constraints folder with one file for each mode: ``func``,
+       ``bist``, ``tap``, ``shift`` and ``capture``, and the flow's own
+       written SDC of the functional mode
    * - Scan definitions
-     - the order, length and inversion of each of the 16 chains
+     - ``scan_chains.txt``: the order of the flops and lockup latches in each
+       of the 16 chains, from which length and inversion follow
