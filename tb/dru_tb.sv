@@ -1994,7 +1994,8 @@ module dru_tb;
 
     // commit and clear in one write
     drive_stray_beat();
-    apb_poll(REG_STATUS, 32'h17F, {25'd0, STATUS_DROPPED}, 1000.0, "stray beat in WAIT_SOF", data);
+    // the status copy follows the core within 32 pclk cycles
+    apb_poll(REG_STATUS, 32'h17F, {25'd0, STATUS_DROPPED}, 32.0 * PCLK_PERIOD_NS, "stray beat in WAIT_SOF", data);
     apb_write(REG_LINE_TIME, 32'd2048);
     apb_write(REG_TOLERANCE, 32'h020);
     apb_write(REG_ISLAND_WIDTH, 32'd3);
@@ -2015,7 +2016,7 @@ module dru_tb;
 
     // clear alone
     drive_stray_beat();
-    apb_poll(REG_STATUS, 32'h17F, {25'd0, STATUS_DROPPED}, 1000.0, "stray beat before a clear", data);
+    apb_poll(REG_STATUS, 32'h17F, {25'd0, STATUS_DROPPED}, 32.0 * PCLK_PERIOD_NS, "stray beat before a clear", data);
     apb_write(REG_CONTROL, CONTROL_CLEAR);
     wait_not_busy("clear");
     apb_poll(REG_STATUS, 32'h17F, 32'd0, 1000.0, "clear alone", data);
