@@ -3,6 +3,7 @@ include mk/checks.mk
 include mk/equiv.mk
 include mk/ci.mk
 include mk/signoff.mk
+include mk/views.mk
 
 BUILD ?= build/flow
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -28,7 +29,7 @@ cts_key := $(call content_key,flow/config.mk flow/clock_tree.tcl flow/clock_tree
 route_key := $(call content_key,flow/config.mk flow/stage_report.tcl,$(cts_key))
 final_key := $(call content_key,flow/config.mk flow/layer_rc.tcl flow/picture.tcl,$(route_key))
 
-.PHONY: synth floorplan place cts route final eco gds views check check-mutants signoff clean
+.PHONY: synth floorplan place cts route final eco gds check check-mutants signoff clean
 synth: $(STAMPS)/synth.$(synth_key)
 floorplan: $(STAMPS)/floorplan.$(floorplan_key)
 place: $(STAMPS)/place.$(place_key)
@@ -133,21 +134,6 @@ $(STAMPS)/eco.$(eco_key): | $(STAMPS)/final.$(final_key)
 
 # the hand-off layout
 gds: eco
-
-# hand-off views of the layout after the ECO, each corner's timing model in
-# a session of its own
-VIEWS = $(BUILD_PATH)/views
-VIEW_RESULTS = $(ECO_RESULTS)
-views: eco
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_SDC=$(VIEW_RESULTS)/6_final.sdc \
-	    VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) || exit 1; \
-	done
-	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v $(VIEW_RESULTS)/6_final.spef $(VIEW_RESULTS)/6_final.sdc $(VIEWS)/
-	cp -r constraints $(VIEWS)/constraints
-	cp $(BUILD_PATH)/scan/chains.txt $(VIEWS)/scan_chains.txt
 
 # the README's picture of the hand-off layout, small enough to commit
 doc/layout.png: eco
