@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# about 48,000 instances are planned; this is the ceiling, twice the estimate
-cells = 96000
+# The first synthesis at two lanes gave about 30,000 cells with the macros,
+# so that is the planned size; this is the ceiling, twice the estimate
+cells = 60000
 
 [limits]
 # 3% per rail at 1.25 times the larger load; static drop is linear in current,
@@ -95,3 +96,9 @@ min = 2.0
 figure = "bench_latency_extra_cycles"
 min = 0
 max = 16
+
+# outline fixed at RTL freeze: a 243.0 x 121.5 um core at 54% utilization,
+# 246.996 x 125.280 um with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 30944
