@@ -1,0 +1,47 @@
+# keep the including Makefile's default goal
+bist_default_goal := $(.DEFAULT_GOAL)
+
+BIST_WORK ?= build/checks/bist
+BIST_NETLIST ?= $(ECO_RESULTS)/6_final.v
+BIST_THREADS ?= 3
+
+# One stuck-at per macro, at its own address with bit 7 and other address
+# bits set, on the lowest or the highest data bit, stuck at 0 or 1. The last
+# one has bit 7 clear, so that a reported bit 7 stuck at 1 is caught too.
+BIST_FAULTS ?= \
+  u_sram_lb0_even:255:0:0 \
+  u_sram_lb0_odd:129:127:1 \
+  u_sram_lb1_even:194:0:1 \
+  u_sram_lb1_odd:164:127:0 \
+  u_sram_rt0_even:152:0:0 \
+  u_sram_rt0_odd:144:63:1 \
+  u_sram_rt1_even:224:63:0 \
+  u_sram_rt1_odd:181:0:1 \
+  u_sram_rt2_even:219:63:1 \
+  u_sram_rt2_odd:254:0:0 \
+  u_sram_lb0_even:106:64:1
+
+BIST_FAULTS_CHECK = $(PYTHON) scripts/bist_faults.py --kit-models $(KIT_MODELS) --macro-model $(MACRO_MODELS)
+
+.PHONY: bist-faults bist-faults-rtl bist-faults-netlist bist-faults-bad
+
+bist-faults bist-faults-rtl bist-faults-netlist bist-faults-bad: THREADS = $(BIST_THREADS)
+
+# the RTL, then the netlist, one after the other to keep to the thread count
+bist-faults: bist-faults-rtl .WAIT bist-faults-netlist
+
+bist-faults-rtl:
+	$(BIST_FAULTS_CHECK) --files-list $(BIST_WORK)/rtl/files.f --pass-run --fault $(BIST_FAULTS) \
+	  --command "$(call sim_4state_command,$(BIST_WORK)/rtl/files.f,bist_harness,1)"
+
+bist-faults-netlist:
+	$(BIST_FAULTS_CHECK) --files-list $(BIST_WORK)/netlist/files.f --netlist $(BIST_NETLIST) --pass-run --fault $(BIST_FAULTS) \
+	  --command "$(call sim_4state_command,$(BIST_WORK)/netlist/files.f,bist_harness,1)"
+
+# each broken copy must fail the check on a wrong report
+bist-faults-bad:
+	$(PYTHON) tests/bist_faults_bad.py --work $(BIST_WORK)/bad --netlist $(BIST_NETLIST) \
+	  --command "$(call sim_4state_command,$(BIST_WORK)/bad/files.f,bist_harness,1)" \
+	  -- $(BIST_FAULTS_CHECK) --files-list $(BIST_WORK)/bad/files.f
+
+.DEFAULT_GOAL := $(bist_default_goal)
