@@ -4,6 +4,7 @@ include mk/equiv.mk
 include mk/ci.mk
 include mk/signoff.mk
 include mk/views.mk
+include mk/bist.mk
 
 BUILD ?= build/flow
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -25,8 +26,8 @@ content_key = $(shell (echo '$(2)'; cat $(1)) 2>/dev/null | sha256sum | cut -c1-
 synth_key := $(call content_key,$(SOURCES) $(SDC) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk,$(SOURCES) $(SYNTH_PARAMETERS) $(SYNTH_VT))
 floorplan_key := $(call content_key,flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pdn.tcl flow/write_def.tcl,$(synth_key))
 place_key := $(call content_key,flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl,$(floorplan_key))
-cts_key := $(call content_key,flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl,$(place_key))
-route_key := $(call content_key,flow/config.mk flow/stage_report.tcl,$(cts_key))
+cts_key := $(call content_key,flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/modes.tcl,$(place_key))
+route_key := $(call content_key,flow/config.mk flow/stage_report.tcl flow/global_route_modes.tcl,$(cts_key))
 final_key := $(call content_key,flow/config.mk flow/layer_rc.tcl flow/picture.tcl,$(route_key))
 
 .PHONY: synth floorplan place cts route final eco gds check check-mutants signoff clean
@@ -109,18 +110,22 @@ $(STAMPS)/final.$(final_key): | $(STAMPS)/route.$(route_key)
 	  STAGE_DEF=$(BUILD_PATH)/dru_final.def PICTURE=$(BUILD_PATH)/reports/final.png
 	touch $@
 
-# ECO on the routed database, as a variant of its own: repair with the
-# sign-off run's parasitics where they exist, route the touched nets, refill
+# ECO on the routed database, as a variant of its own: repair every mode
+# with the parasitics of a sign-off timing run on this very layout, route the
+# touched nets, refill
 ECO_RESULTS = $(BUILD_PATH)/results/asap7/dru/eco
-ECO_SPEF_DIR ?= build/signoff-slack/parasitics
-eco_key := $(call content_key,flow/eco.tcl $(wildcard constraints/*),$(final_key) $(wildcard $(ECO_SPEF_DIR)/*.spef))
+ECO_TIMING_RUN ?= build/signoff-slack
+ECO_SPEF_DIR = $(ECO_TIMING_RUN)/parasitics
+ECO_READY = $(PYTHON) scripts/parasitics_ready.py --run $(ECO_TIMING_RUN) --layout $(BUILD_PATH)/dru_final.def
+eco_key := $(call content_key,flow/eco.tcl flow/modes.tcl $(wildcard constraints/*) $(wildcard $(ECO_TIMING_RUN)/report.json),$(final_key))
 
 eco: $(STAMPS)/eco.$(eco_key)
 $(STAMPS)/eco.$(eco_key): | $(STAMPS)/final.$(final_key)
 	rm -f $(STAMPS)/eco.*
+	$(ECO_READY)
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(abspath $(SDC)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(BUILD_PATH)/dru_eco.def

@@ -12,8 +12,9 @@ set constraints [file dirname [info script]]
 # test clock mux passes pclk
 set_case_analysis 0 [get_ports test_mode]
 
-# The flow leaves scan_en and the BIST select free, so that shift and BIST
-# paths are repaired with the functional ones. Sign-off holds both off here.
+# Synthesis reads this file alone and leaves scan_en and the BIST select
+# free, so that the shift and BIST paths are sized with the functional ones.
+# The layout and sign-off time each mode by itself and hold both off here.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # scan shift held off
   set_case_analysis 0 [get_ports scan_en]

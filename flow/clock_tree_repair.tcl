@@ -69,12 +69,14 @@ foreach entry $::macro_clock_pins {
   puts [format "clock tree: %s on %s beside %s" $macro_name [$net getName] [$leaf_buffer getName]]
 }
 
-# port budgets now follow the tree
+# port budgets now follow the tree, and every mode is repaired together
 set ::clock_tree_built 1
-source $::env(CONSTRAINTS_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
+report_scene_slack
 
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_scene_slack

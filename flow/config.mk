@@ -9,6 +9,10 @@ export FLOW_BUILD ?= $(DESIGN_HOME)/build/flow
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(FLOW_BUILD)/synth/dru.v
 export SDC_FILE ?= $(DESIGN_HOME)/constraints/func.sdc
+
+# The layout reads the functional mode as sign-off does, and the test modes
+# join it from the clock tree on (modes.tcl).
+export SIGNOFF_MODE = func
 export NUM_CORES ?= 4
 
 # libraries: slow corner for synthesis, both corners for repair
@@ -67,6 +71,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 # read again after the tree and timing is repaired in the same hook.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)clock_tree_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_modes.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # final report and layout; the fakerams have no layout of their own

@@ -2,27 +2,21 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 
-# the functional mode as sign-off reads it, with scan and BIST held off
+# every mode at the slow and the fast corner, as sign-off times them
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(ECO_SDC)
+source [file join [file dirname [info script]] modes.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] layer_rc.tcl]
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# parasitics of the sign-off run where there are some, else extracted here
-proc read_parasitics { } {
-  set folder $::env(ECO_SPEF_DIR)
-  if { [file exists $folder/SS.spef] && [file exists $folder/FF.spef] } {
-    read_spef -corner slow $folder/SS.spef
-    read_spef -corner fast $folder/FF.spef
-  } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics {*}$::env(EXTRACT_TIMING_ARGS) -ext_model_file $::env(RCX_RULES)
-  }
+# The sign-off run's parasitics of this database, which the Makefile has
+# matched to it, serve every mode of their corner.
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  set file [expr {[string match *fast $name] ? "FF.spef" : "SS.spef"}]
+  read_spef -corner $name [file join $::env(ECO_SPEF_DIR) $file]
 }
-read_parasitics
+report_scene_slack
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -83,6 +77,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+report_scene_slack
 
 file mkdir $::env(RESULTS_DIR)
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

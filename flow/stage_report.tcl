@@ -2,8 +2,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] modes.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 # parasitics as the stage has them
 switch $::env(STAGE_PARASITICS) {
@@ -46,6 +47,8 @@ file mkdir [file dirname $report]
 set out [open $report w]
 puts $out [format "cells %.1f um2, hold buffers %d with %.1f um2 (%.2f %% of cell area)" \
   $cell_area $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+puts $out "worst slack by mode and corner (ps)"
+report_scene_slack $out
 close $out
 
 report_worst_slack -max -digits 1 >> $report

@@ -18,7 +18,7 @@ KIT_LIBERTY = $(foreach vt,LVT RVT SLVT,\
   $(KIT_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 MACRO_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad checks-bad
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad parasitics-bad checks-bad
 
 # scan shift through every chain, by default on a netlist written from the
 # final layout, or from the placed one before routing
@@ -58,6 +58,10 @@ xcheck-bad:
 	$(PYTHON) tests/xcheck_bad.py --work $(CHECKS)/xcheck_bad -- $(XCHECK) --files-list $(CHECKS)/xcheck_bad/files.f \
 	  --command "$(call sim_4state_command,$(CHECKS)/xcheck_bad/files.f,xcheck_tb,1)"
 
-checks-bad: scan-shift-bad xcheck-bad
+# the ECO's parasitics must be those of the layout that it edits
+parasitics-bad:
+	$(PYTHON) tests/parasitics_ready_bad.py
+
+checks-bad: scan-shift-bad xcheck-bad parasitics-bad
 
 .DEFAULT_GOAL := $(checks_default_goal)

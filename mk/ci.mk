@@ -20,7 +20,7 @@ ci-function: macro-views
 
 # the flow through placement, held to its constraints, floorplan and scan
 # targets, proved equal to the RTL, and judged early by the sign-off command
-ci-flow: place place-checks check check-mutants equiv early
+ci-flow: place place-checks check check-mutants parasitics-bad equiv early
 
 place-checks: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_checks \

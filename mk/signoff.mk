@@ -17,12 +17,14 @@ signoff: signoff-layout
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
-# the routed layout, the parasitics of a sign-off timing run on it for the
-# ECO, then the ECO and the hand-off views
+# The routed layout, the parasitics of a sign-off timing run on it for the
+# ECO, then the ECO and the hand-off views. A slack verdict of that run lets
+# the ECO go on, anything else stops it.
 signoff-layout: macro-views
 	$(MAKE) --no-print-directory final
 	$(SIGNOFF) run signoff/dru.toml -D layout=final -D variant=base --only parasitics,slack \
-	  --out $(ECO_SPEF_DIR:/parasitics=) -j $(SIGNOFF_JOBS) || true
+	  --out $(ECO_TIMING_RUN) -j $(SIGNOFF_JOBS); status=$$?; \
+	  $(ECO_READY) && test $$status -le 1
 	$(MAKE) --no-print-directory eco views
 
 # the whole sign-off, with the dense-scene workload as the power load
@@ -39,9 +41,31 @@ signoff-own: targets
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk --stage final
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory bist-faults BIST_NETLIST=$(FINAL_NETLIST)
 
 targets:
 	$(CHECK_TARGETS) --def $(FINAL_DEF)
 
 targets-bad:
 	$(PYTHON) tests/check_targets_bad.py --def $(FINAL_DEF) --work build/checks/targets_bad -- $(CHECK_TARGETS)
+
+# The layout deck runs on a sample of the die's windows. Further draws, each
+# in a folder of its own, widen the judged area; the count is of them all.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+DRC_RUNS = build/signoff-drc
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+.PHONY: signoff-drc-seeds drc-windows drc-windows-bad
+signoff-drc-seeds: macro-views
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/dru.toml --only drc --seed $$seed --out $(DRC_RUNS)/seed$$seed -j $(SIGNOFF_JOBS); \
+	  echo $$seed > $(DRC_RUNS)/seed$$seed/seed.txt; \
+	done
+	$(MAKE) --no-print-directory drc-windows
+
+drc-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),$(DRC_RUNS)/seed$(seed)) \
+	  > $(DRC_RUNS)/windows.txt; status=$$?; cat $(DRC_RUNS)/windows.txt; exit $$status
+
+drc-windows-bad:
+	$(KLAYOUT_PYTHON) tests/drc_windows_bad.py
