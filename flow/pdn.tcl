@@ -10,9 +10,27 @@ add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0}
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 
-# mesh above the signal layers
-add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {1.6} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {1.6} -pitch {10.8} -offset {2.0}
+# Mesh above the signal layers. The M8 pairs are shifted so that the macro
+# row's south edge falls midway in the gap between two pairs: a pair under
+# that edge put its via stacks into the gcell row where the channels' wires
+# turn east and west, and global routing overflowed there on M6.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_south [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set macro_south 1e9
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set macro_south [expr {min($macro_south, double([[$inst getBBox] yMin]) / $dbu)}]
+  }
+}
+set mesh_pitch 10.8
+set mesh_width 1.6
+set pair [expr {3 * $mesh_width}]
+set first [expr {$macro_south - ($mesh_pitch - $pair) / 2.0 - $pair + $mesh_width / 2.0 - $core_south}]
+set offset [format %.3f [expr {$first - $mesh_pitch * floor($first / $mesh_pitch)}]]
+puts "power grid: M8 offset $offset um, macro row from $macro_south um"
+add_pdn_stripe -grid {core} -layer {M8} -width $mesh_width -spacing $mesh_width -pitch $mesh_pitch -offset $offset
+add_pdn_stripe -grid {core} -layer {M9} -width $mesh_width -spacing $mesh_width -pitch $mesh_pitch -offset {2.0}
 
 # The default via arrays from M5 up to M8 break the cut spacing on V6 and V7,
 # and between M8 and M9 the layout check, hence the cut pitches. Four rows
