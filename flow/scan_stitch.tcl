@@ -366,11 +366,13 @@ set total [llength $path]
 set cuts {}
 for { set c 1 } { $c < $chain_count } { incr c } {
   set target [expr {round(double($total) * $c / $chain_count)}]
+  # nearest core clock flop, within a tenth of a chain's length
   set cut -1
-  foreach offset {0 -1 1 -2 2 -3 3 -4 4} {
+  set reach_flops [expr {max(4, $total / $chain_count / 10)}]
+  for { set step 0 } { $step <= 2 * $reach_flops && $cut < 0 } { incr step } {
+    set offset [expr {$step % 2 ? -($step + 1) / 2 : $step / 2}]
     if { [chain_end_ok $path [expr {$target + $offset}]] } {
       set cut [expr {$target + $offset}]
-      break
     }
   }
   if { $cut < 0 } {
