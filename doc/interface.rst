@@ -288,7 +288,11 @@ An accepted SOL beat's pixels are the line's first two pixels. If it carries
 width apply from this line on. If the pending ``LINE_TIME`` differs from the
 active one, the SOL beat is dropped instead (DROPPED), and the configuration
 is applied once the last line in flight has left the output. The ingress then
-waits for the next SOF.
+waits for the next SOF. With edges counted as in the output timing below, the
+drain ends at the edge after the last output beat of the last line in flight,
+or at the second edge after the dropped SOL beat if that is later. A beat
+sampled at that edge or later is judged as in WAIT_SOF with the new
+configuration, and every beat sampled before it is dropped.
 
 In LINE an accepted beat with ``in_eol`` ends the line. A cycle with
 ``in_valid`` low ends the line at its last received beat and sets GAP. A
@@ -438,6 +442,13 @@ that the core sends continuously. A change in the core is readable within 32
 ``pclk`` cycles. While the core is in reset the copy reads as zeros. After
 ``presetn`` alone the copy reads zero until the next snapshot arrives, within
 the same 32 cycles.
+
+Each snapshot is the core's state in one core cycle, and it is never older
+than the snapshot before it. A snapshot is loaded by a complete four-phase
+handshake, and the request falls and rises again through a two-stage
+synchronizer and the acknowledge register before the next load. Two changes
+of the copy are therefore at least six ``pclk`` cycles apart, however fast the
+core clock runs, and a core state that lasts a shorter time may never be read.
 
 .. list-table:: Sticky status bits (STATUS[6:0])
    :header-rows: 1

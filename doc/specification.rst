@@ -447,12 +447,15 @@ macro has a fixed-priority arbiter:
 
 A macro sees at most one output read and one forward write in any eight
 cycles, so a write waits at most one cycle and the backward sweep is never
-held for more than two.
+held for more than two. A write that waited is made once, from the holding
+register, so every word of a line is written exactly once.
 
 Each run-table macro has the same order (output read, then queued record
 write, then backward-sweep access). The table inequalities above keep the
 output and the forward writes apart, so the order matters only between the
-backward sweep and the other two, at the edges of a line time.
+backward sweep and the other two, at the edges of a line time. A record is
+rewritten only after the backward sweep has read it, so no macro of either
+kind is written at one address at two successive edges.
 
 During BIST the engine owns every macro through a multiplexer on each macro
 port, selected by the BIST select register (``bist_active`` in

@@ -315,8 +315,10 @@ class Core:
             if self.pending.line_time != self.active.line_time:
                 self.set_status(cycle, DROPPED)
                 self.state = "drain"
+                # the drain flag is registered, so a drain with nothing in
+                # flight still drops the beat after the held SOF
                 ends = [line.out_end for line in self.lines]
-                self.drain_end = max([cycle + 1] + ends)
+                self.drain_end = max([cycle + 2] + ends)
                 self.config_log.append((cycle, "drain", self.drain_end))
                 return
             self.active = self.pending

@@ -354,7 +354,7 @@ module dru_tb;
 
   typedef enum int {
     APB_READ, APB_WRITE, APB_WRITE_REFUSED, APB_READ_REFUSED, APB_EXPECT, APB_POLL, APB_COMMIT,
-    APB_PRESETN_ACCESS
+    APB_PRESETN_ACCESS, APB_WATCH
   } apb_kind_t;
 
   typedef struct {
@@ -379,6 +379,16 @@ module dru_tb;
   int apb_issued = 0;
   int apb_served = 0;
   event apb_answered;
+
+  // back-to-back reads, each stamped with the edge of its setup phase, after
+  // which the register is sampled
+  typedef struct {
+    realtime at;
+    longint edge_index;
+    logic [31:0] value;
+  } watch_sample_t;
+
+  watch_sample_t watch_samples[$];
 
   task automatic apb_call(input apb_kind_t kind, input logic [11:0] address, input logic [31:0] data,
                           input logic [31:0] mask, input real timeout_ns, input string what,
@@ -552,6 +562,30 @@ module dru_tb;
         pwrite <= 1'b0;
       end
       APB_PRESETN_ACCESS: apb_presetn_access();
+      APB_WATCH: begin
+        limit = $realtime + request.timeout_ns;
+        watch_samples.delete();
+        psel <= 1'b1;
+        pwrite <= 1'b0;
+        paddr <= request.address;
+        forever begin
+          realtime setup_at;
+          longint setup_edge;
+          penable <= 1'b0;
+          setup_at = $realtime;
+          setup_edge = clk_count;
+          @(posedge pclk);
+          penable <= 1'b1;
+          @(posedge pclk);
+          if (pready_sampled !== 1'b1 || pslverr_sampled !== 1'b0)
+            fail($sformatf("back-to-back read of 0x%03h: pready=%b pslverr=%b", request.address,
+                           pready_sampled, pslverr_sampled));
+          watch_samples.push_back('{setup_at, setup_edge, prdata_sampled});
+          if ($realtime >= limit) break;
+        end
+        psel <= 1'b0;
+        penable <= 1'b0;
+      end
       default: fail($sformatf("unknown APB request %0d", request.kind));
     endcase
   endtask
@@ -809,6 +843,9 @@ module dru_tb;
   logic [79:0] case_stim [0:MAX_BEATS-1];
   logic [63:0] case_expect [0:MAX_BEATS-1];
   logic [63:0] case_events [0:MAX_EVENTS-1];
+  logic [63:0] case_status [0:MAX_EVENTS-1];
+  int status_count = 0;
+  int watches_open = 0;
   int stim_count = 0;
   int expect_count = 0;
   int event_count = 0;
@@ -979,6 +1016,7 @@ module dru_tb;
     foreach (case_stim[i]) case_stim[i] = '1;
     foreach (case_expect[i]) case_expect[i] = '1;
     foreach (case_events[i]) case_events[i] = '1;
+    foreach (case_status[i]) case_status[i] = '1;
     if (!file_exists({folder, "/config.hex"}) || !file_exists({folder, "/stim.hex"})
         || !file_exists({folder, "/expect.hex"})) begin
       fail($sformatf("case %s: config.hex, stim.hex or expect.hex missing in %s", name, folder));
@@ -989,6 +1027,8 @@ module dru_tb;
     $readmemh({folder, "/expect.hex"}, case_expect);
     if (file_exists({folder, "/events.hex"}))
       $readmemh({folder, "/events.hex"}, case_events);
+    if (file_exists({folder, "/status.hex"}))
+      $readmemh({folder, "/status.hex"}, case_status);
 
     stim_count = 0;
     while (stim_count < MAX_BEATS && case_stim[stim_count] !== '1) stim_count++;
@@ -996,6 +1036,8 @@ module dru_tb;
     while (expect_count < MAX_BEATS && case_expect[expect_count] !== '1) expect_count++;
     event_count = 0;
     while (event_count < MAX_EVENTS && case_events[event_count] !== '1) event_count++;
+    status_count = 0;
+    while (status_count < MAX_EVENTS && case_status[status_count] !== '1) status_count++;
 
     case_line_time = case_config[0][15:0];
     case_tolerance = case_config[1][11:0];
@@ -1040,7 +1082,79 @@ module dru_tb;
         end
       join_none
     end
+    for (int i = 0; i < status_count; i++) begin
+      if (case_status[i][43:40] == 4'd1) begin
+        automatic int opening = i;
+        automatic longint watch_edge = start + case_status[i][63:44];
+        watches_open++;
+        fork
+          begin
+            wait_edge(watch_edge);
+            watch_status(opening);
+            watches_open--;
+          end
+        join_none
+      end
+    end
     arm_watchdog((case_last + (start - clk_count)) * clk_period_ns + 50000.0);
+  endtask
+
+  // STATUS read in every other pclk cycle through a window of the case, against
+  // each state that the core's status register takes there (status.hex)
+  task automatic watch_status(input int opening);
+    longint change_edge [$];
+    logic [31:0] change_value [$];
+    longint closing_edge;
+    apb_reply_t reply;
+    int shown;
+    int previous;
+    int last_change;
+    realtime change_at;
+    closing_edge = case_start;
+    change_edge.push_back(-(64'sd1 << 40));
+    change_value.push_back({23'd0, case_status[opening][8:0]});
+    for (int i = opening + 1; i < status_count; i++) begin
+      if (case_status[i][43:40] == 4'd3) begin
+        closing_edge = case_start + case_status[i][63:44];
+        break;
+      end
+      change_edge.push_back(case_start + case_status[i][63:44] + 1);
+      change_value.push_back({23'd0, case_status[i][8:0]});
+    end
+    apb_call(APB_WATCH, REG_STATUS, '0, '0, (closing_edge - clk_count) * clk_period_ns, "", reply);
+
+    previous = 0;
+    last_change = -1;
+    foreach (watch_samples[k]) begin
+      shown = -1;
+      foreach (change_value[i]) if (change_value[i] === watch_samples[k].value) shown = i;
+      if (shown < 0) begin
+        fail($sformatf("case %s: STATUS read 0x%0h at %0.1f ns is no state the core held",
+                       case_name, watch_samples[k].value, watch_samples[k].at));
+        continue;
+      end
+      if (shown < previous)
+        fail($sformatf("case %s: STATUS read 0x%0h at %0.1f ns is older than the read before",
+                       case_name, watch_samples[k].value, watch_samples[k].at));
+      if (change_edge[shown] > watch_samples[k].edge_index + 1)
+        fail($sformatf("case %s: STATUS read 0x%0h at %0.1f ns before the core set it",
+                       case_name, watch_samples[k].value, watch_samples[k].at));
+      foreach (change_edge[i]) begin
+        change_at = watch_samples[k].at - (watch_samples[k].edge_index - change_edge[i]) * clk_period_ns;
+        if (i > shown && i > 0 && watch_samples[k].at - change_at >= 32.0 * PCLK_PERIOD_NS + clk_period_ns)
+          fail($sformatf("case %s: STATUS 0x%0h, set at case cycle %0d, still unread at %0.1f ns",
+                         case_name, change_value[i], change_edge[i] - 1 - case_start, watch_samples[k].at));
+      end
+      if (k > 0 && shown != previous) begin
+        if (last_change > 0 && watch_samples[k].at - watch_samples[last_change-1].at <= 6.0 * PCLK_PERIOD_NS + 0.01)
+          fail($sformatf("case %s: STATUS copy changed twice within six pclk cycles, to 0x%0h and to 0x%0h by %0.1f ns",
+                         case_name, watch_samples[last_change].value, watch_samples[k].value, watch_samples[k].at));
+        last_change = k;
+      end
+      previous = shown;
+    end
+    $display("case %s: STATUS watched from case cycle %0d, %0d reads", case_name,
+             case_status[opening][63:44], watch_samples.size());
   endtask
 
   task automatic case_event(input logic [3:0] kind, input logic [31:0] value);
@@ -1062,6 +1176,7 @@ module dru_tb;
 
   task automatic finish_case_steps(input longint start);
     wait_edge(start + case_last + 1);
+    wait (watches_open == 0);
     if (expect_queue.size() != 0) begin
       fail($sformatf("case %s: %0d expected beats never checked", case_name, expect_queue.size()));
       expect_queue.delete();

@@ -50,6 +50,7 @@ class Case:
     designed: dict = field(default_factory=dict)
     overflow_columns: dict = field(default_factory=dict)
     edge_sofs: list = field(default_factory=list)
+    watches: list = field(default_factory=list)
     core: object = None
     words: list = None
 
@@ -320,7 +321,32 @@ def case_line_ends():
         target = x - index_of(left[x])
         right[target] = clip(left[x] + rng.between(-8, 8))
     case.add_line(FIRST_CYCLE + 2048 * 12, left, right, [0] * width, sof=1, eof=1)
+
+    # 42 runs, all but the first and the last closed in pairs of an odd and an
+    # even run in one beat, so that both table banks refill in the same cycle
+    left, right, boundary = paired_runs_line(20)
+    case.add_line(FIRST_CYCLE + 2048 * 13, left, right, boundary, sof=1, eof=1)
+    last = len(left) - 7
+    designed[13] = [(last, last, CLASS_MISMATCH, (left[last - 1] + left[last + 1]) >> 1),
+                    (last + 1, last + 1, CLASS_VALID, left[last + 1])]
     return case
+
+
+def paired_runs_line(pairs):
+    # every index is 6, so pixels 0..5 fail and form the first run
+    width = 40 + 6 * pairs
+    left = [88 + (x * 5) % 16 for x in range(width)]
+    right = matching_right(left)
+    boundary = [0] * width
+    for number in range(pairs):
+        x = 10 + 6 * number
+        make_fail(left, right, x)
+        make_fail(left, right, x + 1)
+        boundary[x + 1] = 1
+    make_fail(left, right, width - 7)
+    runs = model.refine_line(left, right, boundary, 0x010, 4).runs
+    assert len(runs) == 2 * pairs + 2 and runs[0].end == 5
+    return left, right, boundary
 
 
 def mean_runs(left, runs):
@@ -469,6 +495,17 @@ def case_protocol():
     end = line(16640, 60, eol=False)
     line(end, 128)
     line(18688, 128, eof=1)
+
+    # status copy read in every other pclk cycle while a stray beat and an
+    # early sol set two bits a few cycles apart
+    for number, spacing in enumerate((9, 13, 18, 27)):
+        start = 20736 + 2048 * number
+        line(start, 128)
+        case.clear(start + 100)
+        stray = start + 1200
+        case.add_beat(stray)
+        case.add_beat(stray + spacing, sol=1, eol=1)
+        case.watches.append((stray - 100, stray + spacing + 400))
     return case
 
 
@@ -481,16 +518,19 @@ def case_lt_change():
         left, right, boundary = scene_line(rng, width, row, 0, objects)
         return case.add_line(start, left, right, boundary, **flags)
 
-    # frame at 4000, then the shorter time committed
+    # frame at 4000, then the shorter time committed; the frame ends with a
+    # one-beat line without a run, so that the drain ends on the output's
+    # delay line alone
     starts = [100, 4100, 8100]
     for row, start in enumerate(starts):
-        line(start, 1024 if row < 2 else MAX_PIXELS, row, sof=row == 0, eof=row == 2)
+        line(start, 1024 if row < 2 else MAX_PIXELS, row, sof=row == 0)
     case.commit(starts[-1] + 1000, 2048, 0x018, 2)
-    drain_end = starts[-1] + 2 * 4000 + model.PIPELINE_DELAY + MAX_PIXELS // LANES
+    case.add_line(12100, [0, 0], [0, 0], [0, 0], eof=1)
+    drain_end = 12100 + 2 * 4000 + model.PIPELINE_DELAY + 1
 
     # next frame at the new pace: its sof is dropped and the drain runs; a
     # frame start one cycle before the drain ends is dropped too
-    start = 12100
+    start = 16100
     row = 0
     while row == 0 or start < drain_end + DRAIN_GUARD:
         line(start, 512, row, sof=row == 0)
@@ -570,6 +610,17 @@ def run_case(case):
             "%s: sof beat near the drain end at %d" % (case.name, drain_end)
     assert core.pending is None and core.state != "drain", case.name
 
+    # a watched window sees only changes that the model times exactly
+    exact = {model.EARLY_SOL, model.MISSING_EOL, model.GAP, model.OVERLONG,
+             model.STRAY_BEAT, model.DROPPED}
+    for first, last in case.watches:
+        assert not any(event.cycle <= last
+                       and event.cycle + model.COMMIT_DELAY >= first - EVENT_GUARD
+                       for event in case.events), "%s: event near a watch" % case.name
+        assert all(bit in exact for cycle, bit in core.status_log
+                   if first - EVENT_GUARD <= cycle <= last), \
+            "%s: inexact status change near the watch at %d" % (case.name, first)
+
     ends = [core.outputs[-1].cycle if core.outputs else 0, cycles[-1]]
     ends += [event.cycle + model.COMMIT_DELAY for event in case.events]
     ends += core.drain_log
@@ -592,6 +643,29 @@ def run_case(case):
     return case
 
 
+def status_timeline(case):
+    # STATUS when each watch opens, every change inside it, and the close
+    history = []
+    value = 0
+    for cycle, bit in case.core.status_log:
+        value = 0 if bit is None else value | (1 << bit)
+        history.append((cycle, value))
+    words = []
+    for first, last in case.watches:
+        opening = 0
+        for cycle, value in history:
+            if cycle < first:
+                opening = value
+        words.append((first << 44) | (1 << 40) | opening)
+        previous = opening
+        for cycle, value in history:
+            if first <= cycle <= last and value != previous:
+                words.append((cycle << 44) | (2 << 40) | value)
+                previous = value
+        words.append((last << 44) | (3 << 40))
+    return words
+
+
 def render(case):
     header = model.GENERATED + "\n"
     files = {}
@@ -604,6 +678,10 @@ def render(case):
     files["events.hex"] = header + "".join(model.format_event(event) + "\n"
                                            for event in case.events)
     files["events.hex"] += model.EVENT_END + "\n"
+    if case.watches:
+        files["status.hex"] = header + "".join("%016X\n" % word
+                                               for word in status_timeline(case))
+        files["status.hex"] += model.EVENT_END + "\n"
     return files
 
 

@@ -230,6 +230,28 @@ def test_line_time_change():
     assert core.sticky == bits(DROPPED)
 
 
+def test_drain_end():
+    # nothing in flight: the beat after the held SOF is dropped as well
+    config = Config(2048, 0x010, 4)
+    events = [Event(1000, EVENT_COMMIT, Config(3000, 0x010, 4).pack())]
+    beats = line_beats(16, [1] * 16, sof=1)
+    for cycle in (6000, 6001, 6002):
+        beats += line_beats(cycle, [1, 1], sof=1, eof=1)
+    core = simulate(config, beats, events)
+    assert core.drain_log == [6002]
+    assert [(line.sol_cycle, line.config.line_time) for line in core.lines] == \
+        [(16, 2048), (6002, 3000)]
+
+    # a one-beat line in flight: the drain ends the cycle after its output beat
+    beats = line_beats(16, [1, 1], sof=1)
+    for cycle in (3000, 4122, 4123):
+        beats += line_beats(cycle, [1, 1], sof=1, eof=1)
+    core = simulate(config, beats, events)
+    assert core.outputs[0].cycle == 4122 and core.drain_log == [4123]
+    assert [line.sol_cycle for line in core.lines] == [16, 4123]
+    assert core.sticky == bits(DROPPED)
+
+
 def test_clear_and_overflow_count():
     config = Config(2048, 0, 0)
     left = [5] * 2000

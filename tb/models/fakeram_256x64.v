@@ -29,6 +29,12 @@ module fakeram_256x64 (
   integer         inst_length;
   integer         start;
   integer         k;
+  reg [8*16-1:0]  test_name;
+  reg             check_on;
+  reg             check_armed;
+  integer         idle_edges;
+  reg             wrote;
+  reg [ADDR_WIDTH-1:0] written;
 
   // stuck-at fault from the plusargs, for the instance whose path holds the text
   initial begin
@@ -83,6 +89,33 @@ module fakeram_256x64 (
       if (we_in)
         mem[addr_in] <= wd_in;
     end
+  end
+
+  // No word is written at two edges in a row, since a held write is made once.
+  // The check runs only under the block testbench, whose runs name a test, and
+  // not in its resets run, where the scan excursion drives these pins from
+  // scan data in a netlist. It starts after 128 edges with ce_in low, so that
+  // no random start is judged.
+  initial begin
+    test_name = 0;
+    check_on = $value$plusargs("test=%s", test_name) && test_name != "resets";
+    check_armed = 1'b0;
+    idle_edges = 0;
+    wrote = 1'b0;
+    written = 0;
+  end
+
+  always @(posedge clk) begin
+    if (check_armed && ce_in === 1'b1 && we_in === 1'b1 && wrote && addr_in === written && ^addr_in !== 1'bx)
+      $error("word %0d written at two edges in a row", addr_in);
+    if (ce_in === 1'b1)
+      idle_edges = 0;
+    else if (idle_edges < 128)
+      idle_edges = idle_edges + 1;
+    if (check_on && idle_edges == 128)
+      check_armed = 1'b1;
+    wrote = ce_in === 1'b1 && we_in === 1'b1;
+    written = addr_in;
   end
 
 endmodule
