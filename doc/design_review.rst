@@ -6,13 +6,15 @@ The architecture was reviewed before any design work by working concrete cases
 through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings 1 to 9 come from that review, and findings 10 to 13 from a
-second review of the architecture once its open points had been settled. Only faults
-shown with a failing case are listed. No requirement was eased.
+second review of the architecture once its open points had been settled.
+Findings 14 to 16 came from mutants that the bench missed, and 17 to 19 from
+the closure of the layout. Only faults shown with a failing case are listed.
+No requirement was eased.
 
 The last column names the testbench run (``workload``, ``bist_pass``,
 ``bist_fault``, ``resets``, ``spacing``, ``line_ends``, ``limits``,
-``protocol``, ``lt_change``, ``apb``) or the implementation step that covers
-the finding.
+``protocol``, ``lt_change``, ``apb``), the record under ``runs/`` or the
+check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +150,50 @@ the finding.
      - A record write queue writes one record per macro per cycle. The third
        record goes a cycle later, and the backward sweep starts after it.
      - ``line_ends`` run
+   * - 14
+     - A held line-buffer write made again a cycle later to the same word
+       changes no output, so nothing showed it (a mutant survived).
+     - low
+     - The specification (Arbitration) now says that a held write is made
+       once and that no macro is written at one address on two successive
+       edges, and the macro models check it.
+     - ``limits`` run
+   * - 15
+     - Status snapshots sent back to back, or one left out, pass every read
+       made within the 32 pclk bound (two mutants survived).
+     - low
+     - The interface specification now states that each snapshot is the
+       core's state in one cycle, never older than the last, with changes
+       of the copy at least 6 pclk cycles apart.
+     - ``protocol`` run
+   * - 16
+     - The edge on which a drain ends was not specified, and the model
+       accepted a frame start one edge earlier than the RTL.
+     - medium
+     - Specified in the interface (a SOF two edges after the dropped one is
+       accepted) and the model follows it.
+     - ``lt_change`` run, model test ``test_drain_end``
+   * - 17
+     - Global routing overflowed by one track on 11 M6 edges in the gcell
+       row under the macro row, where an M8 strap's via stacks took tracks
+       every 5.4 um.
+     - medium
+     - The M8 offset is derived so that the macro row's edge falls midway
+       between two strap pairs.
+     - global route record, flow's global route report
+   * - 18
+     - The flow timed the functional constraints with scan and BIST free,
+       so the test modes' handshake paths were never repaired for hold
+       (+5.6 ps at sign-off) and the flow showed misses of no mode.
+     - medium
+     - The repairs, reports and ECO time every mode at the slow and fast
+       corners.
+     - record of the flow against sign-off, ``slack`` check
+   * - 19
+     - The ECO read whatever parasitics lay in the sign-off timing folder,
+       and a crash of that run was ignored, so a reused build folder could
+       repair on another layout's parasitics.
+     - medium
+     - The ECO stops unless the run finished with a timing verdict on the
+       DEF of the database it edits.
+     - ``make parasitics-bad``

@@ -50,6 +50,6 @@ layout before the clock and grid changes.
 An earlier ECO, run on the layout before the clock and grid changes and with
 the flow's own constraints, chased the scan enable paths that only those
 constraints time (153 endpoints) and resized 29 cells for them. Reading the
-sign-off constraints removed that. The ECO does not check that the
-parasitics it reads belong to the database it edits, so the sign-off timing
-run must be repeated after every change of the main flow.
+sign-off constraints removed that. The figures above are of that layout.
+Since then the ECO times every mode and checks that its parasitics are of
+the database it edits (see The flow against sign-off).

@@ -1,0 +1,103 @@
+Mutants of the frozen RTL
+=========================
+
+The whole sign-off of the earlier hand-off layout caught 25 of the 30 drawn
+mutants (85 % needed) and 17 of the 20 control mutants. Each survivor got a
+check from the specification; the RTL, the draw and its seed are unchanged.
+Where the specification left the changed behaviour open, it was settled in
+the specification and the model first.
+
+Checks added
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Check that catches it
+   * - 10
+     - ``second_grant`` of the line-buffer arbiter of macro 1 stuck at 0, so
+       a held write is made again a cycle later
+     - The macro models flag a word written at two successive edges; the
+       Arbitration section of the specification now says that a held write
+       is made once. Fails in the ``limits`` run.
+   * - 14, 97
+     - the status handshake's ``waiting`` flag cleared early or never set,
+       so snapshots are sent back to back
+     - The interface now states that each status snapshot is the core's
+       state in one cycle, never older than the one before, and that two
+       changes of the copy are at least 6 pclk cycles apart (the shortest
+       four-phase round trip). The ``protocol`` case reads STATUS every
+       other pclk cycle in four windows where two bits change 9, 13, 18 and
+       27 core cycles apart, and checks every read against the model's
+       status history and the 32 pclk bound. Both mutants break the 6-cycle
+       spacing in three of the windows.
+   * - 23
+     - one index bit of the output's record prefetch inverted, which ends a
+       line's fetch one record early when both table banks refill together
+     - A 42-run line in ``line_ends`` makes the refills meet; the last run
+       then shows a stale record.
+   * - 24
+     - the output stage's idle term ``stage_valid[2]`` read from the wrong
+       stage, which ends a drain two cycles early after a one-beat line
+     - The first frame of ``lt_change`` ends on a one-beat line with no run,
+       and the frame start one cycle before the drain's end must still be
+       dropped. The interface now gives the edge on which a drain ends (a
+       SOF is accepted two edges after the dropped one), and the model
+       follows it (``test_drain_end``).
+
+Each check was seen to fail on its mutant, from the mutant's repeated run
+and from a scratch build of the mutated design with the new bench.
+
+Result
+------
+
+``signoff run signoff/dru.toml --only mutants`` on the new bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Before
+     - After
+   * - drawn (26 of 30 needed)
+     - 25 of 30
+     - 29 of 30
+   * - control (14 of 20 needed)
+     - 17 of 20
+     - 18 of 20
+   * - bench, all runs in Verilator
+     - pass
+     - pass, about 2.3 s of simulation
+   * - coverage, lines and branches
+     - 99.5 % and 96.2 %
+     - 99.5 % and 96.2 %
+
+Survivors
+---------
+
+Three stay. No specified behaviour shows them; the reasons below come from
+reading the RTL and were not proved.
+
+- 20 (drawn): ``check_busy`` stuck at 0 in the ingress drain condition. The
+  term only gates the end of a drain and the immediate apply of a commit in
+  WAIT_SOF. During a drain, a beat in the check stages belongs to a line
+  whose descriptor keeps the back end busy until its output ends, and the
+  classified-beat valid is high in the same cycles. In WAIT_SOF without a
+  drain the check stages are empty, because reset and BIST flush them on
+  the edge that changes the state.
+- 100 (control): the backward sweep's line-buffer register reloaded while
+  busy. The job inputs come from the descriptor that the sweep works on,
+  which is written only when it is allocated and at its line's end, both
+  before the sweep starts, so the register reloads the value it holds.
+- 103 (control): bit 4 of the sweep's ``remaining`` count forced to 1 while
+  idle. It reaches only the run-table address while the sweep makes no
+  request, with the macro's chip enable low, and the next job reloads the
+  count. The sign-off command sets such idle pin changes aside for RAMs
+  with a kit's pin names, but its analysis did not finish on this one.
+
+Known limits of the new checks: the write-once check in the macro models
+runs only under a bench test plusarg, arms after 128 idle edges and is off
+in the ``resets`` run, whose scan excursion drives the macro pins from scan
+data in a netlist. Mutant 23 shows only with the designed run pattern.
