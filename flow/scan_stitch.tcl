@@ -353,37 +353,93 @@ for { set k 1 } { $k < [llength $path] } { incr k } {
   }
 }
 
-# Balanced chains, cut near even shares of the path. A chain ends on a flop
-# of the core clock, whose port budget times scan_out, and never between
-# the two stages of a synchronizer.
+# Balanced chains, cut at even shares of the path. A chain ends on a flop
+# of the core clock, whose port budget times scan_out, the next one starts
+# on one, whose budget times scan_in, and no cut falls between the two
+# stages of a synchronizer. Where no cut within two flops of the share meets
+# that, the nearest free core clock flop is moved to the cut, so that
+# clusters of other domains never unbalance the chains.
 proc chain_end_ok { path cut } {
   lassign [lindex $path [expr {$cut - 1}]] inst x y domain
-  return [expr {$domain == "clk" && ![string match *first_stage* [$inst getName]]}]
+  set next_domain clk
+  if { $cut < [llength $path] } {
+    lassign [lindex $path $cut] next_inst next_x next_y next_domain
+  }
+  return [expr {$domain == "clk" && $next_domain == "clk" && ![string match *first_stage* [$inst getName]]}]
+}
+
+proc first_stage { path k } {
+  return [string match *first_stage* [[lindex $path $k 0] getName]]
+}
+
+# a core clock flop that is no stage of a synchronizer pair
+proc movable { path k } {
+  if { $k < 0 || $k >= [llength $path] || [lindex $path $k 3] != "clk" || [first_stage $path $k] } {
+    return 0
+  }
+  return [expr {$k == 0 || ![first_stage $path [expr {$k - 1}]]}]
+}
+
+proc move_entry { path from to } {
+  set entry [lindex $path $from]
+  return [linsert [lreplace $path $from $from] $to $entry]
+}
+
+proc chain_start_on_clock { path cut reach } {
+  if { $cut >= [llength $path] || [lindex $path $cut 3] == "clk" } {
+    return $path
+  }
+  for { set k [expr {$cut + 1}] } { $k <= $cut + $reach } { incr k } {
+    if { [movable $path $k] } {
+      return [move_entry $path $k $cut]
+    }
+  }
+  error "scan: no core clock flop to start a chain near position $cut"
+}
+
+proc chain_end_on_clock { path cut reach } {
+  set last [expr {$cut - 1}]
+  if { [lindex $path $last 3] == "clk" && ![first_stage $path $last] } {
+    return $path
+  }
+  for { set j [expr {$last - 1}] } { $j >= $last - $reach } { incr j -1 } {
+    if { [movable $path $j] } {
+      return [move_entry $path $j $last]
+    }
+  }
+  error "scan: no core clock flop to end a chain near position $cut"
 }
 
 set chain_count $::env(SCAN_CHAINS)
 set total [llength $path]
+set reach_flops [expr {$total / $chain_count / 10}]
 set cuts {}
+set moved 0
 for { set c 1 } { $c < $chain_count } { incr c } {
   set target [expr {round(double($total) * $c / $chain_count)}]
-  # nearest core clock flop, within a tenth of a chain's length
   set cut -1
-  set reach_flops [expr {max(4, $total / $chain_count / 10)}]
-  for { set step 0 } { $step <= 2 * $reach_flops && $cut < 0 } { incr step } {
-    set offset [expr {$step % 2 ? -($step + 1) / 2 : $step / 2}]
+  foreach offset {0 -1 1 -2 2} {
     if { [chain_end_ok $path [expr {$target + $offset}]] } {
       set cut [expr {$target + $offset}]
+      break
     }
   }
   if { $cut < 0 } {
-    error "scan: no chain end on a core clock flop near position $target"
+    set cut $target
+    if { [first_stage $path [expr {$cut - 1}]] } {
+      incr cut
+    }
+    set path [chain_start_on_clock $path $cut $reach_flops]
+    set path [chain_end_on_clock $path $cut $reach_flops]
+    incr moved
   }
   lappend cuts $cut
 }
 lappend cuts $total
-if { ![chain_end_ok $path $total] } {
-  puts "scan: the last chain ends on [[lindex $path end 0] getName], off the core clock"
-}
+set path [chain_start_on_clock $path 0 $reach_flops]
+set path [chain_end_on_clock $path $total $reach_flops]
+puts "scan: $moved cuts took a core clock flop moved to them"
+
 set chains {}
 set start 0
 foreach cut $cuts {
