@@ -5,8 +5,12 @@ PICTURE_EXE ?= /usr/local/bin/openroad
 PYTHON ?= python3
 
 THREADS ?= 4
-export NUM_CORES = $(THREADS)
-export SYNTH_THREADS = $(THREADS)
+
+# Synthesis and the layout run at one thread count whatever THREADS is,
+# since their results can depend on it.
+BUILD_THREADS ?= 6
+export NUM_CORES = $(BUILD_THREADS)
+export SYNTH_THREADS = $(BUILD_THREADS)
 
 export SYNTH_VT ?= LVT RVT SLVT
 export SYNTH_MACROS = fakeram_256x128 fakeram_256x64
