@@ -117,7 +117,10 @@ ECO_RESULTS = $(BUILD_PATH)/results/asap7/dru/eco
 ECO_TIMING_RUN ?= build/signoff-slack
 ECO_SPEF_DIR = $(ECO_TIMING_RUN)/parasitics
 ECO_READY = $(PYTHON) scripts/parasitics_ready.py --run $(ECO_TIMING_RUN) --layout $(BUILD_PATH)/dru_final.def
-eco_key := $(call content_key,flow/eco.tcl flow/modes.tcl $(wildcard constraints/*) $(wildcard $(ECO_TIMING_RUN)/report.json),$(final_key))
+# Routed hold at the fast corner comes out 5 to 12 ps under the global route
+# estimate, so the ECO restores 15 ps of it.
+ECO_MARGINS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=15
+eco_key := $(call content_key,flow/eco.tcl flow/modes.tcl $(wildcard constraints/*) $(wildcard $(ECO_TIMING_RUN)/report.json),$(final_key) $(ECO_MARGINS))
 
 eco: $(STAMPS)/eco.$(eco_key)
 $(STAMPS)/eco.$(eco_key): | $(STAMPS)/final.$(final_key)
@@ -126,7 +129,7 @@ $(STAMPS)/eco.$(eco_key): | $(STAMPS)/final.$(final_key)
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+	  $(ECO_MARGINS)
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(BUILD_PATH)/dru_eco.def
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_timing \
