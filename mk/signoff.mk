@@ -27,9 +27,11 @@ signoff-layout: macro-views
 	  $(ECO_READY) && test $$status -le 1
 	$(MAKE) --no-print-directory eco views
 
-# the whole sign-off, with the dense-scene workload as the power load
+# the whole sign-off, with the dense-scene workload as the power load;
+# SIGNOFF_RELEASE=--release applies the release bars
+SIGNOFF_RELEASE ?=
 signoff-run: macro-views
-	$(SIGNOFF) run signoff/dru.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF) run signoff/dru.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_RELEASE)
 
 # power and static drop with the all-macro BIST run as the load
 signoff-bist-load: macro-views
@@ -41,6 +43,7 @@ signoff-own: targets
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk --stage final
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory bist-faults BIST_NETLIST=$(FINAL_NETLIST)
 
 targets:

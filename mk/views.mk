@@ -1,16 +1,66 @@
-.PHONY: views
+.PHONY: views views-build views-check views-check-bad
 
-# hand-off views of the layout after the ECO, each corner's timing model in
-# a session of its own
-VIEWS = $(BUILD_PATH)/views
-VIEW_RESULTS = $(ECO_RESULTS)
+# hand-off views of the layout after the ECO, from its database alone
+VIEWS ?= $(BUILD_PATH)/views
+VIEW_RESULTS ?= $(ECO_RESULTS)
+VIEW_WORK ?= $(VIEWS)-work
+VIEW_CORNERS = slow fast
+VIEW_MODES = func bist tap shift capture
+VIEW_VARIANT ?= views
+VIEW_RUN = $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) run VIEW_DIR=$(abspath $(VIEWS)) VIEW_ODB=$(VIEW_RESULTS)/6_final.odb
+
+# constraints without the port drivers, which would count into every arc
+# of a timing model: $(call view_constraints,FROM,TO)
+view_constraints = rm -rf $(2) && mkdir -p $(2) && \
+  for file in $(1)/*; do sed '/^ *set_driving_cell/d' $$file > $(2)/$${file\#\#*/}; done
+
 views: eco
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_SDC=$(VIEW_RESULTS)/6_final.sdc \
-	    VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) || exit 1; \
+	$(MAKE) --no-print-directory views-build
+
+# each corner's parasitics and timing model in a session that loads that
+# corner alone
+views-build:
+	rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK)
+	$(call view_constraints,constraints,$(VIEW_WORK)/constraints)
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_RUN) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CONSTRAINTS=$(abspath $(VIEW_WORK))/constraints || exit 1; \
 	done
-	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v $(VIEW_RESULTS)/6_final.spef $(VIEW_RESULTS)/6_final.sdc $(VIEWS)/
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=7_views_abstract
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_scan.tcl RUN_LOG_NAME_STEM=7_views_scan \
+	  VIEW_CONSTRAINTS=$(abspath $(VIEW_WORK))/constraints
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/dru.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/dru.v
 	cp -r constraints $(VIEWS)/constraints
-	cp $(BUILD_PATH)/scan/chains.txt $(VIEWS)/scan_chains.txt
+
+# Every view is read back in a fresh session and held to the layout, and
+# the timing models to flat timing of the netlist, one corner a session. A
+# session that fails leaves its figures unfinished, which the comparison
+# reports, so the remaining sessions still run.
+VIEW_CHECK ?= $(VIEW_WORK)/check
+VIEW_TOLERANCE_PS = 2.0
+VIEW_RESETS = rst_n clk presetn pclk trst_n tck
+VIEW_READBACK = $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_readback.tcl \
+  VIEW_CONSTRAINTS=$(abspath $(VIEW_CHECK))/constraints READBACK_RESETS="$(VIEW_RESETS)"
+views-check:
+	rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)
+	$(call view_constraints,$(VIEWS)/constraints,$(VIEW_CHECK)/constraints)
+	-$(VIEW_READBACK) RUN_LOG_NAME_STEM=8_readback_lef READBACK=lef READBACK_OUT=$(abspath $(VIEW_CHECK))/lef.tsv
+	-for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_READBACK) CORNERS=$$corner RUN_LOG_NAME_STEM=8_readback_flat_$$corner READBACK=flat \
+	    READBACK_OUT=$(abspath $(VIEW_CHECK))/flat_$$corner.tsv READBACK_PORTS_SDC=$(abspath $(VIEW_CHECK))/ports_$$corner.sdc; \
+	  $(VIEW_READBACK) CORNERS=$$corner RUN_LOG_NAME_STEM=8_readback_model_$$corner READBACK=model \
+	    READBACK_OUT=$(abspath $(VIEW_CHECK))/model_$$corner.tsv READBACK_PORTS_SDC=$(abspath $(VIEW_CHECK))/ports_$$corner.sdc; \
+	  for mode in $(VIEW_MODES); do \
+	    $(VIEW_READBACK) CORNERS=$$corner RUN_LOG_NAME_STEM=8_readback_$${mode}_$$corner READBACK=sdc READBACK_MODE=$$mode \
+	      READBACK_OUT=$(abspath $(VIEW_CHECK))/sdc_$${mode}_$$corner.tsv; \
+	  done; \
+	done
+	$(PYTHON) scripts/compare_views.py --views $(VIEWS) --readback $(VIEW_CHECK) --def $(VIEW_RESULTS)/6_final.def \
+	  --chains $(BUILD_PATH)/scan/chains.txt --constraints constraints --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --tolerance-ps $(VIEW_TOLERANCE_PS) --report $(VIEW_CHECK)/report.txt
+
+# each broken copy of the views must fail the check where it was broken
+views-check-bad:
+	$(PYTHON) tests/views_bad.py --views $(VIEWS) --work $(VIEW_WORK)/bad -- \
+	  $(MAKE) --no-print-directory views-check VIEWS={views} VIEW_CHECK={check} VIEW_VARIANT=views_bad
