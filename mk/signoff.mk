@@ -27,11 +27,13 @@ signoff-layout: macro-views
 	  $(ECO_READY) && test $$status -le 1
 	$(MAKE) --no-print-directory eco views
 
-# the whole sign-off, with the dense-scene workload as the power load;
-# SIGNOFF_RELEASE=--release applies the release bars
+# The whole sign-off, with the dense-scene workload as the power load. It
+# records its figures in runs/signoff.csv, unless SIGNOFF_RELEASE=--release
+# applies the release bars, which compare them with that record instead.
 SIGNOFF_RELEASE ?=
+SIGNOFF_RECORD = $(if $(SIGNOFF_RELEASE),,--record)
 signoff-run: macro-views
-	$(SIGNOFF) run signoff/dru.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_RELEASE)
+	$(SIGNOFF) run signoff/dru.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 # power and static drop with the all-macro BIST run as the load
 signoff-bist-load: macro-views

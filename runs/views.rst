@@ -7,12 +7,13 @@ netlist. ``make views-build`` builds them from an existing ECO result alone.
 ``make views-check`` reads every view back in a fresh session and holds it
 to the layout's DEF and GDS, and the timing models to flat timing of the
 netlist. ``make signoff`` runs that check among the project's own checks.
-The figures below come from the ECO database of the build with stamp
-``eco.dd9c2629ba0c7c41`` (246.996 x 125.28 um, 38,415 cells in the
-netlist), on a copy of its build folder, with ``make views-build``,
-``make views-check`` and ``make views-check-bad`` at ``THREADS=3``. A second
-build at the same thread count gave byte-identical views. The views took
-20 s to build, the check 40 s and the bad copies 7 minutes.
+The figures below come from the hand-off layout (the ECO database of the
+layout from commit dcfd121, 246.996 x 125.28 um, 36,579 cells in the
+netlist), with ``make views`` and ``make views-check`` at six threads; the
+broken copies were run on the views of an earlier layout of the same RTL
+(``make views-check-bad``, 7 minutes). A second build at the same thread
+count gave byte-identical views. The views took 20 s to build and the check
+40 s.
 
 Views
 -----
@@ -141,38 +142,46 @@ model and flat timing, over setup and hold at both edges, were these:
      - Fast corner (ps)
    * - stream (``in_*``, ``out_*``)
      - 88
-     - 0.49 (``out_disp[1]`` setup, fall)
-     - 0.34 (``out_disp[22]`` setup, fall)
+     - 0.60 (``out_disp[8]`` hold, fall)
+     - 0.35 (``out_disp[8]`` hold, rise)
    * - APB (``p*`` but ``pclk`` and ``presetn``)
      - 81
-     - 0.74 (``paddr[1]`` setup, rise)
-     - 0.47 (``prdata[1]`` setup, rise)
+     - 0.88 (``prdata[10]`` setup, fall)
+     - 0.41 (``paddr[1]`` setup, rise)
    * - resets, recovery (``rst_n``, ``presetn``, ``trst_n``)
      - 3
      - 0.00
      - 0.00
    * - scan (``scan_in``, ``scan_out``)
      - 32
-     - 0.65 (``scan_out[7]`` hold, fall)
-     - 0.32 (``scan_out[7]`` hold, fall)
+     - 0.60 (``scan_out[2]`` hold, rise)
+     - 0.30 (``scan_out[0]`` setup, rise)
    * - TAP (``tdi``, ``tms``, ``tdo``)
      - 3
-     - 0.25
-     - 0.21
+     - 0.29
+     - 0.17
 
-Of 836 figures at each corner, 755 were compared. Of the other 81, 78 are
-untimed in both flat timing and the model: ``pwdata[31:16]`` (never read),
-``scan_en`` and ``test_mode`` (held by case analysis) and the falling edge
-of each reset. The last three are the resets' removal, which the model
-lacks (see below).
+Of the figures at each corner, 755 were compared. The others are untimed in
+both flat timing and the model: ``pwdata[31:16]`` (never read), ``scan_en``
+and ``test_mode`` (held by case analysis) and the falling edge of each
+reset. The last three are the resets' removal, which the model lacks (see
+below).
 
 The layout checks found the abstract equal to the DEF (214 pins with 258
 shapes) and to the GDS on M8 and M9 (no area in the difference), the GDS
-and netlist equal to the DEF in the count of each of 228 masters (22 of them
+and netlist equal to the DEF in the count of each of 232 masters (22 of them
 physical only and absent from the netlist), and 5 drivers without
 parasitics, each an adder output that drives nothing. The 16 scan chains
-hold 567 to 568 flops each, 9,085 in all, and 32 lockup latches in chains 8
-and 9.
+hold 567 to 568 flops each, 9,085 in all, with 74 lockup latches in chains
+8 and 9.
+
+On the layout before the scan chains were made to start on a ``clk`` flop,
+the check failed at one port: ``scan_in[9]`` led to a ``pclk`` flop, so its
+path was a ``clk`` to ``pclk`` crossing timed by the crossing's
+``set_max_delay -ignore_clock_latency``, which a timing model cannot carry.
+The model read 467.7 ps of setup slack against 343.8 ps in flat timing at
+the slow corner (80 ps apart at the fast corner). Every chain now starts and
+ends on a ``clk`` flop, and the port agrees.
 
 Bad inputs
 ----------
