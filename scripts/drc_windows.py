@@ -43,12 +43,46 @@ def window_cells(folder, grid, die, layer):
     return found
 
 
+def macro_windows(def_path, lef_paths, grid, die):
+    """Windows of which more than half lies over macros, which have no layout."""
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    with open(def_path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    macros = []
+    for master, x, y in re.findall(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
+        if master in sizes:
+            macros.append((int(x) / units, int(y) / units) + sizes[master])
+    if not macros:
+        raise SystemExit(f"{def_path}: no macro of the LEFs given")
+    columns, rows = grid
+    width, height = die[0] / columns, die[1] / rows
+    found = set()
+    for column in range(columns):
+        for row in range(rows):
+            x0, y0 = column * width, row * height
+            covered = sum(max(0.0, min(x0 + width, x + w) - max(x0, x)) * max(0.0, min(y0 + height, y + h) - max(y0, y))
+                          for x, y, w, h in macros)
+            if covered > 0.5 * width * height:
+                found.add((column, row))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="+", help="sign-off output folders that ran the drc check")
     parser.add_argument("--grid", default="25x13", help="windows across and up the die")
     parser.add_argument("--die", default="246.996x125.280", help="die size in um")
     parser.add_argument("--layer", default="2/0", help="a layer drawn in every window")
+    parser.add_argument("--def", dest="def_path", help="the layout's DEF, to tell the windows over macros")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of the macros, with --def")
     args = parser.parse_args()
 
     grid = tuple(int(v) for v in args.grid.split("x"))
@@ -83,6 +117,12 @@ def main():
     total = grid[0] * grid[1]
     print(f"windows judged together: {len(union)} of {total} ({100.0 * len(union) / total:.1f} %)")
     missing = sorted(set((c, r) for c in range(grid[0]) for r in range(grid[1])) - union)
+    if args.def_path:
+        over = macro_windows(args.def_path, args.lef, grid, die)
+        logic = total - len(over)
+        judged = len(union - over)
+        print(f"windows mostly over macros: {len(over)}, of which judged {len(union & over)}")
+        print(f"other windows judged: {judged} of {logic} ({100.0 * judged / logic:.1f} %)")
     print("not judged (column, row from the south-west corner): " + " ".join(f"{c},{r}" for c, r in missing))
     return 1 if failed else 0
 
