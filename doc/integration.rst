@@ -2,196 +2,608 @@
 Disparity refinement unit: integration notes
 ============================================
 
-The block is delivered as one flat hard macro, ``dru``, a rectangle about
-twice as wide as tall with its stream input on the west edge, its output on
-the east edge, the APB slave on the south edge, and clocks, resets, TAP and
-scan on the north edge. Signals use M1 to M7 and the block's power mesh uses
-M8 and M9, so the SoC does not route over it. The outline is an
-estimate (about 242 x 121 um) until synthesis gives the cell area, and the
-LEF view gives the final figure.
+The disparity refinement unit is delivered as one flat hard block, ``dru``,
+with its stream input on the west edge, its output on the east edge, the APB
+slave on the south edge, and clocks, resets, TAP and scan on the north edge.
+Its function, ports and registers are defined in the specification and the
+interface specification. Unless a figure names another run, it was measured
+by the release 1.0 run (``make signoff`` from commit 6a599a0), and the pin
+and scan figures are read from that layout's final DEF.
+
+Outline and layers
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die
+     - 246.996 x 125.280 um (30,943.7 um²)
+   * - Core
+     - 243.0 x 121.5 um, its lower left corner at (1.998, 1.890) um
+   * - Utilization of the core
+     - 53.82%, with 9,831 um² of macros
+   * - Macros
+     - ten, in a row against the north edge of the core, from
+       y = 39.168 um up
+   * - Signal routing
+     - M2 to M7
+   * - Signal pins
+     - M4 on the west and east edges, M5 on the north and south edges
+   * - Supply mesh
+     - M8 and M9, with the supply pins on M9
+
+The block uses every layer up to M7 over its whole area, and the LEF
+abstract obstructs M1 to M7 across the die, so the SoC cannot route over the
+block on those layers. On M8 the abstract obstructs only the mesh straps and
+their vias, which leaves a 6.0 um gap between strap pairs for the SoC's
+routing. M9 holds the block's supply pins (see Power).
+
+Pins
+====
+
+Every signal pin is a fixed 24 x 84 nm shape at the die edge. Along each
+edge the ports follow one another in name order, with bus bits in ascending
+order. Positions are pin centres, measured along the edge from the die's
+lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 8 47 20 14
+
+   * - Edge
+     - Layer
+     - Ports, in order along the edge
+     - Span (um)
+     - Pitch (um)
+   * - West
+     - M4
+     - from the south: ``in_boundary[1:0]``, ``in_eof``, ``in_eol``,
+       ``in_left[23:0]``, ``in_right[23:0]``, ``in_sof``, ``in_sol``,
+       ``in_valid`` (55 pins)
+     - y 2.988 to 122.268
+     - 2.21
+   * - East
+     - M4
+     - from the south: ``out_class[3:0]``, ``out_disp[23:0]``, ``out_eof``,
+       ``out_eol``, ``out_sof``, ``out_sol``, ``out_valid`` (33 pins)
+     - y 2.460 to 38.604
+     - 1.13
+   * - South
+     - M5
+     - from the west: ``paddr[11:0]``, ``penable``, ``prdata[31:0]``,
+       ``pready``, ``psel``, ``pslverr``, ``pwdata[31:0]``, ``pwrite``
+       (81 pins)
+     - x 87.516 to 159.516
+     - 0.90
+   * - North, west part
+     - M5
+     - from the west: ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``,
+       ``tck``, ``tdi``, ``tdo``, ``test_mode``, ``tms``, ``trst_n``
+       (25 pins)
+     - x 4.956 to 51.996
+     - 1.96
+   * - North, east part
+     - M5
+     - from the west: ``pclk``, ``presetn``, ``scan_out[15:0]`` (18 pins)
+     - x 219.372 to 242.316
+     - 1.35
+
+The output pins lie below the macro row (y = 39.168 um), level with the
+corridor under the row that carries the stream east. The north pins lie over
+the zones west and east of the macros, none over a macro.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 70
+   :widths: 12 28 60
 
    * - Clock
      - Frequency
-     - Notes
+     - Use
    * - ``clk``
-     - 1.125 GHz
-     - core clock, and the scan clock at 100 MHz in the scan modes
+     - 1.125 GHz, 100 MHz in the scan modes
+     - core clock and scan clock
    * - ``pclk``
      - 250 MHz
-     - APB clock
+     - APB clock, not used in the scan modes
    * - ``tck``
      - 50 MHz
      - TAP clock
 
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Its constraints carry 27 ps of setup and 8 ps of hold
-uncertainty on every clock, which the SoC's jitter must fit within. The
-``pclk`` domain is clocked from ``clk`` when ``test_mode`` is 1, so ``pclk``
-may stop in the scan modes. The port budgets below are written against the
-mean arrival of each clock at the block's port registers, and the Liberty
-views include the block's clock insertion delay in their arcs.
+uncertainty on every clock, which the SoC's jitter must fit within. When
+``test_mode`` is 1 the ``pclk`` domain runs on ``clk``, so ``pclk`` may stop
+in the scan modes.
 
-Resets
-======
+Insertion delay
+---------------
 
-``rst_n``, ``presetn`` and ``trst_n`` are active low, asserted
-asynchronously, and must each stay low for at least 200 ns. They may be
-asserted and released in any order. ``rst_n`` and ``presetn`` are
-synchronized inside the block, so their release needs no timing. ``trst_n``
-clears the TAP directly, so that the controller moves on the first rising
-``tck`` edge after release. Its release must either meet the TAP flops'
-recovery and removal times against that edge, or happen while ``tms`` is 1,
-which keeps the controller in Test-Logic-Reset whatever the edge does. The
-specification's section on resets gives what each reset does alone.
+The insertion delay is the mean arrival of the clock at the block's
+registers, measured from the clock pin with the extracted parasitics of the
+final layout. The macros' clock pins are not counted in the mean.
+
+.. list-table:: Insertion delay (ps)
+   :header-rows: 1
+   :widths: 19 27 18 18 18
+
+   * - Clock
+     - Modes
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - ``func``, ``tap``
+     - 236.8
+     - 177.9
+     - 145.5
+   * - ``clk``
+     - ``bist``
+     - 236.6
+     - 179.2
+     - 147.4
+   * - ``clk``
+     - ``shift``, ``capture``
+     - 236.7
+     - 177.8
+     - 145.4
+   * - ``pclk``
+     - ``func``, ``bist``, ``tap``
+     - 175.6
+     - 128.6
+     - 103.4
+   * - ``tck``
+     - every mode
+     - 122.6
+     - 90.9
+     - 73.4
+
+Over every clock, mode and corner, the earliest and latest register of one
+clock lie at most 17.7 ps apart, and no register on a port path lies more
+than 7.9 ps from its clock's mean. The worst clock pin slew at the typical
+corner is 27.1 ps.
 
 Port budgets
-============
+------------
 
-Every port is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and to drive a
-5 fF load.
+The budgets below are the time left to the SoC outside the block. They count
+from the clock edge as it reaches the block's registers, at the mean arrival
+above, and not from the edge at the clock pin. A top whose clock tree
+balances its own registers with the block's registers, taking the insertion
+delay as the latency of the block's clock pin, has exactly these budgets. A
+top that balances its registers with the block's clock pin instead gains the
+insertion delay on the input budgets and loses it on the output budgets and
+on input hold. The Liberty views include the insertion delay in their arcs,
+so a top timed with them sees either case correctly.
+
+Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output drives
+5 fF in the block's own timing. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 12 26 26
+   :widths: 40 14 16 16 14
 
    * - Ports
      - Clock
-     - Input delay outside
-     - Output delay outside
+     - Input delay
+     - Output delay
+     - Modes
    * - ``in_*``
      - ``clk``
      - 355 ps
      -
+     - ``func``, ``bist``, ``tap``
    * - ``out_*``
      - ``clk``
      -
      - 445 ps
-   * - APB
+     - ``func``, ``bist``, ``tap``
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``;
+       ``prdata``, ``pready``, ``pslverr``
      - ``pclk``
      - 2.0 ns
      - 2.0 ns
-   * - ``scan_*``, ``test_mode`` in the scan modes
+     - ``func``, ``bist``, ``tap``
+   * - ``scan_in``, ``scan_en``, ``test_mode``; ``scan_out``
+     - ``clk``
+     - 444.5 ps
+     - 444.5 ps
+     - ``func``, ``bist``, ``tap``
+   * - every stream, APB and scan port, and ``rst_n`` in capture
      - ``clk``
      - 5 ns
      - 5 ns
+     - ``shift``, ``capture``
    * - ``tms``, ``tdi``
      - ``tck``
      - 10 ns
      -
+     - every mode
    * - ``tdo``
-     - ``tck``
+     - ``tck``, falling edge
      -
-     - 10 ns, against the falling edge
+     - 10 ns
+     - every mode
 
-``test_mode`` is static in every mode. ``scan_en`` is static in function and
-changes only between shift and capture.
+``test_mode`` is static in every mode. ``scan_en`` is 0 in the functional
+modes and changes only between shift and capture.
 
-TAP and IDCODE
-==============
+Resets
+======
 
-The TAP is a private 1149.1 controller without a boundary-scan register. It
-can be placed on the SoC's TAP chain or behind a TAP linker. Its IDCODE is
-the 32-bit parameter ``IDCODE`` of ``dru``, with a default of
-``32'h0D4A_7001``. Bit 0 must be 1. The default carries no manufacturer code
-(bits [11:1] are 0), so the SoC team supplies its own value, which is fixed
-when the hand-off views are built.
+All three resets are active low and asserted asynchronously, and each must
+stay low for at least 200 ns. They may be asserted and released in any order.
+``rst_n`` and ``presetn`` pass through a reset pipeline in their own domain,
+so their release needs no timing against the clock. The domain enters reset
+at the second edge of its clock after the pin falls and leaves it at the
+fourth edge after the pin rises, so its clock must run while the reset is
+held. The 200 ns covers the longest term, in which the TAP sees the core
+reset and drops a BIST start request, within four ``tck`` periods (80 ns).
 
-BIST through the TAP
---------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
 
-BIST needs ``clk`` running at speed and ``rst_n`` high. It stops the stream
-for its duration, and the core restarts at the next SOF afterwards. A run
-goes as follows:
+   * - Reset
+     - Domain
+     - Effect when asserted alone
+   * - ``rst_n``
+     - ``clk``
+     - The datapath, scheduler, selectors, active configuration, status and
+       BIST engine are reset. The output is invalid, and input is dropped
+       until the first SOF after release. A BIST run is aborted. The APB
+       registers, the shadows and the TAP keep their state.
+   * - ``presetn``
+     - ``pclk``
+     - The APB registers and shadows are reset, and ``pready`` is 0 until
+       the domain leaves reset. The core keeps its active configuration and
+       keeps streaming.
+   * - ``trst_n``
+     - ``tck``
+     - The TAP enters Test-Logic-Reset with IDCODE selected and the
+       TEST_SETUP mask at all ones. A BIST run continues.
+
+``trst_n`` clears the TAP's flops directly, so that the controller moves on
+the first rising ``tck`` edge after release. Its release must either meet
+the TAP flops' recovery and removal times against that edge, or happen while
+``tms`` is 1, which holds the controller in Test-Logic-Reset whatever the
+edge does.
+
+In test mode the ``clk`` and ``pclk`` domains both take ``rst_n`` directly,
+and ``presetn`` must be held high. The specification defines the resets in
+its section on resets, and the interface specification gives the first
+accesses after each release in its section on requests that meet.
+
+Registers
+=========
+
+The APB3 slave has eight 32-bit registers from offset 0x000 to 0x01C, with
+no wait states and ``pslverr`` on a refused access. The register map, its
+reset values and the commit protocol are defined in the interface
+specification, section APB registers.
+
+TAP and BIST
+============
+
+The TAP is a private IEEE 1149.1 controller without a boundary-scan
+register. It can be placed on the SoC's TAP chain or behind a TAP linker.
+``tdo`` is 0 outside Shift-IR and Shift-DR and has no tri-state, so a shared
+TDO line needs a multiplexer at the SoC. The instruction register is 4 bits
+wide, and the IDCODE register holds the ``IDCODE`` parameter of ``dru``
+(default ``32'h0D4A_7001``). The default carries no manufacturer code, so
+the SoC team supplies its own value and the block is rebuilt with it. The
+instructions and the BIST_STATUS fields are defined in the interface
+specification, section TAP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Instruction
+     - Code
+     - DR bits
+     - Use
+   * - IDCODE
+     - 0001
+     - 32
+     - selected in Test-Logic-Reset
+   * - BIST_CTRL
+     - 1000
+     - 1
+     - a 1 at Update-DR starts BIST
+   * - BIST_STATUS
+     - 1001
+     - 30
+     - BIST result, read only
+   * - TEST_SETUP
+     - 1010
+     - 10
+     - macro mask, bit ``i`` for macro ``i``, all ones after reset
+   * - BYPASS
+     - 1111 and every other code
+     - 1
+     -
+
+Registers shift bit 0 first, the instruction register included, and ``tdo``
+changes on the falling edge of ``tck``. From Run-Test/Idle, an instruction
+is loaded with ``tms`` 1, 1, 0, 0, then the four code bits on ``tdi`` with
+``tms`` 0, 0, 0, 1, then ``tms`` 1, 0. A data register of n bits is scanned
+with ``tms`` 1, 0, 0, then n bits with ``tms`` 1 on the last bit only, then
+``tms`` 1, 0. Both end in Run-Test/Idle.
+
+BIST needs ``clk`` at speed, ``rst_n`` high, ``test_mode`` 0 and
+``scan_en`` 0. It stops the stream for its duration: input is dropped, the
+output is held invalid and the lines in flight are abandoned. The core
+restarts at the next SOF afterwards. A run goes as follows.
 
 1. Reset the TAP with ``trst_n``, or with five ``tck`` cycles with ``tms``
-   at 1.
-2. To test only some macros, load TEST_SETUP (instruction ``1010``) with a
-   10-bit mask, bit ``i`` for macro ``i``. It resets to all ones.
-3. Load BIST_CTRL (instruction ``1000``) and shift in a 1. The run starts at
-   Update-DR.
-4. Wait at least 2,560 core cycles (2.3 us, about 115 ``tck`` cycles), then
-   load BIST_STATUS (instruction ``1001``) and shift out its 30 bits.
-   Repeat the read until DONE (bit 1) is 1.
-5. FAIL (bit 2) 0 means every selected macro passed. Otherwise bits [6:3]
-   give the first failing macro, [14:7] its address, [17:15] its march
-   element and [29:18] the count of failing reads.
+   at 1, and go to Run-Test/Idle with ``tms`` 0.
+2. To test only some macros, load the instruction TEST_SETUP (``tdi`` 0, 1,
+   0, 1 in shift order), then shift the 10-bit mask through the data
+   register. The mask is taken at Update-DR.
+3. Load the instruction BIST_CTRL (``tdi`` 0, 0, 0, 1) and shift a single 1
+   through the data register. The run starts at Update-DR.
+4. Wait at least 2,560 ``clk`` cycles (2.3 us at 1.125 GHz, about 115
+   ``tck`` cycles).
+5. Load the instruction BIST_STATUS (``tdi`` 1, 0, 0, 1) and shift out the
+   30 bits of the data register. Repeat the data register scan, which
+   captures the status afresh each time, until DONE (bit 1) is 1.
+6. FAIL (bit 2) at 0 means that every selected macro passed. Otherwise
+   bits [6:3] give the first failing macro, [14:7] its address, [17:15] its
+   march element and [29:18] the count of failing reads.
 
-The macro numbers and the status fields are defined in the interface
-specification.
+The macro numbers and the wrapper instance of each macro are listed in the
+specification, section BIST.
 
 Scan
 ====
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, whose
-lengths are within four flops of each other. Shift runs at 100 MHz on
-``clk`` with ``test_mode`` 1 and ``scan_en`` 1, and capture with
-``test_mode`` 1 and ``scan_en`` 0. In test mode the ``pclk`` domain runs on
-``clk`` and every domain reset comes from ``rst_n`` directly, so ``rst_n``
-must be held high during shift and capture unless a pattern resets the
-block. The first two stages of each reset synchronizer and the TAP's flops
-are not on chains. Chains invert at each flop whose inverted output feeds the
-next scan input, and lockup latches sit where a chain passes from one clock
-tree to another. The scan definitions handed over give each chain's order,
-length and inversion.
-
-Power and bumps
-===============
-
-The block has one supply pair, VDD and VSS, and no power domains. The mesh
-on M8 and M9 is fed from bumps at a 50 um pitch, with VDD and VSS alternating
-in a checkerboard, each bump landing on the M9 straps under its pad. The
-block's own static drop, from its bumps to its cells, is held within 2.4% of
-the supply at the measured load, which is 3% at 1.25 times that load. The
-drop ahead of the bumps (package and SoC) adds to it and must be budgeted by
-the SoC.
-
-The macros count at the specification's 2.0 mW per ``fakeram_256x128`` and
-1.2 mW per ``fakeram_256x64``, 15.2 mW in all. The block's total power comes
-from the sign-off power analysis at the typical corner with the activity
-of the testbench's workload run: 34.7 mW with the dense-scene stream and
-30.4 mW with all ten macros under BIST (whole sign-off of the hand-off
-layout, recorded in runs/). The macro figures are the specification's, so
-both totals are estimates for the macros' share.
-
-Views
-=====
-
-``make views`` builds the hand-off views from the routed database after the
-ECO, into ``build/flow/views``.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Both
+scan modes run ``clk`` at 100 MHz with ``test_mode`` at 1, ``presetn`` high
+and ``pclk`` unused, and give every stream, APB and scan port half the period
+(5 ns) outside the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 20 16 16 48
+
+   * - Mode
+     - ``scan_en``
+     - ``rst_n``
+     - Notes
+   * - ``shift``
+     - 1
+     - 1
+     - ``rst_n`` held released
+   * - ``capture``
+     - 0
+     - data
+     - ``rst_n`` resets the ``clk`` and ``pclk`` domains directly, and a
+       pattern may pulse it
+
+The chains hold every flop except the first two stages of each reset
+pipeline and the TAP's flops. The kit's scan flop has only an inverted
+output, so every flop inverts the bit that it passes on, and a chain with an
+odd number of flops inverts. Lockup latches (``DLLx1``) stand wherever a
+chain passes between the ``clk`` tree and the tree of the ``pclk`` domain,
+which the test clock mux (``u_pclk_mux.u_mux``) feeds from ``clk``. A latch
+adds no shift cycle, so a chain takes as many shift cycles as it holds
+flops.
+
+.. list-table:: Chains of the hand-off layout
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Chains
+     - Flops
+     - Lockup latches
+     - Inverting
+   * - 0, 1, 3 to 7, 10 to 12, 14, 15
+     - 568 each
+     - 0
+     - no
+   * - 2, 13
+     - 567 each
+     - 0
+     - yes
+   * - 8
+     - 567
+     - 10
+     - yes
+   * - 9
+     - 568
+     - 64
+     - no
+
+In all, 9,085 flops and 74 lockup latches are on chains, and 153 of the
+flops belong to the ``pclk`` domain. Every chain starts and ends on a
+``clk`` flop. A full load takes 568 shift cycles. The longest hop between
+neighbours on a chain is 21.06 um.
+
+``make views`` traces the chains in the final database and writes the scan
+definitions in two forms: a DEF file with a SCANCHAINS section, and a plain
+listing with each chain's ports, flop and latch counts and inversion, its
+segments with their clock trees, every cell in shift order with its
+polarity, and the pin settings and clock period of shift and capture.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, and no power domains. Power was
+analysed at the typical corner from the activity of two testbench runs,
+the dense-scene stream workload and a BIST run with every macro selected.
+Both come from the release 1.0 run, the BIST figures from its all-macro
+BIST power run. The macros
+count at the specification's 2.0 mW per ``fakeram_256x128`` and
+1.2 mW per ``fakeram_256x64``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Figure
+     - Stream workload
+     - All-macro BIST
+   * - Testbench run and window
+     - ``workload``, 593.3 to 22,692 ns
+     - ``bist_pass``, 1,397.7 to 3,397.7 ns
+   * - Total power
+     - 35.0 mW
+     - 30.5 mW
+   * - Macros
+     - 15.2 mW
+     - 15.2 mW
+   * - Clock network
+     - 5.4 mW
+     - 4.0 mW
+   * - Registers
+     - 12.9 mW
+     - 8.6 mW
+   * - Combinational logic
+     - 1.5 mW
+     - 2.8 mW
+   * - Static drop, VDD
+     - 1.64% (11.5 mV)
+     - 1.73% (12.1 mV)
+   * - Static drop, VSS
+     - 2.04% (14.3 mV)
+     - 2.05% (14.3 mV)
+
+The specification's limit is a static drop of 3% per rail at 1.25 times the
+larger load, which is 2.4% at the measured load. The worst rail (VSS)
+uses 85% of it under either load. Scaled to 1.25 times the load, the block's
+own drop from its bumps to its cells is 2.56% of the supply. The
+drop in the package and in the SoC's supply network ahead of the bumps is not
+included, and adds to the block's, so the limit must be shared out between the
+levels. In both runs the worst drop lies at a macro clock buffer by the
+north edge over the macro row, at (54.76, 122.85) um under the stream and
+(140.18, 123.39) um under BIST.
+
+Bumps
+-----
+
+The analysis assumes 5 x 3 bumps at a 50 um pitch with 16 um pads, centred
+on the die, VDD and VSS alternating in a checkerboard. Each bump feeds the
+M9 straps of its own net that run under its pad, one point on each strap,
+which gives 11 feed points on VDD and 12 on VSS. The SoC's bumps must match
+this pattern, or the drop must be analysed again.
+
+.. list-table:: Bump nets, centres in um
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - y \\ x
+     - 23.498
+     - 73.498
+     - 123.498
+     - 173.498
+     - 223.498
+   * - 112.64
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 62.64
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 12.64
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+VSS has seven bumps against eight for VDD, and its drop is the larger.
+
+Mesh and supply pins
+--------------------
+
+The mesh has straps 1.6 um wide on M8 (horizontal) and M9 (vertical),
+with a VSS and a VDD strap 1.6 um apart in each pair and pairs at a 10.8 um
+pitch. The first M9 strap is centred 2.0 um from the core's west edge. The
+first M8 strap is centred 8.678 um from the core's south edge, an offset
+derived from the macro row so that the row's south edge (y = 39.168 um)
+falls in the middle of the 6.0 um gap between two pairs. Below the mesh are
+the M1 and M2 cell rails, M5 straps 0.12 um wide at a 5.4 um pitch, and
+M5 straps at a 2.7 um pitch over each macro, which join the macro's M4
+supply bars.
+
+The supply pins are the M9 straps themselves: 23 for VDD (centres from
+x = 7.198 um) and 23 for VSS (from x = 3.998 um), each 1.6 um wide and
+running from y = 1.881 to 123.399 um.
+
+Estimates
+=========
+
+The kit's fakeram Liberty views are characterized at the typical corner only
+(0.7 V, 25 C), so the block's constraints derate the macros' cell delays by
+10% either way and raise their setup and hold checks by 10%. The following
+therefore rest on typical-only macro views and are estimates:
+
+* slack on every path that touches a macro, at each corner, and any arc of
+  the Liberty views that passes through a macro
+* the macros' power, which is the specification's figure per macro and not
+  a measurement, and with it the total power of both loads
+* the static drop of both loads
+
+Hand-off views
+==============
+
+``make views`` brings the ECO up to date and builds the hand-off views from
+its final database into ``build/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - the routed block, merged with the kit's standard cells. The kit has no
-       layout for the fakeram macros, so the GDS refers to them by name, and
-       their LEF stands for them
+     - ``dru.gds``
+     - the routed block merged with the kit's standard cells. The kit has no
+       layout for the fakeram macros, so their cells are empty and their LEF
+       stands for them
    * - LEF
-     - abstract of the block: outline, pins with their layers, and
-       obstructions
+     - ``dru.lef``
+     - abstract of the block: outline, pins, M1 to M7 obstructed over the
+       die, M8 obstructed as the mesh is drawn, supply pins on M9
    * - Liberty
-     - one view for the slow corner and one for the fast corner, each written
-       in a session of its own. The macros' arcs come from their
-       typical-only views, so the macro paths are estimates
+     - ``dru_slow.lib``, ``dru_fast.lib``
+     - timing models of the functional mode at the slow and the fast corner,
+       each written in a session of its own
    * - Netlist
-     - final Verilog netlist, with scan chains and lockup latches
+     - ``dru.v``
+     - final Verilog netlist, with the scan chains and lockup latches
    * - SPEF
-     - extracted parasitics of the final layout (ASAP7 has one set of RC
-       rules for both corners)
+     - ``dru_slow.spef``, ``dru_fast.spef``
+     - extracted parasitics of the final layout for each corner (ASAP7 has
+       one set of extraction rules for both)
    * - SDC
-     - the constraints folder with one file for each mode: ``func``,
-       ``bist``, ``tap``, ``shift`` and ``capture``, and the flow's own
-       written SDC of the functional mode
+     - ``constraints/``
+     - the constraints of every mode (``func``, ``bist``, ``tap``,
+       ``shift``, ``capture``) and the files that they source
    * - Scan definitions
-     - ``scan_chains.txt``: the order of the flops and lockup latches in each
-       of the 16 chains, from which length and inversion follow
+     - ``dru_scan.def``, ``dru_scan.txt``
+     - the SCANCHAINS section and the plain listing described under Scan
+
+The Liberty views are written with propagated clocks on the extracted
+layout, so their arcs include the block's clock insertion delay. They are
+written from the functional constraints without ``set_driving_cell``,
+because a driver on the clock pin would count into every arc, so the top
+supplies its own drivers. The clock-to-output arcs carry no derate, and a top
+that applies the 5% early and late derates of the constraints to the model
+gets back the block's flat timing. The models have no removal arcs for
+``rst_n``, ``presetn`` and ``trst_n``, whose removal the constraints leave
+untimed. The constraints count the port budgets from the mean clock arrival
+through the sign-off command's SDC helper (``at_mean_arrival``), which a
+receiving team needs in order to read them.

@@ -27,17 +27,16 @@ passes every other run.
 Commands
 --------
 
-The include line for ``mk/bist.mk`` was not yet in the Makefile, so it was
-read with a second ``-f``. The netlist was a copy of the ECO netlist
-(``6_final.v``, MD5 ``566db62cdf655c2b6c0b8a628da181b8``). The simulator ran
-with 3 threads and seed 1.
+The check first ran on the ECO netlist of an earlier layout of the same RTL
+(``6_final.v``, MD5 ``566db62cdf655c2b6c0b8a628da181b8``), with the broken
+copies below. It ran again, with the same reports, on the hand-off layout's
+netlist as one of the project's own checks of ``make signoff``, in the
+release run. The simulator ran with 3 threads and seed 1.
 
 .. code-block:: sh
 
-   make -f Makefile -f mk/bist.mk bist-faults BIST_WORK=build/h-bist/run \
-     BIST_NETLIST=build/h-bist/6_final.v
-   make -f Makefile -f mk/bist.mk bist-faults-bad BIST_WORK=build/h-bist/run \
-     BIST_NETLIST=build/h-bist/6_final.v
+   make bist-faults BIST_NETLIST=build/flow/results/asap7/dru/eco/6_final.v
+   make bist-faults-bad
 
 Results
 -------
