@@ -114,8 +114,85 @@ The first GDS row's TNS is sign-off's sum over the 34 capture-mode endpoints
 at the slow corner. The DRC column counts the router's markers; the layout
 deck was run on the full sign-off row only (271 judged markers, see its
 record). Global routing of the last two layouts ends with M6 edges one
-track over their adjusted capacity at the channel mouth between
-``u_sram_lb0_odd`` and ``u_sram_lb1_even`` by the north edge, where the
-detailed router finds free tracks; lowering M6's reserve did not remove it,
-so this stays a miss. Two plain-text excerpts beside the records hold the summary of the
-full sign-off run and its worst setup and hold paths.
+track over their adjusted capacity; the earlier reading of their place (the
+channel mouth between ``u_sram_lb0_odd`` and ``u_sram_lb1_even``) was wrong,
+and the record of the global route overflow gives their cause and the fix.
+Two plain-text excerpts beside the records hold the summary of the full
+sign-off run and its worst setup and hold paths.
+
+Runs with every mode in the flow
+--------------------------------
+
+From here the flow's repairs and reports time all five modes at the slow
+and fast corners, so its last figures can be set beside sign-off's. The
+flow's columns are its own stage report (estimated wires up to global
+route, its own extraction after routing); sign-off's are the worst over all
+modes at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup, flow (ps)
+     - Setup, sign-off (ps)
+     - Hold, flow (ps)
+     - Hold, sign-off (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - every mode in the repairs, M8 pairs off the macro row's edge (see Global route overflow under the macro row, The flow against sign-off)
+     - global route
+     - +29.5
+     - not run
+     - +19.9
+     - not run
+     - 0
+     - not routed
+     - 5,839
+   * - same run, routed, sign-off slack of the routed database
+     - GDS
+     - +57.0
+     - +68.9
+     - +15.5
+     - +15.2
+     - 0
+     - 0
+     - 5,839
+   * - ECO on it, whole sign-off from commit 041bba6 (28 checks pass, record fails on the moved figures)
+     - GDS
+     - +57.0
+     - +68.9
+     - +15.5
+     - +15.9
+     - 0
+     - 0 (deck on 65 of 325 windows)
+     - 5,841
+   * - chains start on a ``clk`` flop (see Hand-off views), routed, sign-off slack of the routed database
+     - GDS
+     - +108.8
+     - +120.7
+     - +8.0
+     - +6.5
+     - 0
+     - 0
+     - 5,867
+   * - ECO with a 15 ps hold margin, whole sign-off from commit 6a599a0, recorded (SIGNOFF PASS)
+     - GDS
+     - +108.8
+     - +120.7
+     - +19.2
+     - +19.1
+     - 0
+     - 0 (deck on 65 of 325 windows)
+     - 5,928
+   * - release 1.0, make signoff from a clean checkout of commit 6a599a0 (see Release 1.0)
+     - GDS
+     - +108.8
+     - +120.7
+     - +19.2
+     - +19.1
+     - 0
+     - 0 (deck on 196 of 325 windows over 13 draws)
+     - 5,928
+
