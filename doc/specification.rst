@@ -723,8 +723,9 @@ standard cells, tap cells and macros over the core area. The macros cover
 ``fakeram_256x64`` of 16.72 x 42 um). The first synthesis gave 4,478 um² of
 standard cells, and the outline script adds the exact growth of the scan
 swap, the tap cells and a 12% reserve for the clock tree and repair, which
-gives a core of 243.0 x 121.5 um (29,524.5 um²). The routed layout uses
-6,227 um² of standard and tap cells, 54.4% of the core with the macros.
+gives a core of 243.0 x 121.5 um (29,524.5 um²). The routed layout of
+release 1.0 uses 6,060 um² of standard and tap cells, 53.8% of the core
+with the macros.
 
 At RTL freeze the outline is fixed as follows:
 
