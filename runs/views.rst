@@ -9,9 +9,11 @@ to the layout's DEF and GDS, and the timing models to flat timing of the
 netlist. ``make signoff`` runs that check among the project's own checks.
 The figures below come from the hand-off layout (the ECO database of the
 layout from commit dcfd121, 246.996 x 125.28 um, 36,579 cells in the
-netlist), with ``make views`` and ``make views-check`` at six threads; the
-broken copies were run on the views of an earlier layout of the same RTL
-(``make views-check-bad``, 7 minutes). A second build at the same thread
+netlist), with ``make views`` and ``make views-check`` at six threads, and
+``make views-check-bad`` (7 minutes) on its views. On that layout the copy
+that moves a lockup latch to the other clock tree first could not be made,
+because it named a latch of an earlier layout; it now takes the first
+lockup latch on the ``clk`` tree, and every copy was caught. A second build at the same thread
 count gave byte-identical views. The views took 20 s to build and the check
 40 s.
 

@@ -100,7 +100,7 @@ def scan_mode_setting(text):
 
 
 def scan_lockup_tree(text):
-    return re.sub(r"^(cell\t8\t\d+\tscan_lockup_8_433\tlockup\tD\tQ\t)clk\t", r"\1u_pclk_mux.u_mux\t", text,
+    return re.sub(r"^(cell\t\d+\t\d+\tscan_lockup_\d+_\d+\tlockup\tD\tQ\t)clk\t", r"\1u_pclk_mux.u_mux\t", text,
                   count=1, flags=re.M)
 
 
