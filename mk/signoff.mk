@@ -47,6 +47,7 @@ signoff-own: targets
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory bist-faults BIST_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory power-classes POWER_RUN=$(SIGNOFF_OUT)
 
 targets:
 	$(CHECK_TARGETS) --def $(FINAL_DEF)

@@ -8,6 +8,7 @@ import sys
 
 SLVT_SHARE_MAX = 35.0
 HOLD_AREA_SHARE_MAX = 8.0
+HOLD_COUNT_MAX = 1500
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
 
 
@@ -106,6 +107,10 @@ def main():
     failures += not passed
     print(f"{'PASS' if passed else 'FAIL'} hold buffers: {hold_count} cells, {hold_area:.1f} um2, "
           f"{hold_share:.2f} % of {cell_area:.1f} um2 of cell area (under {HOLD_AREA_SHARE_MAX:.0f} %)")
+
+    passed = hold_count <= HOLD_COUNT_MAX
+    failures += not passed
+    print(f"{'PASS' if passed else 'FAIL'} hold buffer count: {hold_count} cells (at most {HOLD_COUNT_MAX})")
 
     print("targets check " + ("failed" if failures else "passed"))
     return 1 if failures else 0
