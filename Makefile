@@ -6,6 +6,7 @@ include mk/signoff.mk
 include mk/views.mk
 include mk/bist.mk
 include mk/power.mk
+include mk/paths.mk
 
 BUILD ?= build/flow
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
