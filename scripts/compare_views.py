@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import filecmp
 import os
 import re
 import sys
@@ -23,6 +22,7 @@ PORT_GROUPS = [
     ("test", re.compile(r"^(test_mode|scan_en)$")),
 ]
 FIGURES = ["setup rise", "setup fall", "hold rise", "hold fall"]
+HELPER_USE = re.compile(r"^\s*source\s|at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff|::env|SIGNOFF_")
 
 
 class CheckError(Exception):
@@ -384,33 +384,74 @@ def timing_checks(report, arguments, layout, netlist, drawing):
             worst[group] = (difference, where, compared, ports)
         for group, (difference, where, compared, ports) in sorted(worst.items()):
             report.table(f"{corner:8}{group:8}{len(ports):>5}{compared:>8}{difference:>26.2f}  {where}")
-        report.check(f"liberty {corner}", not misses,
-                     f"{sum(item[2] for item in worst.values())} port slacks within {arguments.tolerance_ps} ps "
+        compared = sum(item[2] for item in worst.values())
+        report.check(f"liberty {corner}", compared > 0 and not misses,
+                     f"{compared} port slacks within {arguments.tolerance_ps} ps "
                      f"of flat timing; over it: {misses[:8]}")
         if untimed:
             report.note(f"{corner}: no removal arc in the model for {', '.join(untimed)}, "
                         "as the constraints leave reset removal untimed")
 
 
+def handoff_text_faults(path):
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    return [f"line {number}: {line.strip()}" for number, line in enumerate(lines, 1)
+            if HELPER_USE.search(line.split("#")[0])]
+
+
 def constraints_checks(report, arguments, layout, netlist, drawing):
-    copy = os.path.join(arguments.views, "constraints")
-    names = sorted(os.listdir(arguments.constraints))
-    copied = sorted(os.listdir(copy)) if os.path.isdir(copy) else []
-    same = names == copied and all(filecmp.cmp(os.path.join(arguments.constraints, name), os.path.join(copy, name),
-                                               shallow=False) for name in names)
-    report.check("sdc copy", same, f"{len(copied)} files against {len(names)} in the constraints")
+    faults = []
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            name = f"dru_{mode}_{corner}.sdc"
+            path = os.path.join(arguments.views, name)
+            if not os.path.exists(path):
+                faults.append(f"{name} is missing")
+            else:
+                faults.extend(f"{name} {fault}" for fault in handoff_text_faults(path))
+    report.check("sdc files", not faults,
+                 f"{len(arguments.modes) * len(arguments.corners)} files, one a mode and corner: "
+                 f"{faults[:4] if faults else 'none sources a file, names the sign-off helper or reads the environment'}")
+
     for mode in arguments.modes:
         clocks = {}
+        budgets = {}
+        differ = []
         try:
             for corner in arguments.corners:
                 rows = read_rows(os.path.join(arguments.readback, f"sdc_{mode}_{corner}.tsv"), True)
                 clocks[corner] = sorted(f"{row[2]} {float(row[3]):g} ps" for row in rows if row[0] == "clock")
+                read_rows(os.path.join(arguments.readback, f"reference_{mode}_{corner}.tsv"), True)
+                handoff = written_sdc(os.path.join(arguments.readback, f"sdc_{mode}_{corner}.tsv.sdc"))
+                reference = written_sdc(os.path.join(arguments.readback, f"reference_{mode}_{corner}.tsv.sdc"))
+                if handoff != reference:
+                    differ.extend(f"{corner}: {line}" for line in sorted(set(handoff) ^ set(reference))[:4])
+                    differ.append(f"{corner}: {len(handoff)} commands against {len(reference)}")
+                budgets[corner] = port_budgets(handoff)
         except CheckError as error:
             report.check(f"sdc {mode}", False, str(error))
             continue
         values = list(clocks.values())
-        report.check(f"sdc {mode}", values[0] and all(value == values[0] for value in values),
-                     f"read on the netlist and parasitics at {', '.join(clocks)}: {', '.join(values[0])}")
+        summary = "; ".join(f"{corner} {count} port delays, {referenced} from a reference pin"
+                            for corner, (count, referenced) in budgets.items())
+        report.check(f"sdc {mode}", values[0] and all(value == values[0] for value in values) and not differ,
+                     f"read on the netlist and parasitics at {', '.join(clocks)}: {', '.join(values[0])}; "
+                     f"{summary}; against the constraints read with the helper: "
+                     f"{'the same' if not differ else 'different ' + str(differ[:6])}")
+
+
+def written_sdc(path):
+    if not os.path.exists(path):
+        raise CheckError(f"{path} is missing")
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    return [line.strip() for line in text.split("\n") if line.strip() and not line.startswith("#")]
+
+
+def port_budgets(lines):
+    delays = [line for line in lines if re.match(r"set_(input|output)_delay\s", line)]
+    return len(delays), sum("-reference_pin" in line for line in delays)
 
 
 def read_listing(path):

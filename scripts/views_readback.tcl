@@ -32,6 +32,35 @@ proc reset_slacks { out } {
   port_slacks $out reset [dict keys $::env(READBACK_RESETS)]
 }
 
+proc read_netlist { } {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_verilog $::views/dru.v
+  link_design dru
+}
+
+# The hand-off constraints are read as a receiving team reads them: with no
+# sign-off variables in the environment and no file that they may source.
+proc read_handoff { path } {
+  foreach name [array names ::env SIGNOFF_*] {
+    unset ::env($name)
+  }
+  rename ::source ::readback_source
+  proc ::source { args } {
+    error "the hand-off constraints source [lindex $args end]"
+  }
+  set failed [catch { read_sdc $path } message]
+  rename ::source {}
+  rename ::readback_source ::source
+  if { $failed } {
+    error $message
+  }
+  foreach name {at_mean_arrival mean_clock_arrival} {
+    if { [info commands $name] != "" } {
+      error "$name is defined after reading $path"
+    }
+  }
+}
+
 switch $::env(READBACK) {
   lef {
     read_lef $::env(TECH_LEF)
@@ -52,9 +81,7 @@ switch $::env(READBACK) {
   }
 
   flat {
-    source $::env(SCRIPTS_DIR)/read_liberty.tcl
-    read_verilog $views/dru.v
-    link_design dru
+    read_netlist
     puts $out "cells\t[llength [get_cells *]]"
     read_spef $views/dru_$::env(CORNERS).spef
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -68,9 +95,8 @@ switch $::env(READBACK) {
     }
 
     # Ports count from the edge of their clock at the port, as they do for
-    # the model, whatever the reference of the block's own budgets.
-    set ::env(SIGNOFF_MODE) func
-    read_sdc $::env(VIEW_CONSTRAINTS)/func.sdc
+    # the model: the copy of the hand-off constraints has no reference pins.
+    read_handoff $::env(READBACK_SDC)
     set_propagated_clock [all_clocks]
     port_slacks $out port
 
@@ -132,17 +158,23 @@ switch $::env(READBACK) {
   }
 
   sdc {
-    source $::env(SCRIPTS_DIR)/read_liberty.tcl
-    read_verilog $views/dru.v
-    link_design dru
+    read_netlist
     read_spef $views/dru_$::env(CORNERS).spef
-    set ::clock_tree_built 1
-    set ::env(SIGNOFF_MODE) $::env(READBACK_MODE)
-    read_sdc $views/constraints/$::env(READBACK_MODE).sdc
-    set_propagated_clock [all_clocks]
+    read_handoff $::env(READBACK_SDC)
     foreach clock [all_clocks] {
       puts $out "clock\t$::env(READBACK_MODE)\t[get_name $clock]\t[get_property $clock period]"
     }
+    write_sdc -no_timestamp $::env(READBACK_OUT).sdc
+  }
+
+  reference {
+    read_netlist
+    read_spef $views/dru_$::env(CORNERS).spef
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) $::env(READBACK_MODE)
+    read_sdc $::env(READBACK_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $::env(READBACK_OUT).sdc
   }
 }
 

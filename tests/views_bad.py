@@ -104,6 +104,21 @@ def scan_lockup_tree(text):
                   count=1, flags=re.M)
 
 
+def sdc_helper_sourced(text):
+    return re.sub(r"^set core \[list -clock clk -reference_pin [^\n]*$",
+                  "source /opt/signoff/sdc.tcl\nset core [at_mean_arrival clk]", text, count=1, flags=re.M)
+
+
+def sdc_budget_unresolved(text):
+    return re.sub(r"^(set core \[list -clock clk) -reference_pin \[get_pins \{[^}]*\}\]\]$", r"\1]", text, count=1,
+                  flags=re.M)
+
+
+def sdc_mode_unresolved(text):
+    return re.sub(r"^(set_case_analysis 0 \[get_ports scan_en\])$", "if {[info exists ::env(SIGNOFF_MODE)]} {\n  \\1\n}",
+                  text, count=1, flags=re.M)
+
+
 MUTANTS = [
     ("lef_pin_moved", "dru.lef", lef_pin_moved, ["lef pins"]),
     ("lef_size", "dru.lef", lef_size, ["lef size"]),
@@ -121,7 +136,10 @@ MUTANTS = [
     ("scan_def_swapped", "dru_scan.def", scan_def_swapped, ["scan def"]),
     ("scan_mode_setting", "dru_scan.txt", scan_mode_setting, ["scan shift settings"]),
     ("scan_lockup_tree", "dru_scan.txt", scan_lockup_tree, ["scan clock trees"]),
-    ("sdc_file_dropped", "constraints/jtag.tcl", None, ["sdc copy"]),
+    ("sdc_file_dropped", "dru_shift_fast.sdc", None, ["sdc files", "sdc shift"]),
+    ("sdc_helper_sourced", "dru_func_slow.sdc", sdc_helper_sourced, ["sdc func"]),
+    ("sdc_budget_unresolved", "dru_tap_fast.sdc", sdc_budget_unresolved, ["sdc tap"]),
+    ("sdc_mode_unresolved", "dru_func_fast.sdc", sdc_mode_unresolved, ["sdc func"]),
 ]
 
 
@@ -141,9 +159,7 @@ def make_copy(views, work, name, target, mutate):
         layout.read(os.path.join(views, target))
         layout.top_cell().name = "dru_copy"
         layout.write(path)
-    elif name == "sdc_file_dropped":
-        os.remove(path)
-    else:
+    elif name != "sdc_file_dropped":
         with open(os.path.join(views, target)) as handle:
             text = handle.read()
         changed = mutate(text)
