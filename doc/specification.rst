@@ -607,11 +607,311 @@ that is static while the signal that qualifies it is synchronized.
      - BIST result fields
      - static while synchronized DONE is 1
 
-The window's clock is gated by beat valid through ``dru_clock_gate`` (the
-kit's ICGx1, with its test enable on ``scan_en``). In test mode the ``pclk``
-domain is clocked from ``clk`` through ``dru_clock_mux``. The kit has no clock
-multiplexer cell, and the wrapper uses an AND-OR gate, which is glitch-free
-because its select (``test_mode``) is static in every mode.
+In test mode the ``pclk`` domain is clocked from ``clk`` through
+``dru_clock_mux``. The kit has no clock multiplexer cell, and the wrapper uses
+an AND-OR gate, which is glitch-free because its select (``test_mode``) is
+static in every mode.
+
+Clock tree
+----------
+
+Each clock has one tree, built after placement. The ``clk`` tree has a
+BUFx16f root, BUFx12f trunk buffers and BUFx6f at the leaves, which drive
+clusters of about 25 registers. Its wires are priced on M5, where the trunks
+run, and its skew is held to 20 ps. A leaf of BUFx6f drives its cluster with
+a slew under 50 ps at SS, within the 60 ps limit at the register clock pins,
+and takes about half the internal power of a BUFx12f leaf. The branches behind
+the clock gates are balanced against the free-running ones, so every gate
+adds its own delay and that of its root buffer to the tree's insertion delay.
+
+Clock gating
+------------
+
+Registers of the ``clk`` domain that load on only some cycles are clocked
+through a clock gate, ``dru_clock_gate`` (the kit's ICGx1), whose enable is
+the register's load condition. The block has 74 gates, the window's among
+them, and 6,493 of its 9,164 flops are behind one. A bank is one gate and the
+registers it clocks.
+
+.. list-table:: Gated banks
+   :header-rows: 1
+   :widths: 24 30 8 10 12 16
+
+   * - Bank
+     - Enable
+     - Gates
+     - Flops per gate
+     - Duty
+     - Saving per gate (uW)
+   * - Output, line start registers
+     - ``start``
+     - 1
+     - 37
+     - 0.0004
+     - 65
+   * - Output, line-buffer word
+     - ``stage_valid[2]`` and ``stage_load[2]``
+     - 1
+     - 96
+     - 0.206
+     - 135
+   * - Output, line record count and overflow
+     - ``stage_valid[2]`` and ``stage_sol[2]``
+     - 1
+     - 23
+     - 0.0004
+     - 40
+   * - Output, waiting prefetch job
+     - ``fetch_take``
+     - 1
+     - 12
+     - 0.0004
+     - 20
+   * - Output, active prefetch job
+     - ``advance``
+     - 1
+     - 12
+     - 0.118
+     - 17
+   * - Output, record index of a bank
+     - ``advance`` or ``issue[b]``
+     - 2
+     - 10
+     - 0.148
+     - 13
+   * - Output, record bank entry
+     - ``tag_valid[b][2]`` and ``bank_tail[b]`` = entry
+     - 16
+     - 38
+     - 0.0037
+     - 67
+   * - Backward sweep, fetched record entry
+     - ``record_push`` and ``record_tail`` = entry
+     - 4
+     - 61
+     - 0.015
+     - 107
+   * - Backward sweep, rewritten record entry
+     - ``write_push`` and ``write_tail`` = entry
+     - 4
+     - 61
+     - 0.015
+     - 107
+   * - Forward sweep, open run and records
+     - ``cls_valid``
+     - 1
+     - 255
+     - 0.824
+     - 75
+   * - Forward sweep, line summary
+     - ``cls_valid`` and ``cls_eol``
+     - 1
+     - 35
+     - 0.0004
+     - 61
+   * - Line buffer, word slot
+     - ``cls_valid`` and ``slot`` = slot number
+     - 4
+     - 30
+     - 0.206
+     - 40
+   * - Line buffer, word address
+     - ``cls_valid`` and ``word_end``
+     - 1
+     - 9
+     - 0.206
+     - 10
+   * - Line buffer, holding register
+     - ``write_pending``
+     - 1
+     - 138
+     - 0.206
+     - 195
+   * - Line-buffer arbiter, macro address
+     - ``ce_next``
+     - 4
+     - 8
+     - 0.118
+     - 10
+   * - Line-buffer arbiter, macro write data
+     - ``ce_next`` and ``we_next``
+     - 4
+     - 128
+     - 0.052
+     - 217
+   * - Run tables, record queue of a parity
+     - ``pop[p]`` or ``append[p]``
+     - 2
+     - 124
+     - 0.060
+     - 209
+   * - Run-table arbiter, macro address
+     - ``ce_next``
+     - 6
+     - 8
+     - 0.035 to 0.047
+     - 12
+   * - Run-table arbiter, macro write data
+     - ``ce_next`` and ``we_next``
+     - 6
+     - 64
+     - 0.018 to 0.023
+     - 111
+   * - Scheduler, descriptor fields written at accept
+     - ``accept`` and ``write_pointer`` = slot
+     - 4
+     - 22
+     - 0.0001
+     - 38
+   * - Scheduler, descriptor fields written at line end
+     - ``line_done`` and ``line_slot`` = slot
+     - 4
+     - 35
+     - 0.0001
+     - 61
+   * - Ingress, pending configuration
+     - ``rst`` or ``cfg_load``
+     - 1
+     - 32
+     - 0
+     - 56
+   * - Ingress, active configuration
+     - ``rst`` or ``apply``
+     - 1
+     - 32
+     - 0
+     - 56
+   * - Ingress, overflow count
+     - ``rst``, ``status_clear``, or an overflow while the count is below
+       its maximum
+     - 1
+     - 16
+     - 0
+     - 27
+   * - BIST engine, march address and element
+     - ``rst``, ``start`` or ``marching``
+     - 1
+     - 12
+     - 0
+     - 20
+
+The window's gate is not listed. It clocks the 3,096 flops of the disparity
+window with beat valid (duty 0.824), as in release 1.0. The 73 gates in the
+table clock 3,397 flops and save an estimated 5.3 mW. Flop counts are those of the synthesized
+netlist. Duties are the fraction of ``clk`` cycles with the enable high in the
+testbench's workload run (the dense scene) on the RTL, over the window of the
+sign-off power estimate (593.3 to 22,692 ns, 24,857 cycles). The savings are
+estimates from the kit's typical Liberty and from the release 1.0 power run
+at that workload, not results of a power run.
+
+The registers that stay on the free-running clock are the synchronizers, the
+reset pipelines, the crossing handshakes with their payloads, the BIST macro
+mask (which takes the TAP's mask behind the synchronized start), the
+``pclk`` and ``tck`` domains, the pipeline registers that load in every
+cycle, and banks too small or too busy to pay for a gate.
+
+Smallest bank
+~~~~~~~~~~~~~
+
+A flop behind a gate with duty ``d`` saves ``(1 - d) * 1.81`` uW. Of this,
+1.41 uW is the power of a scan flop (SDFHx1) in the release 1.0 power run,
+almost all of it internal power at the clock pin, and 0.40 uW is the flop's
+share of the leaf clock nets in the same run. The gate
+costs ``1.97 + 5.42 * d`` uW. This is the ICGx1's internal power
+(``0.76 + 0.42 * d``), the load of its clock pin on the tree (1.21 uW) and the
+root buffer that the clock tree places at its output (about ``5 * d``). Each
+gate also makes a gated net that the clock tree must balance. A bank of ``N``
+flops is therefore gated only when ``N >= 8`` and
+``N * (1 - d) * 1.81 >= 2 * (1.97 + 5.42 * d)``, that is, when it saves at
+least twice what its gate costs.
+
+Up to a duty of 0.41 the floor of 8 flops decides. A bank needs 15 flops at
+a duty of 0.6, 35 at 0.8 and 76 at 0.9. The forward sweep's run state (28
+flops at 0.824), the output's read-beat counter (11 flops at 0.824) and the
+backward sweep's job registers (15 flops at 0.908) stay on the free-running
+clock for this reason.
+
+Test enable
+~~~~~~~~~~~
+
+The test enable of every gate is ``scan_en``. In shift the gates are open, so
+every flop shifts at each ``clk`` edge. In capture ``scan_en`` is 0 and each
+gate follows its functional enable, which is computed from scan flops like
+any other logic, so the capture edge loads a gated register only when its
+enable is high.
+
+Held values
+~~~~~~~~~~~
+
+A gated register holds its value while its enable is low, exactly as a
+register with a load enable does. A register with a synchronous reset has the
+reset in its gate's enable, so reset clears it at the same edge as every other
+register of the domain.
+
+The macro arbiters' address register loads only when the arbiter grants an
+access, and its write-data register only when it grants a write.
+While a macro is idle its address and data pins keep the values of its last
+access, and during a read its data pins keep the last write's data. Neither
+is seen by the macro, which ignores its address and data while its chip
+enable is low and its data while its write enable is low. The chip-enable
+and write-enable registers are not gated and are cleared by reset. During
+BIST the arbiters make no access and the BIST multiplexer drives the pins.
+
+Each parity's record queue in the run tables is clocked only when its head is
+written (``pop``) or a record for that parity arrives (``append``). The queue
+is kept packed from reset, so in every other cycle its next state equals its
+present state.
+
+Macro clock
+-----------
+
+The macros are clocked ahead of the registers that drive them. A macro needs
+50 ps of hold at each input at every corner, 55 ps with the derate of its
+typical view, and the hold uncertainty adds 8 ps. A scan flop beside the
+macro gives about 40 ps of clock to output at FF, and the wire and the BIST
+multiplexer about 10 ps more, so a macro clocked with its registers misses
+input hold by about 15 ps. In release 1.0 2,351 hold buffers made up for it.
+
+Each macro has a clock buffer of its own just outside its halo at the clock
+pin. The clock tree stage feeds it through a tap buffer from the lowest net
+of the tree above the macro's nearest register leaf whose edge arrives at
+least 70 ps ahead of that leaf at SS. At FF the same cells and wires give
+about 60% of that advance, at least 40 ps, which covers the miss with the
+ECO's margin to spare. The tap buffer stands beside the net's nearest cell,
+so the tree itself sees one small load more.
+
+The advance comes out of the paths into the macros and goes to the macro read
+paths. The paths into the macros had 255 ps of setup at SS in the bist mode
+and 427 ps in func (release 1.0), so an advance up to about 150 ps leaves
+them over the 45 ps target. The read paths gain the advance at SS, and their
+hold is set by the macro's 218 ps clock to output, which no advance of this
+size can use up.
+
+.. list-table:: Macro paths after the clock tree of the trial layout of the
+   release 1.0 RTL with the advance (run record: clock plan)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Mode
+     - Corner
+     - Worst slack (ps)
+   * - register to macro input, setup
+     - func / bist / tap
+     - SS
+     - 304 / 153 / 114
+   * - register to macro input, hold
+     - func / bist / tap
+     - FF
+     - 35 / 51 / 35
+   * - macro read to register, setup
+     - every mode
+     - SS
+     - 192
+   * - macro read to register, hold
+     - every mode
+     - SS / FF
+     - 29 / 84
 
 Resets
 ======
@@ -711,7 +1011,7 @@ inverts at every flop whose QN drives the next scan input, and the scan
 definitions give the inversion of each chain.
 
 The scan ports are declared in the RTL with ``scan_out`` tied low, and
-``scan_in`` and ``scan_en`` are read there only by the clock gate, until scan
+``scan_in`` and ``scan_en`` are read there only by the clock gates, until scan
 insertion connects them. ``scan_en`` is given its own buffer tree.
 
 Floorplan
