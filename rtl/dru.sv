@@ -184,6 +184,7 @@ module dru #(
   ) u_back (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .dp_flush         (dp_flush),
     .bist_active      (bist_active),
     .cls_valid        (cls_valid),
@@ -308,6 +309,7 @@ module dru #(
   dru_mbist u_mbist (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .start_req    (bist_req),
     .start_mask   (bist_mask),
     .start_ack    (bist_ack),

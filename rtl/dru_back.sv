@@ -3,6 +3,7 @@ module dru_back #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic dp_flush,
   input  logic bist_active,
   input  logic cls_valid,
@@ -99,6 +100,7 @@ module dru_back #(
   ) u_fwd_sweep (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .dp_flush       (dp_flush),
     .cls_valid      (cls_valid),
     .cls_sol        (cls_sol),
@@ -127,6 +129,7 @@ module dru_back #(
   ) u_line_buffer (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .dp_flush      (dp_flush),
     .bist_active   (bist_active),
     .cls_valid     (cls_valid),
@@ -158,6 +161,7 @@ module dru_back #(
   ) u_run_tables (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .dp_flush       (dp_flush),
     .bist_active    (bist_active),
     .record_valid   (record_valid),
@@ -187,6 +191,7 @@ module dru_back #(
   ) u_bwd_sweep (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .dp_flush        (dp_flush),
     .job_valid       (sweep_valid),
     .job_table       (sweep_table),
@@ -214,6 +219,7 @@ module dru_back #(
   ) u_output (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .dp_flush           (dp_flush),
     .bist_active        (bist_active),
     .start              (start),
@@ -251,6 +257,7 @@ module dru_back #(
   ) u_schedule (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .dp_flush         (dp_flush),
     .cls_valid        (cls_valid),
     .cls_sol          (cls_sol),

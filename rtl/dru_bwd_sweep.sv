@@ -3,6 +3,7 @@ module dru_bwd_sweep #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic dp_flush,
 
   input  logic job_valid,
@@ -191,13 +192,31 @@ module dru_bwd_sweep #(
   assign fetched_end = fetched[23:12];
   assign fetched_neighbour = fetched_end + 12'd1;
 
-  always_ff @(posedge clk) begin
-    if (record_push) begin
-      record_entry[record_tail] <= fetched[51:0];
-      record_entry_index[record_tail] <= fetch_index[2];
-      record_entry_neighbour[record_tail] <= fetched_neighbour;
-      record_entry_needed[record_tail] <= fetched_end < last_pixel;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_record
+    logic entry_clk;
+    logic [51:0] entry_record;
+    logic [8:0] entry_index;
+    logic [11:0] entry_neighbour;
+    logic entry_needed;
+
+    dru_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (record_push & (record_tail == POINTER_BITS'(entry))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_record <= fetched[51:0];
+      entry_index <= fetch_index[2];
+      entry_neighbour <= fetched_neighbour;
+      entry_needed <= fetched_end < last_pixel;
     end
+
+    assign record_entry[entry] = entry_record;
+    assign record_entry_index[entry] = entry_index;
+    assign record_entry_neighbour[entry] = entry_neighbour;
+    assign record_entry_needed[entry] = entry_needed;
   end
 
   // right neighbour read
@@ -256,11 +275,25 @@ module dru_bwd_sweep #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_push) begin
-      write_entry[write_tail] <= rewritten;
-      write_entry_index[write_tail] <= neighbour_index[2];
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_write
+    logic entry_clk;
+    logic [51:0] entry_record;
+    logic [8:0] entry_index;
+
+    dru_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_push & (write_tail == POINTER_BITS'(entry))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_record <= rewritten;
+      entry_index <= neighbour_index[2];
     end
+
+    assign write_entry[entry] = entry_record;
+    assign write_entry_index[entry] = entry_index;
   end
 
 endmodule

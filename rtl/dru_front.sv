@@ -75,6 +75,7 @@ module dru_front #(
   ) u_ingress (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_sof           (in_sof),
     .in_eof           (in_eof),

@@ -3,6 +3,7 @@ module dru_fwd_sweep #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic dp_flush,
 
   input  logic cls_valid,
@@ -30,6 +31,9 @@ module dru_fwd_sweep #(
 );
 
   logic clear;
+  logic beat_clk;
+  logic line_clk;
+  logic line_end;
   logic [10:0] beat;
   logic [11:0] last_left;
 
@@ -179,18 +183,23 @@ module dru_fwd_sweep #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cls_valid) begin
-      run_start <= start_next;
-      run_end <= end_next;
-      run_occl <= occl_next;
-      run_index <= index_next;
-      run_recorded <= recorded_next;
-      run_left <= left_next;
-      run_left_valid <= left_valid_next;
-      column <= column_next;
-      last_left <= cls_left[12*(LANES-1) +: 12];
-    end
+  dru_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (cls_valid),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    run_start <= start_next;
+    run_end <= end_next;
+    run_occl <= occl_next;
+    run_index <= index_next;
+    run_recorded <= recorded_next;
+    run_left <= left_next;
+    run_left_valid <= left_valid_next;
+    column <= column_next;
+    last_left <= cls_left[12*(LANES-1) +: 12];
   end
 
   // records and line summary
@@ -206,23 +215,28 @@ module dru_fwd_sweep #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cls_valid) begin
-      for (int slot = 0; slot <= LANES; slot++) begin
-        record_index[9*slot +: 9] <= emit_index[slot];
-        record_data[52*slot +: 52] <= emit_data[slot];
-      end
+  always_ff @(posedge beat_clk) begin
+    for (int slot = 0; slot <= LANES; slot++) begin
+      record_index[9*slot +: 9] <= emit_index[slot];
+      record_data[52*slot +: 52] <= emit_data[slot];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cls_valid & cls_eol) begin
-      line_beats <= 12'(position) + 12'd1;
-      line_eof <= cls_eof;
-      line_runs <= runs_next;
-      line_overflow <= overflow_next;
-      line_column <= column_next;
-    end
+  assign line_end = cls_valid & cls_eol;
+
+  dru_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_end),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_beats <= 12'(position) + 12'd1;
+    line_eof <= cls_eof;
+    line_runs <= runs_next;
+    line_overflow <= overflow_next;
+    line_column <= column_next;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module dru_ingress
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   input  logic in_valid,
   input  logic in_sof,
@@ -101,6 +102,11 @@ module dru_ingress
   logic lt_differs;
   logic lt_pending_next;
   logic soft_pending_next;
+
+  logic pending_clk;
+  logic active_clk;
+  logic overflow_clk;
+  logic overflow_load;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -234,24 +240,38 @@ module dru_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  dru_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (rst | cfg_load),
+    .test_enable (scan_en),
+    .gclk        (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (rst) begin
       pending_line_time <= RESET_LINE_TIME;
       pending_tolerance <= RESET_TOLERANCE;
       pending_island <= RESET_ISLAND;
-    end else if (cfg_load) begin
+    end else begin
       pending_line_time <= cfg_line_time;
       pending_tolerance <= cfg_tolerance;
       pending_island <= cfg_island;
     end
   end
 
-  always_ff @(posedge clk) begin
+  dru_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (rst | apply),
+    .test_enable (scan_en),
+    .gclk        (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
     if (rst) begin
       active_line_time <= RESET_LINE_TIME;
       active_tolerance <= RESET_TOLERANCE;
       active_island <= RESET_ISLAND;
-    end else if (apply) begin
+    end else begin
       active_line_time <= pending_line_time;
       active_tolerance <= pending_tolerance;
       active_island <= pending_island;
@@ -267,12 +287,21 @@ module dru_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign overflow_load = rst | status_clear | (overflow_event & ~&overflow_count);
+
+  dru_clock_gate u_overflow_gate (
+    .clk         (clk),
+    .enable      (overflow_load),
+    .test_enable (scan_en),
+    .gclk        (overflow_clk)
+  );
+
+  always_ff @(posedge overflow_clk) begin
     if (rst) begin
       overflow_count <= '0;
     end else if (status_clear) begin
       overflow_count <= {15'd0, overflow_event};
-    end else if (overflow_event & ~&overflow_count) begin
+    end else begin
       overflow_count <= overflow_count + 1'b1;
     end
   end

@@ -3,6 +3,7 @@ module dru_line_buffer #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic dp_flush,
   input  logic bist_active,
 
@@ -47,11 +48,14 @@ module dru_line_buffer #(
   logic [119:0] word;
 
   logic write_pending;
+  logic write_load;
+  logic write_clk;
   logic [8:0] write_word;
   logic write_buffer;
   logic [1:0] write_macro;
 
   logic hold_valid;
+  logic hold_clk;
   logic [1:0] hold_macro;
   logic [7:0] hold_address;
   logic [127:0] hold_data;
@@ -80,15 +84,25 @@ module dru_line_buffer #(
     end
   end
 
-  // constant part selects, one slot at a time
-  always_ff @(posedge clk) begin
-    for (int place = 0; place < BEATS_PER_WORD; place++) begin
-      if (cls_valid && slot == SLOT_BITS'(place)) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          word[15*(place*LANES+lane) +: 15] <= {cls_boundary[lane], cls_fail[lane] & ~cls_occl[lane], cls_fail[lane] & cls_occl[lane], cls_left[12*lane +: 12]};
-        end
+  // one gated register per slot
+  for (genvar place = 0; place < BEATS_PER_WORD; place++) begin : g_slot
+    logic slot_clk;
+    logic [15*LANES-1:0] fields;
+
+    dru_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (cls_valid & (slot == SLOT_BITS'(place))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        fields[15*lane +: 15] <= {cls_boundary[lane], cls_fail[lane] & ~cls_occl[lane], cls_fail[lane] & cls_occl[lane], cls_left[12*lane +: 12]};
       end
     end
+
+    assign word[15*LANES*place +: 15*LANES] = fields;
   end
 
   // a line's partial last word is written when a full word would have been,
@@ -109,10 +123,17 @@ module dru_line_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cls_valid & word_end) begin
-      write_word <= 9'(position / BEATS_PER_WORD);
-    end
+  assign write_load = cls_valid & word_end;
+
+  dru_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_word <= 9'(position / BEATS_PER_WORD);
   end
 
   // forward write, held one cycle when it meets an output read
@@ -144,12 +165,17 @@ module dru_line_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_pending) begin
-      hold_macro <= write_macro;
-      hold_address <= write_word[8:1];
-      hold_data <= new_data;
-    end
+  dru_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (write_pending),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_macro <= write_macro;
+    hold_address <= write_word[8:1];
+    hold_data <= new_data;
   end
 
   assign sweep_grant = |low_grant;
@@ -162,6 +188,7 @@ module dru_line_buffer #(
     ) u_arbiter (
       .clk            (clk),
       .rst            (rst),
+      .scan_en        (scan_en),
       .block          (bist_active),
       .first_request  (high_request[m]),
       .first_address  (output_word[8:1]),

@@ -3,6 +3,7 @@ module dru_macro_arbiter #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic block,
 
   input  logic first_request,
@@ -28,7 +29,10 @@ module dru_macro_arbiter #(
   logic macro_ce;
   logic ce_next;
   logic we_next;
+  logic write_next;
   logic [7:0] address_next;
+  logic address_clk;
+  logic data_clk;
 
   // fixed priority, output read first
   assign second_grant = second_request & ~first_request;
@@ -38,6 +42,8 @@ module dru_macro_arbiter #(
   assign we_next = first_request ? 1'b0 : second_request ? 1'b1 : third_write;
   assign address_next = first_request ? first_address : second_request ? second_address : third_address;
 
+  assign write_next = ce_next & we_next;
+
   // macro input registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -45,7 +51,7 @@ module dru_macro_arbiter #(
       macro_we <= 1'b0;
     end else begin
       macro_ce <= ce_next;
-      macro_we <= we_next & ce_next;
+      macro_we <= write_next;
     end
   end
 
@@ -53,8 +59,27 @@ module dru_macro_arbiter #(
   // the macro while the test owns it
   assign macro_enable = macro_ce & ~block;
 
-  always_ff @(posedge clk) begin
+  // the address loads only for an access and the data only for a write, so
+  // these pins keep the last ones while the macro is idle or read
+  dru_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (ce_next),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
+  dru_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (write_next),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     macro_address <= address_next;
+  end
+
+  always_ff @(posedge data_clk) begin
     macro_data <= second_request ? second_data : third_data;
   end
 

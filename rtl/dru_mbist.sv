@@ -1,6 +1,7 @@
 module dru_mbist (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         start_req,
   input  logic [9:0]   start_mask,
   output logic         start_ack,
@@ -50,6 +51,7 @@ module dru_mbist (
   logic [3:0]  mismatch_first;
   logic [3:0]  mismatch_total;
   logic [12:0] count_sum;
+  logic        march_clk;
 
   // start handshake from the tap
   dru_sync u_sync_start (
@@ -80,38 +82,48 @@ module dru_mbist (
     if (rst) begin
       bist_active <= 1'b0;
       marching <= 1'b0;
-      element <= 3'd0;
-      address <= 8'd0;
-      second_op <= 1'b0;
       drain <= 3'd0;
       mask <= 10'd0;
     end else if (start) begin
       bist_active <= 1'b1;
       marching <= 1'b1;
-      element <= 3'd0;
-      address <= 8'd0;
-      second_op <= 1'b0;
       mask <= start_mask;
     end else if (marching) begin
-      if (two_ops && !second_op) begin
-        second_op <= 1'b1;
-      end else begin
-        second_op <= 1'b0;
-        if (!element_end)
-          address <= descending ? address - 8'd1 : address + 8'd1;
-        else if (element == 3'd5) begin
-          marching <= 1'b0;
-          drain <= 3'd4;
-        end else begin
-          element <= element + 3'd1;
-          address <= (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
-        end
+      if (!(two_ops && !second_op) && element_end && element == 3'd5) begin
+        marching <= 1'b0;
+        drain <= 3'd4;
       end
     end else if (finish) begin
       bist_active <= 1'b0;
       drain <= 3'd0;
     end else if (drain != 3'd0) begin
       drain <= drain - 3'd1;
+    end
+  end
+
+  // march position
+  dru_clock_gate u_march_gate (
+    .clk         (clk),
+    .enable      (rst | start | marching),
+    .test_enable (scan_en),
+    .gclk        (march_clk)
+  );
+
+  always_ff @(posedge march_clk) begin
+    if (rst || start) begin
+      element <= 3'd0;
+      address <= 8'd0;
+      second_op <= 1'b0;
+    end else if (two_ops && !second_op) begin
+      second_op <= 1'b1;
+    end else begin
+      second_op <= 1'b0;
+      if (!element_end) begin
+        address <= descending ? address - 8'd1 : address + 8'd1;
+      end else if (element != 3'd5) begin
+        element <= element + 3'd1;
+        address <= (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
+      end
     end
   end
 

@@ -3,6 +3,7 @@ module dru_output #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic dp_flush,
   input  logic bist_active,
 
@@ -55,6 +56,13 @@ module dru_output #(
 
   logic clear;
   logic beat_valid;
+  logic start_clk;
+  logic word_load;
+  logic word_clk;
+  logic line_load;
+  logic line_clk;
+  logic waiting_clk;
+  logic fetch_clk;
 
   // read side
   logic read_active;
@@ -182,16 +190,26 @@ module dru_output #(
   always_ff @(posedge clk) begin
     if (start) begin
       read_beat <= '0;
-      read_last <= 11'(start_beats - 12'd1);
-      read_buffer <= start_buffer;
-      read_sof <= start_sof;
-      read_eof <= start_eof;
-      pending_runs <= start_runs;
-      pending_overflow <= start_overflow;
-      pending_column <= start_column;
     end else if (read_active) begin
       read_beat <= read_beat + 11'd1;
     end
+  end
+
+  dru_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    read_last <= 11'(start_beats - 12'd1);
+    read_buffer <= start_buffer;
+    read_sof <= start_sof;
+    read_eof <= start_eof;
+    pending_runs <= start_runs;
+    pending_overflow <= start_overflow;
+    pending_column <= start_column;
   end
 
   always_ff @(posedge clk) begin
@@ -229,18 +247,31 @@ module dru_output #(
   end
 
   // word and line data for the pixel stage
-  always_ff @(posedge clk) begin
-    if (stage_valid[DELAY-2] & stage_load[DELAY-2]) begin
-      word <= line_read_data[128*({stage_buffer[DELAY-2], stage_parity[DELAY-2]}) +: 120];
-    end
+  assign word_load = stage_valid[DELAY-2] & stage_load[DELAY-2];
+  assign line_load = stage_valid[DELAY-2] & stage_sol[DELAY-2];
+
+  dru_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= line_read_data[128*({stage_buffer[DELAY-2], stage_parity[DELAY-2]}) +: 120];
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[DELAY-2] & stage_sol[DELAY-2]) begin
-      line_runs <= pending_runs;
-      line_overflow <= pending_overflow;
-      line_column <= pending_column;
-    end
+  dru_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_load),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_runs <= pending_runs;
+    line_overflow <= pending_overflow;
+    line_column <= pending_column;
   end
 
   // record prefetch, requests registered before the table arbiters
@@ -296,23 +327,51 @@ module dru_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_take) begin
-      waiting_select <= fetch_table;
-      waiting_count <= fetch_runs;
-    end
-    if (advance) begin
-      fetch_select <= waiting_select;
-      fetch_count <= waiting_count;
-      next_index[0] <= 10'd0;
-      next_index[1] <= 10'd1;
-    end else begin
-      for (int bank = 0; bank < 2; bank++) begin
-        if (issue[bank]) begin
-          next_index[bank] <= next_index[bank] + 10'd2;
-        end
+  dru_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (fetch_take),
+    .test_enable (scan_en),
+    .gclk        (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    waiting_select <= fetch_table;
+    waiting_count <= fetch_runs;
+  end
+
+  dru_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gclk        (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_select <= waiting_select;
+    fetch_count <= waiting_count;
+  end
+
+  // even runs in bank 0, odd runs in bank 1
+  for (genvar bank = 0; bank < 2; bank++) begin : g_index
+    logic index_clk;
+    logic [9:0] index;
+
+    dru_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (advance | issue[bank]),
+      .test_enable (scan_en),
+      .gclk        (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+      if (advance) begin
+        index <= 10'(bank);
+      end else begin
+        index <= index + 10'd2;
       end
     end
+
+    assign next_index[bank] = index;
   end
 
   always_ff @(posedge clk) begin
@@ -363,11 +422,23 @@ module dru_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (tag_valid[bank][2]) begin
-        bank_entry[bank][bank_tail[bank]] <= returned_fill[bank];
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic entry_clk;
+      fill_t entry_fill;
+
+      dru_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (tag_valid[bank][2] & (bank_tail[bank] == POINTER_BITS'(entry))),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_fill <= returned_fill[bank];
       end
+
+      assign bank_entry[bank][entry] = entry_fill;
     end
   end
 

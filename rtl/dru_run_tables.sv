@@ -3,6 +3,7 @@ module dru_run_tables #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic dp_flush,
   input  logic bist_active,
 
@@ -46,6 +47,7 @@ module dru_run_tables #(
   logic [7:0] next_address [2][QUEUE_DEPTH];
   logic [51:0] next_data [2][QUEUE_DEPTH];
   logic [1:0] queue_overrun;
+  logic [1:0] append;
 
   logic [5:0] high_request;
   logic [5:0] mid_request;
@@ -62,6 +64,7 @@ module dru_run_tables #(
   always_comb begin
     fill = 0;
     queue_overrun = '0;
+    append = '0;
     for (int parity = 0; parity < 2; parity++) begin
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         next_valid[parity][entry] = 1'b0;
@@ -85,6 +88,7 @@ module dru_run_tables #(
       // append new records in run order
       for (int slot = 0; slot <= LANES; slot++) begin
         if (record_valid[slot] && record_index[9*slot] == parity[0]) begin
+          append[parity] = 1'b1;
           if (fill < QUEUE_DEPTH) begin
             next_valid[parity][fill] = 1'b1;
             next_table[parity][fill] = line_table;
@@ -111,10 +115,29 @@ module dru_run_tables #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    queue_table <= next_table;
-    queue_address <= next_address;
-    queue_data <= next_data;
+  // a queue changes only when its head is written or a record arrives
+  for (genvar parity = 0; parity < 2; parity++) begin : g_queue
+    logic queue_clk;
+    logic [1:0] tables [QUEUE_DEPTH];
+    logic [7:0] addresses [QUEUE_DEPTH];
+    logic [51:0] records [QUEUE_DEPTH];
+
+    dru_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (pop[parity] | append[parity]),
+      .test_enable (scan_en),
+      .gclk        (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      tables <= next_table[parity];
+      addresses <= next_address[parity];
+      records <= next_data[parity];
+    end
+
+    assign queue_table[parity] = tables;
+    assign queue_address[parity] = addresses;
+    assign queue_data[parity] = records;
   end
 
   assign queue_empty = ~queue_valid[0][0] & ~queue_valid[1][0] & ~|record_valid;
@@ -138,6 +161,7 @@ module dru_run_tables #(
     ) u_arbiter (
       .clk            (clk),
       .rst            (rst),
+      .scan_en        (scan_en),
       .block          (bist_active),
       .first_request  (high_request[m]),
       .first_address  (output_address[8*(m%2) +: 8]),

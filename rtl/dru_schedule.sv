@@ -5,6 +5,7 @@ module dru_schedule
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic dp_flush,
 
   input  logic cls_valid,
@@ -160,20 +161,58 @@ module dru_schedule
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      slot_time[write_pointer] <= start_time;
-      slot_sof[write_pointer] <= cls_sof;
-      slot_buffer[write_pointer] <= buffer_select;
-      slot_table[write_pointer] <= table_select;
+  // each descriptor is written when its line is accepted and when it ends
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic open_clk;
+    logic close_clk;
+    logic [TIME_BITS-1:0] time_value;
+    logic sof_value;
+    logic buffer_value;
+    logic [1:0] table_value;
+    logic [11:0] beats_value;
+    logic eof_value;
+    logic [9:0] runs_value;
+    logic overflow_value;
+    logic [11:0] column_value;
+
+    dru_clock_gate u_open_gate (
+      .clk         (clk),
+      .enable      (accept & (write_pointer == 2'(slot))),
+      .test_enable (scan_en),
+      .gclk        (open_clk)
+    );
+
+    dru_clock_gate u_close_gate (
+      .clk         (clk),
+      .enable      (line_done & (line_slot == 2'(slot))),
+      .test_enable (scan_en),
+      .gclk        (close_clk)
+    );
+
+    always_ff @(posedge open_clk) begin
+      time_value <= start_time;
+      sof_value <= cls_sof;
+      buffer_value <= buffer_select;
+      table_value <= table_select;
     end
-    if (line_done) begin
-      slot_beats[line_slot] <= line_beats;
-      slot_eof[line_slot] <= line_eof;
-      slot_runs[line_slot] <= line_runs;
-      slot_overflow[line_slot] <= line_overflow;
-      slot_column[line_slot] <= line_column;
+
+    always_ff @(posedge close_clk) begin
+      beats_value <= line_beats;
+      eof_value <= line_eof;
+      runs_value <= line_runs;
+      overflow_value <= line_overflow;
+      column_value <= line_column;
     end
+
+    assign slot_time[slot] = time_value;
+    assign slot_sof[slot] = sof_value;
+    assign slot_buffer[slot] = buffer_value;
+    assign slot_table[slot] = table_value;
+    assign slot_beats[slot] = beats_value;
+    assign slot_eof[slot] = eof_value;
+    assign slot_runs[slot] = runs_value;
+    assign slot_overflow[slot] = overflow_value;
+    assign slot_column[slot] = column_value;
   end
 
   // backward sweep job, once the line's records are all written
