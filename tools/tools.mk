@@ -2,6 +2,7 @@
 SYNTH_EXE ?= /usr/local/bin/gatesyn
 export OPENROAD_EXE ?= /usr/local/bin/laypnr
 PICTURE_EXE ?= /usr/local/bin/openroad
+EXTRACT_EXE ?= /usr/local/bin/openroad
 PYTHON ?= python3
 
 THREADS ?= 4
@@ -41,9 +42,14 @@ equiv_command = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) $(CURDIR)/tool
   $(foreach source,$(abspath $(SOURCES)),--source $(source))
 
 # Options of the router's own that the layout settings name by purpose: the
-# clock tree's skew bound (CTS_MAX_SKEW, in ps) and extraction for timing.
+# clock tree's skew bound (CTS_MAX_SKEW, in ps) and the stage reports' timer
+# settings.
 export CTS_TOOL_ARGS = -max_skew $$(CTS_MAX_SKEW)
-export EXTRACT_TIMING_ARGS = -for_timing
+export TIMER_SETTINGS_TCL = $(CURDIR)/tools/timing.tcl
+
+# The router's hold repair pads the ends that meet its margin narrowly
+# unless it is told to mend only those that miss it.
+export HOLD_REPAIR_ARGS = -hold_missed_only
 
 # the simulator's Verilator-compatible compile, for the scan shift simulation
 SCAN_SIM_EXE ?= /usr/local/bin/poppy verilate
