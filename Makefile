@@ -30,7 +30,7 @@ floorplan_key := $(call content_key,flow/config.mk flow/outline.tcl flow/floorpl
 place_key := $(call content_key,flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl,$(floorplan_key))
 cts_key := $(call content_key,flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/modes.tcl,$(place_key))
 route_key := $(call content_key,flow/config.mk flow/stage_report.tcl flow/global_route_modes.tcl,$(cts_key))
-final_key := $(call content_key,flow/config.mk flow/layer_rc.tcl flow/picture.tcl,$(route_key))
+final_key := $(call content_key,flow/config.mk flow/layer_rc.tcl flow/picture.tcl flow/extract.tcl,$(route_key))
 
 .PHONY: synth floorplan place cts route final eco gds check check-mutants signoff clean
 synth: $(STAMPS)/synth.$(synth_key)
@@ -98,14 +98,18 @@ $(STAMPS)/route.$(route_key): | $(STAMPS)/cts.$(cts_key)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# final database, DEF, netlist, parasitics and the merged GDS
+# Final database, DEF, netlist, parasitics and the merged GDS. The stage
+# report reads parasitics that the sign-off extraction engine makes of the
+# DEF, because the router's own extraction gives the wires more capacitance.
 $(STAMPS)/final.$(final_key): | $(STAMPS)/route.$(route_key)
 	rm -f $(STAMPS)/final.* $(STAMPS)/eco.*
 	$(ORFS) do-final
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.def $(BUILD_PATH)/dru_final.def
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_timing STAGE_PARASITICS=extracted \
-	  STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SDC=$(RESULTS)/6_final.sdc \
+	$(ORFS) run OPENROAD_EXE="$(EXTRACT_EXE)" RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=6_extract \
+	  STAGE_DEF=$(BUILD_PATH)/dru_final.def STAGE_SPEF=$(RESULTS)/6_timing.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_timing STAGE_PARASITICS=spef \
+	  STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SDC=$(RESULTS)/6_final.sdc STAGE_SPEF=$(RESULTS)/6_timing.spef \
 	  TIMING_REPORT=$(BUILD_PATH)/reports/final_timing.rpt
 	$(ORFS) run OPENROAD_EXE="$(PICTURE_EXE)" QT_QPA_PLATFORM=offscreen \
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture \
@@ -134,9 +138,11 @@ $(STAMPS)/eco.$(eco_key): | $(STAMPS)/final.$(final_key)
 	  $(ECO_MARGINS)
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(BUILD_PATH)/dru_eco.def
+	$(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE="$(EXTRACT_EXE)" RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
+	  RUN_LOG_NAME_STEM=6_extract STAGE_DEF=$(BUILD_PATH)/dru_eco.def STAGE_SPEF=$(ECO_RESULTS)/6_timing.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_timing \
-	  STAGE_PARASITICS=extracted STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_SDC=$(ECO_RESULTS)/6_final.sdc \
-	  TIMING_REPORT=$(BUILD_PATH)/reports/eco_timing.rpt
+	  STAGE_PARASITICS=spef STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_SDC=$(ECO_RESULTS)/6_final.sdc \
+	  STAGE_SPEF=$(ECO_RESULTS)/6_timing.spef TIMING_REPORT=$(BUILD_PATH)/reports/eco_timing.rpt
 	$(ORFS) run OPENROAD_EXE="$(PICTURE_EXE)" QT_QPA_PLATFORM=offscreen \
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=6_eco_picture \
 	  STAGE_DEF=$(BUILD_PATH)/dru_eco.def PICTURE=$(BUILD_PATH)/reports/eco.png

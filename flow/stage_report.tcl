@@ -4,6 +4,7 @@ read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
+source $::env(TIMER_SETTINGS_TCL)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics as the stage has them
@@ -16,11 +17,10 @@ switch $::env(STAGE_PARASITICS) {
     set_wire_rc -clock -layer M5
     estimate_parasitics -global_routing
   }
-  extracted {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    source [file join [file dirname [info script]] layer_rc.tcl]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics {*}$::env(EXTRACT_TIMING_ARGS) -ext_model_file $::env(RCX_RULES)
+  spef {
+    foreach scene [sta::scenes] {
+      read_spef -corner [$scene name] $::env(STAGE_SPEF)
+    }
   }
 }
 
