@@ -123,9 +123,9 @@ ECO_RESULTS = $(BUILD_PATH)/results/asap7/dru/eco
 ECO_TIMING_RUN ?= build/signoff-slack
 ECO_SPEF_DIR = $(ECO_TIMING_RUN)/parasitics
 ECO_READY = $(PYTHON) scripts/parasitics_ready.py --run $(ECO_TIMING_RUN) --layout $(BUILD_PATH)/dru_final.def
-# Routed hold at the fast corner comes out 5 to 12 ps under the global route
-# estimate, so the ECO restores 15 ps of it.
-ECO_MARGINS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=15
+# The ECO mends the ends under 17 ps of hold, 2 ps over the target for what
+# its own routing changes, and keeps 50 ps of setup in hand.
+ECO_MARGINS = ECO_SETUP_MARGIN=50 ECO_HOLD_MARGIN=17
 eco_key := $(call content_key,flow/eco.tcl flow/modes.tcl $(wildcard constraints/*) $(wildcard $(ECO_TIMING_RUN)/report.json),$(final_key) $(ECO_MARGINS))
 
 eco: $(STAMPS)/eco.$(eco_key)

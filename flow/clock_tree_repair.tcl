@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::macro_buffers 0
+set macro_leaves {}
 set leaves {}
 foreach net [$block getNets] {
   if { ![string match clknet_leaf_* [$net getName]] } {
@@ -45,37 +46,97 @@ foreach entry $::macro_clock_pins {
     error "no leaf of $root_name for $macro_name"
   }
 
-  # The macro's clock pin loads as much as some forty registers, so it gets
-  # a buffer of its own beside the leaf's, fed from the same net and placed
-  # just outside the macro's halo at the pin.
   foreach iterm [$best getITerms] {
     if { [$iterm isOutputSignal] } {
       set leaf_buffer [$iterm getInst]
     }
   }
-  set feed [[$leaf_buffer findITerm A] getNet]
+  lappend macro_leaves [list $macro $pin $leaf_buffer]
+}
+
+# The macros are clocked ahead of their registers, which covers the macro's
+# input hold without hold buffers. Each macro's buffer, placed just outside
+# its halo at the pin, is fed from the lowest net of the tree above its leaf
+# whose edge comes early enough at the slow corner. A tap buffer beside that
+# net's nearest cell drives the way to the macro, so that the tree itself
+# sees one more small load.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] modes.tcl]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set early_ps $::env(MACRO_CLOCK_EARLY_PS)
+set tap_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_TAP_CELL)]
+
+foreach entry $macro_leaves {
+  lassign $entry macro pin leaf_buffer
+  lassign [$pin getAvgXY] found pin_x pin_y
   set master [$leaf_buffer getMaster]
-  set buffer [odb::dbInst_create $block $master "clkbuf_macro_[incr ::macro_buffers]"]
-  set net [odb::dbNet_create $block "clknet_macro_$::macro_buffers"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
   set box [$macro getBBox]
   set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1}]
   set x [expr {$pin_x + $side * 2 * $dbu - ($side < 0 ? [$master getWidth] : 0)}]
+  incr ::macro_buffers
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$::macro_buffers"]
+  set net [odb::dbNet_create $block "clknet_macro_$::macro_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s on %s beside %s" $macro_name [$net getName] [$leaf_buffer getName]]
+  set tap [odb::dbInst_create $block $tap_master "clkbuf_macro_${::macro_buffers}_tap"]
+  set tap_net [odb::dbNet_create $block "clknet_macro_${::macro_buffers}_tap"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+
+  set leaf_arrival [get_property [get_pins [$leaf_buffer getName]/Y] arrival_max_rise]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  while { 1 } {
+    set nearest NULL
+    set nearest_distance 1e12
+    foreach iterm [$feed getITerms] {
+      lassign [$iterm getAvgXY] found tx ty
+      set distance [expr {abs($tx - $pin_x) + abs($ty - $pin_y)}]
+      if { $distance < $nearest_distance } {
+        set nearest_distance $distance
+        set nearest $iterm
+      }
+    }
+    lassign [[$nearest getInst] getLocation] tx ty
+    $tap setLocation $tx $ty
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $feed
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins [$macro getName]/clk] arrival_max_rise]
+    set early [expr {$leaf_arrival - $arrival}]
+    if { $early >= $early_ps } {
+      break
+    }
+    set driver NULL
+    foreach iterm [$feed getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || [$driver findITerm A] == "NULL" } {
+      error "no net of the tree clocks [$macro getName] $early_ps ps ahead of its leaf"
+    }
+    [$tap findITerm A] disconnect
+    set feed [[$driver findITerm A] getNet]
+  }
+  puts [format "clock tree: %s from %s, %.1f ps ahead of %s at the slow corner" \
+    [$macro getName] [$feed getName] $early [$leaf_buffer getName]]
 }
 
-# port budgets now follow the tree, and every mode is repaired together
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] modes.tcl]
+# every mode is repaired together
 estimate_parasitics -placement
 report_scene_slack
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# hold repair may use the delay cells, which no other repair picks
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

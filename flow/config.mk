@@ -58,14 +58,23 @@ export SCAN_HOP_UM = 20
 export SCAN_CHAIN_FILE = $(FLOW_BUILD)/scan/chains.txt
 
 # repair
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# Setup repair keeps the setup target in hand on the estimates. Hold repair
+# mends only the ends that miss (HOLD_REPAIR_ARGS), with the delay cells
+# too: to 0 after the tree and to -1 ps after global routing, which the
+# repair then takes as no padding. The ECO restores 17 ps on the extracted
+# layout, 2 ps over the target.
+export SETUP_SLACK_MARGIN = 45
+export HOLD_SLACK_MARGIN = -1
+export CTS_HOLD_SLACK_MARGIN = 0
+export HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)clock_tree.tcl
 export CTS_MAX_SKEW = 20
-export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L $(CTS_TOOL_ARGS)
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export MIN_CLK_ROUTING_LAYER = M5
+export MACRO_CLOCK_EARLY_PS ?= 70
+export MACRO_CLOCK_TAP_CELL = BUFx6f_ASAP7_75t_L
 
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again after the tree and timing is repaired in the same hook.

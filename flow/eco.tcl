@@ -33,7 +33,9 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -allow_setup_violations
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # only new and resized cells move
 set locked {}

@@ -12,6 +12,13 @@ foreach mode {func bist tap shift capture} {
   }
   set ::env(SIGNOFF_MODE) $mode
   read_sdc -mode $mode [file join $mode_dir $mode.sdc]
+
+  # A clock gate whose test enable is held at 1 passes no edge in this
+  # timer, which would leave every gated register untimed in shift. With
+  # scan_en free, the shift paths and the capture paths are both timed.
+  if { $mode == "shift" } {
+    unset_case_analysis [get_ports scan_en]
+  }
   set_propagated_clock [all_clocks]
 }
 set ::env(SIGNOFF_MODE) func
