@@ -8,7 +8,9 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings 1 to 9 come from that review, and findings 10 to 13 from a
 second review of the architecture once its open points had been settled.
 Findings 14 to 16 came from mutants that the bench missed, and 17 to 19 from
-the closure of the layout. Only faults shown with a failing case are listed.
+the closure of the layout. Findings 20 to 26 came from a review of the
+clocking plan of release 1.1 (clock gating and the macro clock) by a reviewer
+who had no part in it, given only the requirements and the plan. Only faults shown with a failing case are listed.
 No requirement was eased.
 
 The last column names the testbench run (``workload``, ``bist_pass``,
@@ -197,3 +199,59 @@ check that covers the finding.
      - The ECO stops unless the run finished with a timing verdict on the
        DEF of the database it edits.
      - ``make parasitics-bad``
+   * - 20
+     - In the bist mode the BIST select holds the arbiters' block at 1, so
+       the enables of the 20 arbiter gates were constant 0. The timer then
+       left their 976 flops unclocked, and the port budgets' mean clock
+       arrival lost them; the first layout with the gates missed bist setup
+       at the output ports by 366 ps after the tree.
+     - high
+     - The arbiter gates take the requests without the block, which stays on
+       the chip enable. The specification states that no gate's enable may
+       be constant under a mode's case analysis.
+     - ``constrained`` and ``slack`` checks in the bist mode, run record of
+       release 1.1
+   * - 21
+     - The tap for a macro's clock was looked for above its nearest register
+       leaf, which can lie behind a clock gate (an arbiter's write-data
+       bank): the macro would then lose its clock whenever the gate is
+       closed, and every BIST read would fail.
+     - high
+     - Only leaves with buffers alone between them and the clock port are
+       taken, checked by query in the clock tree script.
+     - ``bist_pass`` run on the final netlist, ``make bist-faults``
+   * - 22
+     - The plan gave the advance as the lead of the tapped net, not of the
+       edge at the macro's clock pin, and the tap and macro buffers take about
+       48 ps at SS, so the advance at FF could fall under the 15 ps miss.
+     - medium
+     - The advance is measured at the macro's clock pin and is at least
+       80 ps at SS (it always was so measured by the script).
+     - clock tree stage log, ``slack`` check
+   * - 23
+     - An advance of up to 150 ps, allowed by the setup into the macros,
+       leaves the macro read paths' hold at SS near 0, because the macro's
+       clock to output does not change with the corner.
+     - medium
+     - The advance is bounded at 120 ps, with BUFx2 delay cells after the tap
+       where a net comes out further ahead.
+     - ``slack`` check at SS
+   * - 24
+     - The timing budgets still gave the macro paths without the advance and
+       met the macro input hold by hold buffers.
+     - medium
+     - The budgets are stated with the advance, with a row for the read
+       paths' hold at SS.
+     - ``slack`` check
+   * - 25
+     - The bist mode was said to time every port budget, but ``out_valid`` is
+       held at 0 there.
+     - low
+     - Reworded.
+     - ``exceptions`` check
+   * - 26
+     - The scan section said that the clock gates read ``scan_in``; only
+       ``scan_en`` reaches them.
+     - low
+     - Reworded.
+     - none needed

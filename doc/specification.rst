@@ -848,14 +848,21 @@ register with a load enable does. A register with a synchronous reset has the
 reset in its gate's enable, so reset clears it at the same edge as every other
 register of the domain.
 
-The macro arbiters' address register loads only when the arbiter grants an
-access, and its write-data register only when it grants a write.
-While a macro is idle its address and data pins keep the values of its last
-access, and during a read its data pins keep the last write's data. Neither
-is seen by the macro, which ignores its address and data while its chip
-enable is low and its data while its write enable is low. The chip-enable
-and write-enable registers are not gated and are cleared by reset. During
-BIST the arbiters make no access and the BIST multiplexer drives the pins.
+The macro arbiters' address register loads only when a unit requests the
+macro, and its write-data register only on a write request. While a macro is
+idle its address and data registers keep the values of its last request,
+and during a read the data register keeps the last write's data. Neither is
+seen by the macro, which ignores its address and data while its chip enable
+is low and its data while its write enable is low. The chip-enable and
+write-enable registers are not gated and are cleared by reset. During BIST
+the BIST multiplexer drives the pins, and the arbiters' chip enables are
+blocked.
+
+No gate's enable may be constant under a mode's case analysis, since the
+timer then takes the gated clock as stopped, leaves the registers behind it
+unclocked and drops them from the clock's mean arrival, which the port
+budgets count from. The arbiters' gates therefore take the requests without
+the BIST block, which the bist mode holds on.
 
 Each parity's record queue in the run tables is clocked only when its head is
 written (``pop``) or a record for that parity arrives (``append``). The queue
@@ -873,19 +880,24 @@ multiplexer about 10 ps more, so a macro clocked with its registers misses
 input hold by about 15 ps. In release 1.0 2,351 hold buffers made up for it.
 
 Each macro has a clock buffer of its own just outside its halo at the clock
-pin. The clock tree stage feeds it through a tap buffer from the lowest net
-of the tree above the macro's nearest register leaf whose edge arrives at
-least 70 ps ahead of that leaf at SS. At FF the same cells and wires give
-about 60% of that advance, at least 40 ps, which covers the miss with the
-ECO's margin to spare. The tap buffer stands beside the net's nearest cell,
-so the tree itself sees one small load more.
+pin. The clock tree stage feeds it through a tap buffer from a net of the
+tree above the macro's nearest register leaf, taken only among leaves with
+buffers alone between them and the clock port, so that no clock gate can
+stop a macro's clock. The net is the lowest that brings the edge at the
+macro's clock pin at least 80 ps ahead of the leaf at SS. The tap buffer
+stands beside the net's nearest cell, so that the tree itself sees one small
+load more. Where a net comes out more than 120 ps ahead, BUFx2 delay cells go
+between the tap buffer and the macro's buffer. At FF the cells and wires of
+the advance give about 55% of it, at least 40 ps, which covers the miss with
+the ECO's margin to spare.
 
 The advance comes out of the paths into the macros and goes to the macro read
 paths. The paths into the macros had 255 ps of setup at SS in the bist mode
-and 427 ps in func (release 1.0), so an advance up to about 150 ps leaves
-them over the 45 ps target. The read paths gain the advance at SS, and their
-hold is set by the macro's 218 ps clock to output, which no advance of this
-size can use up.
+and 427 ps in func (release 1.0), so they keep over 130 ps. The read paths
+gain the advance in setup and lose it in hold. The macro's clock to output is
+218 ps at every corner, because its view is typical only, while the advance
+is largest at SS, so the read paths' hold is least at SS, and the 120 ps
+bound keeps it over the 15 ps target.
 
 .. list-table:: Macro paths after the clock tree of the trial layout of the
    release 1.0 RTL with the advance (run record: clock plan)
@@ -984,8 +996,8 @@ Modes
    * - ``func``
      - all three clocks at speed, with the BIST select held off
    * - ``bist``
-     - as ``func``, all three clocks and every port budget, with the BIST
-       select held on
+     - as ``func``, all three clocks and the port budgets, with the BIST
+       select held on, which holds ``out_valid`` at 0
    * - ``tap``
      - the TAP and its crossings, with every clock defined
    * - ``shift``
@@ -1011,7 +1023,7 @@ inverts at every flop whose QN drives the next scan input, and the scan
 definitions give the inversion of each chain.
 
 The scan ports are declared in the RTL with ``scan_out`` tied low, and
-``scan_in`` and ``scan_en`` are read there only by the clock gates, until scan
+``scan_in`` is unread and ``scan_en`` is read there only by the clock gates, until scan
 insertion connects them. ``scan_en`` is given its own buffer tree.
 
 Floorplan
@@ -1107,17 +1119,22 @@ arcs carry a 10% derate and the figures that rest on them are estimates.
      - 862 ps
      - 889 ps less 27 ps setup uncertainty, with 5% on-chip variation
    * - Macro read to register
-     - about 600 ps (estimate)
+     - about 600 ps plus the advance ``A`` (estimate)
      - 862 ps less the macro's 218 ps clock to output (240 ps derated) and
-       the capturing flop's setup
+       the capturing flop's setup, with the macro clocked ``A`` ahead (80 to
+       120 ps at SS)
    * - Register to macro input
-     - about 800 ps (estimate)
+     - about 800 ps less ``A`` (estimate)
      - 862 ps less the macro's 50 ps setup (55 ps derated), for the BIST
        multiplexer and the wire across the channel
    * - Macro input hold
      - 55 ps plus 8 ps
      - the macro's 50 ps hold, derated, with the hold uncertainty, met by
-       hold buffers in the channels
+       the advance (see Macro clock)
+   * - Macro read hold, SS
+     - ``A`` at most 120 ps
+     - the macro's clock to output (196 ps derated early) less the advance,
+       the flop's hold and the hold uncertainty, over 15 ps
    * - Stream input
      - 507 ps inside
      - 355 ps outside, against the mean clock arrival: 889 - 355 - 27
