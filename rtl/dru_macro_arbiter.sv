@@ -27,9 +27,11 @@ module dru_macro_arbiter #(
 );
 
   logic macro_ce;
+  logic request;
   logic ce_next;
   logic we_next;
   logic write_next;
+  logic write_request;
   logic [7:0] address_next;
   logic address_clk;
   logic data_clk;
@@ -38,11 +40,13 @@ module dru_macro_arbiter #(
   assign second_grant = second_request & ~first_request;
   assign third_grant = third_request & ~first_request & ~second_request;
 
-  assign ce_next = (first_request | second_request | third_request) & ~block;
+  assign request = first_request | second_request | third_request;
+  assign ce_next = request & ~block;
   assign we_next = first_request ? 1'b0 : second_request ? 1'b1 : third_write;
   assign address_next = first_request ? first_address : second_request ? second_address : third_address;
 
   assign write_next = ce_next & we_next;
+  assign write_request = request & we_next;
 
   // macro input registers
   always_ff @(posedge clk) begin
@@ -59,18 +63,20 @@ module dru_macro_arbiter #(
   // the macro while the test owns it
   assign macro_enable = macro_ce & ~block;
 
-  // the address loads only for an access and the data only for a write, so
-  // these pins keep the last ones while the macro is idle or read
+  // The address loads only on a request and the data only on a write
+  // request, so these pins keep the last ones while the macro is idle or
+  // read. The enables leave out the BIST block, which the bist mode holds
+  // constant, so that these registers stay clocked in every mode.
   dru_clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (ce_next),
+    .enable      (request),
     .test_enable (scan_en),
     .gclk        (address_clk)
   );
 
   dru_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (write_next),
+    .enable      (write_request),
     .test_enable (scan_en),
     .gclk        (data_clk)
   );
