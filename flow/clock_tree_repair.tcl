@@ -1,9 +1,35 @@
-# Each macro is clocked beside the nearest leaf of its own clock's tree. The
-# leaves are found by the names that the tree builder gives their nets.
+# Each macro is clocked from the tree above the nearest leaf of its own
+# clock. The leaves are found by the names that the tree builder gives their
+# nets, and only those with buffers alone between them and the clock port
+# count, since a macro behind a clock gate would lose its edge whenever the
+# gate is closed.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::macro_buffers 0
 set macro_leaves {}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc free_running { net } {
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      return 1
+    }
+    if { ![string match BUF* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 set leaves {}
 foreach net [$block getNets] {
   if { ![string match clknet_leaf_* [$net getName]] } {
@@ -15,7 +41,7 @@ foreach net [$block getNets] {
       incr register_pins
     }
   }
-  if { $register_pins > 0 } {
+  if { $register_pins > 0 && [free_running $net] } {
     lappend leaves $net
   }
 }
@@ -56,16 +82,28 @@ foreach entry $::macro_clock_pins {
 
 # The macros are clocked ahead of their registers, which covers the macro's
 # input hold without hold buffers. Each macro's buffer, placed just outside
-# its halo at the pin, is fed from the lowest net of the tree above its leaf
-# whose edge comes early enough at the slow corner. A tap buffer beside that
-# net's nearest cell drives the way to the macro, so that the tree itself
-# sees one more small load.
+# its halo at the pin, is fed through a tap buffer from the lowest net of
+# the tree above its leaf that brings the edge at the macro's clock pin at
+# least MACRO_CLOCK_EARLY_PS ahead of the leaf at the slow corner. The tap
+# buffer stands beside that net's nearest cell, so that the tree itself sees
+# one small load more. Where the advance comes out over
+# MACRO_CLOCK_EARLY_MAX_PS, which the read paths' hold at the slow corner
+# bounds, delay buffers go between the tap and the macro's buffer.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set early_ps $::env(MACRO_CLOCK_EARLY_PS)
+set early_max_ps $::env(MACRO_CLOCK_EARLY_MAX_PS)
 set tap_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_TAP_CELL)]
+set delay_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_DELAY_CELL)]
+
+proc macro_advance { macro leaf_buffer } {
+  estimate_parasitics -placement
+  set leaf_arrival [get_property [get_pins [$leaf_buffer getName]/Y] arrival_max_rise]
+  set arrival [get_property [get_pins [$macro getName]/clk] arrival_max_rise]
+  return [expr {$leaf_arrival - $arrival}]
+}
 
 foreach entry $macro_leaves {
   lassign $entry macro pin leaf_buffer
@@ -88,7 +126,6 @@ foreach entry $macro_leaves {
   [$tap findITerm Y] connect $tap_net
   [$buffer findITerm A] connect $tap_net
 
-  set leaf_arrival [get_property [get_pins [$leaf_buffer getName]/Y] arrival_max_rise]
   set feed [[$leaf_buffer findITerm A] getNet]
   while { 1 } {
     set nearest NULL
@@ -105,26 +142,38 @@ foreach entry $macro_leaves {
     $tap setLocation $tx $ty
     $tap setPlacementStatus PLACED
     [$tap findITerm A] connect $feed
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins [$macro getName]/clk] arrival_max_rise]
-    set early [expr {$leaf_arrival - $arrival}]
+    set early [macro_advance $macro $leaf_buffer]
     if { $early >= $early_ps } {
       break
     }
-    set driver NULL
-    foreach iterm [$feed getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "NULL" || [$driver findITerm A] == "NULL" } {
+    set driver [net_driver $feed]
+    if { $driver == "NULL" } {
       error "no net of the tree clocks [$macro getName] $early_ps ps ahead of its leaf"
     }
     [$tap findITerm A] disconnect
     set feed [[$driver findITerm A] getNet]
   }
-  puts [format "clock tree: %s from %s, %.1f ps ahead of %s at the slow corner" \
-    [$macro getName] [$feed getName] $early [$leaf_buffer getName]]
+
+  set stages 0
+  while { $early > $early_max_ps } {
+    incr stages
+    set delay [odb::dbInst_create $block $delay_master "clkbuf_macro_${::macro_buffers}_delay_$stages"]
+    set delayed [odb::dbNet_create $block "clknet_macro_${::macro_buffers}_delay_$stages"]
+    $delayed setSigType CLOCK
+    set input [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $input
+    [$delay findITerm Y] connect $delayed
+    [$buffer findITerm A] connect $delayed
+    $delay setLocation [expr {$x + $side * $stages * [$delay_master getWidth]}] $pin_y
+    $delay setPlacementStatus PLACED
+    set early [macro_advance $macro $leaf_buffer]
+  }
+  if { $early < $early_ps } {
+    error [format "%s: the advance of %.1f ps lies outside %s to %s ps" [$macro getName] $early $early_ps $early_max_ps]
+  }
+  puts [format "clock tree: %s from %s through %d delay buffers, %.1f ps ahead of %s at the slow corner" \
+    [$macro getName] [$feed getName] $stages $early [$leaf_buffer getName]]
 }
 
 # every mode is repaired together

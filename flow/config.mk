@@ -73,8 +73,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)clock_tree.tcl
 export CTS_MAX_SKEW = 20
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export MIN_CLK_ROUTING_LAYER = M5
-export MACRO_CLOCK_EARLY_PS ?= 70
+export MACRO_CLOCK_EARLY_PS ?= 80
+export MACRO_CLOCK_EARLY_MAX_PS ?= 120
 export MACRO_CLOCK_TAP_CELL = BUFx6f_ASAP7_75t_L
+export MACRO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again after the tree and timing is repaired in the same hook.
