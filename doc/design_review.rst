@@ -201,16 +201,13 @@ check that covers the finding.
      - ``make parasitics-bad``
    * - 20
      - In the bist mode the BIST select holds the arbiters' block at 1, so
-       the enables of the 20 arbiter gates were constant 0. The timer then
-       left their 976 flops unclocked, and the port budgets' mean clock
-       arrival lost them; the first layout with the gates missed bist setup
-       at the output ports by 366 ps after the tree.
+       the enables of the 20 arbiter gates were constant 0, and the timer
+       left their 976 flops unclocked in that mode.
      - high
      - The arbiter gates take the requests without the block, which stays on
-       the chip enable. The specification states that no gate's enable may
-       be constant under a mode's case analysis.
-     - ``constrained`` and ``slack`` checks in the bist mode, run record of
-       release 1.1
+       the chip enable. The specification names the one gate whose enable a
+       mode holds constant (the window's, in bist).
+     - ``constrained`` and ``slack`` checks in the bist mode
    * - 21
      - The tap for a macro's clock was looked for above its nearest register
        leaf, which can lie behind a clock gate (an arbiter's write-data

@@ -858,11 +858,13 @@ write-enable registers are not gated and are cleared by reset. During BIST
 the BIST multiplexer drives the pins, and the arbiters' chip enables are
 blocked.
 
-No gate's enable may be constant under a mode's case analysis, since the
-timer then takes the gated clock as stopped, leaves the registers behind it
-unclocked and drops them from the clock's mean arrival, which the port
-budgets count from. The arbiters' gates therefore take the requests without
-the BIST block, which the bist mode holds on.
+A gate whose enable is constant under a mode's case analysis stops its
+registers' clock in that mode's timing, so they are neither timed nor counted
+in the clock's mean arrival, which the port budgets count from. Only the
+window's gate does so, in the bist mode, where stream input is dropped, as in
+release 1.0. The arbiters' gates take the requests without the BIST block,
+which the bist mode holds on, so that the 976 registers behind them stay
+timed in bist.
 
 Each parity's record queue in the run tables is clocked only when its head is
 written (``pop``) or a record for that parity arrives (``append``). The queue

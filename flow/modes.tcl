@@ -10,6 +10,14 @@ foreach mode {func bist tap shift capture} {
       define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
     }
   }
+}
+
+# The bist mode stops the window's gated clock, and the port budgets count
+# from the register nearest the mean arrival over every scene that has
+# constraints by then. Its constraints are read first, so that the register
+# is one that the mode clocks.
+foreach mode {bist tap shift capture func} {
+  set_mode $mode
   set ::env(SIGNOFF_MODE) $mode
   read_sdc -mode $mode [file join $mode_dir $mode.sdc]
 
