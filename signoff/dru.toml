@@ -124,3 +124,21 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# release 1.1: power and margins at the dense-scene workload, with the
+# hold buffers held to 1,500 by the targets check
+[[goal]]
+figure = "power_mw"
+max = 32.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.045
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.2
