@@ -1020,13 +1020,21 @@ within four flops of each other, with no hop longer than 25 um. Every flop is
 on a chain except the first two stages of each reset pipeline and the TAP's
 flops. The synchronizers of ``dru_sync`` are plain flops and are on chains.
 A lockup latch (DLLx1) is placed wherever a chain passes from one clock
-tree to another. The kit's scan flop has only an inverted output, so a chain
+tree to another.
+
+The path runs through the die in strips 6 um wide, and within each strip
+through windows 8 um tall. In each window it takes the flops of one clock net
+after another, starting with the net that the last window ended on, so that
+most hops stay on one branch of the tree. A hop between the branches of two
+clock gates shares only the top of the tree, and the 5% derate on the rest
+of both branches takes about 8 ps of its hold, which would cost a hold buffer
+on most such hops. The kit's scan flop has only an inverted output, so a chain
 inverts at every flop whose QN drives the next scan input, and the scan
 definitions give the inversion of each chain.
 
 The scan ports are declared in the RTL with ``scan_out`` tied low, and
-``scan_in`` is unread and ``scan_en`` is read there only by the clock gates, until scan
-insertion connects them. ``scan_en`` is given its own buffer tree.
+``scan_in`` is unread and ``scan_en`` is read there only by the clock
+gates, until scan insertion connects them. ``scan_en`` is given its own buffer tree.
 
 Floorplan
 =========

@@ -55,6 +55,7 @@ export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_HOP_UM = 20
+export SCAN_GROUP_WINDOW_UM = 8
 export SCAN_CHAIN_FILE = $(FLOW_BUILD)/scan/chains.txt
 
 # repair

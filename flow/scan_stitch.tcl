@@ -105,14 +105,52 @@ foreach inst [$block getInsts] {
   while { $strip < [llength $strip_edges] - 1 && $x >= [lindex $strip_edges $strip] } {
     incr strip
   }
-  lappend members($strip) [list $inst $x $y [clock_domain $inst]]
+  set group [[[$inst findITerm CLK] getNet] getName]
+  lappend members($strip) [list $inst $x $y [clock_domain $inst] $group]
 }
 
+# Within a strip the path runs through windows of SCAN_GROUP_WINDOW_UM, and
+# in each window through the flops of one clock net after another, starting
+# with the net that the last window ended on. A hop between the branches of
+# two clock gates shares little of the tree, and the derate on the rest of
+# both branches takes its hold: such hops were 1,919 of the 1,997 scan
+# inputs under 17 ps of hold on the first layout with the clock gates.
+set window $::env(SCAN_GROUP_WINDOW_UM)
 set path {}
+set last_group ""
 for { set strip 0 } { $strip < [llength $strip_edges] } { incr strip } {
-  if { [info exists members($strip)] } {
-    set order [expr {$strip % 2 == 0 ? "-increasing" : "-decreasing"}]
-    lappend path {*}[lsort -real $order -index 2 $members($strip)]
+  if { ![info exists members($strip)] } {
+    continue
+  }
+  set upward [expr {$strip % 2 == 0}]
+  set order [expr {$upward ? "-increasing" : "-decreasing"}]
+  array unset windows
+  set keys {}
+  foreach member $members($strip) {
+    set key [expr {int(floor(([lindex $member 2] - $core_ly) / $window))}]
+    if { ![info exists windows($key)] } {
+      lappend keys $key
+    }
+    lappend windows($key) $member
+  }
+  foreach key [lsort -integer $order $keys] {
+    array unset by_group
+    set groups {}
+    foreach member [lsort -real $order -index 2 $windows($key)] {
+      set group [lindex $member 4]
+      if { ![info exists by_group($group)] } {
+        lappend groups $group
+      }
+      lappend by_group($group) $member
+    }
+    set at [lsearch -exact $groups $last_group]
+    if { $at > 0 } {
+      set groups [linsert [lreplace $groups $at $at] 0 $last_group]
+    }
+    foreach group $groups {
+      lappend path {*}$by_group($group)
+      set last_group $group
+    }
   }
 }
 
