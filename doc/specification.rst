@@ -1027,8 +1027,8 @@ through windows 8 um tall. In each window it takes the flops of one clock net
 after another, starting with the net that the last window ended on, so that
 most hops stay on one branch of the tree. A hop between the branches of two
 clock gates shares only the top of the tree, and the 5% derate on the rest
-of both branches takes about 8 ps of its hold, which would cost a hold buffer
-on most such hops. The kit's scan flop has only an inverted output, so a chain
+of both branches, some 80 ps each at FF, takes about 8 ps of its hold, which
+would cost a hold buffer on most such hops. The kit's scan flop has only an inverted output, so a chain
 inverts at every flop whose QN drives the next scan input, and the scan
 definitions give the inversion of each chain.
 

@@ -77,25 +77,34 @@ Result
 Survivors
 ---------
 
-Three stay. No specified behaviour shows them; the reasons below come from
+In release 1.0 three stayed: 20 (drawn), 100 and 103 (control). The clock
+gates of release 1.1 changed the RTL, so the draw moved. In the whole
+sign-off of the release 1.1 layout 28 of 30 drawn mutants (93.3 %) and 19
+of 20 control mutants (95 %) were caught. The bench is locked for that
+release, and no new stimulus in ``tests/cases/`` was found that shows the
+survivors. No specified behaviour shows them; the reasons below come from
 reading the RTL and were not proved.
 
-- 20 (drawn): ``check_busy`` stuck at 0 in the ingress drain condition. The
-  term only gates the end of a drain and the immediate apply of a commit in
-  WAIT_SOF. During a drain, a beat in the check stages belongs to a line
-  whose descriptor keeps the back end busy until its output ends, and the
-  classified-beat valid is high in the same cycles. In WAIT_SOF without a
-  drain the check stages are empty, because reset and BIST flush them on
-  the edge that changes the state.
-- 100 (control): the backward sweep's line-buffer register reloaded while
-  busy. The job inputs come from the descriptor that the sweep works on,
-  which is written only when it is allocated and at its line's end, both
-  before the sweep starts, so the register reloads the value it holds.
-- 103 (control): bit 4 of the sweep's ``remaining`` count forced to 1 while
-  idle. It reaches only the run-table address while the sweep makes no
-  request, with the macro's chip enable low, and the next job reloads the
-  count. The sign-off command sets such idle pin changes aside for RAMs
-  with a kit's pin names, but its analysis did not finish on this one.
+- 8 (drawn, new in 1.1): ``~block`` stuck at 1 in the chip enable of the
+  second run-table arbiter, ``ce_next = request & ~block``. The chip-enable
+  register could then load a request made while BIST owns the macros, and
+  the macro would see it one cycle after the block falls. But a BIST start
+  flushes the datapath and stream input is dropped while BIST runs, so no
+  unit requests a macro while the block is on, and the chip enable reaches
+  the macro through ``macro_enable``, which the block masks as well.
+- 20 (drawn, as in 1.0): ``check_busy`` stuck at 0 in the ingress drain
+  condition. The term only gates the end of a drain and the immediate apply
+  of a commit in WAIT_SOF. During a drain, a beat in the check stages
+  belongs to a line whose descriptor keeps the back end busy until its
+  output ends, and the classified-beat valid is high in the same cycles. In
+  WAIT_SOF without a drain the check stages are empty, because reset and
+  BIST flush them on the edge that changes the state.
+- 104 (control, 1.0's 103 under a new number): bit 4 of the backward
+  sweep's ``remaining`` count forced to 1 while idle. It reaches only the
+  run-table address while the sweep makes no request, with the macro's chip
+  enable low, and the next job reloads the count.
+
+1.0's mutant 100 is no longer drawn.
 
 Known limits of the new checks: the write-once check in the macro models
 runs only under a bench test plusarg, arms after 128 idle edges and is off
