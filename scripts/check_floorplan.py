@@ -194,7 +194,7 @@ class Netlist:
                 master = self.design["components"][inst]["master"]
                 if (master.startswith("SDFH") and pin == "SI") or (master.startswith("DLL") and pin == "D"):
                     found.append((inst, pin))
-                elif re.match(r"^(BUF|INV|HB)", master) and pin == "A":
+                elif re.match(r"^(BUF|INV|CKINV|HB)", master) and pin == "A":
                     pending.append(self.net_of.get((inst, "Y")))
         return found, ended
 
@@ -207,9 +207,9 @@ class Netlist:
             if driver[0] == "PIN":
                 return driver[1] if inversions % 2 == 0 else None
             master = self.design["components"][driver[0]]["master"]
-            if not re.match(r"^(BUF|HB|INV)", master):
+            if not re.match(r"^(BUF|HB|INV|CKINV)", master):
                 return None
-            inversions += master.startswith("INV")
+            inversions += master.startswith(("INV", "CKINV"))
             net = self.net_of.get((driver[0], "A"))
         return None
 
