@@ -7,8 +7,8 @@ with its stream input on the west edge, its output on the east edge, the APB
 slave on the south edge, and clocks, resets, TAP and scan on the north edge.
 Its function, ports and registers are defined in the specification and the
 interface specification. Unless a figure names another run, it was measured
-by the release 1.0 run (``make signoff`` from commit 6a599a0), and the pin
-and scan figures are read from that layout's final DEF.
+by the release 1.1 run (``make signoff`` from commit RELEASE_COMMIT), and the
+pin and scan figures are read from that layout's final DEF.
 
 Outline and layers
 ==================
@@ -20,14 +20,14 @@ Outline and layers
    * - Figure
      - Value
    * - Die
-     - 246.996 x 125.280 um (30,943.7 um²)
+     - 244.836 x 124.200 um (30,408.6 um²)
    * - Core
-     - 243.0 x 121.5 um, its lower left corner at (1.998, 1.890) um
+     - 240.84 x 120.42 um, its lower left corner at (1.998, 1.890) um
    * - Utilization of the core
-     - 53.82%, with 9,831 um² of macros
+     - 53.09%, with 9,831 um² of macros
    * - Macros
      - ten, in a row against the north edge of the core, from
-       y = 39.168 um up
+       y = 38.112 um up
    * - Signal routing
      - M2 to M7
    * - Signal pins
@@ -63,20 +63,20 @@ lower left corner.
      - from the south: ``in_boundary[1:0]``, ``in_eof``, ``in_eol``,
        ``in_left[23:0]``, ``in_right[23:0]``, ``in_sof``, ``in_sol``,
        ``in_valid`` (55 pins)
-     - y 2.988 to 122.268
-     - 2.21
+     - y 2.988 to 121.212
+     - 2.19
    * - East
      - M4
      - from the south: ``out_class[3:0]``, ``out_disp[23:0]``, ``out_eof``,
        ``out_eol``, ``out_sof``, ``out_sol``, ``out_valid`` (33 pins)
-     - y 2.460 to 38.604
-     - 1.13
+     - y 2.460 to 37.548
+     - 1.10
    * - South
      - M5
      - from the west: ``paddr[11:0]``, ``penable``, ``prdata[31:0]``,
        ``pready``, ``psel``, ``pslverr``, ``pwdata[31:0]``, ``pwrite``
        (81 pins)
-     - x 87.516 to 159.516
+     - x 86.412 to 158.412
      - 0.90
    * - North, west part
      - M5
@@ -88,10 +88,10 @@ lower left corner.
    * - North, east part
      - M5
      - from the west: ``pclk``, ``presetn``, ``scan_out[15:0]`` (18 pins)
-     - x 219.372 to 242.316
-     - 1.35
+     - x 219.324 to 240.204
+     - 1.23
 
-The output pins lie below the macro row (y = 39.168 um), level with the
+The output pins lie below the macro row (y = 38.112 um), level with the
 corridor under the row that carries the stream east. The north pins lie over
 the zones west and east of the macros, none over a macro.
 
@@ -121,12 +121,23 @@ uncertainty on every clock, which the SoC's jitter must fit within. When
 ``test_mode`` is 1 the ``pclk`` domain runs on ``clk``, so ``pclk`` may stop
 in the scan modes.
 
+The ``clk`` tree ends in BUFx6f leaves. Registers that load only on some
+cycles are clocked through 74 clock gates (the kit's ICGx1), whose banks are
+listed in the specification, section Clock gating. The test enable of every
+gate is ``scan_en``. The ten macros are clocked ahead of the registers that
+drive them, from a tap on the part of the tree that no gate can stop. The
+specification bounds this advance to 80 to 120 ps at SS at the macro's clock
+pin. The clock tree stage of the release 1.1 run placed it at 80.3 to
+105.2 ps, with no delay cells.
+
 Insertion delay
 ---------------
 
 The insertion delay is the mean arrival of the clock at the block's
 registers, measured from the clock pin with the extracted parasitics of the
-final layout. The macros' clock pins are not counted in the mean.
+final layout. The macros' clock pins are not counted in the mean, nor are
+the registers of a clock gate that a mode holds off, which are those of the
+disparity window in the ``bist`` mode.
 
 .. list-table:: Insertion delay (ps)
    :header-rows: 1
@@ -139,41 +150,43 @@ final layout. The macros' clock pins are not counted in the mean.
      - FF
    * - ``clk``
      - ``func``, ``tap``
-     - 236.8
-     - 177.9
-     - 145.5
+     - 268.4
+     - 200.3
+     - 162.5
    * - ``clk``
      - ``bist``
-     - 236.6
-     - 179.2
-     - 147.4
+     - 269.9
+     - 201.7
+     - 163.9
    * - ``clk``
      - ``shift``, ``capture``
-     - 236.7
-     - 177.8
-     - 145.4
+     - 268.3
+     - 200.2
+     - 162.5
    * - ``pclk``
      - ``func``, ``bist``, ``tap``
-     - 175.6
-     - 128.6
-     - 103.4
+     - 170.0
+     - 127.2
+     - 104.1
    * - ``tck``
      - every mode
-     - 122.6
-     - 90.9
-     - 73.4
+     - 118.5
+     - 88.2
+     - 71.7
 
 Over every clock, mode and corner, the earliest and latest register of one
-clock lie at most 17.7 ps apart, and no register on a port path lies more
-than 7.9 ps from its clock's mean. The worst clock pin slew at the typical
-corner is 27.1 ps.
+clock lie at most 21.1 ps apart, and no register on a port path lies more
+than 8.5 ps from its clock's mean. The worst clock pin slew at the typical
+corner is 25.0 ps.
 
 Port budgets
 ------------
 
 The budgets below are the time left to the SoC outside the block. They count
 from the clock edge as it reaches the block's registers, at the mean arrival
-above, and not from the edge at the clock pin. A top whose clock tree
+above, and not from the edge at the clock pin. The hand-off constraints give
+this edge, for each mode and corner, as the clock pin of the register whose
+arrival lies nearest the mean (``-reference_pin``). A top whose clock tree
 balances its own registers with the block's registers, taking the insertion
 delay as the latency of the block's clock pin, has exactly these budgets. A
 top that balances its registers with the block's clock pin instead gains the
@@ -393,7 +406,9 @@ odd number of flops inverts. Lockup latches (``DLLx1``) stand wherever a
 chain passes between the ``clk`` tree and the tree of the ``pclk`` domain,
 which the test clock mux (``u_pclk_mux.u_mux``) feeds from ``clk``. A latch
 adds no shift cycle, so a chain takes as many shift cycles as it holds
-flops.
+flops. In shift every clock gate is open through its test enable, so every
+flop shifts at each ``clk`` edge. In capture each gate follows its functional
+enable.
 
 .. list-table:: Chains of the hand-off layout
    :header-rows: 1
@@ -413,17 +428,17 @@ flops.
      - yes
    * - 8
      - 567
-     - 10
+     - 4
      - yes
    * - 9
      - 568
-     - 64
+     - 8
      - no
 
-In all, 9,085 flops and 74 lockup latches are on chains, and 153 of the
+In all, 9,085 flops and 12 lockup latches are on chains, and 153 of the
 flops belong to the ``pclk`` domain. Every chain starts and ends on a
 ``clk`` flop. A full load takes 568 shift cycles. The longest hop between
-neighbours on a chain is 21.06 um.
+neighbours on a chain is 19.22 um.
 
 ``make views`` traces the chains in the final database and writes the scan
 definitions in two forms: a DEF file with a SCANCHAINS section, and a plain
@@ -437,10 +452,10 @@ Power
 The block has one supply pair, VDD and VSS, and no power domains. Power was
 analysed at the typical corner from the activity of two testbench runs,
 the dense-scene stream workload and a BIST run with every macro selected.
-Both come from the release 1.0 run, the BIST figures from its all-macro
-BIST power run. The macros
-count at the specification's 2.0 mW per ``fakeram_256x128`` and
-1.2 mW per ``fakeram_256x64``.
+Both come from the release 1.1 run, the BIST figures from its all-macro
+BIST power run (``make signoff-bist-load``). The macros count at the
+specification's 2.0 mW per ``fakeram_256x128`` and 1.2 mW per
+``fakeram_256x64``.
 
 .. list-table::
    :header-rows: 1
@@ -453,43 +468,46 @@ count at the specification's 2.0 mW per ``fakeram_256x128`` and
      - ``workload``, 593.3 to 22,692 ns
      - ``bist_pass``, 1,397.7 to 3,397.7 ns
    * - Total power
-     - 35.0 mW
-     - 30.5 mW
+     - 29.5 mW
+     - 24.3 mW
    * - Macros
      - 15.2 mW
      - 15.2 mW
    * - Clock network
-     - 5.4 mW
-     - 4.0 mW
+     - 4.4 mW
+     - 2.5 mW
    * - Registers
-     - 12.9 mW
-     - 8.6 mW
+     - 8.9 mW
+     - 4.0 mW
    * - Combinational logic
-     - 1.5 mW
-     - 2.8 mW
+     - 1.0 mW
+     - 2.6 mW
    * - Static drop, VDD
-     - 1.64% (11.5 mV)
-     - 1.73% (12.1 mV)
+     - 1.79% (12.5 mV)
+     - 1.83% (12.8 mV)
    * - Static drop, VSS
-     - 2.04% (14.3 mV)
-     - 2.05% (14.3 mV)
+     - 1.60% (11.2 mV)
+     - 1.57% (11.0 mV)
 
 The specification's limit is a static drop of 3% per rail at 1.25 times the
-larger load, which is 2.4% at the measured load. The worst rail (VSS)
-uses 85% of it under either load. Scaled to 1.25 times the load, the block's
-own drop from its bumps to its cells is 2.56% of the supply. The
-drop in the package and in the SoC's supply network ahead of the bumps is not
-included, and adds to the block's, so the limit must be shared out between the
-levels. In both runs the worst drop lies at a macro clock buffer by the
-north edge over the macro row, at (54.76, 122.85) um under the stream and
-(140.18, 123.39) um under BIST.
+larger load, which is 2.4% at the measured load. The worst rail (VDD) uses
+74% of it under the stream and 76% under BIST. Scaled to 1.25 times the
+load, the block's own drop from its bumps to its cells is 2.29% of the
+supply. The drop in the package and in the SoC's supply network ahead of the
+bumps is not included, and adds to the block's, so the limit must be shared
+out between the levels. In both runs the worst drop lies in the channel
+between the two pairs of line-buffer macros, at the tap buffer of a macro
+clock at (102.22, 90.18) um under the stream and at a logic cell beside it
+at (103.09, 90.18) um under BIST.
 
 Bumps
 -----
 
-The analysis assumes 5 x 3 bumps at a 50 um pitch with 16 um pads, centred
-on the die, VDD and VSS alternating in a checkerboard. Each bump feeds the
-M9 straps of its own net that run under its pad, one point on each strap,
+The analysis assumes 5 x 3 bumps at a 50 um pitch with 16 um pads, VDD and
+VSS alternating in a checkerboard. The sign-off configuration places them as
+on the die of release 1.0, centred at (123.498, 62.64) um, which is 1.08 um
+east and 0.54 um north of the centre of this die. Each bump feeds the M9
+straps of its own net that run under its pad, one point on each strap,
 which gives 11 feed points on VDD and 12 on VSS. The SoC's bumps must match
 this pattern, or the drop must be analysed again.
 
@@ -530,16 +548,16 @@ Mesh and supply pins
 The mesh has straps 1.6 um wide on M8 (horizontal) and M9 (vertical),
 with a VSS and a VDD strap 1.6 um apart in each pair and pairs at a 10.8 um
 pitch. The first M9 strap is centred 2.0 um from the core's west edge. The
-first M8 strap is centred 8.678 um from the core's south edge, an offset
-derived from the macro row so that the row's south edge (y = 39.168 um)
+first M8 strap is centred 7.622 um from the core's south edge, an offset
+derived from the macro row so that the row's south edge (y = 38.112 um)
 falls in the middle of the 6.0 um gap between two pairs. Below the mesh are
 the M1 and M2 cell rails, M5 straps 0.12 um wide at a 5.4 um pitch, and
 M5 straps at a 2.7 um pitch over each macro, which join the macro's M4
 supply bars.
 
-The supply pins are the M9 straps themselves: 23 for VDD (centres from
+The supply pins are the M9 straps themselves: 22 for VDD (centres from
 x = 7.198 um) and 23 for VSS (from x = 3.998 um), each 1.6 um wide and
-running from y = 1.881 to 123.399 um.
+running from y = 1.881 to 122.319 um.
 
 Estimates
 =========
@@ -589,9 +607,10 @@ its final database into ``build/flow/views``.
      - extracted parasitics of the final layout for each corner (ASAP7 has
        one set of extraction rules for both)
    * - SDC
-     - ``constraints/``
-     - the constraints of every mode (``func``, ``bist``, ``tap``,
-       ``shift``, ``capture``) and the files that they source
+     - ``dru_<mode>_<corner>.sdc``
+     - the constraints of each mode (``func``, ``bist``, ``tap``,
+       ``shift``, ``capture``) at the slow and the fast corner, ten files,
+       each complete in itself with the port budgets resolved
    * - Scan definitions
      - ``dru_scan.def``, ``dru_scan.txt``
      - the SCANCHAINS section and the plain listing described under Scan
@@ -604,6 +623,18 @@ supplies its own drivers. The clock-to-output arcs carry no derate, and a top
 that applies the 5% early and late derates of the constraints to the model
 gets back the block's flat timing. The models have no removal arcs for
 ``rst_n``, ``presetn`` and ``trst_n``, whose removal the constraints leave
-untimed. The constraints count the port budgets from the mean clock arrival
-through the sign-off command's SDC helper (``at_mean_arrival``), which a
-receiving team needs in order to read them.
+untimed.
+
+Each hand-off SDC file holds one mode at one corner, as sign-off reads it
+after the clock tree, with the files that the project's constraints source
+written inline and each budget counted from the register described under
+Port budgets. The files source nothing and read no environment variable, so
+they need no sign-off helper and a plain OpenSTA session reads them. The
+registers are those of this layout, so the files hold for it alone.
+
+In OpenSTA with the kit's stock Liberty files, the clock arcs of the clock
+gate cell (ICGx1) carry a ``when`` condition that passes no rising edge while
+``scan_en`` is held at 1. The ``shift`` constraints hold it at 1, so every
+register behind a clock gate is untimed in shift unless the condition is
+removed or the gates are otherwise handled. Sign-off reads a copy of the
+kit's sequential Liberty files with the condition removed.

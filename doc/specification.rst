@@ -618,7 +618,8 @@ Clock tree
 Each clock has one tree, built after placement. The ``clk`` tree has a
 BUFx16f root, BUFx12f trunk buffers and BUFx6f at the leaves, which drive
 clusters of about 25 registers. Its wires are priced on M5, where the trunks
-run, and its skew is held to 20 ps. A leaf of BUFx6f drives its cluster with
+run, and the tree builder holds its skew to 20 ps (the release 1.1
+sign-off reads 21.1 ps over every mode and corner on the extracted layout). A leaf of BUFx6f drives its cluster with
 a slew under 50 ps at SS, within the 60 ps limit at the register clock pins,
 and takes about half the internal power of a BUFx12f leaf. The branches behind
 the clock gates are balanced against the free-running ones, so every gate
@@ -1042,14 +1043,16 @@ Floorplan
 The core is a rectangle twice as wide as tall at 54% utilization, counting
 standard cells, tap cells and macros over the core area. The macros cover
 9,831 um² (four ``fakeram_256x128`` of 16.72 x 84 um and six
-``fakeram_256x64`` of 16.72 x 42 um). The first synthesis gave 4,478 um² of
-standard cells, and the outline script adds the exact growth of the scan
-swap, the tap cells and a 12% reserve for the clock tree and repair, which
-gives a core of 243.0 x 121.5 um (29,524.5 um²). The routed layout of
-release 1.0 uses 6,060 um² of standard and tap cells, 53.8% of the core
-with the macros.
+``fakeram_256x64`` of 16.72 x 42 um). The outline script takes the
+synthesized standard cells and adds the exact growth of the scan swap, the
+tap cells and a 12% reserve for the clock tree and repair. In release 1.0 this
+gave a core of 243.0 x 121.5 um (29,524.5 um²). The clock gates of release
+1.1 made the synthesized netlist smaller (27,356 cells against 30,292), and
+the same script gives a core of 240.84 x 120.42 um (29,002.0 um²), so the die
+shrank. The routed layout of release 1.1 uses 5,565 um² of standard and tap
+cells, 53.1% of the core with the macros.
 
-At RTL freeze the outline is fixed as follows:
+The outline of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -1057,9 +1060,10 @@ At RTL freeze the outline is fixed as follows:
    * - Figure
      - Value
    * - Die
-     - 246.996 x 125.280 um, 30,943.7 um²
+     - 244.836 x 124.200 um, 30,408.6 um² (release 1.0: 246.996 x 125.280 um,
+       30,943.7 um²)
    * - Core
-     - 243.000 x 121.500 um, 29,524.5 um²
+     - 240.840 x 120.420 um, 29,002.0 um²
    * - Utilization (standard cells, taps and macros over the core)
      - 54%
 

@@ -5,17 +5,20 @@ Hand-off views
 its final database (``results/asap7/dru/eco/6_final.odb``), merged GDS and
 netlist. ``make views-build`` builds them from an existing ECO result alone.
 ``make views-check`` reads every view back in a fresh session and holds it
-to the layout's DEF and GDS, and the timing models to flat timing of the
-netlist. ``make signoff`` runs that check among the project's own checks.
-The figures below come from the hand-off layout (the ECO database of the
-layout from commit dcfd121, 246.996 x 125.28 um, 36,579 cells in the
-netlist), with ``make views`` and ``make views-check`` at six threads, and
-``make views-check-bad`` (7 minutes) on its views. On that layout the copy
-that moves a lockup latch to the other clock tree first could not be made,
-because it named a latch of an earlier layout; it now takes the first
-lockup latch on the ``clk`` tree, and every copy was caught. A second build at the same thread
-count gave byte-identical views. The views took 20 s to build and the check
-40 s.
+to the layout's DEF and GDS, the timing models to flat timing of the
+netlist, and the hand-off constraints to the project's constraints as
+sign-off reads them. ``make signoff`` runs that check among the project's own
+checks.
+
+The views are those of the release 1.1 run (``make signoff`` from commit
+RELEASE_COMMIT), built by its ``make views`` at six threads in under a
+minute from the ECO database of the release 1.1 layout (244.836 x 124.2 um,
+30,901 cells in the netlist). The figures of the views check of that layout are to be read
+from the release 1.1 run. Until then the figures under Results and Bad
+inputs are those of the release 1.0 layout, checked with the hand-off
+constraints of release 1.1 at two threads: ``make views-check`` took 55 s
+and ``make views-check-bad`` 19 minutes. On the layout from commit dcfd121 a
+second build at the same thread count gave byte-identical views.
 
 Views
 -----
@@ -46,9 +49,12 @@ Views
      - ``extract_parasitics`` with the kit's rules file, in the session of
        each corner
    * - SDC
-     - ``constraints/``
-     - a copy of the constraints folder: ``func``, ``bist``, ``tap``,
-       ``shift`` and ``capture`` and the files that they source
+     - ``dru_<mode>_<corner>.sdc``, ten files
+     - each mode (``func``, ``bist``, ``tap``, ``shift``, ``capture``) read at
+       each corner on the database and SPEF as sign-off reads it after the
+       tree, and written back with the sourced files inline and each
+       ``at_mean_arrival`` budget replaced by the ``-reference_pin`` register
+       that it chose
    * - Scan definitions
      - ``dru_scan.def``, ``dru_scan.txt``
      - the chains traced from ``scan_in`` to ``scan_out`` in the database:
@@ -57,10 +63,15 @@ Views
        the pin settings of shift and capture
 
 The abstract obstructs M1 to M7 over the whole die, because signal routing
-and the macros use them throughout. M8 carries only the mesh, so its 23
+and the macros use them throughout. M8 carries only the mesh, so its 22
 obstructions are exactly the drawn straps, and the SoC can route between
-them. The 46 M9 straps are the pins ``VDD`` (power) and ``VSS`` (ground)
-and carry no obstruction.
+them. The 45 M9 straps are the pins ``VDD`` (22, power) and ``VSS`` (23,
+ground) and carry no obstruction.
+
+The budgets of each clock count from the clock pin of the register whose
+arrival lies nearest the clock's mean arrival at that corner, so the slow
+and fast files of one mode may name different registers. No file sources
+another, names the sign-off helper or reads an environment variable.
 
 Each chain's listing gives the clock tree of every cell by its root: the
 ``clk`` port, or ``u_pclk_mux.u_mux`` for the pclk domain, which the test
@@ -102,8 +113,11 @@ Readback
        the netlist and SPEF, one corner a session
      - 2 ps
    * - SDC
-     - the router, each mode at each corner on the netlist and SPEF
-     - file contents against the constraints, the clocks of each mode
+     - the router, each mode at each corner on the netlist and SPEF, with no
+       sign-off variable set and ``source`` refused
+     - no file sourced, no helper and no environment in the text, the clocks
+       of each mode, every command as the timer writes it back against the
+       project's constraints read with the helper at the same corner
      - none
    * - Scan
      - own parser
@@ -111,13 +125,14 @@ Readback
        stitching list of the flow and the two test mode constraints
      - none
 
-The flat session reads the functional constraints without
-``set_driving_cell``, and counts the port delays from the clock edge at the
-port, as a top does for the model. The model session reads the port
-constraints that the flat session wrote out, with the design's 5 % derates.
-Both see an ideal input transition and the 5 fF output load. The 2 ps
-tolerance covers the models' tables, which are written to 0.01 ps and put
-5 fF between their load points of 2.88 and 11.52 fF.
+The flat session reads the hand-off ``func`` constraints of its corner
+without ``set_driving_cell`` and without the reference registers, so that it
+counts the port delays from the clock edge at the port, as a top does for the
+model. The model session reads the port constraints that the flat session
+wrote out, with the design's 5 % derates. Both see an ideal input transition
+and the 5 fF output load. The 2 ps tolerance covers the models' tables,
+which are written to 0.01 ps and put 5 fF between their load points of 2.88
+and 11.52 fF.
 
 The first comparison read the model without derates and found every output
 slower in flat timing, because the clock-to-output arcs of the models carry
@@ -132,8 +147,9 @@ the check now reads the models so.
 Results
 -------
 
-All 37 checks passed. The largest differences of port slack between the
-model and flat timing, over setup and hold at both edges, were these:
+On the release 1.0 layout all 37 checks passed. The largest differences of
+port slack between the model and flat timing, over setup and hold at both
+edges, were these:
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +189,14 @@ The layout checks found the abstract equal to the DEF (214 pins with 258
 shapes) and to the GDS on M8 and M9 (no area in the difference), the GDS
 and netlist equal to the DEF in the count of each of 232 masters (22 of them
 physical only and absent from the netlist), and 5 drivers without
-parasitics, each an adder output that drives nothing. The 16 scan chains
-hold 567 to 568 flops each, 9,085 in all, with 74 lockup latches in chains
-8 and 9.
+parasitics, each an adder output that drives nothing. The ten SDC files
+read at both corners, with 412 port delays in ``func``, ``bist`` and ``tap``
+and 414 in ``shift`` and ``capture``, every one from a reference register,
+and gave the same commands as the project's constraints read with the
+helper. The 16 scan chains of that layout hold 567 to 568 flops each, 9,085
+in all, with 74 lockup latches in chains 8 and 9. The scan listing of the
+release 1.1 views has the same flop counts and 12 lockup latches, 4 in
+chain 8 and 8 in chain 9.
 
 On the layout before the scan chains were made to start on a ``clk`` flop,
 the check failed at one port: ``scan_in[9]`` led to a ``pclk`` flop, so its
@@ -190,6 +211,8 @@ Bad inputs
 
 ``make views-check-bad`` breaks one view at a time in a copy of the views
 folder and runs the whole check on it. Each must fail at the check named.
+On the views of the release 1.0 layout all 17 copies were caught, and failed
+at the checks below. It was not run on the views of the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -234,18 +257,38 @@ folder and runs the whole check on it. Each must fail at the check named.
      - ``scan_en`` 0 in shift in the listing
      - scan shift settings
    * - ``scan_lockup_tree``
-     - clock tree of ``scan_lockup_8_433`` changed in the listing
-     - scan clock trees, stitching, segments
+     - clock tree of the first lockup latch on the ``clk`` tree changed in
+       the listing
+     - scan stitching, clock trees, segments
    * - ``sdc_file_dropped``
-     - ``jtag.tcl`` removed from the SDC copy
-     - sdc copy, every mode, and the flat timing sessions
+     - ``dru_shift_fast.sdc`` removed
+     - sdc files, sdc shift
+   * - ``sdc_helper_sourced``
+     - ``clk`` budgets of ``dru_func_slow.sdc`` taken from the sign-off
+       helper, which the file sources
+     - sdc files, sdc func, and the layout, SPEF and Liberty groups
+   * - ``sdc_budget_unresolved``
+     - reference register of the ``clk`` budgets removed from
+       ``dru_tap_fast.sdc``
+     - sdc tap
+   * - ``sdc_mode_unresolved``
+     - ``scan_en`` case analysis of ``dru_func_fast.sdc`` put under a test
+       of the sign-off mode variable
+     - sdc files, sdc func, liberty fast
+
+``sdc_helper_sourced`` also stops the flat session at the slow corner, which
+reads that file, so the groups that need its figures report that they could
+not be compared. ``sdc_mode_unresolved`` also fails the model comparison at
+the fast corner, whose flat session reads that file with ``scan_en`` left
+free.
 
 The first run of these let ``spef_net_dropped`` through the SPEF check,
-which took a driver of an output port for one that drives nothing, and
-``sdc_file_dropped`` failed only as a whole, since the missing figures of
-the flat session stopped the comparison before the SDC copy was looked at.
-The check now counts a port as a load, and runs each group of checks on its
-own, so that both copies fail where they were broken.
+which took a driver of an output port for one that drives nothing, and an
+earlier copy that removed a sourced file from the copied constraints folder
+failed only as a whole, since the missing figures of the flat session
+stopped the comparison before the constraints were looked at. The check now
+counts a port as a load, and runs each group of checks on its own, so that
+both copies fail where they were broken.
 
 Not compared
 ------------
@@ -266,6 +309,12 @@ Not compared
   M9 shapes, not by an XOR of every layer against the DEF. Cut and implant
   layers of the abstract are not compared, and the abstract has no antenna
   data.
-- The SDC copy sources the sign-off helper for the port budgets from its
-  installed path, so a receiving team needs that helper.
+- The reference register of each budget is the one that the sign-off
+  helper chooses, and the check holds the hand-off constraints to that
+  choice without judging it. The registers belong to the layout that the
+  files were written from, so the files are written again for any other.
+- No timing of the scan modes is compared. With the kit's stock Liberty
+  files, which the check reads, the registers behind the clock gates are
+  untimed in shift, as the integration notes describe in their section on
+  hand-off views.
 - The scan DEF is read by the project's own parser, not by a test tool.
