@@ -196,3 +196,59 @@ modes at SS, TT and FF.
      - 0 (deck on 196 of 325 windows over 13 draws)
      - 5,928
 
+
+Release 1.1 runs
+----------------
+
+Power and area recovery (``runs/clock_plan.rst``, ``runs/power_recovery.rst``).
+The flow's columns after routing come from a SPEF that OpenROAD extracts as
+sign-off does (``runs/flow_signoff_gap.rst``); power is sign-off's at the
+dense-scene workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup, flow (ps)
+     - Setup, sign-off (ps)
+     - Hold, flow (ps)
+     - Hold, sign-off (ps)
+     - Hold buffers
+     - Power (mW)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - trial on the 1.0 RTL: macro advance, missed ends only, BUFx6f leaves (see Clock plan trials)
+     - ECO
+     - +88.7
+     - +93.3 before the ECO
+     - +16.2
+     - -5.8 before the ECO
+     - 822
+     - not run
+     - not kept
+     - not run
+     - 5,663
+   * - first gated layout, build of commit 2298885, whole sign-off (SIGNOFF PASS, targets check fails)
+     - GDS
+     - +72.4 before the ECO
+     - +73.3
+     - -4.0 before the ECO
+     - +15.7
+     - 2,340
+     - 29.22
+     - 0
+     - 0 (deck on 65 of 325 windows)
+     - 5,529
+   * - scan chains by clock net, build of commit 91630f4, whole sign-off, recorded (SIGNOFF PASS, own checks pass)
+     - GDS
+     - +92.2 before the ECO
+     - +92.2
+     - +2.5 before the ECO
+     - +17.1
+     - 629
+     - 29.55
+     - 0
+     - 0 (deck on 65 of 325 windows)
+     - 5,434

@@ -27,11 +27,12 @@ def main():
     arguments = parser.parse_args()
     command = [word for word in arguments.check if word != "--"]
 
-    # every RVT cell relabelled SLVT; rebuffer and other cells renamed hold buffers
+    # every RVT cell relabelled SLVT; the logic and the repair buffers, or the
+    # rebuffer cells alone, renamed hold buffers
     broken = {
         "slvt": (lambda line: line.replace("_ASAP7_75t_R ", "_ASAP7_75t_SL "), "FAIL SLVT share"),
         "hold": (lambda line: line.replace("- rebuffer", "- holdrebuffer").replace("- remap", "- holdremap")
-                 .replace("- load_slew", "- holdload_slew"), "FAIL hold buffers"),
+                 .replace("- load_slew", "- holdload_slew").replace("- _", "- hold_"), "FAIL hold buffers"),
         "hold_count": (lambda line: line.replace("- rebuffer", "- holdrebuffer"), "FAIL hold buffer count"),
     }
     missed = 0
