@@ -7,7 +7,7 @@ with its stream input on the west edge, its output on the east edge, the APB
 slave on the south edge, and clocks, resets, TAP and scan on the north edge.
 Its function, ports and registers are defined in the specification and the
 interface specification. Unless a figure names another run, it was measured
-by the release 1.1 run (``make signoff`` from commit RELEASE_COMMIT), and the
+by the release 1.1 run (``make signoff`` from commit 8d18840), and the
 pin and scan figures are read from that layout's final DEF.
 
 Outline and layers
@@ -483,32 +483,29 @@ specification's 2.0 mW per ``fakeram_256x128`` and 1.2 mW per
      - 1.0 mW
      - 2.6 mW
    * - Static drop, VDD
-     - 1.79% (12.5 mV)
-     - 1.83% (12.8 mV)
+     - 1.74% (12.2 mV)
+     - 1.72% (12.0 mV)
    * - Static drop, VSS
-     - 1.60% (11.2 mV)
-     - 1.57% (11.0 mV)
+     - 1.48% (10.3 mV)
+     - 1.56% (10.9 mV)
 
 The specification's limit is a static drop of 3% per rail at 1.25 times the
 larger load, which is 2.4% at the measured load. The worst rail (VDD) uses
-74% of it under the stream and 76% under BIST. Scaled to 1.25 times the
-load, the block's own drop from its bumps to its cells is 2.29% of the
+73% of it under the stream and 72% under BIST. Scaled to 1.25 times the
+load, the block's own drop from its bumps to its cells is 2.18% of the
 supply. The drop in the package and in the SoC's supply network ahead of the
 bumps is not included, and adds to the block's, so the limit must be shared
-out between the levels. In both runs the worst drop lies in the channel
-between the two pairs of line-buffer macros, at the tap buffer of a macro
-clock at (102.22, 90.18) um under the stream and at a logic cell beside it
-at (103.09, 90.18) um under BIST.
+out between the levels. Under the stream the worst drop lies at a trunk
+buffer of the clock tree at (42.77, 71.28) um in the west zone, and under
+BIST over the macro row at (139.48, 102.06) um.
 
 Bumps
 -----
 
 The analysis assumes 5 x 3 bumps at a 50 um pitch with 16 um pads, VDD and
-VSS alternating in a checkerboard. The sign-off configuration places them as
-on the die of release 1.0, centred at (123.498, 62.64) um, which is 1.08 um
-east and 0.54 um north of the centre of this die. Each bump feeds the M9
-straps of its own net that run under its pad, one point on each strap,
-which gives 11 feed points on VDD and 12 on VSS. The SoC's bumps must match
+VSS alternating in a checkerboard, centred on the die. Each bump feeds the
+M9 straps of its own net that run under its pad, one point on each strap,
+which gives 13 feed points on VDD and 12 on VSS. The SoC's bumps must match
 this pattern, or the drop must be analysed again.
 
 .. list-table:: Bump nets, centres in um
@@ -516,31 +513,31 @@ this pattern, or the drop must be analysed again.
    :widths: 20 16 16 16 16 16
 
    * - y \\ x
-     - 23.498
-     - 73.498
-     - 123.498
-     - 173.498
-     - 223.498
-   * - 112.64
+     - 22.418
+     - 72.418
+     - 122.418
+     - 172.418
+     - 222.418
+   * - 112.1
      - VDD
      - VSS
      - VDD
      - VSS
      - VDD
-   * - 62.64
+   * - 62.1
      - VSS
      - VDD
      - VSS
      - VDD
      - VSS
-   * - 12.64
+   * - 12.1
      - VDD
      - VSS
      - VDD
      - VSS
      - VDD
 
-VSS has seven bumps against eight for VDD, and its drop is the larger.
+VSS has seven bumps against eight for VDD.
 
 Mesh and supply pins
 --------------------

@@ -252,3 +252,14 @@ dense-scene workload.
      - 0
      - 0 (deck on 65 of 325 windows)
      - 5,434
+   * - release 1.1, make signoff from a clean checkout of commit 8d18840 (see Release 1.1)
+     - GDS
+     - +92.2
+     - +92.2
+     - +17.0
+     - +17.1
+     - 629
+     - 29.55
+     - 0
+     - 0 (deck on 65 of 325 windows)
+     - 5,434

@@ -211,7 +211,7 @@ the outline still derived at 54% and 2:1.
    * - static drop, dense scene / all-macro BIST (%, goal 2.2)
      - 2.04 / 2.05
      - 1.96 / 1.92
-     - RELEASE_IR
+     - 1.74 / 1.72
    * - hold buffers (goal 1,500)
      - 3,875
      - 2,340
@@ -228,7 +228,11 @@ the outline still derived at 54% and 2:1.
 The worst setup and hold path of every mode at SS and FF are in
 ``runs/signoff_timing_1.0.txt`` and ``runs/signoff_timing_1.1.txt``, written
 by ``scripts/worst_paths.py`` from the two release runs. In release 1.1 the
-worst setup path at SS is RELEASE_SETUP_PATH.
+worst setup path at SS runs from the output stage's ``cursor[0]`` to
+``out_disp[20]`` (+92.2 ps, as in release 1.0 an output cursor path), and the
+worst hold path at FF is a scan hop in the scheduler, from
+``g_slot[1].beats_value[2]`` to ``g_slot[2].runs_value[0]`` (+17.1 ps, where
+the ECO's 17 ps margin left it).
 
 Not done
 --------
