@@ -87,3 +87,15 @@ and next to the macros (listed in ``runs/drc_windows.txt``); they were not
 judged by the deck. The markers of
 the rules that stock blocks break too, which the command does not judge,
 are not counted here.
+
+Release 1.1
+-----------
+
+The same twelve seeds ran on the release 1.1 layout, on a build of commit
+91630f4 whose final DEF and netlist are byte-equal to the release's, three
+draws at a time at three cores each (about 14 minutes a draw), with the
+default draw of that build's recorded whole sign-off. Together they judged
+192 of the 325 windows with no judged marker: 179 of the 218 windows that do
+not lie mostly over macros, and 13 of the 107 that do. The twelfth seed
+added one window. ``runs/drc_windows_1_1.txt`` holds the output.
+

@@ -96,7 +96,8 @@ Notes
 The sign-off's RTL check proved all but 203 of 28,682 compare points; those
 203, in the forward sweep's record data, rest on 20,000 random cycles, which
 the check accepts. The layout deck judged the 65 windows of its default draw
-in the release run; the further draws are in ``runs/drc_windows.rst``. The
+in the release run; twelve further draws on the same layout brought it to
+192 of 325 windows with no marker (``runs/drc_windows.rst``). The
 checks on broken inputs are not part of ``make signoff``. After the release
 they ran on the build of commit 91630f4, whose layout is the release's:
 ``targets-bad``, ``power-classes-bad``, ``worst-paths-bad``, ``checks-bad``,
