@@ -12,8 +12,9 @@ set constraints [file dirname [info script]]
 # domain reset through the synchronizer bypass.
 set_case_analysis 1 [get_ports test_mode]
 
-# scan chains capturing
-set_case_analysis 0 [get_ports scan_en]
+# Capture leaves scan_en free, so that its path from the port to every scan
+# enable and clock-gate test enable is timed with the scan port budget and
+# its slew is read. Shift holds it at 1.
 
 source [file join $constraints boundary.tcl]
 source [file join $constraints scan_clock.tcl]
