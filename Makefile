@@ -7,6 +7,7 @@ include mk/views.mk
 include mk/bist.mk
 include mk/power.mk
 include mk/paths.mk
+include mk/scan_enable.mk
 
 BUILD ?= build/flow
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -27,7 +28,7 @@ content_key = $(shell (echo '$(2)'; cat $(1)) 2>/dev/null | sha256sum | cut -c1-
 
 synth_key := $(call content_key,$(SOURCES) $(SDC) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk,$(SOURCES) $(SYNTH_PARAMETERS) $(SYNTH_VT))
 floorplan_key := $(call content_key,flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pdn.tcl flow/write_def.tcl,$(synth_key))
-place_key := $(call content_key,flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl,$(floorplan_key))
+place_key := $(call content_key,flow/scan_stitch.tcl flow/spares.tcl flow/spares_hold.tcl flow/report_timing.tcl flow/picture.tcl,$(floorplan_key))
 cts_key := $(call content_key,flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/modes.tcl,$(place_key))
 route_key := $(call content_key,flow/config.mk flow/stage_report.tcl flow/global_route_modes.tcl,$(cts_key))
 final_key := $(call content_key,flow/config.mk flow/layer_rc.tcl flow/picture.tcl flow/extract.tcl,$(route_key))

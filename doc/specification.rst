@@ -1006,7 +1006,9 @@ Modes
    * - ``shift``
      - ``clk`` at 10 ns, ``test_mode`` 1, ``scan_en`` 1
    * - ``capture``
-     - ``clk`` at 10 ns, ``test_mode`` 1, ``scan_en`` 0
+     - ``clk`` at 10 ns, ``test_mode`` 1, ``scan_en`` an input with the scan
+       port budget, so that its path to every scan enable and clock-gate test
+       enable is timed and its slew read
 
 Each mode has its own constraint file in ``constraints/``. The ``bist`` mode
 differs from ``func`` only in the case analysis on the BIST select register,
@@ -1089,6 +1091,307 @@ east edge (33), the APB pins on the south edge (81), and clocks, resets, TAP
 and scan on the north edge (43), over the west and east zones and not over
 the macros. Signals are routed on M1 to M7, and power uses M8 and M9.
 
+Spare cells
+===========
+
+The layout holds 64 clusters of spare cells, so that a late change of
+function costs only metal and via masks. The spares are in neither the RTL
+nor the synthesized netlist. The layout flow creates them after global
+placement, and the outline counts their area.
+
+Mix
+---
+
+A cluster holds the cells for the changes that a block like this one needs
+late: a gate or two in a select or a status bit, a decode of an APB address,
+an inverted condition, a status or pipeline bit, a repowered net and a
+constant. Every cell is of the kit's low-Vt flavour (``_ASAP7_75t_L``), the
+one that the flow names first, in the smallest drive that the flow may use,
+and the delay cell is the smallest of the hold repair's. The kit has no OA21
+smaller than x2.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 18 10 14 14 44
+
+   * - Cell
+     - Count
+     - Cell width (um)
+     - Area (um²)
+     - Change it serves
+   * - INVx1
+     - 2
+     - 0.162
+     - 0.087
+     - inverted condition, address decode
+   * - BUFx2
+     - 1
+     - 0.270
+     - 0.073
+     - repowered net
+   * - HB1xp67
+     - 1
+     - 0.216
+     - 0.058
+     - hold delay ahead of a spare flop
+   * - NAND2x1
+     - 2
+     - 0.324
+     - 0.175
+     - select or status bit, address decode
+   * - NOR2x1
+     - 2
+     - 0.324
+     - 0.175
+     - select or status bit, address decode
+   * - NAND3x1
+     - 1
+     - 0.594
+     - 0.160
+     - address decode
+   * - NOR3x1
+     - 1
+     - 0.594
+     - 0.160
+     - address decode
+   * - AO21x1
+     - 1
+     - 0.324
+     - 0.087
+     - select or status bit
+   * - OA21x2
+     - 1
+     - 0.378
+     - 0.102
+     - select or status bit
+   * - AOI22x1
+     - 1
+     - 0.540
+     - 0.146
+     - select or status bit
+   * - XOR2x1
+     - 1
+     - 0.648
+     - 0.175
+     - inverted condition
+   * - DFFHQNx1
+     - 1
+     - 1.080
+     - 0.292
+     - status or pipeline bit
+   * - TIELOx1
+     - 1
+     - 0.162
+     - 0.044
+     - ties the cluster's inputs
+   * - TIEHIx1
+     - 1
+     - 0.162
+     - 0.044
+     - constant 1
+   * - Cluster
+     - 17
+     - 6.588 in all
+     - 1.779
+     -
+
+The widths are those of the kit's LEF, and the row height is 0.27 um, so a
+cluster takes 122 sites. The TIELO cell drives every input of the cluster,
+30 pins, and the TIEHI cell is left unconnected for a change that needs a
+constant 1.
+
+Count and outline
+-----------------
+
+The spares take about 2% of the standard-cell area. The routed layout of
+release 1.1 has 5,565 um² of standard and tap cells, and 64 clusters
+(113.8 um²) are 2.0% of that. The outline script adds the spares to the cell
+area that it sizes the core for, and takes the largest even number of rows
+that the derived area holds, so the die grows by no more than the spares'
+share (113.8 / 0.54 = 211 um²). With the spares the derived height is 447.6
+rows, which gives 446, so the outline is that of release 1.1 and the spares
+take part of its margin.
+
+.. list-table:: Outline with spares (release 1.2 base run)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 base
+   * - Cell area counted by the outline
+     - 5,685 um² with scan and reserve
+     - 5,685 + 113.8 um²
+   * - Core
+     - 240.840 x 120.420 um, 446 rows, 29,002.0 um²
+     - the same
+   * - Die
+     - 244.836 x 124.200 um, 30,408.6 um²
+     - the same
+
+Placement
+---------
+
+The clusters are placed once the registers have their global places and the
+scan chains are stitched. Their centres are chosen by farthest-first
+traversal over the places of the flops and lockup latches. The first centre
+is the register nearest the registers' centroid, and each further centre is
+the register farthest, in Manhattan distance, from every centre so far. If
+the farthest register then lies ``D`` from its nearest centre, the 64
+centres and that register are 65 registers at least ``D`` apart. Any 64
+clusters leave two of them nearest the same cluster, so no placement of 64
+clusters serves every register within ``D / 2``, and the traversal comes
+within twice the best.
+
+Each cluster is set in two rows at its centre. Where that would bring it
+within 1 um of a macro, it goes beside the macro instead, on the nearer side
+that has room. The detailed placement that follows legalizes the clusters
+with the other cells, and the spares are then fixed, so that no later
+legalization moves them.
+
+.. list-table:: Distance from the registers to the spares (release 1.2 base
+   run, placement)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Registers
+     - 9,176
+   * - Farthest register from a centre, at global placement (``D``)
+     - 19.56 um
+   * - Least that any 64 clusters allow (``D / 2``)
+     - 9.78 um
+   * - Farthest register from a complete cluster, after legalization
+     - 19.63 um
+
+The floorplan check measures the distance again on the final layout, from
+the centre of each register to the centre of the box round the cells of the
+nearest cluster that holds every kind. It must be at most 30 um, which
+leaves room for the loss of any one cluster (29.75 um at the worst).
+
+Wire delay
+----------
+
+A change through a spare carries its signals to the cluster and back. The
+table gives the delay that a wire adds at SS, against the same gates with no
+wire between them, for 20 um (the farthest register's distance) and for the
+check's 30 um. Source, spare and load are NAND2x1_ASAP7_75t_L cells, timed
+by the router's timer with the kit's slow Liberty. The wire is modelled as
+20 RC segments of one layer, with the platform's 0.0462 kohm and 0.185 fF
+per um on M2 and 0.0363 kohm and 0.154 fF per um on M3. Each figure is the
+later of the rising and falling edges.
+
+.. list-table:: Delay added by the wire at SS
+   :header-rows: 1
+
+   * - Case
+     - Length (um)
+     - On M2 (ps)
+     - On M3 (ps)
+   * - Spare driving a distant load
+     - 20
+     - 21.8
+     - 18.1
+   * - Out and back, to the spare and back
+     - 20 each way
+     - 49.5
+     - 41.0
+   * - Spare driving a distant load
+     - 30
+     - 32.3
+     - 26.8
+   * - Out and back, to the spare and back
+     - 30 each way
+     - 75.6
+     - 62.2
+
+A change through a cluster therefore costs its wire, about 50 ps out and
+back from the farthest register and up to 76 ps at the check's limit, and
+about 15 ps at SS for each spare gate level on the path. A path with less
+setup slack than that must use a nearer cluster, or take the change where
+its inputs have the slack (a record's fields are read well ahead of the
+output stage's cursor, for example).
+
+Scan, clock tree and repair
+---------------------------
+
+The spares are created after the scan chains are stitched and are on no
+chain. The spare flop is a plain DFFHQNx1 and has no scan twin, so a change
+that uses it adds a register that scan neither loads nor observes.
+
+The spare flop's clock pin is on ``clk`` before the tree is built, so the
+tree builder takes it as a sink of a free-running branch like any other
+register of the domain. Its D is tied low and its QN is open. A change can
+use the flop without adding a sink to the finished tree. A pipeline bit takes
+its D through the cluster's delay cell or a gate, because a register that
+drives the spare flop directly leaves about 20 ps of hold at FF before skew.
+Every spare flop is on ``clk``. A new APB or TAP state bit would have to move
+a spare flop onto a leaf of ``pclk`` or ``tck``, which changes two clock
+trees and is not a metal-only change. Those domains hold few state bits.
+
+The combinational spares, the tie cells and each cluster's tie net are
+``dont_touch`` from their creation, so that repair neither resizes, buffers
+nor removes them. The flop is held from the tree's repair on, because the
+tree builder stops at a ``dont_touch`` flop and the repair after the tree
+would otherwise change its threshold voltage. Its constant D and open QN give
+repair no path to work on. The floorplan check counts every kind in every
+cluster on the final layout.
+
+Power
+-----
+
+Every spare input is constant, so the combinational spares draw only
+leakage, and the flop draws the internal power of its clock pin and its share
+of the leaf clock net as well.
+
+.. list-table:: Power of the spares at the typical corner, ``clk`` at
+   1.125 GHz
+   :header-rows: 1
+
+   * - Item
+     - Per cluster (uW)
+     - 64 clusters (uW)
+   * - Flop clock pin, internal power
+     - 1.40
+     - 89.3
+   * - Flop share of the leaf clock net
+     - 0.40
+     - 25.6
+   * - Leakage
+     - 0.014
+     - 0.9
+   * - Delay cell, leakage
+     - under 0.001
+     - under 0.1
+   * - Total
+     - 1.81
+     - 115.8
+
+The internal power and the leakage are the router's power report of one
+cluster with the kit's typical Liberty (0.7 V). The flop's CLK tables agree.
+In the state that a low D holds (QN high) they give 0.61 fJ a cycle on each
+of VDD and VSS at a slew of 20 ps, 1.22 fJ in all, or 1.37 uW. The share of
+the leaf net is the one given in Smallest bank. Of it, the clock pin's 0.49 fF
+alone takes 0.27 uW. The spares add 0.12 mW, 0.4% of release 1.1's 29.55 mW
+at the dense-scene workload.
+
+Metal-only changes
+------------------
+
+A change is made by rewiring alone. An input of a spare moves from the tie
+net to its signal, and the spare's output is connected to its loads. An input
+that the change leaves unused goes to the tie cell whose level does not
+control the gate, TIEHI for a NAND or AND input and TIELO for a NOR or OR
+input. No cell is added, moved or resized, so the cells and their places
+stay those of the base, fill included. The change clears ``dont_touch`` on
+the spares that it uses and on their tie net while it lifts their pins, and
+sets it again after.
+
+The changed nets are routed again on the signal layers, M2 to M7 and the
+vias between them, and the supply layers M8 and M9 keep their straps. The
+record of a change lists every spare that it uses, every net that is routed
+again and every layer whose mask changes. The floorplan check of the changed
+layout holds the unused spares to the tie-off rules and takes the used ones
+from that record.
 Power grid and IR drop
 ======================
 

@@ -115,6 +115,13 @@ for difference in comparison.get("differences", [])[:16]:
     print(f"equiv: difference {difference}")
 for reason in report.get("reasons", []):
     print(f"equiv: {reason}")
+diagnosis = report.get("diagnosis") or {}
+failing = diagnosis.get("failing") or []
+if failing or diagnosis.get("failing_found"):
+    print(f"equiv: {len(failing)} of {diagnosis.get('failing_found')} failing points listed, "
+          f"{diagnosis.get('undecided')} undecided")
+for point in failing:
+    print(f"equiv: failing {point.get('candidate')}")
 if status == 0 and (report.get("verdict") != "EQUIVALENT" or open_points
                     or comparison.get("compare_points_compared") != comparison.get("compare_points_comparable")):
     print("equiv: exit 0 without a complete proof")
