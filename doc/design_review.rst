@@ -10,7 +10,9 @@ second review of the architecture once its open points had been settled.
 Findings 14 to 16 came from mutants that the bench missed, and 17 to 19 from
 the closure of the layout. Findings 20 to 26 came from a review of the
 clocking plan of release 1.1 (clock gating and the macro clock) by a reviewer
-who had no part in it, given only the requirements and the plan. Only faults shown with a failing case are listed.
+who had no part in it, given only the requirements and the plan. Findings 27 to 35 came from a review of the spare-cell plan of release 1.2
+by a reviewer who had no part in it, given only the requirements and the
+section. Only faults shown with a failing case are listed.
 No requirement was eased.
 
 The last column names the testbench run (``workload``, ``bist_pass``,
@@ -252,3 +254,73 @@ check that covers the finding.
      - low
      - Reworded.
      - none needed
+   * - 27
+     - The tree stage's repair swapped all 64 spare flops from the low-Vt
+       DFFHQNx1 to the regular-Vt one, so that no cluster held the planned
+       mix on the routed layout.
+     - high
+     - The spare flops are held ``dont_touch`` from the tree's repair on,
+       once the tree builder has taken them as sinks.
+     - floorplan check on the final layout (spare count, spare clusters)
+   * - 28
+     - Counting the spares in the outline and rounding the height up to an
+       even number of rows grew the core by 261 um² for 110 um² of spares and
+       left the routed utilization at 52.87%, under the check's 53%.
+     - high
+     - The outline takes the largest even number of rows that the derived
+       area holds, so the die grows by no more than the spares' share. It
+       stays at release 1.1's 244.836 x 124.2 um.
+     - floorplan check (utilization), ``die_area_um2`` goal
+   * - 29
+     - The spares and their tie nets are ``dont_touch``, and the database
+       refuses to disconnect a pin of such a cell or to connect to such a
+       net, so a change as the section described it could not be made.
+     - high
+     - A change clears ``dont_touch`` on the spares it uses and on the tie
+       net while it lifts their pins, and sets it again after.
+     - revision 2 layout stage log
+   * - 30
+     - A used spare fails the floorplan check's tie and open-output items.
+     - medium
+     - The check takes the change's record of used spares and holds only the
+       others to the tie-off rules.
+     - floorplan check on the revision 2 layout
+   * - 31
+     - The setup rule counted only the wire. A chain of four spare gates adds
+       about 59 ps at SS before any wire, so a path with 60 ps of slack
+       passed the rule and missed by about 50 ps.
+     - medium
+     - The rule adds about 15 ps a gate level at SS to the wire's delay.
+     - ``slack`` check of the changed layout
+   * - 32
+     - A spare flop fed straight from a register has about 20 ps of hold at
+       FF before skew, under the 15 ps goal once skew passes about 5 ps, and
+       the mix had no delay cell.
+     - medium
+     - Each cluster holds an HB1xp67 delay cell, and a pipeline bit takes its
+       D through it or through a gate.
+     - ``slack`` check of the changed layout
+   * - 33
+     - Every spare flop is on ``clk``, so a new APB or TAP state bit has no
+       spare flop of its own clock.
+     - medium
+     - The section states that such a bit takes a spare flop off the
+       ``clk`` tree onto the nearest leaf of its own clock, as a change of the
+       clock tree and not a metal-only one. The APB and TAP registers hold
+       few state bits, and none of the planned changes needs one.
+     - none needed
+   * - 34
+     - The section's figures came from a placement made before the clusters
+       were kept clear of the macros, and the spares stayed movable by every
+       later legalization, so a cluster could still be split.
+     - low
+     - The spares are fixed once legalized, and the figures are those of the
+       release 1.2 base run.
+     - floorplan check (spare reach)
+   * - 35
+     - The section did not say which masks a change may touch.
+     - low
+     - A change routes on M2 to M7 and their vias, and the supply layers M8
+       and M9 are held.
+     - ``frozen`` check of revision 2, mask comparison in the revision 2
+       record

@@ -6,6 +6,14 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::macro_buffers 0
+
+# The spare flops are sinks of the tree by now, and from here on no repair
+# may resize them or change their threshold voltage.
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
 set macro_leaves {}
 
 proc net_driver { net } {

@@ -58,6 +58,21 @@ export SCAN_HOP_UM = 20
 export SCAN_GROUP_WINDOW_UM = 8
 export SCAN_CHAIN_FILE = $(FLOW_BUILD)/scan/chains.txt
 
+# Spare cells, placed after global placement (spares.tcl) and counted in the
+# outline's cell area. The mix and the count are derived in the
+# specification's Spare cells section.
+export SPARE_CLUSTERS = 64
+export SPARE_CELLS = INVx1:2 BUFx2:1 HB1xp67:1 NAND2x1:2 NOR2x1:2 NAND3x1:1 NOR3x1:1 AO21x1:1 OA21x2:1 AOI22x1:1 XOR2x1:1 DFFHQNx1:1
+export SPARE_TIE_LOW = TIELOx1
+export SPARE_TIE_HIGH = TIEHIx1
+export SPARE_CELL_SUFFIX = _ASAP7_75t_L
+export SPARE_CLOCK_PORT = clk
+# largest Manhattan distance from a register to a complete cluster
+export SPARE_REACH_UM = 30
+export SPARE_MACRO_CLEARANCE_UM = 1.0
+export PRE_RESIZE_TCL = $(FLOW_DIR)spares.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)spares_hold.tcl
+
 # repair
 # Setup repair keeps the setup target in hand on the estimates. Hold repair
 # mends only the ends that miss (HOLD_REPAIR_ARGS), with the delay cells

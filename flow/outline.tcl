@@ -33,6 +33,16 @@ set scan [$db findMaster SDFHx1_ASAP7_75t_R]
 set scan_growth [expr {$flops * ([master_area $scan] - [master_area $plain])}]
 set final_cells [expr {($cell_area + $scan_growth) * (1.0 + $::env(GROWTH_RESERVE))}]
 
+# spare clusters, which neither scan nor repair touch
+set cluster_area [expr {[master_area [$db findMaster $::env(SPARE_TIE_LOW)$::env(SPARE_CELL_SUFFIX)]] + \
+  [master_area [$db findMaster $::env(SPARE_TIE_HIGH)$::env(SPARE_CELL_SUFFIX)]]}]
+foreach entry $::env(SPARE_CELLS) {
+  lassign [split $entry :] name number
+  set cluster_area [expr {$cluster_area + $number * [master_area [$db findMaster $name$::env(SPARE_CELL_SUFFIX)]]}]
+}
+set spare_area [expr {$::env(SPARE_CLUSTERS) * $cluster_area}]
+set final_cells [expr {$final_cells + $spare_area}]
+
 # taps every 25 um in every row, and two end caps
 foreach lib [$db getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
@@ -52,8 +62,10 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   set core_area [expr {($final_cells + $macro_area + $taps * [master_area $tap]) / $target}]
 }
 
-# rows and sites on whole numbers, with the height an even number of rows
-set rows [expr {2 * round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height / 2)}]
+# Rows and sites on whole numbers, with the height the largest even number
+# of rows that the derived area holds, so that cells added to the plan grow
+# the die by no more than their share.
+set rows [expr {2 * int(floor(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height / 2 + 1e-6))}]
 set height [expr {$rows * $row_height}]
 set sites [expr {round($height * $::env(CORE_ASPECT) / $site_width)}]
 set width [expr {$sites * $site_width}]
@@ -67,5 +79,6 @@ set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
 
 puts [format "outline: cells %.1f um2 (%d flops, scan %+.1f), reserve %.0f%%, macros %.1f um2" \
   $cell_area $flops $scan_growth [expr {100 * $::env(GROWTH_RESERVE)}] $macro_area]
+puts [format "outline: spares %.1f um2 (%d clusters of %.2f um2)" $spare_area $::env(SPARE_CLUSTERS) $cluster_area]
 puts [format "outline: core %.3f x %.3f um (%d rows), %.1f um2, die %s" \
   $width $height $rows [expr {$width * $height}] $::env(DIE_AREA)]

@@ -120,10 +120,14 @@ foreach mode {shift capture} {
       puts $listing "clock\t$mode\tclk\t$value"
     }
   }
-  foreach pin {test_mode scan_en} {
-    if { ![dict exists $pins $pin] } {
-      error "scan: $mode.sdc sets no value on $pin"
+  # The test procedure's values. Capture times scan_en as an input, so only
+  # shift holds it in the constraints, and where they hold a port they must
+  # agree.
+  foreach {pin value} [dict get {shift {test_mode 1 scan_en 1} capture {test_mode 1 scan_en 0}} $mode] {
+    if { [dict exists $pins $pin] && [dict get $pins $pin] != $value } {
+      error "scan: $mode.sdc holds $pin at [dict get $pins $pin], the procedure at $value"
     }
+    dict set pins $pin $value
   }
   puts $listing "mode\t$mode\t[join $pins \t]"
 }

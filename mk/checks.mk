@@ -30,7 +30,7 @@ KIT_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
 SCAN_DEF ?= $(firstword $(wildcard build/flow/results/asap7/dru/base/6_final.def) build/flow/dru_place.def)
 NETLIST ?= $(CHECKS)/scan_netlist/dru.v
 CHAINS ?= build/flow/scan/chains.txt
-SCAN_OFF_CHAIN = 'u_reset_sync_*.clear_*' 'u_tap.*'
+SCAN_OFF_CHAIN = 'u_reset_sync_*.clear_*' 'u_tap.*' 'spare_*'
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(KIT_LIBERTY) --macro-model $(MACRO_MODELS) \
   --allow-off-chain $(SCAN_OFF_CHAIN) --verilator "$(VERILATOR)" --yosys "$(YOSYS_EXE)" --threads $(THREADS)
 
@@ -46,7 +46,8 @@ scan-shift-bad: $(NETLIST) $(CHAINS)
 	$(PYTHON) tests/scan_shift_bad.py --netlist $(NETLIST) --chains $(CHAINS) --work $(CHECKS)/scan_shift_bad -- $(SCAN_SHIFT)
 
 # no unknown control output after reset, RTL and optionally a netlist
-XCHECK = $(PYTHON) scripts/xcheck.py --kit-models $(KIT_MODELS) --macro-model $(MACRO_MODELS)
+XCHECK_SOURCES ?=
+XCHECK = $(PYTHON) scripts/xcheck.py --kit-models $(KIT_MODELS) --macro-model $(MACRO_MODELS) $(XCHECK_SOURCES)
 
 xcheck:
 	$(XCHECK) --files-list $(CHECKS)/xcheck/rtl/files.f \

@@ -16,6 +16,8 @@ SIDES = {
 }
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|ICG)")
 FIRST_STAGE = re.compile(r"first_stage")
+SPARE = re.compile(r"^spare_(\d{2,})_(\w+)$")
+REGISTER = re.compile(r"^(SDF|DFF|DLL|DHL)")
 
 
 class CheckError(Exception):
@@ -140,6 +142,7 @@ class Netlist:
         self.design = design
         self.masters = masters
         self.net_of = {}
+        self.chain_nets = set()
         for net, terms in design["nets"].items():
             for inst, pin in terms:
                 self.net_of[(inst, pin)] = net
@@ -177,6 +180,10 @@ class Netlist:
             net = self.net_of.get((driver[0], "CLK" if master.startswith("ICG") else "A"))
         return "none"
 
+    def outputs(self, inst):
+        master = self.design["components"][inst]["master"]
+        return [pin for pin, direction in self.masters[master]["pins"].items() if direction == "OUTPUT"]
+
     def scan_successors(self, net, port):
         found = []
         ended = False
@@ -187,12 +194,18 @@ class Netlist:
             if current is None or current in visited:
                 continue
             visited.add(current)
+            self.chain_nets.add(current)
             for inst, pin in self.design["nets"].get(current, []):
                 if inst == "PIN":
                     ended = ended or pin == port
                     continue
                 master = self.design["components"][inst]["master"]
-                if (master.startswith("SDFH") and pin == "SI") or (master.startswith("DLL") and pin == "D"):
+                # A spare that loads a chain net is followed through its
+                # outputs, so the chain stays whole and the spare is reported.
+                if SPARE.match(inst):
+                    if self.direction(inst, pin) == "INPUT":
+                        pending.extend(self.net_of.get((inst, output)) for output in self.outputs(inst))
+                elif (master.startswith("SDFH") and pin == "SI") or (master.startswith("DLL") and pin == "D"):
                     found.append((inst, pin))
                 elif re.match(r"^(BUF|INV|CKINV|HB)", master) and pin == "A":
                     pending.append(self.net_of.get((inst, "Y")))
@@ -355,7 +368,7 @@ def check_scan(design, netlist, settings, report):
     dbu = design["dbu"]
     components = design["components"]
     count = setting(settings, "SCAN_CHAINS", int)
-    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH") and not SPARE.match(n)}
 
     def centre(name):
         c = components[name]
@@ -428,6 +441,209 @@ def check_scan(design, netlist, settings, report):
     report("scan enable", not unreached,
            "every SE pin is fed from scan_en" if not unreached else f"{len(unreached)} SE pins not fed from scan_en")
 
+    on_chain = sorted({f"{inst}/{pin} on {net}" for net in netlist.chain_nets
+                       for inst, pin in design["nets"].get(net, []) if SPARE.match(inst)})
+    report("spare scan", not on_chain,
+           f"no spare on the {count} chains" if not on_chain else "; ".join(on_chain[:5]))
+
+
+def spare_plan(settings):
+    suffix = setting(settings, "SPARE_CELL_SUFFIX", str)
+    mix = {}
+    for entry in setting(settings, "SPARE_CELLS", str).split():
+        match = re.fullmatch(r"(\w+):(\d+)", entry)
+        if not match:
+            raise CheckError(f"SPARE_CELLS entry {entry} is not NAME:COUNT")
+        master = match.group(1) + suffix
+        mix[master] = mix.get(master, 0) + int(match.group(2))
+    low = setting(settings, "SPARE_TIE_LOW", str) + suffix
+    high = setting(settings, "SPARE_TIE_HIGH", str) + suffix
+    if not mix or low in mix or high in mix or low == high:
+        raise CheckError("SPARE_CELLS, SPARE_TIE_LOW and SPARE_TIE_HIGH do not give distinct kinds")
+    mix[low] = 1
+    mix[high] = 1
+    return mix, low, suffix
+
+
+def on_clock_tree(netlist, net, port):
+    inversions = 0
+    for _ in range(64):
+        driver = netlist.driver(net) if net else None
+        if driver is None:
+            return "an undriven net"
+        if driver[0] == "PIN":
+            if driver[1] != port:
+                return f"port {driver[1]}"
+            return None if inversions % 2 == 0 else f"an inverted {port}"
+        master = netlist.design["components"][driver[0]]["master"]
+        if not re.match(r"^(BUF|HB|INV|CKINV)", master) or SPARE.match(driver[0]):
+            return f"{driver[0]} ({master})"
+        inversions += master.startswith(("INV", "CKINV"))
+        net = netlist.net_of.get((driver[0], "A"))
+    return "a loop"
+
+
+def check_spares(design, masters, netlist, settings, report, used=None):
+    clusters = setting(settings, "SPARE_CLUSTERS", int)
+    limit = setting(settings, "SPARE_REACH_UM")
+    port = setting(settings, "SPARE_CLOCK_PORT", str)
+    mix, low, suffix = spare_plan(settings)
+    components = design["components"]
+
+    # counts
+    members = {}
+    strays = []
+    for name in components:
+        match = SPARE.match(name)
+        if match:
+            members.setdefault(match.group(1), []).append(name)
+        elif name.startswith("spare"):
+            strays.append(name)
+    totals = {}
+    for names in members.values():
+        for name in names:
+            master = components[name]["master"]
+            totals[master] = totals.get(master, 0) + 1
+    counts = [f"{m[:-len(suffix)]} {totals.get(m, 0)}/{clusters * n}" for m, n in mix.items()]
+    extra = [f"{m} {n}" for m, n in totals.items() if m not in mix]
+    right = (clusters > 0 and not strays and not extra
+             and all(totals.get(m, 0) == clusters * n for m, n in mix.items()))
+    report("spare count", right,
+           f"{sum(totals.values())} spares, found/planned per kind: " + ", ".join(counts) +
+           (f"; not in the plan: {', '.join(extra)}" if extra else "") +
+           (f"; names outside spare_NN_: {', '.join(strays[:5])}" if strays else ""))
+
+    short = []
+    complete = []
+    unused_complete = []
+    whole = 0
+    numbers = [f"{n:02d}" for n in range(clusters)]
+    for number in sorted(set(numbers) | set(members)):
+        held = {}
+        for name in members.get(number, []):
+            master = components[name]["master"]
+            held[master] = held.get(master, 0) + 1
+        if number not in numbers:
+            short.append(f"spare_{number} is outside 00 to {clusters - 1:02d}")
+        elif not held:
+            short.append(f"spare_{number} has no cells")
+        elif held != mix:
+            missing = [f"{m[:-len(suffix)]} {held.get(m, 0)}/{n}" for m, n in mix.items() if held.get(m, 0) != n]
+            short.append(f"spare_{number} holds " + ", ".join(missing + [f"{m} {n}/0" for m, n in held.items() if m not in mix]))
+        else:
+            whole += 1
+        free = {}
+        for name in members.get(number, []):
+            if name not in (used or ()):
+                free[components[name]["master"]] = free.get(components[name]["master"], 0) + 1
+        if all(held.get(m, 0) > 0 for m in mix):
+            complete.append(number)
+        if all(free.get(m, 0) > 0 for m in mix):
+            unused_complete.append(number)
+    report("spare clusters", not short and bool(members),
+           f"{whole} of {clusters} clusters hold the mix and their tie pair" +
+           (": " + "; ".join(short[:5]) if short else ""))
+
+    # reach from every register to the nearest complete cluster, as placed
+    # and, after a change, of the spares that it left unused
+    registers = [name for name, c in components.items() if REGISTER.match(c["master"]) and not SPARE.match(name)]
+
+    def reach(numbers, exclude):
+        centres = {}
+        for number in numbers:
+            boxes = [box(design, masters, name) for name in members[number] if name not in exclude]
+            centres[number] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                               (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+        farthest = None
+        for name in registers:
+            b = box(design, masters, name)
+            x = (b[0] + b[2]) / 2
+            y = (b[1] + b[3]) / 2
+            nearest = min(((abs(x - cx) + abs(y - cy), number) for number, (cx, cy) in centres.items()), default=None)
+            if nearest is None:
+                return None, centres
+            if farthest is None or nearest[0] > farthest[0]:
+                farthest = (nearest[0], name, nearest[1], (x, y))
+        return farthest, centres
+
+    farthest, centres = reach(complete, ())
+    if farthest is None:
+        report("spare reach", False, f"{len(registers)} registers, {len(centres)} complete clusters")
+    else:
+        distance, name, number, place = farthest
+        report("spare reach", distance <= limit,
+               f"farthest register {name} at ({place[0]:.2f}, {place[1]:.2f}) is {distance:.2f} um (Manhattan) "
+               f"from spare_{number}, centre of its cells' box at ({centres[number][0]:.2f}, {centres[number][1]:.2f}); "
+               f"{len(registers)} registers, {len(centres)} complete clusters, limit {limit} um")
+    if used is not None:
+        farthest, centres = reach(unused_complete, used)
+        print("NOTE spare reach of the unused spares: " +
+              (f"{farthest[0]:.2f} um from {farthest[1]} to spare_{farthest[2]}, {len(centres)} clusters still complete"
+               if farthest else "no cluster is still complete"))
+
+    # ties, clocks and open outputs
+    loose = []
+    clocks = []
+    driving = []
+    for number, names in sorted(members.items()):
+        tie_net = f"spare_{number}_low"
+        for name in sorted(names):
+            master = components[name]["master"]
+            if master not in masters:
+                raise CheckError(f"no LEF for {master}")
+            if name in (used or ()):
+                continue
+            for pin, direction in sorted(masters[master]["pins"].items()):
+                net = netlist.net_of.get((name, pin))
+                if direction == "INPUT" and pin == "CLK":
+                    where = on_clock_tree(netlist, net, port)
+                    if where:
+                        clocks.append(f"{name}/CLK on {net} from {where}")
+                elif direction == "INPUT" and net != tie_net:
+                    loose.append(f"{name}/{pin} on {net or 'no net'}")
+                elif direction == "OUTPUT" and master == low:
+                    others = [f"{i}/{p}" for i, p in design["nets"].get(net, [])
+                              if (i, p) != (name, pin) and not (i in names and netlist.direction(i, p) == "INPUT")]
+                    if net != tie_net or others:
+                        driving.append(f"{name}/{pin} on {net or 'no net'}" + (f" to {', '.join(others[:3])}" if others else ""))
+                elif direction == "OUTPUT" and net is not None:
+                    others = [f"{i}/{p}" for i, p in design["nets"][net] if (i, p) != (name, pin)]
+                    if others:
+                        driving.append(f"{name}/{pin} on {net} to {', '.join(others[:3])}")
+    if not members:
+        for name in ("spare ties", "spare clocks", "spare outputs"):
+            report(name, False, "no spare cells")
+        return
+    report("spare ties", not loose,
+           "every spare input but the clock on its cluster's spare_NN_low" if not loose
+           else f"{len(loose)} inputs off their tie: " + "; ".join(loose[:5]))
+    report("spare clocks", not clocks,
+           f"every spare flop clocked from the {port} tree without a gate" if not clocks
+           else "; ".join(clocks[:5]))
+    report("spare outputs", not driving,
+           "spare outputs open, every tie-low only on its own cluster's inputs" if not driving
+           else f"{len(driving)} outputs connected: " + "; ".join(driving[:5]))
+
+    # spares that a metal-only change has put to use
+    if used is not None:
+        wrong = []
+        for name in sorted(used):
+            if name not in components or not SPARE.match(name):
+                wrong.append(f"{name} is no spare of the layout")
+                continue
+            master = components[name]["master"]
+            pins = masters[master]["pins"]
+            tie_net = f"spare_{SPARE.match(name).group(1)}_low"
+            inputs = [netlist.net_of.get((name, pin)) for pin, d in pins.items() if d == "INPUT"]
+            outputs = [netlist.net_of.get((name, pin)) for pin, d in pins.items() if d == "OUTPUT"]
+            if any(net in (None, tie_net) for net in inputs):
+                wrong.append(f"{name} has an input left on its tie net or open")
+            if not any(net is not None and len(design["nets"].get(net, [])) > 1 for net in outputs):
+                wrong.append(f"{name} drives nothing")
+        report("spare use", not wrong,
+               f"{len(used)} spares in use, each with every input on a signal and its output loaded" if not wrong
+               else "; ".join(wrong[:5]))
+
 
 def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets on a placed DEF")
@@ -436,6 +652,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                             "platforms", "asap7"))
     parser.add_argument("--stage", choices=("place", "final"), default="place")
+    parser.add_argument("--used-spares", help="a metal-only change's record, whose 'spare NAME' lines name the spares it uses")
     arguments = parser.parse_args()
 
     failures = []
@@ -459,6 +676,13 @@ def main():
         check_pins(design, macros, report)
         check_layers(design, settings, report)
         check_scan(design, netlist, settings, report)
+        used = None
+        if arguments.used_spares:
+            with open(arguments.used_spares) as handle:
+                used = {line.split()[1] for line in handle if line.startswith("spare ")}
+            if not used:
+                raise CheckError(f"{arguments.used_spares} names no spare in use")
+        check_spares(design, masters, netlist, settings, report, used)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"FAIL check could not run: {error}")
         return 1

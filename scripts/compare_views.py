@@ -23,6 +23,8 @@ PORT_GROUPS = [
 ]
 FIGURES = ["setup rise", "setup fall", "hold rise", "hold fall"]
 HELPER_USE = re.compile(r"^\s*source\s|at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff|::env|SIGNOFF_")
+# the test procedure's port values; capture times scan_en as an input
+SCAN_PROCEDURE = {"shift": {"test_mode": "1", "scan_en": "1"}, "capture": {"test_mode": "1", "scan_en": "0"}}
 
 
 class CheckError(Exception):
@@ -604,8 +606,10 @@ def scan_checks(report, arguments, layout, netlist, drawing):
         pins, period = sdc_settings(os.path.join(arguments.constraints, f"{mode}.sdc"))
         listed = listing["modes"].get(mode, {})
         clock = listing["clocks"].get(mode)
-        same = all(listed.get(name) == value for name, value in pins.items()) and set(listed) == set(pins)
-        report.check(f"scan {mode} settings", same and clock == ("clk", period) and "test_mode" in pins and "scan_en" in pins,
+        procedure = SCAN_PROCEDURE[mode]
+        agree = all(pins.get(name, value) == value for name, value in procedure.items())
+        same = listed == {**pins, **procedure}
+        report.check(f"scan {mode} settings", agree and same and clock == ("clk", period),
                      f"listing {' '.join(f'{name}={value}' for name, value in listed.items())}, clock {clock}; "
                      f"{mode}.sdc {' '.join(f'{name}={value}' for name, value in pins.items())}, period {period}")
 

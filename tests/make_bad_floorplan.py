@@ -45,11 +45,208 @@ def into_keep_out(text, macro_pattern):
     return text[:cell.start()] + f"{cell.group(1)}{x} {y}{cell.group(6)}" + text[cell.end():]
 
 
+def section(text, name):
+    start = text.index(f"\n{name} ")
+    return start, text.index(f"\nEND {name}", start)
+
+
+def net_statements(text):
+    start, end = section(text, "NETS")
+    for match in re.finditer(r"^\s*- (\S+) (.*?);", text[start:end], re.M | re.S):
+        terms = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split(" + ")[0])
+        yield match.group(1), terms
+
+
+def net_span(text, name):
+    start, end = section(text, "NETS")
+    match = re.compile(r"^\s*- " + re.escape(name) + r" .*?;", re.M | re.S).search(text, start, end)
+    if not match:
+        raise SystemExit(f"no net {name}")
+    return match.start(), match.end()
+
+
+def net_with(text, inst, pin):
+    for name, terms in net_statements(text):
+        if (inst, pin) in terms:
+            return name
+    raise SystemExit(f"{inst}/{pin} is on no net")
+
+
+def remove_term(text, net, inst, pin):
+    start, end = net_span(text, net)
+    term = f" ( {inst} {pin} )"
+    if term not in text[start:end]:
+        raise SystemExit(f"{inst}/{pin} is not on {net}")
+    return text[:start] + text[start:end].replace(term, "", 1) + text[end:]
+
+
+def add_term(text, net, inst, pin):
+    start, _ = net_span(text, net)
+    head = text.index(f"- {net} ", start) + len(f"- {net}")
+    return text[:head] + f" ( {inst} {pin} )" + text[head:]
+
+
+def add_net(text, net, terms):
+    match = re.search(r"^NETS (\d+) ;\n", text, re.M)
+    body = " ".join(f"( {inst} {pin} )" for inst, pin in terms)
+    return (text[:match.start()] + f"NETS {int(match.group(1)) + 1} ;\n    - {net} {body} + USE SIGNAL ;\n"
+            + text[match.end():])
+
+
+def move_terms(text, inst, pin, to_net):
+    return add_term(remove_term(text, net_with(text, inst, pin), inst, pin), to_net, inst, pin)
+
+
+def components(text):
+    start, end = section(text, "COMPONENTS")
+    return {m.group(1): (m.group(2), int(m.group(3)), int(m.group(4))) for m in re.finditer(
+        r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text[start:end], re.M)}
+
+
+def clusters(text):
+    found = {}
+    for name in components(text):
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            found.setdefault(match.group(1), []).append(name)
+    if not found:
+        raise SystemExit("no spare clusters")
+    return found
+
+
+def first_cluster(text):
+    number = min(clusters(text))
+    return number, f"spare_{number}_low"
+
+
+def logic_net(text):
+    cells = components(text)
+    for name, terms in net_statements(text):
+        if re.match(r"(spare|scan|clk)", name) or len(terms) < 3:
+            continue
+        drivers = [t for t in terms if t[1] == "Y"]
+        if (len(drivers) == 1 and all(i in cells and not i.startswith(("spare", "scan")) for i, _ in terms)
+                and not cells[drivers[0][0]][0].startswith(("BUF", "INV", "HB"))):
+            return name, drivers[0], [t for t in terms if t != drivers[0]]
+    raise SystemExit("no logic net with a gate driver and loads")
+
+
+def tied_cell(text, number, low):
+    for inst, pin in next(t for n, t in net_statements(text) if n == low):
+        if inst.startswith(f"spare_{number}_") and "dff" not in inst and "tie" not in inst:
+            return inst, pin
+    raise SystemExit(f"no combinational spare on {low}")
+
+
+def spare_input_on_logic_net(text):
+    number, low = first_cluster(text)
+    inst, pin = tied_cell(text, number, low)
+    return move_terms(text, inst, pin, logic_net(text)[0])
+
+
+def spare_output_on_logic_loads(text):
+    number, low = first_cluster(text)
+    inst, _ = tied_cell(text, number, low)
+    net, _, loads = logic_net(text)
+    for load in loads:
+        text = remove_term(text, net, *load)
+    return add_net(text, "spare_eco_0", [(inst, "Y")] + loads)
+
+
+def spare_flop_clock_tied_low(text):
+    number, low = first_cluster(text)
+    return move_terms(text, f"spare_{number}_dffhqnx1_0", "CLK", low)
+
+
+def spare_flop_on_scan_chain(text):
+    number, low = first_cluster(text)
+    flop = f"spare_{number}_dffhqnx1_0"
+    net, terms = next((n, t) for n, t in net_statements(text) if any(p == "SI" for _, p in t))
+    link = next(t for t in terms if t[1] == "SI")
+    text = move_terms(text, flop, "D", net)
+    text = remove_term(text, net, *link)
+    return add_net(text, "spare_eco_scan", [(flop, "QN"), link])
+
+
+def reach(registers, centres):
+    nearest = {}
+    for x, y in registers:
+        ranked = sorted((abs(x - cx) + abs(y - cy), number) for number, (cx, cy) in centres.items())
+        nearest.setdefault(ranked[0][1], []).append(ranked[1][0] if len(ranked) > 1 else float("inf"))
+    overall = max(min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values()) for x, y in registers)
+    gaps = {number: max(seconds) for number, seconds in nearest.items()}
+    return overall, gaps
+
+
+def spare_layout(text):
+    cells = components(text)
+    groups = clusters(text)
+    registers = [(x, y) for name, (master, x, y) in cells.items()
+                 if re.match(r"(SDF|DFF|DLL|DHL)", master) and not name.startswith("spare")]
+    centres = {number: (sum(cells[n][1] for n in names) / len(names), sum(cells[n][2] for n in names) / len(names))
+               for number, names in groups.items()}
+    return registers, centres, groups
+
+
+def widest_gap(text):
+    registers, centres, _ = spare_layout(text)
+    gaps = reach(registers, centres)[1]
+    return max(gaps, key=gaps.get)
+
+
+def spare_cluster_moved_far(text, limit):
+    # Clusters leave, widest gap first, until the rest miss the limit by a
+    # micron, because the loss of one cluster can still be within it.
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    registers, centres, groups = spare_layout(text)
+    moved = []
+    while len(centres) > 1:
+        overall, gaps = reach(registers, centres)
+        if moved and overall > (limit + 1.0) * dbu:
+            break
+        worst = max(gaps, key=gaps.get)
+        moved.append((worst, centres.pop(worst)))
+
+    # each onto the place of the cluster farthest from it
+    for number, (x, y) in moved:
+        target = max(centres.values(), key=lambda c: abs(c[0] - x) + abs(c[1] - y))
+        dx = round((target[0] - x) / (0.054 * dbu)) * round(0.054 * dbu)
+        dy = round((target[1] - y) / (0.27 * dbu)) * round(0.27 * dbu)
+        for name in groups[number]:
+            regex = re.compile(r"(- " + re.escape(name) + r" \S+ \+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))")
+            match = regex.search(text)
+            text = (text[:match.start()] + f"{match.group(1)}{int(match.group(2)) + dx} {int(match.group(3)) + dy}"
+                    f"{match.group(4)}" + text[match.end():])
+        print(f"  spare_{number} moved by ({dx / dbu:.2f}, {dy / dbu:.2f}) um", file=sys.stderr)
+    return text
+
+
+def spare_kind_removed(text):
+    number = widest_gap(text)
+    names = clusters(text)[number]
+    single = sorted(n for n in names if n.endswith("_0") and n[:-1] + "1" not in names
+                    and "dff" not in n and "tie" not in n)[0]
+    start, end = section(text, "COMPONENTS")
+    line = re.compile(r"^\s*- " + re.escape(single) + r" .*?;\n", re.M).search(text, start, end)
+    text = text[:line.start()] + text[line.end():]
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) - 1} ;", text, count=1, flags=re.M)
+    for pin in re.findall(r"\( " + re.escape(single) + r" (\S+) \)", text):
+        text = remove_term(text, net_with(text, single, pin), single, pin)
+    print(f"  {single} removed", file=sys.stderr)
+    return text
+
+
 CASES = {
-    "pin_on_wrong_edge": lambda t: move_pin(t, "in_valid", "east"),
-    "macro_mirrored_in_x": lambda t: turn_macro(t, "u_sram_lb1_even", "FS"),
-    "scan_flop_moved_far": lambda t: move_component(t, r"u_back\.u_output\.", 0, -60000),
-    "cell_in_keep_out": lambda t: into_keep_out(t, "u_sram_rt1_even"),
+    "pin_on_wrong_edge": lambda text, limit: move_pin(text, "in_valid", "east"),
+    "macro_mirrored_in_x": lambda text, limit: turn_macro(text, "u_sram_lb1_even", "FS"),
+    "scan_flop_moved_far": lambda text, limit: move_component(text, r"u_back\.u_output\.", 0, -60000),
+    "cell_in_keep_out": lambda text, limit: into_keep_out(text, "u_sram_rt1_even"),
+    "spare_input_on_logic_net": lambda text, limit: spare_input_on_logic_net(text),
+    "spare_output_on_logic_loads": lambda text, limit: spare_output_on_logic_loads(text),
+    "spare_kind_removed": lambda text, limit: spare_kind_removed(text),
+    "spare_cluster_moved_far": spare_cluster_moved_far,
+    "spare_flop_clock_tied_low": lambda text, limit: spare_flop_clock_tied_low(text),
+    "spare_flop_on_scan_chain": lambda text, limit: spare_flop_on_scan_chain(text),
 }
 
 
@@ -57,14 +254,19 @@ def main():
     parser = argparse.ArgumentParser(description="placed DEFs that each break one floorplan or scan target")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
     arguments = parser.parse_args()
+    with open(arguments.config) as handle:
+        limit = re.search(r"^\s*(?:export\s+)?SPARE_REACH_UM\s*\??=\s*(\S+)", handle.read(), re.M)
+    if not limit:
+        raise SystemExit(f"no SPARE_REACH_UM in {arguments.config}")
     with open(arguments.def_file) as handle:
         text = handle.read()
     os.makedirs(arguments.out, exist_ok=True)
     for name, mutate in CASES.items():
         path = os.path.join(arguments.out, f"{name}.def")
         with open(path, "w") as handle:
-            handle.write(mutate(text))
+            handle.write(mutate(text, float(limit.group(1))))
         print(path)
     return 0
 
