@@ -175,3 +175,4 @@ check-mutants: place
 
 clean:
 	rm -rf $(BUILD_PATH)
+include mk/rev2.mk

@@ -248,8 +248,9 @@ Clocks, resets, TAP and test
      - ``clk``
      - scan chain outputs
 
-The block has one integration parameter, ``IDCODE`` (32 bits, default
-``32'h0D4A_7001``), the value of the TAP's IDCODE register.
+The block has one integration parameter, ``IDCODE`` (32 bits), the value of
+the TAP's IDCODE register. Its default is ``32'h0D4A_7001`` in revision 1 and
+``32'h1D4A_7001`` in revision 2, whose version field (bits 31 to 28) is 1.
 
 Pixel stream
 ============
@@ -377,7 +378,7 @@ Bits above a field's width are ignored on writes and read as 0.
    * - 0x000
      - ID
      - RO
-     - 0x4452_5501
+     - 0x4452_5501 (revision 1), 0x4452_5502 (revision 2)
      - [31:0] block identifier
    * - 0x004
      - CONTROL

@@ -148,9 +148,49 @@ Fill rules
 
 An occlusion run with both candidates is filled with ``min(L, R)``, the
 background side. A mismatch run with both candidates is filled with
-``(L + R) >> 1``, formed from the 13-bit sum and rounded down. A run of either
-class with one valid candidate is filled with that candidate. A run with no
-valid candidate is invalid.
+``(L + R) >> 1``, formed from the 13-bit sum and rounded down. In revision 1
+a run of either class with one valid candidate is filled with that candidate.
+A run with no valid candidate is invalid.
+
+Revisions
+~~~~~~~~~
+
+Revision 2 changes one fill rule. A mismatch run with one valid candidate is
+invalid, as a run with no valid candidate is, and its pixels leave with class
+3 and disparity 0. Such a run is bounded on one side only, so it has no second
+estimate, and the detection stage downstream prefers an invalid pixel to an
+unchecked one. Every other rule is the same in both revisions.
+
+.. list-table:: Run with one valid candidate
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Run class
+     - Revision 1
+     - Revision 2
+   * - Occlusion
+     - filled with the candidate, class 1
+     - filled with the candidate, class 1
+   * - Mismatch
+     - filled with the candidate, class 2
+     - invalid, class 3 and disparity 0
+
+The revision is read from the ID register or from the TAP's IDCODE, whose
+version field (bits 31 to 28) is 0 in revision 1 and 1 in revision 2.
+
+.. list-table:: Identification
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register
+     - Revision 1
+     - Revision 2
+   * - ID (APB, offset 0x000)
+     - 0x4452_5501
+     - 0x4452_5502
+   * - IDCODE (TAP)
+     - 0x0D4A_7001
+     - 0x1D4A_7001
 
 Output classes
 --------------
@@ -161,7 +201,7 @@ Each pixel leaves with the first of these rules that applies:
    class is 3 (invalid) and the disparity 0.
 2. If ``x`` lies in a recorded run, the pixel takes the run's fill and class
    (1 occlusion filled, 2 mismatch filled), or class 3 with disparity 0 if
-   the run has no candidate.
+   the run is invalid.
 3. Otherwise the pixel passed and lies outside every run, and it leaves with
    class 0 (valid) and disparity ``dL[x]``.
 

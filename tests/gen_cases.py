@@ -18,6 +18,11 @@ DRAIN_GUARD = 256
 TAIL_CYCLES = 256
 FIRST_CYCLE = 16
 
+# A mismatch run with one valid candidate is filled with it in revision 1 and
+# is invalid in revision 2. Designed pixels of such runs name this class and
+# the candidate, and run_case resolves it for the revision (--revision).
+ONE_SIDED_MISMATCH = 4
+
 
 class Random:
     # splitmix64, so that the cases never depend on the interpreter's generator
@@ -249,7 +254,7 @@ def case_line_ends():
     make_fail(left, right, 126)
     make_fail(left, right, 127)
     case.add_line(starts[2], left, right, boundary)
-    designed[2] = [(126, 127, CLASS_MISMATCH, 160)]
+    designed[2] = [(126, 127, ONE_SIDED_MISMATCH, 160)]
     left, right, boundary = plain_line(128, 800)
     case.add_line(starts[3], left, right, boundary)
 
@@ -276,12 +281,12 @@ def case_line_ends():
     boundary = [0] * 64
     boundary[62] = boundary[63] = 1
     case.add_line(starts[6], left, right, boundary)
-    designed[6] = [(50, 61, CLASS_MISMATCH, left[49]), (62, 62, CLASS_INVALID, 0),
+    designed[6] = [(50, 61, ONE_SIDED_MISMATCH, left[49]), (62, 62, CLASS_INVALID, 0),
                    (63, 63, CLASS_INVALID, 0)]
 
     # one-beat line
     case.add_line(starts[7], [8, 8], [8, 8], [0, 0], eof=1)
-    designed[7] = [(0, 0, CLASS_MISMATCH, 8)]
+    designed[7] = [(0, 0, ONE_SIDED_MISMATCH, 8)]
 
     # short runs at a line's tail, then at the head of the line three later
     objects = scene_objects(rng, MAX_PIXELS, 4)
@@ -332,6 +337,87 @@ def case_line_ends():
     return case
 
 
+def ramp_line(width):
+    # every index is 10, so pixels 0..9 fail and form the first run
+    left = [160 + x % 8 for x in range(width)]
+    return left, matching_right(left), [0] * width
+
+
+def overflow_line(occlusion):
+    # run 0 at 0..9, then single failed pixels five apart up to run 511 at
+    # 2564; pixel 2565 fails behind a boundary and is the overflow column
+    left, right, boundary = ramp_line(MAX_PIXELS)
+    last = 14 + 5 * 510
+    if occlusion:
+        left[last + 1] = left[last] + model.OCCLUSION_STEP + 1
+        right = matching_right(left)
+    for x in range(14, last + 2, 5):
+        make_fail(left, right, x)
+    make_fail(left, right, last + 1)
+    boundary[last + 1] = 1
+    runs = model.refine_line(left, right, boundary, 0x010, 4).runs
+    assert len(runs) == model.TABLE_RUNS + 1 and runs[-2].start == runs[-2].end == last
+    assert runs[-2].occlusion == occlusion and runs[-1].start == last + 1
+    return left, right, boundary
+
+
+def case_one_sided():
+    case = Case("one_sided", Config(2048, 0x010, 4))
+    starts = [FIRST_CYCLE + 2048 * number for number in range(4)]
+    designed = case.designed
+
+    # mismatch runs at both line ends and at boundaries
+    left, right, boundary = ramp_line(256)
+    for x in (40, 41, 42, 80, 81, 120, 160, 161, 162, 200, 201, 202, 203, 254, 255):
+        make_fail(left, right, x)
+    for x in (40, 82, 120, 121, 202):
+        boundary[x] = 1
+    case.add_line(starts[0], left, right, boundary, sof=1)
+    designed[0] = [(0, 9, ONE_SIDED_MISMATCH, left[10]),
+                   (40, 42, ONE_SIDED_MISMATCH, left[43]),
+                   (80, 81, ONE_SIDED_MISMATCH, left[79]),
+                   (120, 120, CLASS_INVALID, 0),
+                   (160, 162, CLASS_MISMATCH, (left[159] + left[163]) >> 1),
+                   (200, 201, ONE_SIDED_MISMATCH, left[199]),
+                   (202, 203, ONE_SIDED_MISMATCH, left[204]),
+                   (254, 255, ONE_SIDED_MISMATCH, left[253])]
+
+    # occlusion runs at the same places: a lower start, raised blocks whose
+    # near pixels hide three pixels each, and a raised line end
+    left, right, boundary = ramp_line(256)
+    for x in range(5):
+        left[x] = 80
+    for first in (43, 83, 123):
+        for x in range(first, first + 5):
+            left[x] = 205
+    left[254] = left[255] = 205
+    right = matching_right(left)
+    for x in (253, 254, 255):
+        make_fail(left, right, x)
+    for x in (40, 83):
+        boundary[x] = 1
+    case.add_line(starts[1], left, right, boundary)
+    designed[1] = [(0, 9, CLASS_OCCLUSION, left[10]),
+                   (40, 42, CLASS_OCCLUSION, 205),
+                   (80, 82, CLASS_OCCLUSION, left[79]),
+                   (120, 122, CLASS_OCCLUSION, left[119]),
+                   (251, 255, CLASS_OCCLUSION, left[250])]
+
+    # the last recorded run ends beside the overflow column
+    for number, occlusion in ((2, False), (3, True)):
+        left, right, boundary = overflow_line(occlusion)
+        case.add_line(starts[number], left, right, boundary, eof=number == 3)
+        last = 14 + 5 * 510
+        kind = CLASS_OCCLUSION if occlusion else ONE_SIDED_MISMATCH
+        designed[number] = [(0, 9, ONE_SIDED_MISMATCH, left[10]),
+                            (last - 5, last - 5, CLASS_MISMATCH,
+                             (left[last - 6] + left[last - 4]) >> 1),
+                            (last, last, kind, left[last - 1]),
+                            (last + 1, MAX_PIXELS - 1, CLASS_INVALID, 0)]
+        case.overflow_columns[number] = last + 1
+    return case
+
+
 def paired_runs_line(pairs):
     # every index is 6, so pixels 0..5 fail and form the first run
     width = 40 + 6 * pairs
@@ -353,10 +439,11 @@ def mean_runs(left, runs):
     # mismatch runs between two valid candidates; a run at pixel 0 has the right one only
     designed = []
     for first, last in runs:
-        value = left[last + 1]
         if first > 0:
             value = (left[first - 1] + left[last + 1]) >> 1
-        designed.append((first, last, CLASS_MISMATCH, value))
+            designed.append((first, last, CLASS_MISMATCH, value))
+        else:
+            designed.append((first, last, ONE_SIDED_MISMATCH, left[last + 1]))
     return designed
 
 
@@ -583,12 +670,18 @@ def case_short(name, seed):
 def all_cases():
     return [case_workload(), case_spacing(), case_line_ends(), case_limits(),
             case_protocol(), case_lt_change(), case_short("short_a", 0x5EED000A),
-            case_short("short_b", 0x5EED000B)]
+            case_short("short_b", 0x5EED000B), case_one_sided()]
 
 
 # rules every case keeps
 
-def run_case(case):
+def expected_pixel(run_class, value, revision):
+    if run_class == ONE_SIDED_MISMATCH:
+        return (CLASS_MISMATCH, value) if revision == 1 else (CLASS_INVALID, 0)
+    return (run_class, value)
+
+
+def run_case(case, revision):
     cycles = [beat.cycle for beat in case.beats]
     assert cycles == sorted(cycles) and len(set(cycles)) == len(cycles), case.name
     case.events.sort(key=lambda event: event.cycle)
@@ -633,7 +726,8 @@ def run_case(case):
         result = core.lines[number].result
         for first, last, run_class, value in runs:
             for x in range(first, last + 1):
-                assert (result.classes[x], result.disps[x]) == (run_class, value), \
+                assert (result.classes[x], result.disps[x]) == \
+                    expected_pixel(run_class, value, revision), \
                     "%s line %d pixel %d: %s" % (case.name, number, x,
                                                  (result.classes[x], result.disps[x]))
     for number, column in case.overflow_columns.items():
@@ -703,10 +797,12 @@ def main():
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument("--out", help="write the cases into this folder")
     group.add_argument("--check", help="compare the cases with this folder")
+    parser.add_argument("--revision", type=int, choices=(1, 2), default=1,
+                        help="fill rule that the designed pixels are held to")
     parser.add_argument("--quiet", action="store_true")
     arguments = parser.parse_args()
 
-    cases = [run_case(case) for case in all_cases()]
+    cases = [run_case(case, arguments.revision) for case in all_cases()]
     differences = 0
     total = 0
     size = 0
