@@ -176,3 +176,4 @@ check-mutants: place
 clean:
 	rm -rf $(BUILD_PATH)
 include mk/rev2.mk
+include mk/rev2_layout.mk

@@ -7,14 +7,21 @@ CHECK_TARGETS = $(PYTHON) scripts/check_targets.py $(foreach lef,$(TARGET_LEF),-
 
 .PHONY: signoff signoff-layout signoff-run signoff-bist-load signoff-own targets targets-bad
 
-# every result from the sources, then the sign-off command and the project's
-# own checks; each step runs even when an earlier verdict is not a pass, and
-# the target fails at the end if any of them failed
+# Every result from the sources, then the sign-off command and the project's
+# own checks, for the base and, beside it, for revision 2 on the base's
+# layout. Each step runs even when an earlier verdict is not a pass, and the
+# target fails at the end if any of them failed.
+SIGNOFF_LOGS = build/signoff-logs
 signoff: signoff-layout
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
+	$(MAKE) --no-print-directory rev2-signoff > $(SIGNOFF_LOGS)/rev2.log 2>&1 & revision=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory signoff-bist-load || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	wait $$revision || status=1; \
+	cat $(SIGNOFF_LOGS)/rev2.log; \
+	$(MAKE) --no-print-directory rev2-changed-paths || status=1; \
 	exit $$status
 
 # The routed layout, the parasitics of a sign-off timing run on it for the
@@ -48,6 +55,7 @@ signoff-own: targets
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory bist-faults BIST_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory power-classes POWER_RUN=$(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory scan-enable
 
 targets:
 	$(CHECK_TARGETS) --def $(FINAL_DEF)
