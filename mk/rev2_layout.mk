@@ -121,3 +121,20 @@ rev2-floorplan-bad:
 	$(PYTHON) tests/used_spares_bad.py --record $(REV2_RECORD) --work $(REV2_CHECKS)/used_spares_bad -- \
 	  $(PYTHON) scripts/check_floorplan.py --def $(REV2_DEF) --config flow/config.mk --stage final
 
+
+# each broken copy of the changed layout must fail the mask comparison
+.PHONY: rev2-masks-bad
+rev2-masks-bad:
+	$(PYTHON) tests/mask_changes_bad.py --changed $(REV2_DEF) --work $(REV2_CHECKS)/masks_bad -- \
+	  $(PYTHON) scripts/mask_changes.py --base $(FINAL_DEF) --lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef --hold M8 M9 V8
+
+# the spare clusters on revision 2's layout, those it uses in red, and the
+# copy of the picture under doc/, small enough to commit
+.PHONY: rev2-picture
+REV2_PICTURE = $(BUILD_PATH)/reports/rev2_spares.png
+rev2-picture: rev2-eco
+	mkdir -p $(dir $(REV2_PICTURE))
+	$(KLAYOUT_PYTHON) scripts/spares_picture.py --def $(REV2_DEF) --record $(REV2_RECORD) --out $(REV2_PICTURE)
+
+doc/spares.png: rev2-picture
+	convert $(REV2_PICTURE) -resize 900x -colors 48 +dither PNG8:$@
