@@ -1,6 +1,5 @@
 # Slack of the paths that revision 2 changes, on a layout with the
-# parasitics of its sign-off timing run: the record banks' fill fields, the
-# ID register's two low read bits and IDCODE bit 28.
+# parasitics of its sign-off timing run.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHANGED_ODB)
@@ -14,42 +13,49 @@ foreach scene [sta::scenes] {
   read_spef -corner $name [file join $::env(CHANGED_SPEF_DIR) $file]
 }
 
-# fill (bits 11 to 0) and class (13 and 12) of every record bank entry
-set fill_pins {}
-foreach bank {0 1} {
-  foreach pin [get_pins -quiet "u_back.u_output.g_bank\\\[$bank\\\].g_entry\\\[*\\\].entry_fill\\\[*\\\]*/D"] {
-    if { [regexp {entry_fill\\?\[([0-9]+)\\?\]} [get_full_name $pin] -> bit] && $bit < 14 } {
-      lappend fill_pins $pin
+# The nets that the change reads, from its record: a spare's inputs that
+# are not nets of its own. Paths through them are those that it changes, in
+# the base and in revision 2 alike.
+set record [open $::env(CHANGED_RECORD)]
+set groups {}
+foreach line [split [read $record] \n] {
+  if { [regexp {^spare spare_(\d\d)_\S+ \S+: (.*) -> } $line -> cluster inputs] } {
+    foreach input $inputs {
+      set net [lindex [split $input =] 1]
+      if { ![string match rev2_* $net] } {
+        dict lappend groups "cluster $cluster" $net
+      }
     }
   }
 }
-set groups [list \
-  "record fill and class" $fill_pins \
-  "ID register bits 1 and 0" [get_pins -quiet {u_apb_regs.response_data\[0\]*/D u_apb_regs.response_data\[1\]*/D}] \
-  "IDCODE bit 28" [get_pins -quiet {u_tap.dr_shift\[28\]*/D}]]
+close $record
+if { [dict size $groups] == 0 } {
+  error "changed paths: the record names no spare"
+}
 
 set out [open $::env(CHANGED_REPORT) w]
-puts $out [format "%-26s %5s %-14s %8s  %s" group pins scene slack_ps "worst startpoint"]
-foreach {group pins} $groups {
-  if { [llength $pins] == 0 } {
-    error "changed paths: no endpoints for $group"
+puts $out [format "%-11s %4s %-5s %-12s %8s  %s" change nets check scene slack_ps "worst path"]
+dict for {group names} $groups {
+  set nets [get_nets [lsort -unique $names]]
+  if { [llength $nets] != [llength [lsort -unique $names]] } {
+    error "changed paths: not every net of $group is in the layout"
   }
   foreach side {max min} {
     set worst ""
     foreach scene [sta::scenes] {
-      foreach path [sta::find_timing_paths -to $pins -path_delay $side -group_path_count 1 -scenes [list $scene]] {
+      foreach path [sta::find_timing_paths -through $nets -path_delay $side -group_path_count 1 -scenes [list $scene]] {
         set slack [expr {[$path slack] * 1e12}]
         if { $worst == "" || $slack < [lindex $worst 0] } {
-          set worst [list $slack [$scene name] [get_full_name [$path startpoint]]]
+          set worst [list $slack [$scene name] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
         }
       }
     }
     if { $worst == "" } {
-      error "changed paths: $group has no timed $side path"
+      error "changed paths: $group has no timed [expr {$side == "max" ? "setup" : "hold"}] path"
     }
-    lassign $worst slack scene start
-    puts $out [format "%-26s %5d %-14s %8.1f  %s (%s)" $group [llength $pins] $scene $slack $start \
-      [expr {$side == "max" ? "setup" : "hold"}]]
+    lassign $worst slack scene start end
+    puts $out [format "%-11s %4d %-5s %-12s %8.1f  %s to %s" $group [llength $nets] \
+      [expr {$side == "max" ? "setup" : "hold"}] $scene $slack $start $end]
   }
 }
 close $out

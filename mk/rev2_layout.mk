@@ -50,10 +50,10 @@ REV2_SIGNOFF_OUT ?= build/signoff/dru-rev2
 rev2-changed-paths:
 	$(ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(CURDIR)/flow/changed_paths.tcl RUN_LOG_NAME_STEM=6_changed_base \
 	  CHANGED_ODB=$(ECO_RESULTS)/6_final.odb CHANGED_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics \
-	  CHANGED_REPORT=$(BUILD_PATH)/reports/changed_paths_base.txt
+	  CHANGED_REPORT=$(BUILD_PATH)/reports/changed_paths_base.txt CHANGED_RECORD=$(REV2_RECORD)
 	$(ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(CURDIR)/flow/changed_paths.tcl RUN_LOG_NAME_STEM=6_changed_rev2 \
 	  CHANGED_ODB=$(REV2_RESULTS)/6_final.odb CHANGED_SPEF_DIR=$(abspath $(REV2_SIGNOFF_OUT))/parasitics \
-	  CHANGED_REPORT=$(BUILD_PATH)/reports/changed_paths_rev2.txt
+	  CHANGED_REPORT=$(BUILD_PATH)/reports/changed_paths_rev2.txt CHANGED_RECORD=$(REV2_RECORD)
 	cat $(BUILD_PATH)/reports/changed_paths_base.txt $(BUILD_PATH)/reports/changed_paths_rev2.txt
 
 # the hand-off views of revision 2, from its own database
