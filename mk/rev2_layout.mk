@@ -91,7 +91,9 @@ rev2-signoff-own: rev2-src
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(REV2_NETLIST) CHECKS=$(REV2_CHECKS) \
 	  XCHECK_SOURCES="--design $(REV2_SRC)/design.json --harness $(REV2_SRC)/tests/xcheck_tb.sv"
 	$(MAKE) --no-print-directory views-check VIEWS=$(REV2_VIEWS) VIEW_RESULTS=$(REV2_RESULTS) VIEW_VARIANT=views_rev2
-	$(MAKE) --no-print-directory bist-faults-netlist BIST_NETLIST=$(REV2_NETLIST) BIST_WORK=$(REV2_CHECKS)/bist
+	$(MAKE) --no-print-directory bist-faults-netlist BIST_NETLIST=$(REV2_NETLIST) BIST_WORK=$(REV2_CHECKS)/bist \
+	  BIST_SOURCES="--design $(REV2_SRC)/design.json --bench $(REV2_SRC)/tb/dru_tb.sv --harness $(REV2_SRC)/tests/bist_harness.sv \
+	  --plusarg +cases=$(REV2_SRC)/tests/cases"
 	$(MAKE) --no-print-directory power-classes POWER_RUN=$(REV2_SIGNOFF_OUT) POWER_DEF=$(REV2_DEF) CHECKS=$(REV2_CHECKS)
 	$(MAKE) --no-print-directory scan-enable SCAN_ENABLE_RUN=$(REV2_SIGNOFF_OUT) SCAN_ENABLE_DEF=$(REV2_DEF) \
 	  CHECKS=$(REV2_CHECKS)

@@ -68,7 +68,7 @@ def write_files_list(arguments):
 
 def simulate(arguments, work, name, plusargs):
     log = os.path.join(work, name + ".log")
-    command = shlex.split(arguments.command) + plusargs
+    command = shlex.split(arguments.command) + plusargs + arguments.plusarg
     started = time.monotonic()
     with open(log, "w") as handle:
         handle.write(" ".join(command) + "\n")
@@ -192,6 +192,7 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--bench", default="tb/dru_tb.sv")
     parser.add_argument("--harness", default="tests/bist_harness.sv")
+    parser.add_argument("--plusarg", action="append", default=[], help="added to every run, such as the cases folder")
     parser.add_argument("--macro-model", nargs="+", required=True)
     parser.add_argument("--kit-models", required=True)
     parser.add_argument("--pass-run", action="store_true")
