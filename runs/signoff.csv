@@ -5,16 +5,35 @@ dru,bench_latency_extra_cycles,10
 dru,bench_pixels_per_cycle,2
 dru,bench_workload_end_ns,22692
 dru,bench_workload_start_ns,593.3
-dru,cell_area_um2,5434.49
+dru,cell_area_um2,5536.92
 dru,core_area_um2,29002
 dru,die_area_um2,30408.6
 dru,excepted_endpoints,1566
-dru,exceptions,29
-dru,hold_slack_ns,0.017054
+dru,exceptions,28
+dru,hold_slack_ns,0.017078
 dru,max_delays_ns,14.889
 dru,period_ns,0.889
-dru,power_mw,29.5451
-dru,setup_slack_ns,0.092211
+dru,power_mw,29.4369
+dru,setup_slack_ns,0.090887
 dru,synth_cells,27356
-dru,timed_endpoints,90431
-dru,wire_length_um,297316
+dru,timed_endpoints,99590
+dru,wire_length_um,298054
+dru-rev2,bench_bist_end_ns,3397.7
+dru-rev2,bench_bist_start_ns,1397.7
+dru-rev2,bench_latency_extra_cycles,10
+dru-rev2,bench_pixels_per_cycle,2
+dru-rev2,bench_workload_end_ns,22692
+dru-rev2,bench_workload_start_ns,593.3
+dru-rev2,cell_area_um2,5536.92
+dru-rev2,core_area_um2,29002
+dru-rev2,die_area_um2,30408.6
+dru-rev2,excepted_endpoints,1566
+dru-rev2,exceptions,28
+dru-rev2,hold_slack_ns,0.0171
+dru-rev2,max_delays_ns,14.889
+dru-rev2,period_ns,0.889
+dru-rev2,power_mw,29.4372
+dru-rev2,setup_slack_ns,0.090868
+dru-rev2,synth_cells,27411
+dru-rev2,timed_endpoints,99590
+dru-rev2,wire_length_um,298343
