@@ -263,3 +263,59 @@ dense-scene workload.
      - 0
      - 0 (deck on 65 of 325 windows)
      - 5,434
+
+
+Release 1.2 runs
+----------------
+
+Spare cells in the base and revision 2 as a metal-only change
+(``runs/spare_cells.rst``, ``runs/rev2_eco.rst``). Both configurations were
+signed off on one build, revision 2 on the base's hand-off layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup, flow (ps)
+     - Setup, sign-off (ps)
+     - Hold, flow (ps)
+     - Hold, sign-off (ps)
+     - Hold buffers
+     - Power (mW)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - first spare placement, outline rounded up (stopped; see Faults met on the way)
+     - placement
+     - not timed
+     - not run
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - not measured
+   * - spare base, build of commit 5666742, whole sign-off, recorded (SIGNOFF PASS, own checks pass)
+     - GDS
+     - +90.8
+     - +90.9
+     - +17.1
+     - +17.1
+     - 627
+     - 29.44
+     - 3 M6 edges one track over the adjusted capacity
+     - 0 (deck on 65 of 325 windows)
+     - 5,537
+   * - revision 2 on that base, whole sign-off with ``frozen``, recorded (SIGNOFF PASS, own checks pass)
+     - GDS
+     - +90.8
+     - +90.9
+     - +17.1
+     - +17.1
+     - 627
+     - 29.44
+     - 41 nets routed again, none over
+     - 0 (deck on 65 of 325 windows)
+     - 5,537

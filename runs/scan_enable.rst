@@ -145,3 +145,25 @@ which sign-off's electrical check covers. Capacitance and fanout limits
 are left to that check too. The figures are the router's timer's, 2 ps
 optimistic at SS against sign-off as described above, so a margin under
 that needs sign-off's own figure.
+
+Release 1.2
+-----------
+
+On the release 1.2 layouts, with the parasitics of their own whole
+sign-off runs (``make signoff`` of the base and of revision 2), the check
+passed on both. The base gave:
+
+.. code-block:: text
+
+   corner pins                 reached  late ns  setup ns  early ns  hold ns  slew ns  limit ns
+   SS     scan flop SE       9085/9085   6.4359    3.7195    0.3844   0.0567   0.1566    0.3200
+   SS     clock gate SE          74/74   6.3310    3.7641    0.5181   0.3260   0.1467    0.3200
+   FF     scan flop SE       9085/9085   5.7650    4.3347    0.2261   0.0231   0.0832    0.3200
+   FF     clock gate SE          74/74   5.7008    4.3681    0.2937   0.1654   0.0735    0.3200
+
+Revision 2 routes none of the ``scan_en`` tree again, and its figures lie
+within 1 ps of these (hold at FF +22.3 against +23.1 ps, from the changed
+coupling of rerouted neighbours). The sign-off command's capture mode timed
+the same paths in both runs
+(``slack`` passed, 105 of 105 items), so the capture mode carries them and
+no own check has to stand in for it.
