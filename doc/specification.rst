@@ -1305,8 +1305,14 @@ legalization moves them.
 
 The floorplan check measures the distance again on the final layout, from
 the centre of each register to the centre of the box round the cells of the
-nearest cluster that holds every kind. It must be at most 30 um, which
-leaves room for the loss of any one cluster (29.75 um at the worst).
+nearest cluster that holds every kind. It must be at most 30 um, half as
+much again as the plan gives, so that a cluster moved or lost to a later
+legalization fails the check. A change uses up clusters: on a changed
+layout the check measures the distance to the clusters that still hold
+every kind unused and reports it without judging it. The loss of the worst
+single cluster of the release 1.2 base (cluster 9) would leave a register
+35.5 um from a complete cluster, and revision 2's four used clusters leave
+30.6 um.
 
 Wire delay
 ----------
