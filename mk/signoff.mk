@@ -66,20 +66,22 @@ targets-bad:
 # The layout deck runs on a sample of the die's windows. Further draws, each
 # in a folder of its own, widen the judged area; the count is of them all.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
-DRC_RUNS = build/signoff-drc
+DRC_RUNS ?= build/signoff-drc
+DRC_CONFIG ?= signoff/dru.toml
+DRC_DEF ?= $(FINAL_DEF)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 .PHONY: signoff-drc-seeds drc-windows drc-windows-bad
 signoff-drc-seeds: macro-views
 	for seed in $(DRC_SEEDS); do \
-	  $(SIGNOFF) run signoff/dru.toml --only drc --seed $$seed --out $(DRC_RUNS)/seed$$seed -j $(SIGNOFF_JOBS); \
+	  $(SIGNOFF) run $(DRC_CONFIG) --only drc --seed $$seed --out $(DRC_RUNS)/seed$$seed -j $(SIGNOFF_JOBS); \
 	  echo $$seed > $(DRC_RUNS)/seed$$seed/seed.txt; \
 	done
 	$(MAKE) --no-print-directory drc-windows
 
 drc-windows:
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),$(DRC_RUNS)/seed$(seed)) \
-	  --def $(FINAL_DEF) --lef $(KIT_LEF_DIR)/fakeram_256x128.lef --lef $(KIT_LEF_DIR)/fakeram_256x64.lef \
+	  --def $(DRC_DEF) --lef $(KIT_LEF_DIR)/fakeram_256x128.lef --lef $(KIT_LEF_DIR)/fakeram_256x64.lef \
 	  > $(DRC_RUNS)/windows.txt; status=$$?; cat $(DRC_RUNS)/windows.txt; exit $$status
 
 drc-windows-bad:
