@@ -152,9 +152,9 @@ $(STAMPS)/eco.$(eco_key): | $(STAMPS)/final.$(final_key)
 # the hand-off layout
 gds: eco
 
-# the README's picture of the hand-off layout, small enough to commit
-doc/layout.png: eco
-	convert $(BUILD_PATH)/reports/eco.png -resize 820x -colors 48 +dither PNG8:$@
+# the README's picture of the hand-off layout (revision 2), small enough to commit
+doc/layout.png: rev2-eco
+	convert $(BUILD_PATH)/reports/rev2.png -resize 820x -colors 48 +dither PNG8:$@
 
 # floorplan and scan targets on the placed design
 check: place

@@ -6,9 +6,11 @@ The disparity refinement unit is delivered as one flat hard block, ``dru``,
 with its stream input on the west edge, its output on the east edge, the APB
 slave on the south edge, and clocks, resets, TAP and scan on the north edge.
 Its function, ports and registers are defined in the specification and the
-interface specification. Unless a figure names another run, it was measured
-by the release 1.1 run (``make signoff`` from commit 8d18840), and the
-pin and scan figures are read from that layout's final DEF.
+interface specification. The layout delivered in release 1.2 is revision 2, a
+metal-only change of the release 1.2 base layout on its spare cells (see
+Spare cells). Unless a figure names another run, it was measured by the
+release 1.2 run (``make signoff`` from commit cafb3a2) on the revision 2
+layout, and the pin and scan figures are read from that layout's final DEF.
 
 Outline and layers
 ==================
@@ -24,7 +26,7 @@ Outline and layers
    * - Core
      - 240.84 x 120.42 um, its lower left corner at (1.998, 1.890) um
    * - Utilization of the core
-     - 53.09%, with 9,831 um² of macros
+     - 53.44%, with 9,831 um² of macros and 114 um² of spare cells
    * - Macros
      - ten, in a row against the north edge of the core, from
        y = 38.112 um up
@@ -117,7 +119,9 @@ Clocks
 
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Its constraints carry 27 ps of setup and 8 ps of hold
-uncertainty on every clock, which the SoC's jitter must fit within. When
+uncertainty on every clock, which the SoC's jitter must fit within. With
+them the worst slack of the hand-off layout over every mode and corner is
++90.9 ps in setup (at SS) and +17.1 ps in hold (at FF). When
 ``test_mode`` is 1 the ``pclk`` domain runs on ``clk``, so ``pclk`` may stop
 in the scan modes.
 
@@ -127,8 +131,10 @@ listed in the specification, section Clock gating. The test enable of every
 gate is ``scan_en``. The ten macros are clocked ahead of the registers that
 drive them, from a tap on the part of the tree that no gate can stop. The
 specification bounds this advance to 80 to 120 ps at SS at the macro's clock
-pin. The clock tree stage of the release 1.1 run placed it at 80.3 to
-105.2 ps, with no delay cells.
+pin. The clock tree stage of the release 1.2 base placed it at 92.2 to
+116.4 ps, with one BUFx2 delay cell ahead of four of the macros
+(``u_sram_lb1_odd``, ``u_sram_rt0_odd``, ``u_sram_rt1_even`` and
+``u_sram_rt1_odd``). Revision 2 keeps that tree.
 
 Insertion delay
 ---------------
@@ -150,34 +156,35 @@ disparity window in the ``bist`` mode.
      - FF
    * - ``clk``
      - ``func``, ``tap``
-     - 268.4
-     - 200.3
-     - 162.5
+     - 286.3
+     - 214.9
+     - 175.4
    * - ``clk``
      - ``bist``
-     - 269.9
-     - 201.7
-     - 163.9
+     - 286.2
+     - 214.4
+     - 175.0
    * - ``clk``
      - ``shift``, ``capture``
-     - 268.3
-     - 200.2
-     - 162.5
+     - 286.2
+     - 214.8
+     - 175.4
    * - ``pclk``
      - ``func``, ``bist``, ``tap``
-     - 170.0
-     - 127.2
+     - 172.2
+     - 127.9
      - 104.1
    * - ``tck``
      - every mode
-     - 118.5
-     - 88.2
-     - 71.7
+     - 120.6
+     - 89.4
+     - 72.1
 
 Over every clock, mode and corner, the earliest and latest register of one
-clock lie at most 21.1 ps apart, and no register on a port path lies more
-than 8.5 ps from its clock's mean. The worst clock pin slew at the typical
-corner is 25.0 ps.
+clock lie at most 19.1 ps apart. No register on a port path lies more than
+11.2 ps from its clock's mean in the ``capture`` mode, where ``scan_en``
+makes every scan flop a port register, or more than 8.8 ps in the other
+modes. The worst clock pin slew at the typical corner is 25.2 ps.
 
 Port budgets
 ------------
@@ -298,7 +305,9 @@ Registers
 The APB3 slave has eight 32-bit registers from offset 0x000 to 0x01C, with
 no wait states and ``pslverr`` on a refused access. The register map, its
 reset values and the commit protocol are defined in the interface
-specification, section APB registers.
+specification, section APB registers. The ID register (offset 0x000) of the
+delivered layout reads 0x4452_5502, the value of revision 2. Revision 1
+reads 0x4452_5501.
 
 TAP and BIST
 ============
@@ -307,11 +316,12 @@ The TAP is a private IEEE 1149.1 controller without a boundary-scan
 register. It can be placed on the SoC's TAP chain or behind a TAP linker.
 ``tdo`` is 0 outside Shift-IR and Shift-DR and has no tri-state, so a shared
 TDO line needs a multiplexer at the SoC. The instruction register is 4 bits
-wide, and the IDCODE register holds the ``IDCODE`` parameter of ``dru``
-(default ``32'h0D4A_7001``). The default carries no manufacturer code, so
-the SoC team supplies its own value and the block is rebuilt with it. The
-instructions and the BIST_STATUS fields are defined in the interface
-specification, section TAP.
+wide, and the IDCODE register holds the ``IDCODE`` parameter of ``dru``,
+whose default is ``32'h1D4A_7001`` in revision 2 and ``32'h0D4A_7001`` in
+revision 1. The delivered layout is revision 2 and returns 0x1D4A_7001. The
+default carries no manufacturer code, so the SoC team supplies its own value
+and the block is rebuilt with it. The instructions and the BIST_STATUS
+fields are defined in the interface specification, section TAP.
 
 .. list-table::
    :header-rows: 1
@@ -438,13 +448,92 @@ enable.
 In all, 9,085 flops and 12 lockup latches are on chains, and 153 of the
 flops belong to the ``pclk`` domain. Every chain starts and ends on a
 ``clk`` flop. A full load takes 568 shift cycles. The longest hop between
-neighbours on a chain is 19.22 um.
+neighbours on a chain is 19.76 um. The spare cells are on no chain.
 
-``make views`` traces the chains in the final database and writes the scan
-definitions in two forms: a DEF file with a SCANCHAINS section, and a plain
-listing with each chain's ports, flop and latch counts and inversion, its
-segments with their clock trees, every cell in shift order with its
-polarity, and the pin settings and clock period of shift and capture.
+The build of the hand-off views traces the chains in the final database
+and writes the scan definitions in two forms: a DEF file with a SCANCHAINS
+section, and a plain listing with each chain's ports, flop and latch counts
+and inversion, its segments with their clock trees, every cell in shift
+order with its polarity, and the pin settings and clock period of shift and
+capture.
+
+Spare cells
+===========
+
+The layout holds 64 clusters of 17 spare cells each, so that a later change
+of function needs only metal and via masks. The layout flow places the
+clusters among the registers after global placement: 22 in the west zone,
+17 in the corridor under the macro row, 16 in the channels between the macro
+columns and 9 in the east zone. Each cluster lies within a box of at most
+4.9 x 1.9 um, and on the base layout every register is within 19.63 um
+(Manhattan) of a complete cluster. The cells are fixed and named
+``spare_NN_<cell>_<i>`` (for example ``spare_32_invx1_1``), with the tie
+cells ``spare_NN_tielo`` and ``spare_NN_tiehi``, where ``NN`` is the cluster
+from 00 to 63. The picture below shows them on the revision 2 layout, with
+the four clusters in use marked.
+
+.. image:: spares.png
+   :width: 600
+
+.. list-table:: Cells of one cluster, all of the kit's low-Vt flavour
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cell
+     - Count
+   * - INVx1, NAND2x1, NOR2x1
+     - 2 each
+   * - BUFx2, HB1xp67, NAND3x1, NOR3x1, AO21x1, OA21x2, AOI22x1, XOR2x1
+     - 1 each
+   * - DFFHQNx1
+     - 1
+   * - TIELOx1, TIEHIx1
+     - 1 each
+
+Every input of an unused spare is tied to its cluster's TIELO cell (net
+``spare_NN_low``) and every output is open. The TIEHI cell is left
+unconnected for a change that needs a constant 1. The flop's clock pin is a
+sink of a free-running branch of the ``clk`` tree, with no clock gate ahead
+of it, so a change can use the flop without adding a sink to the tree. The
+flop has no scan twin and is on no chain, so scan neither loads nor observes
+it once a change puts it to use.
+
+Revision 2 uses 19 spares in four clusters of the corridor. The other 60
+clusters are complete, and 1,069 spares remain. With only those clusters
+counted, the farthest register (``u_back.u_run_tables.read_data[104]``) is
+30.62 um from a complete cluster (cluster 11), over the specification's
+limit of 30 um for the base layout.
+
+.. list-table:: Spares used by revision 2
+   :header-rows: 1
+   :widths: 12 22 38 28
+
+   * - Cluster
+     - Centre (um)
+     - Spares used
+     - Change
+   * - 32
+     - (182.95, 27.27)
+     - 2 INVx1, 2 NAND2x1, AO21x1
+     - fill rule, record bank 0
+   * - 51
+     - (167.75, 20.79)
+     - 2 INVx1, 2 NAND2x1, AO21x1
+     - fill rule, record bank 1
+   * - 47
+     - (111.56, 2.70)
+     - 2 INVx1, 2 NOR2x1
+     - ID register
+   * - 33
+     - (134.92, 32.13)
+     - NOR3x1, NAND3x1, NAND2x1, NOR2x1, AO21x1
+     - IDCODE bit 28
+
+A further metal-only change must use spares alone and keep every cell, its
+place and the fill. It may rewire only on the signal layers M1 to M7 and the
+vias between them, and must leave the M8 and M9 straps of the supply mesh
+and their vias as they are. The pins and the LEF abstract then stay valid,
+and the other views are built again from the changed layout.
 
 Power
 =====
@@ -452,8 +541,9 @@ Power
 The block has one supply pair, VDD and VSS, and no power domains. Power was
 analysed at the typical corner from the activity of two testbench runs,
 the dense-scene stream workload and a BIST run with every macro selected.
-Both come from the release 1.1 run, the BIST figures from its all-macro
-BIST power run (``make signoff-bist-load``). The macros count at the
+Both come from the release 1.2 run on the revision 2 layout, with the
+testbench of revision 2, and the BIST figures from its all-macro BIST power
+run (``make rev2-signoff-bist-load``). The macros count at the
 specification's 2.0 mW per ``fakeram_256x128`` and 1.2 mW per
 ``fakeram_256x64``.
 
@@ -468,36 +558,50 @@ specification's 2.0 mW per ``fakeram_256x128`` and 1.2 mW per
      - ``workload``, 593.3 to 22,692 ns
      - ``bist_pass``, 1,397.7 to 3,397.7 ns
    * - Total power
-     - 29.5 mW
-     - 24.3 mW
+     - 29.44 mW
+     - 24.45 mW
    * - Macros
-     - 15.2 mW
-     - 15.2 mW
+     - 15.22 mW
+     - 15.20 mW
    * - Clock network
-     - 4.4 mW
-     - 2.5 mW
+     - 4.22 mW
+     - 2.54 mW
    * - Registers
-     - 8.9 mW
-     - 4.0 mW
+     - 8.95 mW
+     - 4.13 mW
    * - Combinational logic
-     - 1.0 mW
-     - 2.6 mW
+     - 1.05 mW
+     - 2.58 mW
+   * - Internal
+     - 10.07 mW
+     - 5.50 mW
+   * - Switching
+     - 4.15 mW
+     - 3.73 mW
+   * - Leakage
+     - 0.020 mW
+     - 0.022 mW
    * - Static drop, VDD
-     - 1.74% (12.2 mV)
-     - 1.72% (12.0 mV)
+     - 2.02% (14.2 mV)
+     - 2.12% (14.8 mV)
    * - Static drop, VSS
-     - 1.48% (10.3 mV)
-     - 1.56% (10.9 mV)
+     - 1.83% (12.8 mV)
+     - 1.92% (13.4 mV)
+
+Clock network, registers and combinational logic split the power of the
+standard cells. Internal, switching and leakage power split all but the
+macros' fixed 15.2 mW.
 
 The specification's limit is a static drop of 3% per rail at 1.25 times the
 larger load, which is 2.4% at the measured load. The worst rail (VDD) uses
-73% of it under the stream and 72% under BIST. Scaled to 1.25 times the
-load, the block's own drop from its bumps to its cells is 2.18% of the
+84% of it under the stream and 88% under BIST. Scaled to 1.25 times the
+load, the block's own drop from its bumps to its cells is 2.65% of the
 supply. The drop in the package and in the SoC's supply network ahead of the
 bumps is not included, and adds to the block's, so the limit must be shared
-out between the levels. Under the stream the worst drop lies at a trunk
-buffer of the clock tree at (42.77, 71.28) um in the west zone, and under
-BIST over the macro row at (139.48, 102.06) um.
+out between the levels. Under both loads the worst drop lies in the channel
+between the line-buffer and run-table macros, at an OR5x1 cell at
+(139.54, 64.26) um on VDD and at the AND5x1 cell below it at
+(139.54, 63.99) um on VSS.
 
 Bumps
 -----
@@ -573,8 +677,10 @@ therefore rest on typical-only macro views and are estimates:
 Hand-off views
 ==============
 
-``make views`` brings the ECO up to date and builds the hand-off views from
-its final database into ``build/flow/views``.
+``make rev2-layout`` brings revision 2 up to date and builds the hand-off
+views from its final database into ``build/flow/views-rev2``. The base's own
+views, which ``make views`` builds into ``build/flow/views``, are not
+delivered.
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +704,8 @@ its final database into ``build/flow/views``.
        each written in a session of its own
    * - Netlist
      - ``dru.v``
-     - final Verilog netlist, with the scan chains and lockup latches
+     - final Verilog netlist, with the scan chains, lockup latches and spare
+       cells
    * - SPEF
      - ``dru_slow.spef``, ``dru_fast.spef``
      - extracted parasitics of the final layout for each corner (ASAP7 has

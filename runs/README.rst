@@ -319,3 +319,14 @@ signed off on one build, revision 2 on the base's hand-off layout.
      - 41 nets routed again, none over
      - 0 (deck on 65 of 325 windows)
      - 5,537
+   * - release 1.2, make signoff from a clean checkout of commit cafb3a2, base and revision 2 (see Release 1.2)
+     - GDS
+     - +90.8
+     - +90.9
+     - +17.1
+     - +17.1
+     - 627
+     - 29.44
+     - 3 M6 edges one track over the adjusted capacity (base)
+     - 0 (deck on 65 of 325 windows, each layout)
+     - 5,537
