@@ -1060,8 +1060,8 @@ Scan
 Scan uses the kit's scan flops, swapped in after the floorplan and stitched
 by placement after a first global placement, into 16 chains whose lengths lie
 within four flops of each other, with no hop longer than 25 um. Every flop is
-on a chain except the first two stages of each reset pipeline and the TAP's
-flops. The synchronizers of ``dru_sync`` are plain flops and are on chains.
+on a chain except the first two stages of each reset pipeline, the TAP's
+flops and the spare flops (section Spare cells). The synchronizers of ``dru_sync`` are plain flops and are on chains.
 A lockup latch (DLLx1) is placed wherever a chain passes from one clock
 tree to another.
 
