@@ -12,8 +12,9 @@ the closure of the layout. Findings 20 to 26 came from a review of the
 clocking plan of release 1.1 (clock gating and the macro clock) by a reviewer
 who had no part in it, given only the requirements and the plan. Findings 27
 to 35 came from a review of the spare-cell plan of release 1.2 by a reviewer
-who had no part in it, given only the requirements and the section. Only
-faults shown with a failing case are listed. No requirement was eased.
+who had no part in it, given the requirements, the plan and the section, with
+the layout flow's scripts and a placed layout to read. Only faults shown with
+a failing case are listed. No requirement was eased.
 
 The last column names the testbench run (``workload``, ``bist_pass``,
 ``bist_fault``, ``resets``, ``spacing``, ``line_ends``, ``limits``,
