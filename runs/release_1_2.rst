@@ -131,6 +131,12 @@ loads in the channel between the line-buffer and run-table macros
 each other; in 1.1 it lay at a trunk buffer in the west zone. It stays
 within the goal. The cause was read from the drop map and not tested.
 
-Not done for this release: the further draws of the layout deck that
-release 1.1 had (only the sign-off run's own draw judged each layout), and
-any fix of the three M6 edges of global routing (``runs/spare_cells.rst``).
+After the release run, twelve further draws of the layout deck
+(``make signoff-drc-seeds`` with ``DRC_CONFIG=signoff/dru_rev2.toml``) ran
+on the revision 2 hand-off of the build whose DEF is byte-equal to the
+release's. With the whole sign-off run's draw they judged 189 of the 325
+windows, 179 of the 218 not mostly over macros, with 0 markers
+(``runs/drc_windows_1_2.txt``). The base had only its sign-off run's own
+draw; its cells and fill are revision 2's, and its wiring differs on 41
+nets. No fix of the three M6 edges of global routing was tried
+(``runs/spare_cells.rst``).
