@@ -1673,12 +1673,14 @@ Setup must keep 40 ps (5% of the period) and hold 15 ps in every mode at the
 slow and the fast corner, with the uncertainty and the derates of section
 Timing budgets. A register-to-register path has 773 ps before its setup
 time. At 889 ps the worst path of release 1.2 (the output's run cursor to
-``out_disp``, 24 levels) had +90.9 ps at SS. The 89 ps that the shorter
-period takes from every path would leave it at about +2 ps, and the path is
-mostly SLVT already, so sizing and Vt cannot give the 40 ps. The long paths
-are therefore cut in the RTL, where a trial synthesis and layout at 800 ps
-shows them, before closure. No change may move a line's output beat, a macro
-access or the BIST's order of operations by a cycle.
+``out_disp``, 24 levels) had +90.9 ps at SS, and taking 89 ps from it would
+have left about +2 ps. That estimate did not hold. Synthesis and repair at
+the shorter period build the paths again, and the trial layout at 800 ps,
+with no RTL change, reached +72.1 ps at sign-off with 3.09% SLVT. The long
+paths that the trial showed at global routing were still cut in the RTL,
+and release 1.3 signed off at +81.5 ps with 1.92% SLVT. No change may move
+a line's output beat, a macro access or the BIST's order of operations by a
+cycle.
 
 .. list-table:: Pipeline changes of the grade
    :header-rows: 1
@@ -1775,3 +1777,170 @@ costs about 21 ps one way on M2 at SS, 2.7% of the 800 ps period, and a
 gate level through a spare about 15 ps. A change on a path that sets the
 period must therefore take a nearer cluster, or be made where its inputs
 have slack.
+
+Square derivative
+=================
+
+The square derivative is a second part of the block for an SoC slot that is
+square. It is built from the same main line as the 1.25 GHz part of section
+Speed grade: the same RTL, ports, port sides, port budgets, limits,
+testbench and goals. Only the outline, the floorplan, the supply bumps and
+what follows from them (the clock tree, the scan order and the spare sites)
+differ. Both parts are in production, so the 2:1 part keeps its die and its
+layout, and one sign-off run signs off both.
+
+Outline
+-------
+
+The outline script derives the core exactly as for the 2:1 part, with a
+1:1 aspect. From the 4,378.0 um² of synthesized cells of release 1.3, the
+scan swap (+668.8 um²), the 12% reserve, the spares (116.6 um²), the tap
+cells and the macros (9,831.4 um²) at 54% give a height of 632.9 rows,
+floored to 632.
+
+.. list-table:: Outlines of the two parts
+   :header-rows: 1
+
+   * - Figure
+     - 2:1 part
+     - Square derivative
+   * - Core
+     - 240.84 x 120.42 um, 446 rows
+     - 170.64 x 170.64 um, 632 rows
+   * - Margin
+     - 1.998 um (37 sites) across, 1.89 um (7 rows) up
+     - 1.89 um (35 sites, 7 rows) on both axes
+   * - Die
+     - 244.836 x 124.2 um, 30,408.6 um²
+     - 174.42 x 174.42 um, 30,422.3 um²
+   * - Synthesized cells that keep the row count
+     - -85.1 to +39.9 um²
+     - -37.9 to +50.6 um²
+
+The 2:1 part's margins would make the square die 0.216 um wider than tall,
+so the derivative takes 1.89 um on both axes. Both dies are under the
+specification's 30,944 um². Each die is its part's slot, and the floorplan
+check fails any other.
+
+One netlist feeds both floored outlines, so the main line must keep its
+synthesized cells within -37.9 to +39.9 um² of release 1.3's, 0.9% of the
+cells. Release 1.3's own RTL change (-40.9 um²) was larger than that. The
+outline script prints each part's window, and the outline check fails a
+netlist that steps either die.
+
+Floorplan
+---------
+
+The 2:1 plan needs about 214 um of width for its west zone, seven macro
+columns and three channels, so the derivative is planned as two bands.
+
+* Macro band, flush with the north edge: the seven columns of section
+  Floorplan in the same order and orientations (line buffers west, table
+  stacks east, pairs back to back), with 14 um channels after the second,
+  fourth and sixth columns. The band is 159.6 um wide with each column on
+  the site grid, 84 um tall, and ends at the core's east edge, so its start
+  follows from the macros and the core rather than from a typed position.
+* West strip: the 11.0 um of core west of the band, beside the first
+  column's pins. It holds that macro's interface registers (about 251 nets)
+  and has rows and spare clusters of its own.
+* Logic band under the macros, 85.4 um tall after the 1 um keep-out. The
+  stream crosses it from west to east: ingress, window, select, check and
+  classifier against the input pins in the southwest, then the forward
+  sweep, the backward sweep, the BIST engine and the APB registers in the
+  middle, and the output stage against the output pins in the southeast.
+  Its height is 70% of the 2:1 part's west zone, so the window banks spread
+  along the band.
+
+.. list-table:: Pins of the square derivative
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Span
+     - Ports
+   * - ``in_*``
+     - west
+     - the logic band's height, 1.89 to 88.3 um
+     - 55, about 1.6 um apart
+   * - ``out_*``
+     - east
+     - the logic band's height
+     - 33, about 2.6 um apart
+   * - APB
+     - south
+     - 72.9 um centred on the core
+     - 81, 0.9 um apart
+   * - ``clk``
+     - north
+     - the middle of the channel nearest the core's middle, between the
+       fourth and fifth columns
+     - 1
+   * - resets, TAP, scan, ``pclk``
+     - north
+     - the west strip and the three channels, 1 um clear of every macro
+     - 42, about 1.1 um apart
+
+No north pin stands over a macro. The north ports reach the logic band
+through the channels, and the clock's root sits just under the band. The
+floorplan script finds the macros, the gaps between them and the band's
+foot by query, so every coordinate follows from the outline.
+
+Power, clock and test
+---------------------
+
+The supply bumps are a 50 um checkerboard over the square die, 4 x 4, with
+each bump fed to the analysis as points on the M9 straps under its 16 um
+pad (14 VDD and 12 VSS points). The grid is the 2:1 part's, with its row-end
+pairs and the 2.7 um clearance of the macro clock taps, and the drop goal of
+2.2% holds at both loads.
+
+The clock tree runs from the north ``clk`` pin, and the 16 chains are
+stitched again by placement. The scan path starts in the west strip and
+runs down it once, since the strip is too narrow for two strips of flops
+and a path up and back would leave its sparse registers far apart. The
+spare clusters and the ``pclk`` and ``tck`` groups are placed by the rule of
+section Spare cells over every register of the part, so they cover the
+logic band, the channels and the west strip, and every register stays
+within 30 um of a complete cluster with any one cluster used.
+
+Building two parts
+------------------
+
+One make variable selects the part, and every output of a part lies in
+folders of its own name, so the parts build side by side and neither reads
+the other's files.
+
+.. list-table:: Names of the two parts
+   :header-rows: 1
+
+   * - Item
+     - 2:1 part
+     - Square derivative
+   * - Selection
+     - ``PART=wide`` (the default)
+     - ``PART=square``
+   * - Flow settings
+     - ``flow/config.mk``
+     - ``flow/square.mk``, which includes ``flow/config.mk``
+   * - Layout, scan chains, hand-off views
+     - ``build/flow``
+     - ``build/flow-square``
+   * - Sign-off at the stream load
+     - ``signoff/dru.toml`` (``dru``)
+     - ``signoff/dru_square.toml`` (``dru-square``)
+   * - Sign-off at the all-macro BIST load
+     - ``signoff/dru_bist.toml`` (``dru-bist``)
+     - ``signoff/dru_square_bist.toml`` (``dru-square-bist``)
+   * - Supply bumps
+     - ``signoff/dru.bumps.toml``
+     - ``signoff/dru_square.bumps.toml``
+   * - ECO timing run, own checks, equivalence, CI
+     - ``build/signoff-slack``, ``build/checks``, ``build/equiv``,
+       ``build/ci``
+     - the same names with ``-square``
+
+``make signoff`` builds both layouts side by side, then runs the sign-off
+command at both loads and every own check on each part's own files. CI
+places both parts with their checks and runs the outline check of both. An
+RTL change that a report, a review or a failing test calls for is taken by
+both parts, and both are signed off again.
