@@ -8,13 +8,22 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+add_pdn_stripe -grid {core} -layer {M5} -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [format %.3f $strap_offset]
 
 # Rows beside a macro end at its halo, and the regular M5 pairs that fall in
 # the halo stop short of the rows, so a row end could lie almost a whole
 # pitch from the nearest pair and draw its current along the rails alone.
-# Each such end gets a pair of its own 0.3 um inside the row, unless a
-# regular pair stands in the row within 1 um of the end.
+# Each such end gets a pair of its own, its nearer strap's centre line
+# row_end_inset inside the row, unless a regular pair stands in the row
+# within 1 um of the end. A pair's offset is its first strap's centre line.
+set row_end_inset 0.3
+set pair_step [expr {$strap_width + $strap_spacing}]
+set half_width [expr {$strap_width / 2.0}]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -32,19 +41,20 @@ foreach row [$block getRows] {
 dict for {end side} $row_ends {
   set edge [expr {double($end) / $dbu - $core_west}]
   if { $side > 0 } {
-    set regular [expr {0.3 + 5.4 * ceil(($edge + 0.06 - 0.3) / 5.4)}]
-    set gap [expr {$regular - 0.06 - $edge}]
-    set first [expr {$edge + 0.3}]
+    set regular [expr {$strap_offset + $strap_pitch * ceil(($edge + $half_width - $strap_offset) / $strap_pitch)}]
+    set gap [expr {$regular - $half_width - $edge}]
+    set first [expr {$edge + $row_end_inset}]
   } else {
-    set regular [expr {0.3 + 5.4 * floor(($edge - 0.252 - 0.3) / 5.4)}]
-    set gap [expr {$edge - $regular - 0.252}]
-    set first [expr {$edge - 0.3 - 0.192}]
+    set far_edge [expr {$pair_step + $half_width}]
+    set regular [expr {$strap_offset + $strap_pitch * floor(($edge - $far_edge - $strap_offset) / $strap_pitch)}]
+    set gap [expr {$edge - $regular - $far_edge}]
+    set first [expr {$edge - $row_end_inset - $pair_step}]
   }
   if { $gap < 1.0 } {
     continue
   }
   puts [format "power grid: M5 pair at %.3f um for the row end at %.3f um" [expr {$first + $core_west}] [expr {$edge + $core_west}]]
-  add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} \
+  add_pdn_stripe -grid {core} -layer {M5} -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset [format %.3f $first] -number_of_straps 1
 }
 
