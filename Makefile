@@ -1,3 +1,16 @@
+# The part: the 1.3 part (2:1 outline) by default, PART=square for the
+# square derivative. Each part's outputs lie in folders of its own name.
+PART ?= wide
+PARTS = wide square
+PART_TAG = $(if $(filter wide,$(PART)),,-$(PART))
+PART_NAME = dru$(subst -,_,$(PART_TAG))
+FLOW_CONFIG = $(if $(filter wide,$(PART)),flow/config.mk,flow/$(PART).mk)
+ifeq ($(wildcard $(FLOW_CONFIG)),)
+$(error no flow settings $(FLOW_CONFIG) for PART=$(PART))
+endif
+SIGNOFF_CONFIG = signoff/$(PART_NAME).toml
+BIST_CONFIG = signoff/$(PART_NAME)_bist.toml
+
 include tools/tools.mk
 include mk/checks.mk
 include mk/equiv.mk
@@ -9,7 +22,7 @@ include mk/power.mk
 include mk/paths.mk
 include mk/scan_enable.mk
 
-BUILD ?= build/flow
+BUILD ?= build/flow$(PART_TAG)
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC ?= constraints/func.sdc
 CLOCK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
@@ -20,7 +33,7 @@ BUILD_PATH = $(abspath $(BUILD))
 RESULTS = $(BUILD_PATH)/results/asap7/dru/base
 STAMPS = $(BUILD_PATH)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_PATH) FLOW_BUILD=$(BUILD_PATH) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(BUILD_PATH) FLOW_BUILD=$(BUILD_PATH) \
   SDC_FILE=$(abspath $(SDC)) SYNTH_NETLIST_FILES=$(BUILD_PATH)/synth/dru.v
 
 # A stage runs again when the content of its inputs, or of an earlier
@@ -28,11 +41,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 content_key = $(shell (echo '$(2)'; cat $(1)) 2>/dev/null | sha256sum | cut -c1-16)
 
 synth_key := $(call content_key,$(SOURCES) $(SDC) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk,$(SOURCES) $(SYNTH_PARAMETERS) $(SYNTH_VT))
-floorplan_key := $(call content_key,flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pdn.tcl flow/write_def.tcl,$(synth_key))
+floorplan_key := $(call content_key,$(sort $(FLOW_CONFIG) flow/config.mk) flow/outline.tcl flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pdn.tcl flow/write_def.tcl,$(synth_key))
 place_key := $(call content_key,flow/scan_stitch.tcl flow/spares.tcl flow/spares_hold.tcl flow/report_timing.tcl flow/picture.tcl,$(floorplan_key))
-cts_key := $(call content_key,flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/modes.tcl,$(place_key))
-route_key := $(call content_key,flow/config.mk flow/stage_report.tcl flow/global_route_modes.tcl,$(cts_key))
-final_key := $(call content_key,flow/config.mk flow/layer_rc.tcl flow/picture.tcl flow/extract.tcl,$(route_key))
+cts_key := $(call content_key,$(sort $(FLOW_CONFIG) flow/config.mk) flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/modes.tcl,$(place_key))
+route_key := $(call content_key,$(sort $(FLOW_CONFIG) flow/config.mk) flow/stage_report.tcl flow/global_route_modes.tcl,$(cts_key))
+final_key := $(call content_key,$(sort $(FLOW_CONFIG) flow/config.mk) flow/layer_rc.tcl flow/picture.tcl flow/extract.tcl,$(route_key))
 
 .PHONY: synth floorplan place cts grt route final eco gds check check-mutants signoff clean
 synth: $(STAMPS)/synth.$(synth_key)
@@ -127,7 +140,7 @@ $(STAMPS)/final.$(final_key): | $(STAMPS)/route.$(route_key)
 # with the parasitics of a sign-off timing run on this very layout, route the
 # touched nets, refill
 ECO_RESULTS = $(BUILD_PATH)/results/asap7/dru/eco
-ECO_TIMING_RUN ?= build/signoff-slack
+ECO_TIMING_RUN ?= build/signoff-slack$(PART_TAG)
 ECO_SPEF_DIR = $(ECO_TIMING_RUN)/parasitics
 ECO_READY = $(PYTHON) scripts/parasitics_ready.py --run $(ECO_TIMING_RUN) --layout $(BUILD_PATH)/dru_final.def
 # The ECO mends the ends under 17 ps of hold, 2 ps over the target for what
@@ -192,18 +205,41 @@ doc/spares.png: eco
 	$(KLAYOUT_PYTHON) scripts/spares_picture.py --def $(FINAL_DEF) --out $(SPARES_PICTURE)
 	convert $(SPARES_PICTURE) -resize 900x -colors 48 +dither PNG8:$@
 
+# The outline that the synthesized netlist derives, held to the part's slot.
+# OUTLINE_EXTRA_CELL_AREA (um2) is added to the synthesized cells; a change
+# of 100 um2 either way must step the die, as the outline's window of both
+# parts is narrower.
+OUTLINE_EXTRA_CELL_AREA ?= 0
+OUTLINE_BAD_AREA = 100
+.PHONY: outline outline-bad
+outline: synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline_check.tcl RUN_LOG_NAME_STEM=1_outline \
+	  STAGE_ODB=$(RESULTS)/1_synth.odb OUTLINE_EXTRA_CELL_AREA=$(OUTLINE_EXTRA_CELL_AREA) \
+	  > $(BUILD_PATH)/outline.log 2>&1; status=$$?; grep 'outline:' $(BUILD_PATH)/outline.log; exit $$status
+
+outline-bad: synth
+	for extra in -$(OUTLINE_BAD_AREA) $(OUTLINE_BAD_AREA); do \
+	  if $(MAKE) --no-print-directory outline OUTLINE_EXTRA_CELL_AREA=$$extra BUILD_PATH=$(BUILD_PATH) \
+	    > $(BUILD_PATH)/outline_bad.log 2>&1; then \
+	    echo "outline: $$extra um2 of cells not caught"; exit 1; \
+	  fi; \
+	  grep -o 'outline: die .*' $(BUILD_PATH)/outline_bad.log | head -1 | sed "s/^/$$extra um2: /"; \
+	  grep -q "not the slot's" $(BUILD_PATH)/outline_bad.log || exit 1; \
+	done
+
 # floorplan and scan targets on the placed design
 check: place
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_PATH)/dru_place.def --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_PATH)/dru_place.def --config $(FLOW_CONFIG)
 
 # each broken copy of the placed design must fail the check with a finding
 # that the design itself does not have
 check-mutants: place
-	$(PYTHON) tests/make_bad_floorplan.py --def $(BUILD_PATH)/dru_place.def --out $(BUILD_PATH)/mutants
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_PATH)/dru_place.def --config flow/config.mk \
+	$(PYTHON) tests/make_bad_floorplan.py --def $(BUILD_PATH)/dru_place.def --out $(BUILD_PATH)/mutants \
+	  --config $(FLOW_CONFIG)
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_PATH)/dru_place.def --config $(FLOW_CONFIG) \
 	  | grep '^FAIL' | sort > $(BUILD_PATH)/mutants/design.fail || true
 	for mutant in $(BUILD_PATH)/mutants/*.def; do \
-	  $(PYTHON) scripts/check_floorplan.py --def $$mutant --config flow/config.mk > $$mutant.log; \
+	  $(PYTHON) scripts/check_floorplan.py --def $$mutant --config $(FLOW_CONFIG) > $$mutant.log; \
 	  grep '^FAIL' $$mutant.log | sort | comm -13 $(BUILD_PATH)/mutants/design.fail - > $$mutant.new; \
 	  if [ ! -s $$mutant.new ]; then echo "$$mutant: not caught"; exit 1; fi; \
 	  echo "$$mutant: caught"; cat $$mutant.new; \

@@ -31,7 +31,6 @@ foreach inst [$block getInsts] {
 set plain [$db findMaster DFFHQNx1_ASAP7_75t_R]
 set scan [$db findMaster SDFHx1_ASAP7_75t_R]
 set scan_growth [expr {$flops * ([master_area $scan] - [master_area $plain])}]
-set final_cells [expr {($cell_area + $scan_growth) * (1.0 + $::env(GROWTH_RESERVE))}]
 
 # spare clusters, which neither scan nor repair touch
 set cluster_area [expr {[master_area [$db findMaster $::env(SPARE_TIE_LOW)$::env(SPARE_CELL_SUFFIX)]] + \
@@ -50,7 +49,6 @@ foreach entry $::env(SPARE_CLOCK_GROUPS) {
   incr groups [lindex [split $entry :] 2]
 }
 set spare_area [expr {$::env(SPARE_CLUSTERS) * $cluster_area + $groups * $group_area}]
-set final_cells [expr {$final_cells + $spare_area}]
 
 # taps every 25 um in every row, and two end caps
 foreach lib [$db getLibs] {
@@ -61,25 +59,54 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set tap [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
 set target [expr {$::env(UTILIZATION_TARGET) / 100.0}]
-set core_area [expr {($final_cells + $macro_area) / $target}]
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-  set width [expr {$height * $::env(CORE_ASPECT)}]
-  set taps [expr {($height / $row_height) * (2 + ceil($width / 25.0))}]
-  set core_area [expr {($final_cells + $macro_area + $taps * [master_area $tap]) / $target}]
+
+# core area for a given synthesized cell area
+proc derive_core { cells scan_growth spare_area macro_area tap_area target row_height } {
+  set final_cells [expr {($cells + $scan_growth) * (1.0 + $::env(GROWTH_RESERVE)) + $spare_area}]
+  set core_area [expr {($final_cells + $macro_area) / $target}]
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
+    set width [expr {$height * $::env(CORE_ASPECT)}]
+    set taps [expr {($height / $row_height) * (2 + ceil($width / 25.0))}]
+    set core_area [expr {($final_cells + $macro_area + $taps * $tap_area) / $target}]
+  }
+  return $core_area
 }
 
 # Rows and sites on whole numbers, with the height the largest even number
 # of rows that the derived area holds, so that cells added to the plan grow
 # the die by no more than their share.
-set rows [expr {2 * int(floor(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height / 2 + 1e-6))}]
+proc even_rows { core_area row_height } {
+  return [expr {2 * int(floor(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height / 2 + 1e-6))}]
+}
+
+set extra [expr {[info exists ::env(OUTLINE_EXTRA_CELL_AREA)] ? $::env(OUTLINE_EXTRA_CELL_AREA) : 0.0}]
+set core_area [derive_core [expr {$cell_area + $extra}] $scan_growth $spare_area $macro_area $tap_area $target $row_height]
+set rows [even_rows $core_area $row_height]
 set height [expr {$rows * $row_height}]
 set sites [expr {round($height * $::env(CORE_ASPECT) / $site_width)}]
 set width [expr {$sites * $site_width}]
 set margin_x [expr {$site_width * round($::env(CORE_MARGIN_UM) / $site_width)}]
 set margin_y [expr {$row_height * round($::env(CORE_MARGIN_UM) / $row_height)}]
+
+# the change of synthesized cell area that the row count holds, both ways
+set window {}
+foreach direction {-1 1} {
+  set inside 0.0
+  set outside [expr {$direction * 1000.0}]
+  for { set step 0 } { $step < 40 } { incr step } {
+    set middle [expr {($inside + $outside) / 2.0}]
+    set trial [derive_core [expr {$cell_area + $extra + $middle}] $scan_growth $spare_area $macro_area $tap_area $target $row_height]
+    if { [even_rows $trial $row_height] == $rows } {
+      set inside $middle
+    } else {
+      set outside $middle
+    }
+  }
+  lappend window $inside
+}
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
@@ -87,9 +114,10 @@ set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
   [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
 
 puts [format "outline: cells %.1f um2 (%d flops, scan %+.1f), reserve %.0f%%, macros %.1f um2" \
-  $cell_area $flops $scan_growth [expr {100 * $::env(GROWTH_RESERVE)}] $macro_area]
+  [expr {$cell_area + $extra}] $flops $scan_growth [expr {100 * $::env(GROWTH_RESERVE)}] $macro_area]
 puts [format "outline: spares %.1f um2 (%d clusters of %.2f um2, %d clock groups of %.2f um2)" \
   $spare_area $::env(SPARE_CLUSTERS) $cluster_area $groups $group_area]
 puts [format "outline: core %.3f x %.3f um (%d rows of %.1f derived), %.1f um2, die %s" \
   $width $height $rows [expr {sqrt($core_area / $::env(CORE_ASPECT)) / $row_height}] \
   [expr {$width * $height}] $::env(DIE_AREA)]
+puts [format "outline: the rows hold for %+.1f to %+.1f um2 of synthesized cells" {*}$window]

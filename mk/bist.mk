@@ -1,7 +1,7 @@
 # keep the including Makefile's default goal
 bist_default_goal := $(.DEFAULT_GOAL)
 
-BIST_WORK ?= build/checks/bist
+BIST_WORK ?= $(CHECKS)/bist
 BIST_NETLIST ?= $(ECO_RESULTS)/6_final.v
 BIST_THREADS ?= 3
 

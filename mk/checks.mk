@@ -1,7 +1,7 @@
 # keep the including Makefile's default goal
 checks_default_goal := $(.DEFAULT_GOAL)
 
-CHECKS = build/checks
+CHECKS = build/checks$(PART_TAG)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 VERILATOR ?= $(SCAN_SIM_EXE)
@@ -27,9 +27,9 @@ KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT_LEF_DIR)/fakeram_256x128.lef $(KIT_LEF_DIR)/fakeram_256x64.lef
-SCAN_DEF ?= $(firstword $(wildcard build/flow/results/asap7/dru/base/6_final.def) build/flow/dru_place.def)
+SCAN_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(BUILD_PATH)/dru_place.def)
 NETLIST ?= $(CHECKS)/scan_netlist/dru.v
-CHAINS ?= build/flow/scan/chains.txt
+CHAINS ?= $(BUILD_PATH)/scan/chains.txt
 SCAN_OFF_CHAIN = 'u_reset_sync_*.clear_*' 'u_tap.*' 'spare_*'
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(KIT_LIBERTY) --macro-model $(MACRO_MODELS) \
   --allow-off-chain $(SCAN_OFF_CHAIN) --verilator "$(VERILATOR)" --yosys "$(YOSYS_EXE)" --threads $(THREADS)

@@ -1,8 +1,8 @@
-CI_OUT ?= build/ci
+CI_OUT ?= build/ci$(PART_TAG)
 SIGNOFF ?= signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow place-checks early macro-views
+.PHONY: ci ci-function ci-parts ci-flow place-checks early macro-views
 
 # sign-off views of the macros without their power groups
 MACRO_VIEWS = build/views/fakeram_256x128.lib build/views/fakeram_256x64.lib
@@ -10,7 +10,18 @@ macro-views: $(MACRO_VIEWS)
 $(MACRO_VIEWS): scripts/strip_macro_power.py
 	$(PYTHON) scripts/strip_macro_power.py --out build/views fakeram_256x128 fakeram_256x64
 
-ci: ci-function ci-flow
+ci: ci-function ci-parts
+
+# both parts' flows side by side, each log shown when both are done
+CI_LOGS = build/ci-logs
+ci-parts: macro-views
+	mkdir -p $(CI_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory ci-flow PART=square > $(CI_LOGS)/square.log 2>&1 & square=$$!; \
+	$(MAKE) --no-print-directory ci-flow PART=wide > $(CI_LOGS)/wide.log 2>&1 || status=1; \
+	wait $$square || status=1; \
+	cat $(CI_LOGS)/wide.log $(CI_LOGS)/square.log; \
+	exit $$status
 
 # the bench, and the checks that need only the sources
 ci-function: macro-views
@@ -18,9 +29,10 @@ ci-function: macro-views
 	$(SIGNOFF) run signoff/dru.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function -j $(THREADS) | tee $(CI_OUT)/function.log
 	tail -1 $(CI_OUT)/function.log | grep -q 'SIGNOFF PARTIAL'
 
-# the flow through placement, held to its constraints, floorplan and scan
+# the outline that synthesis derives, held to the part's slot, then the
+# flow through placement, held to its constraints, floorplan and scan
 # targets, proved equal to the RTL, and judged early by the sign-off command
-ci-flow: place place-checks check check-mutants parasitics-bad equiv early
+ci-flow: outline outline-bad place place-checks check check-mutants parasitics-bad equiv early
 
 place-checks: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_checks \
@@ -28,5 +40,5 @@ place-checks: place
 
 early: place macro-views
 	mkdir -p $(CI_OUT)
-	$(SIGNOFF) run signoff/dru.toml --early $(BUILD_PATH)/dru_place.def --out $(CI_OUT)/early -j $(THREADS) | tee $(CI_OUT)/early.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_PATH)/dru_place.def --out $(CI_OUT)/early -j $(THREADS) | tee $(CI_OUT)/early.log
 	tail -1 $(CI_OUT)/early.log | grep -q 'SIGNOFF PARTIAL'

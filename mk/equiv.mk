@@ -1,7 +1,7 @@
 # keep the including Makefile's default goal
 equiv_default_goal := $(.DEFAULT_GOAL)
 
-EQUIV = build/equiv
+EQUIV = build/equiv$(PART_TAG)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad

@@ -1,4 +1,4 @@
-POWER_RUN ?= build/signoff/dru
+POWER_RUN ?= $(SIGNOFF_OUT)
 POWER_DEF ?= $(FINAL_DEF)
 POWER_CLASSES = $(PYTHON) scripts/power_classes.py $(foreach lef,$(KIT_LEF),--lef $(lef))
 

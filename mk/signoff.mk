@@ -1,25 +1,50 @@
-SIGNOFF_OUT ?= build/signoff/dru
+SIGNOFF_OUT ?= build/signoff/dru$(PART_TAG)
 SIGNOFF_JOBS ?= 8
 FINAL_DEF = $(BUILD_PATH)/dru_eco.def
 FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 TARGET_LEF = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_TARGETS = $(PYTHON) scripts/check_targets.py $(foreach lef,$(TARGET_LEF),--lef $(lef))
 
-.PHONY: signoff signoff-layout signoff-run signoff-bist-load bist-window-bad signoff-own targets targets-bad check-commits check-commits-bad
+.PHONY: bumps layout-frozen layout-frozen-bad signoff signoff-part signoff-checks signoff-layout signoff-run signoff-bist-load bist-window-bad signoff-own targets targets-bad check-commits check-commits-bad
 
-# Every result from the sources, then the sign-off command and the project's
-# own checks. The all-macro BIST load and the own checks run side by side
-# once the main run is done. Each step runs even when an earlier verdict is
-# not a pass, and the target fails at the end if any of them failed.
+# Every result from the sources for both parts, then the sign-off command
+# and the project's own checks on each. The two layouts are built side by
+# side. The sign-off runs that renew the record go one after the other, and
+# the first part's BIST load and own checks run beside the second part's
+# sign-off run. Each step runs even when an earlier verdict is not a pass,
+# and the target fails at the end if any of them failed.
 SIGNOFF_LOGS = build/signoff-logs
-signoff: signoff-layout
+signoff: macro-views
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
+	$(MAKE) --no-print-directory signoff-layout PART=square > $(SIGNOFF_LOGS)/square_layout.log 2>&1 & square=$$!; \
+	$(MAKE) --no-print-directory signoff-layout PART=wide || status=1; \
+	wait $$square || status=1; \
+	cat $(SIGNOFF_LOGS)/square_layout.log; \
+	$(MAKE) --no-print-directory signoff-run PART=wide || status=1; \
+	$(MAKE) --no-print-directory signoff-checks PART=wide > $(SIGNOFF_LOGS)/wide_checks.log 2>&1 & wide=$$!; \
+	$(MAKE) --no-print-directory signoff-run PART=square || status=1; \
+	$(MAKE) --no-print-directory signoff-checks PART=square || status=1; \
+	wait $$wide || status=1; \
+	cat $(SIGNOFF_LOGS)/wide_checks.log; \
+	$(MAKE) --no-print-directory check-commits || status=1; \
+	exit $$status
+
+# one part alone, PART=wide or PART=square
+signoff-part: signoff-layout
+	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory signoff-bist-load > $(SIGNOFF_LOGS)/bist_load.log 2>&1 & load=$$!; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+# the all-macro BIST load beside the own checks, once the part's run is done
+signoff-checks:
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-bist-load > $(SIGNOFF_LOGS)/$(PART)_bist_load.log 2>&1 & load=$$!; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	wait $$load || status=1; \
-	cat $(SIGNOFF_LOGS)/bist_load.log; \
+	cat $(SIGNOFF_LOGS)/$(PART)_bist_load.log; \
 	exit $$status
 
 # The routed layout, the parasitics of a sign-off timing run on it for the
@@ -27,7 +52,7 @@ signoff: signoff-layout
 # the ECO go on, anything else stops it.
 signoff-layout: macro-views
 	$(MAKE) --no-print-directory final
-	$(SIGNOFF) run signoff/dru.toml -D layout=final -D variant=base --only parasitics,slack \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=final -D variant=base --only parasitics,slack \
 	  --out $(ECO_TIMING_RUN) -j $(SIGNOFF_JOBS); status=$$?; \
 	  $(ECO_READY) && test $$status -le 1
 	$(MAKE) --no-print-directory eco views
@@ -38,22 +63,22 @@ signoff-layout: macro-views
 SIGNOFF_RELEASE ?=
 SIGNOFF_RECORD = $(if $(SIGNOFF_RELEASE),,--record)
 signoff-run: macro-views
-	$(SIGNOFF) run signoff/dru.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 # Power and static drop with the all-macro BIST run as the load, held to the
 # drop goal. The bench and the placement run too, since the goals check
 # judges every goal of the configuration and they give the locked ones.
 # The window check holds the configuration's window inside the march.
 signoff-bist-load: macro-views
-	$(SIGNOFF) run signoff/dru_bist.toml --only bench,placement,power,ir,goals --out $(SIGNOFF_OUT)-bist -j $(SIGNOFF_JOBS)
-	$(PYTHON) scripts/bist_window.py --run $(SIGNOFF_OUT)-bist --config signoff/dru_bist.toml
+	$(SIGNOFF) run $(BIST_CONFIG) --only bench,placement,power,ir,goals --out $(SIGNOFF_OUT)-bist -j $(SIGNOFF_JOBS)
+	$(PYTHON) scripts/bist_window.py --run $(SIGNOFF_OUT)-bist --config $(BIST_CONFIG)
 
 bist-window-bad:
-	$(PYTHON) tests/bist_window_bad.py --run $(SIGNOFF_OUT)-bist --config signoff/dru_bist.toml
+	$(PYTHON) tests/bist_window_bad.py --run $(SIGNOFF_OUT)-bist --config $(BIST_CONFIG)
 
 # targets that the sign-off command does not measure, on the final layout
-signoff-own: targets check-commits
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk --stage final
+signoff-own: targets layout-frozen
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOW_CONFIG) --stage final
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory views-check
@@ -61,8 +86,27 @@ signoff-own: targets check-commits
 	$(MAKE) --no-print-directory power-classes POWER_RUN=$(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory scan-enable
 
+# the part's supply bumps, from the power grid of its floorplan
+bumps: floorplan
+	$(PYTHON) scripts/power_bumps.py $(BUILD_PATH)/dru_floorplan.def -o signoff/$(PART_NAME).bumps.toml
+
 targets:
 	$(CHECK_TARGETS) --def $(FINAL_DEF)
+
+# The 1.3 part is in production, so its hand-off DEF must stay release
+# 1.3's. A change that it takes is signed off and renews the hash here.
+FROZEN_DEF_SHA256_wide = d8c006ad8c16a8dc4390874b39bda38e0b7ed94ed9acff55415be56e0d304a79
+FROZEN_DEF_SHA256 = $(FROZEN_DEF_SHA256_$(PART))
+frozen_def_check = test -n "$(FROZEN_DEF_SHA256)" && digest=$$(sha256sum < $(1) | cut -d' ' -f1) && \
+  echo "$(1): sha256 $$digest, frozen $(FROZEN_DEF_SHA256)" && test "$$digest" = "$(FROZEN_DEF_SHA256)"
+layout-frozen:
+	$(if $(FROZEN_DEF_SHA256),$(call frozen_def_check,$(FINAL_DEF)),@echo "layout-frozen: PART=$(PART) has no frozen layout")
+
+# a copy with one coordinate moved must fail
+layout-frozen-bad:
+	mkdir -p $(CHECKS)
+	sed '0,/PLACED ( \([0-9]*\)/s//PLACED ( 1\1/' $(FINAL_DEF) > $(CHECKS)/frozen_bad.def
+	if ($(call frozen_def_check,$(CHECKS)/frozen_bad.def)); then echo "layout-frozen: a moved cell not caught"; exit 1; fi
 
 # Every commit since release 1.2 that touches tools/ touches nothing else.
 # Commit 73b0755, of release 1.2, mixed them.
@@ -74,13 +118,13 @@ check-commits-bad:
 	$(PYTHON) tests/check_commits_bad.py
 
 targets-bad:
-	$(PYTHON) tests/check_targets_bad.py --def $(FINAL_DEF) --work build/checks/targets_bad -- $(CHECK_TARGETS)
+	$(PYTHON) tests/check_targets_bad.py --def $(FINAL_DEF) --work $(CHECKS)/targets_bad -- $(CHECK_TARGETS)
 
 # The layout deck runs on a sample of the die's windows. Further draws, each
 # in a folder of its own, widen the judged area; the count is of them all.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
-DRC_RUNS ?= build/signoff-drc
-DRC_CONFIG ?= signoff/dru.toml
+DRC_RUNS ?= build/signoff-drc$(PART_TAG)
+DRC_CONFIG ?= $(SIGNOFF_CONFIG)
 DRC_DEF ?= $(FINAL_DEF)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 

@@ -30,9 +30,16 @@ def is_spare(name):
 
 
 def read_config(path):
+    """Settings of a flow file, after those of the files that it includes."""
     settings = {}
     with open(path) as handle:
         for line in handle:
+            include = re.match(r"\s*-?include\s+(\S+)\s*$", line)
+            if include:
+                # the included file's own name, beside the including one
+                name = re.sub(r"^.*[/)]", "", include.group(1))
+                settings.update(read_config(os.path.join(os.path.dirname(path), name)))
+                continue
             match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)

@@ -74,7 +74,7 @@ def feed_points(die, straps, pitch, pad, nets):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
-    parser.add_argument("-o", "--output", default="signoff/dru.bumps.toml")
+    parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch in um")
     parser.add_argument("--pad", type=float, default=16.0, help="pad width in um")

@@ -4,6 +4,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from check_floorplan import read_config  # noqa: E402
+
 
 def move_pin(text, name, to_edge):
     die = [int(n) for n in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
@@ -332,8 +335,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
     arguments = parser.parse_args()
-    with open(arguments.config) as handle:
-        limit = re.search(r"^\s*(?:export\s+)?SPARE_REACH_UM\s*\??=\s*(\S+)", handle.read(), re.M)
+    limit = read_config(arguments.config).get("SPARE_REACH_UM")
     if not limit:
         raise SystemExit(f"no SPARE_REACH_UM in {arguments.config}")
     with open(arguments.def_file) as handle:
@@ -342,7 +344,7 @@ def main():
     for name, mutate in CASES.items():
         path = os.path.join(arguments.out, f"{name}.def")
         with open(path, "w") as handle:
-            handle.write(mutate(text, float(limit.group(1))))
+            handle.write(mutate(text, float(limit)))
         print(path)
     return 0
 
