@@ -39,6 +39,8 @@ export UTILIZATION_PLACE_ALLOWANCE = 2
 export CORE_ASPECT = 2
 export CORE_MARGIN_UM = 2.0
 export WEST_ZONE_UM = 55
+export MACRO_BAND_ALIGN = west
+export MACRO_BAND_WEST_UM = $(WEST_ZONE_UM)
 export CHANNEL_UM = 14
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)floorplan.tcl
@@ -75,6 +77,9 @@ export SPARE_GROUP_CELLS = DFFHQNx1:2 HB1xp67:1
 # largest Manhattan distance from a register to a complete cluster, with any
 # one cluster used
 export SPARE_REACH_UM = 30
+# the plan's own bound on a register's distance to its second centre, which
+# leaves the rest of the reach to legalization
+export SPARE_PLAN_REACH_UM = 25
 export SPARE_MACRO_CLEARANCE_UM = 1.0
 export PRE_RESIZE_TCL = $(FLOW_DIR)spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)spares_hold.tcl

@@ -40,7 +40,36 @@ set pin_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitchY]) / $db
 # their obstructions fill the whole outline on that layer.
 set back_to_back 0.072
 
-set x [expr {$core_lx + $::env(WEST_ZONE_UM)}]
+# The band starts MACRO_BAND_WEST_UM into the core, or ends at the core's
+# east edge and leaves the core's west end to the first column's pins.
+proc band_end { columns start core_lx site_width back_to_back } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x $start
+  set column 0
+  foreach entry $columns {
+    set x [expr {$core_lx + $site_width * ceil(($x - $core_lx) / $site_width - 1e-6)}]
+    set width [expr {double([[[find_macro [lindex $entry 1 0]] getMaster] getWidth]) / $dbu}]
+    set end [expr {$x + $width}]
+    set x [expr {$end + $back_to_back}]
+    incr column
+    if { $column % 2 == 0 } {
+      set x [expr {$x + $::env(CHANNEL_UM)}]
+    }
+  }
+  return $end
+}
+
+if { $::env(MACRO_BAND_ALIGN) == "east" } {
+  set x $core_lx
+  set over [expr {[band_end $columns $x $core_lx $site_width $back_to_back] - $core_ux}]
+  set x [expr {$core_lx - $site_width * ceil($over / $site_width - 1e-6)}]
+  while { [band_end $columns $x $core_lx $site_width $back_to_back] > $core_ux + 1e-6 } {
+    set x [expr {$x - $site_width}]
+  }
+} else {
+  set x [expr {$core_lx + $::env(MACRO_BAND_WEST_UM)}]
+}
+puts [format "floorplan: macro band from x = %.3f to %.3f um" $x [band_end $columns $x $core_lx $site_width $back_to_back]]
 set column 0
 set macro_bottom $core_uy
 foreach entry $columns {
@@ -101,11 +130,92 @@ proc spread_pins { names layer side from to } {
   }
 }
 
-# Stream in on the west edge over the core height, where the window spreads.
-# The output stage works from the corridor under the macros, so the stream
-# out stands at the corridor's height, with its registers beside it.
-spread_pins [port_names {in_*}] M4 west $core_ly $core_uy
+# Stream in on the west edge where the window spreads, over the core height
+# or, beside a band of macros ending at the east edge, under the band. The
+# output stage works under the macros, so the stream out stands at that
+# height, with its registers beside it.
+if { $::env(MACRO_BAND_ALIGN) == "east" } {
+  spread_pins [port_names {in_*}] M4 west $core_ly $macro_bottom
+} else {
+  spread_pins [port_names {in_*}] M4 west $core_ly $core_uy
+}
 spread_pins [port_names {out_*}] M4 east $core_ly $macro_bottom
+
+# Over a band of macros, the north ports stand in the gaps between the
+# columns: the west strip and the channels, 1 um clear of each macro. clk
+# takes the middle of the channel nearest the core's middle, so that the
+# tree's root sits just under the band, and the rest follow in order.
+proc north_gap_pins { names core_lx core_ux } {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend spans [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
+  }
+  set gaps {}
+  set edge $core_lx
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span left right
+    if { $left - $edge > 4.0 } {
+      lappend gaps [list [expr {$edge + 1.0}] [expr {$left - 1.0}]]
+    }
+    set edge [expr {max($edge, $right)}]
+  }
+  if { $core_ux - $edge > 4.0 } {
+    lappend gaps [list [expr {$edge + 1.0}] [expr {$core_ux - 1.0}]]
+  }
+  set middle [expr {($core_lx + $core_ux) / 2.0}]
+  set channel {}
+  foreach gap [lrange $gaps 1 end] {
+    set centre [expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0}]
+    if { $channel == "" || abs($centre - $middle) < abs($channel - $middle) } {
+      set channel $centre
+    }
+  }
+  if { $channel == "" || [lsearch -exact $names clk] < 0 } {
+    error "north pins: no channel for clk"
+  }
+  set die [$block getDieArea]
+  place_pin -pin_name clk -layer M5 -force_to_die_boundary \
+    -location [list [expr {0.012 + 0.048 * round(($channel - 0.012) / 0.048)}] [expr {[$die yMax] / $dbu}]]
+
+  # the others along the gaps end to end, each gap split around clk
+  set pieces {}
+  foreach gap $gaps {
+    lassign $gap left right
+    if { $left < $channel && $channel < $right } {
+      lappend pieces [list $left [expr {$channel - 0.5}]] [list [expr {$channel + 0.5}] $right]
+    } else {
+      lappend pieces $gap
+    }
+  }
+  set others [lsearch -all -inline -not -exact $names clk]
+  set total 0.0
+  foreach piece $pieces {
+    set total [expr {$total + [lindex $piece 1] - [lindex $piece 0]}]
+  }
+  set pitch [expr {$total / [llength $others]}]
+  set along [expr {$pitch / 2.0}]
+  foreach name $others {
+    set rest $along
+    foreach piece $pieces {
+      lassign $piece left right
+      if { $rest <= $right - $left } {
+        set x [expr {$left + $rest}]
+        break
+      }
+      set rest [expr {$rest - ($right - $left)}]
+    }
+    place_pin -pin_name $name -layer M5 -force_to_die_boundary \
+      -location [list [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}] [expr {[$die yMax] / $dbu}]]
+    set along [expr {$along + $pitch}]
+  }
+  puts [format "floorplan: %d north pins over %d gaps, %.2f um apart, clk at x = %.3f um" \
+    [llength $names] [llength $gaps] $pitch $channel]
+}
 
 # APB on the south edge, under the corridor's middle
 set apb [port_names {paddr* psel penable pwrite pwdata* prdata* pready pslverr}]
@@ -116,8 +226,12 @@ spread_pins $apb M5 south [expr {$middle - $span / 2}] [expr {$middle + $span / 
 # clocks, resets, TAP and scan on the north edge, over the zones beside the macros
 set west_north [port_names {clk rst_n test_mode scan_en scan_in* tck tms tdi tdo trst_n}]
 set east_north [port_names {pclk presetn scan_out*}]
-spread_pins $west_north M5 north [expr {$core_lx + 2}] [expr {$core_lx + $::env(WEST_ZONE_UM) - 4}]
-spread_pins $east_north M5 north [expr {$macro_east + 2}] [expr {$core_ux - 2}]
+if { $::env(MACRO_BAND_ALIGN) == "east" } {
+  north_gap_pins [concat $west_north $east_north] $core_lx $core_ux
+} else {
+  spread_pins $west_north M5 north [expr {$core_lx + 2}] [expr {$core_lx + $::env(WEST_ZONE_UM) - 4}]
+  spread_pins $east_north M5 north [expr {$macro_east + 2}] [expr {$core_ux - 2}]
+}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -49,11 +49,18 @@ for { set i 0 } { $i < [llength $edges] - 1 } { incr i } {
 
 # Strips run the full height, west to east, up and down in turn. Each
 # segment has an even number of them, so that the path enters and leaves it
-# at the foot of the core and never jumps a macro's height.
+# at the foot of the core and never jumps a macro's height. A narrow first
+# segment beside a macro gets one strip, run from the top down: the path
+# may start there, and two strips would halve its sparse flops each way.
 set strip_edges {}
+set first_down 0
 foreach segment $segments {
   lassign $segment left right covered
   set count [expr {max(2, 2 * round(($right - $left) / (2 * $strip_width)))}]
+  if { [llength $strip_edges] == 0 && !$covered && $count == 2 && [llength $segments] > 1 } {
+    set count 1
+    set first_down 1
+  }
   for { set k 0 } { $k < $count } { incr k } {
     lappend strip_edges [expr {$left + ($k + 1) * ($right - $left) / $count}]
   }
@@ -122,7 +129,7 @@ for { set strip 0 } { $strip < [llength $strip_edges] } { incr strip } {
   if { ![info exists members($strip)] } {
     continue
   }
-  set upward [expr {$strip % 2 == 0}]
+  set upward [expr {($strip + $first_down) % 2 == 0}]
   set order [expr {$upward ? "-increasing" : "-decreasing"}]
   array unset windows
   set keys {}

@@ -138,29 +138,134 @@ proc serve { registers centres } {
 # that have it as nearest or second nearest, which mends the places where a
 # lone cluster serves a patch. Eight passes settle it, and the centres of
 # the pass with the least distance to a second centre are kept.
-set best_centres $centres
-set best_reach {}
-for { set pass 0 } { $pass <= 8 } { incr pass } {
-  lassign [serve $registers $centres] reach second_reach bounds
-  if { $best_reach == {} || $second_reach < [lindex $best_reach 1] } {
-    set best_reach [list $reach $second_reach $pass]
-    set best_centres $centres
+proc centre_passes { registers centres { boxes {} } } {
+  set best_centres $centres
+  set best_reach {}
+  for { set pass 0 } { $pass <= 8 } { incr pass } {
+    lassign [serve $registers $centres] reach second_reach bounds
+    if { $best_reach == {} || $second_reach < [lindex $best_reach 1] } {
+      set best_reach [list $reach $second_reach $pass]
+      set best_centres $centres
+    }
+    set moved {}
+    foreach centre $centres bound $bounds {
+      lassign $bound sum_min sum_max difference_min difference_max
+      if { $sum_min > $sum_max } {
+        lappend moved $centre
+        continue
+      }
+      set sum [expr {($sum_min + $sum_max) / 2.0}]
+      set difference [expr {($difference_min + $difference_max) / 2.0}]
+      lappend moved [clear_of [list [expr {round(($sum + $difference) / 2)}] [expr {round(($sum - $difference) / 2)}]] $boxes]
+    }
+    set centres $moved
   }
-  set moved {}
-  foreach centre $centres bound $bounds {
-    lassign $bound sum_min sum_max difference_min difference_max
-    if { $sum_min > $sum_max } {
-      lappend moved $centre
+  return [list $best_centres {*}$best_reach]
+}
+
+# a point inside a box moves to the nearest point west, east or south of it
+# that lies in no box
+proc clear_of { point boxes } {
+  lassign $point x y
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } {
       continue
     }
-    set sum [expr {($sum_min + $sum_max) / 2.0}]
-    set difference [expr {($difference_min + $difference_max) / 2.0}]
-    lappend moved [list [expr {round(($sum + $difference) / 2)}] [expr {round(($sum - $difference) / 2)}]]
+    set best {}
+    foreach candidate [list [list [expr {$x0 - 1}] $y] [list [expr {$x1 + 1}] $y] [list $x [expr {$y0 - 1}]]] {
+      lassign $candidate cx cy
+      set free 1
+      foreach other $boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if { $cx > $ox0 && $cx < $ox1 && $cy > $oy0 && $cy < $oy1 } {
+          set free 0
+        }
+      }
+      set shift [expr {abs($cx - $x) + abs($cy - $y)}]
+      if { $free && ($best == {} || $shift < [lindex $best 0]) } {
+        set best [list $shift $candidate]
+      }
+    }
+    if { $best != {} } {
+      return [lindex $best 1]
+    }
   }
-  set centres $moved
+  return $point
 }
-set centres $best_centres
-lassign $best_reach reach second_reach pass
+lassign [centre_passes $registers $centres] centres reach second_reach pass
+set nearest_spot 0
+
+# A long, narrow patch of registers, such as a strip beside a macro, can
+# leave that plan with registers whose second centre lies beyond
+# SPARE_PLAN_REACH_UM, which keeps the rest of the reach for legalization.
+# The centres are then chosen again by a traversal that takes each time the
+# register farthest from its second nearest centre. Registers that global
+# placement left over a macro count at the nearest edge that legalization
+# will push them to, and the passes keep every centre off the macros and
+# their clearance, so that the distances are those of the placed design.
+# The plan whose farthest second centre is nearer is kept.
+set plan_reach [expr {round($::env(SPARE_PLAN_REACH_UM) * $dbu)}]
+if { $second_reach > $plan_reach } {
+  set clearance [expr {round($::env(SPARE_MACRO_CLEARANCE_UM) * $dbu)}]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+  set cleared {}
+  set first_distances {}
+  set second_distances {}
+  foreach point $registers {
+    lappend cleared [clear_of $point $macro_boxes]
+    lappend first_distances 1e18
+    lappend second_distances 1e18
+  }
+  set second_centres {}
+  set next $best
+  for { set cluster 0 } { $cluster < $::env(SPARE_CLUSTERS) } { incr cluster } {
+    lassign [lindex $cleared $next] centre_x centre_y
+    lappend second_centres [list $centre_x $centre_y]
+    set firsts {}
+    set seconds {}
+    set farthest -1
+    set farthest_distance -1
+    set index 0
+    foreach point $cleared first $first_distances second $second_distances {
+      set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+      if { $distance < $first } {
+        set second $first
+        set first $distance
+      } elseif { $distance < $second } {
+        set second $distance
+      }
+      lappend firsts $first
+      lappend seconds $second
+      set key [expr {$cluster == 0 ? $first : $second}]
+      if { $key > $farthest_distance } {
+        set farthest $index
+        set farthest_distance $key
+      }
+      incr index
+    }
+    set first_distances $firsts
+    set second_distances $seconds
+    set next $farthest
+  }
+  lassign [centre_passes $cleared $second_centres $macro_boxes] other_centres other_reach other_second other_pass
+  puts [format "spare cells: first plan %.2f um from a second centre, second traversal %.2f um" \
+    [expr {double($second_reach) / $dbu}] [expr {double($other_second) / $dbu}]]
+  if { $other_second < $second_reach } {
+    set centres $other_centres
+    set reach $other_reach
+    set second_reach $other_second
+    set pass $other_pass
+    set nearest_spot 1
+  }
+}
 puts [format "spare cells: %d clusters over %d registers, farthest register %.2f um from a centre and %.2f um from its second (Manhattan), after %d passes" \
   [llength $centres] $count [expr {double($reach) / $dbu}] [expr {double($second_reach) / $dbu}] $pass]
 puts [format "spare cells: %d registers of the traversal %.2f um apart, so no %d clusters serve every register twice within %.2f um" \
@@ -282,6 +387,8 @@ foreach group $groups {
   lappend plan [list $prefix $group_masters $centre_x $centre_y $net]
 }
 
+# A plan of the second traversal takes the free spot nearest each centre
+# over all the row shifts, so that a centre by a macro keeps its side.
 set taken {}
 set spare_count 0
 foreach entry $plan {
@@ -323,11 +430,14 @@ foreach entry $plan {
       if { [blocked $choice $bottom [expr {$choice + $span}] $top [concat $keep_out $taken]] } {
         continue
       }
-      if { $best == "" || abs($choice - $left) < abs($best - $left) } {
+      set shift_distance [expr {abs($choice - $left) + ($nearest_spot ? abs($shift) * $row_height : 0)}]
+      if { $best == "" || $shift_distance < $best_distance } {
         set best $choice
+        set best_distance $shift_distance
+        set best_bottom $bottom
       }
     }
-    if { $best != "" } {
+    if { $best != "" && !$nearest_spot } {
       break
     }
   }
@@ -335,6 +445,8 @@ foreach entry $plan {
     error "spare cells: no room for $prefix beside the macros and the other spares"
   }
   set left $best
+  set bottom $best_bottom
+  set top [expr {$bottom + 2 * $row_height}]
   lappend taken [list $left $bottom [expr {$left + $span}] $top]
 
   set low_net [odb::dbNet_create $block ${prefix}_low]
