@@ -21,6 +21,7 @@ include mk/bist.mk
 include mk/power.mk
 include mk/paths.mk
 include mk/scan_enable.mk
+include mk/clock_tree.mk
 
 BUILD ?= build/flow$(PART_TAG)
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

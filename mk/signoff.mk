@@ -85,6 +85,7 @@ signoff-own: targets layout-frozen
 	$(MAKE) --no-print-directory bist-faults BIST_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory power-classes POWER_RUN=$(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory scan-enable
+	$(MAKE) --no-print-directory clock-tree
 
 # the part's supply bumps, from the power grid of its floorplan
 bumps: floorplan
