@@ -22,6 +22,8 @@ include mk/power.mk
 include mk/paths.mk
 include mk/scan_enable.mk
 include mk/clock_tree.mk
+include mk/lockstep.mk
+include mk/wire_delay.mk
 
 BUILD ?= build/flow$(PART_TAG)
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -17,8 +17,9 @@ the layout flow's scripts and a placed layout to read. Findings 36 and 37
 came from the spare plan's move to the 1.25 GHz grade, and 38 to 43 from a
 review of the grade's section of the specification by a reviewer who had no
 part in it, given the requirements, the section and the sources to read.
-Findings 44 to 46 came from reading release 1.2's results. Only faults
-shown with a failing case are listed. No requirement was eased.
+Findings 44 to 46 came from reading release 1.2's results, and 47 and 48
+from a review of release 1.3's records. Only faults shown with a failing
+case are listed. No requirement was eased.
 
 The last column names the testbench run (``workload``, ``bist_pass``,
 ``bist_fault``, ``resets``, ``spacing``, ``line_ends``, ``limits``,
@@ -451,3 +452,29 @@ check that covers the finding.
        that mixes ``tools/`` with other files. History is not rewritten.
      - ``scripts/check_commits.py`` in the own checks of ``make signoff``,
        bad history (``check-commits-bad``)
+   * - 47
+     - No bench run reached one record left, a pop and a record landing in
+       the same cycle in the output's head copies (0 in each of the twelve
+       runs). A head copy that missed the landing record in that cycle
+       passed every run.
+     - medium
+     - The ``line_ends`` case ends with six full lines of four runs at the
+       shortest spacing, generated from the model, whose last records in
+       each bank are popped over a span of beats round the cycle in which
+       the next line's first records land. The run reaches the case once in
+       each bank, and the copy without that refill fails it.
+     - ``line_ends`` run; ``make head-cover``, with the ``spacing`` run as
+       its bad input (``head-cover-bad``)
+   * - 48
+     - The grade's record rested on work that the repository did not hold:
+       a side-by-side simulation of the earlier and the new record queue
+       (400,000 cycles) and the recomputation of the Wire delay table.
+     - low
+     - Both are tests. The output stage and the run tables run beside their
+       versions before the grade's changes for 400,000 cycles each, with
+       every port compared in every cycle, and the router's timer times the
+       Wire delay table again within 0.5 ps. Figures that no test repeats
+       are written as observations.
+     - ``make lockstep`` with three broken copies (``lockstep-bad``);
+       ``make wire-delay`` with broken tables and layer settings
+       (``wire-delay-bad``)

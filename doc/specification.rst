@@ -1417,11 +1417,15 @@ table gives the delay that a wire adds at SS, against the same gates with no
 wire between them, for 20 um (about the farthest register's distance to its
 nearest cluster), 25 um (to its second nearest, once the nearest is used)
 and the check's 30 um. Source, spare and load are NAND2x1_ASAP7_75t_L cells
-with their other input at 1, timed by the router's timer with the kit's slow
-Liberty and a 20 ps transition at the source's input. The wire is modelled
-as 20 RC segments of one layer, with the platform's 0.0462 kohm and 0.185 fF
-per um on M2 and 0.0363 kohm and 0.154 fF per um on M3. Each figure is the
-later of the rising and falling edges.
+in a row, each driving the next one's A input with its B input at 1, timed
+by the router's timer with the kit's slow Liberty and a 20 ps transition at
+the source's input. The wire is modelled as 20 RC segments of one layer,
+each a pi with half its capacitance at either end, with the platform's
+0.0462 kohm and 0.185 fF per um on M2 and 0.0363 kohm and 0.154 fF per um
+on M3. Each figure is the later of the rising and falling edges at the
+load's output. ``make wire-delay`` times the table again from the
+platform's layer settings and fails if a figure is missing or lies more
+than 0.5 ps from the timer's.
 
 .. list-table:: Delay added by the wire at SS
    :header-rows: 1
@@ -1455,10 +1459,11 @@ later of the rising and falling edges.
      - 74.2
      - 61.2
 
-The delays do not depend on the period, and they are within 3% of those
-that release 1.2 gave. Each spare gate level adds about 14 ps at SS (four
-NAND2x1 levels in a row, each driving only the next, add 54 ps), and the
-rule counts 15 ps a level for the pins and wire of a real load.
+The delays do not depend on the period. Two further observations were not
+kept as a test and are not repeated by ``make wire-delay``: release 1.2's
+figures lay within 3% above these, and each spare gate level adds about
+14 ps at SS (four NAND2x1 levels in a row, each driving only the next, add
+54 ps). The rule counts 15 ps a level for the pins and wire of a real load.
 
 A change through a cluster therefore costs about 51 ps out and back to the
 second nearest cluster on M3 (61 ps on M2), up to 74 ps at the check's
@@ -1716,6 +1721,12 @@ cycle.
 With none of the depths ``D_W``, ``D_F``, ``R_B`` and ``R_T`` changed, the
 bound of section Timing inequalities stays
 ``R_T <= L <= min(D_W + R_B, D_F + R_T, 16) = 12``, and ``L`` stays 10.
+
+``make lockstep`` simulates the output stage and the run tables beside their
+versions before these changes from one random stimulus over 400,000 cycles
+each, and compares every port in every cycle, the disparities and classes
+while ``out_valid`` is high. The record of release 1.3 gives its figures in
+section Side by side with the earlier units.
 
 Power
 -----

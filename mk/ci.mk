@@ -2,7 +2,7 @@ CI_OUT ?= build/ci$(PART_TAG)
 SIGNOFF ?= signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-parts ci-flow place-checks early macro-views
+.PHONY: ci ci-function ci-parts ci-flow ci-claims place-checks early macro-views
 
 # sign-off views of the macros without their power groups
 MACRO_VIEWS = build/views/fakeram_256x128.lib build/views/fakeram_256x64.lib
@@ -10,7 +10,7 @@ macro-views: $(MACRO_VIEWS)
 $(MACRO_VIEWS): scripts/strip_macro_power.py
 	$(PYTHON) scripts/strip_macro_power.py --out build/views fakeram_256x128 fakeram_256x64
 
-ci: ci-function ci-parts
+ci: ci-function ci-parts ci-claims
 
 # both parts' flows side by side, each log shown when both are done
 CI_LOGS = build/ci-logs
@@ -22,6 +22,10 @@ ci-parts: macro-views
 	wait $$square || status=1; \
 	cat $(CI_LOGS)/wide.log $(CI_LOGS)/square.log; \
 	exit $$status
+
+# the side-by-side simulations, the bench's head-copy count and the wire
+# delay table, each with the broken inputs that it must fail
+ci-claims: lockstep lockstep-bad head-cover head-cover-bad wire-delay wire-delay-bad
 
 # the bench, and the checks that need only the sources
 ci-function: macro-views

@@ -95,7 +95,9 @@ RTL changes
 Each change keeps every latency and every macro access in its cycle, so
 the output still leaves ``2 * LINE_TIME + 10`` cycles after its input, and
 the bound of the specification's Timing inequalities is unchanged. The
-bench passed all 17 runs after each.
+bench passed all 17 runs after each, and ``make lockstep`` compares each
+changed unit with its version before the change (section Side by side with
+the earlier units below).
 
 .. list-table:: Changes and the paths they removed (slow corner, func mode, global route)
    :header-rows: 1
@@ -137,6 +139,85 @@ report gives +81.9 ps over every mode at SS.
 The outline's growth reserve was lowered to 10% after the trial, from the
 measured growth, to keep room for the changes. With the changes it floored
 the design to 444 rows, a smaller die than the slot, so it is back at 12%.
+
+Side by side with the earlier units
+-----------------------------------
+
+``make lockstep`` simulates the output stage and the run tables, each beside
+its version before the grade's change, from one random stimulus. The earlier
+versions are copies of ``rtl/dru_output.sv`` and ``rtl/dru_run_tables.sv``
+at the parents of commits 9074b54 and ebeec0d in ``tests/lockstep/``,
+written by ``make lockstep-references``. The stimulus keeps the units' input
+protocols: line starts at least 2,048 cycles apart, each line's record fetch
+offered early enough for its first beat, at most two records waiting in
+each queue, the three tables at distinct places of the line schedule, and
+BIST runs and resets in mid-line with the flush of the BIST engine. Every
+port of both versions is compared in every cycle, except ``out_disp`` and
+``out_class`` while ``out_valid`` is low, where the interface specification
+leaves them unqualified. The first difference stops the run. With seed 1:
+
+.. list-table:: ``make lockstep``, seed 1
+   :header-rows: 1
+
+   * - Figure
+     - Output stage
+     - Run tables
+   * - Cycles
+     - 400,000
+     - 400,000
+   * - Ports compared in a cycle
+     - 15 with ``out_valid`` high, 13 otherwise
+     - 7
+   * - Compares
+     - 5,615,226
+     - 2,800,000
+   * - Traffic
+     - 178 lines (30 with overflow), 22,448 records, 207,613 output beats
+     - 475 lines, 132,003 records queued, 328,993 macro writes
+   * - BIST runs, resets
+     - 8, 2
+     - 6, 4
+   * - Cover
+     - one record left, a pop and a record landing in one cycle: 34 in
+       bank 0, 34 in bank 1
+     - two records into one ring in a cycle 16,529, a write as the ring
+       pops 80,373, cycles with a full ring 36,214
+
+Every head-copy hit came from the record fetches that the stimulus times so
+that a line's first record lands as the line before pops the last record of
+a bank (107 of 188 lines); the early and late fetches gave none. The earlier
+output stage's ``out_disp`` and ``out_class`` differ from the new one's in
+6,203 cycles with ``out_valid`` low. After a flush in mid-line it forms its
+windows from the flushed line's run count, which is not reset, where the new
+stage's count of runs left is.
+
+``make lockstep-bad`` runs three broken copies of the current RTL with the
+RTL's own assertions left out, so that only the comparison can catch them:
+the head copy not refilled from the landing record when its bank pops its
+last record (first difference at cycle 16,743), ``out_valid`` without the BIST engine's
+next state (cycle 184,082), and the ring's tail at its head (cycle 16).
+Each fails. The side-by-side simulation that commit ebeec0d reports
+(400,000 cycles, 502,111 writes) was not kept, and its stimulus is not
+known. ``make lockstep`` takes its place and queues fewer records, because a
+line holds at most 512 runs and the tables turn only with both queues empty.
+
+Before this record no bench run reached one record left, a pop and a
+record landing in one cycle in the output's head copies (0 in each of the
+twelve runs, counted by a monitor bound into the output stage), and the
+broken copy above passed every run. The ``line_ends`` case now ends with six
+full lines of four runs each at the shortest spacing, generated from the
+model by ``tests/gen_cases.py``. A line's records are fetched once it is
+swept, which for these lines happens while the line before leaves, and the
+first records land as that line forms its beat 18. The last record of each
+bank ends at beats 16 to 21 over the six lines, so that two of them are
+popped as the next line's first record lands. ``make head-cover`` counts one
+hit in each bank in the ``line_ends`` run (28,479.5 and 30,117.9 ns), and
+``make head-cover-bad`` holds the ``spacing`` run, which has none, to a
+failure. The broken copy now fails the ``line_ends`` run on the bench's own
+comparison (6,614 pixel errors with the RTL's assertions left out) and on the
+head copy's assertion. The landing cycle is a figure of the RTL, not of the
+model, so a change to the output's fetch or to the backward sweep's timing
+can move it outside the six lines, and ``make head-cover`` then fails.
 
 Drop and global routing
 -----------------------

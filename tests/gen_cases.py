@@ -334,7 +334,36 @@ def case_line_ends():
     last = len(left) - 7
     designed[13] = [(last, last, CLASS_MISMATCH, (left[last - 1] + left[last + 1]) >> 1),
                     (last + 1, last + 1, CLASS_VALID, left[last + 1])]
+
+    # Full lines of four runs at the shortest spacing. A line's records are
+    # fetched once it has been swept, which for these lines the RTL does
+    # while the line before leaves: the first records land as that line
+    # forms its beat 18, a figure of the RTL and not of the model. The last
+    # record of each bank ends at beats 16 to 21 over the lines, so that in
+    # some line one of them is popped in the cycle in which the next line's
+    # first record lands in its bank.
+    for number, last_even in enumerate((32, 34, 36, 38, 40, 36)):
+        left, right, boundary = last_record_line(last_even)
+        case.add_line(FIRST_CYCLE + 2048 * (14 + number), left, right, boundary, sof=number == 0,
+                      eof=number == 5)
+        designed[14 + number] = [(0, 9, ONE_SIDED_MISMATCH, left[10]),
+                                 (20, 20, CLASS_MISMATCH, (left[19] + left[21]) >> 1),
+                                 (last_even - 1, last_even, ONE_SIDED_MISMATCH, left[last_even - 2]),
+                                 (last_even + 1, last_even + 2, ONE_SIDED_MISMATCH, left[last_even + 3])]
     return case
+
+
+def last_record_line(last_even):
+    # runs 0 and 2 in bank 0, 1 and 3 in bank 1; runs 2 and 3 split by a
+    # boundary, so that their last pixels are a beat apart
+    left, right, boundary = ramp_line(MAX_PIXELS)
+    for x in (20, last_even - 1, last_even, last_even + 1, last_even + 2):
+        make_fail(left, right, x)
+    boundary[last_even + 1] = 1
+    runs = model.refine_line(left, right, boundary, 0x010, 4).runs
+    assert [(run.start, run.end) for run in runs] == \
+        [(0, 9), (20, 20), (last_even - 1, last_even), (last_even + 1, last_even + 2)]
+    return left, right, boundary
 
 
 def ramp_line(width):
