@@ -17,9 +17,13 @@ the layout flow's scripts and a placed layout to read. Findings 36 and 37
 came from the spare plan's move to the 1.25 GHz grade, and 38 to 43 from a
 review of the grade's section of the specification by a reviewer who had no
 part in it, given the requirements, the section and the sources to read.
-Findings 44 to 46 came from reading release 1.2's results, and 47 and 48
-from a review of release 1.3's records. Only faults shown with a failing
-case are listed. No requirement was eased.
+Findings 44 to 46 came from reading release 1.2's results. The square
+derivative's plan was reviewed before its layout (D1 to D4), and its section
+of the specification by a reviewer who had no part in it, given the
+requirements and the section (S1 to S6). R10 to R14 came from reading
+release 1.3's results and records. Only faults shown with a failing case
+are listed. No requirement was eased; S1 records where the derivative's
+outline departs from the requirements' at the order of the part.
 
 The last column names the testbench run (``workload``, ``bist_pass``,
 ``bist_fault``, ``resets``, ``spacing``, ``line_ends``, ``limits``,
@@ -452,7 +456,7 @@ check that covers the finding.
        that mixes ``tools/`` with other files. History is not rewritten.
      - ``scripts/check_commits.py`` in the own checks of ``make signoff``,
        bad history (``check-commits-bad``)
-   * - 47
+   * - R13a
      - No bench run reached one record left, a pop and a record landing in
        the same cycle in the output's head copies (0 in each of the twelve
        runs). A head copy that missed the landing record in that cycle
@@ -465,7 +469,7 @@ check that covers the finding.
        each bank, and the copy without that refill fails it.
      - ``line_ends`` run; ``make head-cover``, with the ``spacing`` run as
        its bad input (``head-cover-bad``)
-   * - 48
+   * - R13b
      - The grade's record rested on work that the repository did not hold:
        a side-by-side simulation of the earlier and the new record queue
        (400,000 cycles) and the recomputation of the Wire delay table.
@@ -478,3 +482,123 @@ check that covers the finding.
      - ``make lockstep`` with three broken copies (``lockstep-bad``);
        ``make wire-delay`` with broken tables and layer settings
        (``wire-delay-bad``)
+   * - D1
+     - Only the layout's folder followed the part. A square sign-off would
+       shift the square netlist against the 2:1 part's chain listing, the
+       floorplan check read the 2:1 settings as text, the ECO key hashed the
+       other part's timing run, and the bump script wrote the 2:1 part's
+       bumps by default.
+     - high
+     - Every output of a part lies in folders of its own name (``PART``),
+       the square settings file includes the main one and is what the flow
+       and the floorplan check read, and the bump script's output is named.
+     - both parts built side by side by ``make signoff``, each own check on
+       its own part's files
+   * - D2
+     - One netlist feeds two floored outlines. The 2:1 die holds for -85.1
+       to +39.9 um² of synthesized cells and the square die for -37.9 to
+       +50.6 um², so release 1.3's own change of -40.9 um² would have
+       stepped the square die to 630 rows.
+     - medium
+     - The specification states the shared window. The outline check
+       derives both outlines from the synthesized netlist and fails a die
+       outside its slot.
+     - ``make outline`` and ``outline-bad`` (100 um² either way) for both
+       parts in CI
+   * - D3
+     - The plan's first outline figures were wrong (630 rows), and the 2:1
+       part's margins of 37 sites across and 7 rows up make a die of
+       174.636 x 174.420 um.
+     - low
+     - The square part's margin is 1.89 um (35 sites, 7 rows) on both
+       axes: a die of 174.42 x 174.42 um, 30,422.3 um².
+     - floorplan check's die slot on the square part, with the
+       ``die_grown`` bad copy
+   * - D4
+     - Seven columns and three 14 um channels take 159.6 um of the 170.64 um
+       core. Placed from the west zone's 55 um the band would leave the
+       core, and the first column's pins face an 11 um strip that carries
+       about 251 nets.
+     - low
+     - The band's start is a setting of its own: it ends at the core's east
+       edge, found from the macros, and the west strip is the first column's
+       pin space with rows and spares of its own.
+     - square placement, congestion map and spare reach
+       (``runs/square_1_4.rst``)
+   * - S1
+     - The requirements give a core twice as wide as tall, and the floorplan
+       check took the aspect from the square part's own settings, so it
+       passed a 1:1 core.
+     - high
+     - The square part is ordered for a square slot, and the 2:1 outline
+       stays that of the 2:1 part. The check holds each part to the aspect
+       and die slot of its own settings, and the README states that the
+       derivative departs from the requirements' outline.
+     - floorplan check (aspect, die slot) on each part
+   * - S2
+     - The own checks of ``make signoff`` ran the floorplan check of the
+       final layout with the 2:1 settings, so the square part would fail its
+       aspect and die slot.
+     - high
+     - The check reads the part's settings file, as the placed check did.
+     - own checks of ``make signoff`` on the square part
+   * - S3
+     - The shared window is 77.9 um² wide. A change of -40.9 um² derives 630
+       rows for the square part, and +40 um² 448 rows for the 2:1 part.
+     - medium
+     - The die stays derived, as the plan asks, so that it follows the
+       cells. A change that steps either die fails CI when it lands, and its
+       part then gets a new outline, decided with the change.
+     - ``make outline`` and ``outline-bad`` in CI
+   * - S4
+     - The 2:1 part is in production, and the derivative's changes touch
+       its outline, floorplan, grid and spare scripts, with nothing that
+       compares its rebuilt layout with release 1.3's.
+     - medium
+     - Each change keeps the 2:1 part's results: its floorplan and placed
+       DEFs are byte-equal to release 1.3's, and its own checks hold the
+       hand-off DEF to release 1.3's hash.
+     - ``make layout-frozen`` (with ``layout-frozen-bad``)
+   * - S5
+     - The square plan's second-nearest cluster was 28.66 um away at global
+       placement, and after legalization a west-strip register was
+       30.56 um from a complete cluster with one cluster used.
+     - medium
+     - Where the first plan misses 25 um, a second traversal by the distance
+       to the second centre, with registers over a macro counted where
+       legalization puts them and centres kept off the macros, gives
+       25.10 um at global placement and 25.19 um after legalization.
+     - floorplan check's spare reach after a use on the square part
+   * - S6
+     - The section stated that the drop goal holds at both loads on the
+       square part, with no run behind it; under the logic band the square
+       bump grid has 7 VDD feed points against the 2:1 part's 8.
+     - low
+     - Written as a goal, and measured at both loads on the square layout.
+     - goals of ``dru-square`` and ``dru-square-bist``
+   * - R10
+     - The Speed grade section said that sizing and Vt could not give the
+       40 ps, but the trial at 800 ps reached +72.1 ps at sign-off with no
+       RTL change.
+     - low
+     - The section gives the measured figures.
+     - ``runs/grade_1_3.rst`` (the trial)
+   * - R11
+     - Release 1.3's worst path launches through leaf buffers in series,
+       and the tree lost 111 buffers while its skew and the hold buffers
+       rose, untraced.
+     - low
+     - Traced to the tree builder's balancing of the clock gates, which
+       clusters them under leaf buffers near the top; release 1.2 has the
+       same structure. No fault of the flow, which is unchanged. The
+       tree's levels, insertion and skew are reported for each part.
+     - ``runs/clock_tree_1_3.rst``; ``make clock-tree`` with
+       ``clock-tree-bad``
+   * - R14
+     - The row-end pairs of the power grid used typed offsets, on which the
+       square part's grid depends.
+     - low
+     - The offsets follow from the strap width, spacing, pitch and offset;
+       the 2:1 part's floorplan DEF is byte-equal.
+     - ``make layout-frozen``; the square part's drop at both loads
+
