@@ -48,6 +48,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export MESH_GAP_EDGES = south
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

@@ -61,18 +61,31 @@ dict for {end side} $row_ends {
 # Mesh above the signal layers. The M8 pairs are shifted so that the macro
 # row's south edge falls midway in the gap between two pairs: a pair under
 # that edge put its via stacks into the gcell row where the channels' wires
-# turn east and west, and global routing overflowed there on M6.
+# turn east and west, and global routing overflowed there on M6. Where the
+# north ports stand over the channels (MESH_GAP_EDGES = south north), their
+# wires turn at the channels' north ends too, and the gaps are set as near
+# both edges as the pitch allows.
 set core_south [expr {double([$core yMin]) / $dbu}]
 set macro_south 1e9
+set macro_north -1e9
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set macro_south [expr {min($macro_south, double([[$inst getBBox] yMin]) / $dbu)}]
+    set macro_north [expr {max($macro_north, double([[$inst getBBox] yMax]) / $dbu)}]
   }
 }
 set mesh_pitch 10.8
 set mesh_width 1.6
 set pair [expr {3 * $mesh_width}]
-set first [expr {$macro_south - ($mesh_pitch - $pair) / 2.0 - $pair + $mesh_width / 2.0 - $core_south}]
+set gap_centre $macro_south
+if { "north" in $::env(MESH_GAP_EDGES) } {
+  set span [expr {fmod($macro_north - $macro_south, $mesh_pitch)}]
+  if { $span > $mesh_pitch / 2.0 } {
+    set span [expr {$span - $mesh_pitch}]
+  }
+  set gap_centre [expr {$macro_south + $span / 2.0}]
+}
+set first [expr {$gap_centre - ($mesh_pitch - $pair) / 2.0 - $pair + $mesh_width / 2.0 - $core_south}]
 set offset [format %.3f [expr {$first - $mesh_pitch * floor($first / $mesh_pitch)}]]
 puts "power grid: M8 offset $offset um, macro row from $macro_south um"
 add_pdn_stripe -grid {core} -layer {M8} -width $mesh_width -spacing $mesh_width -pitch $mesh_pitch -offset $offset

@@ -12,3 +12,7 @@ export CORE_MARGIN_UM = 1.89
 # facing the strip that it leaves at the west edge
 export MACRO_BAND_ALIGN = east
 
+# The north ports stand over the channels, so the M8 pairs keep clear of the
+# channels' north ends as well as of the band's foot.
+export MESH_GAP_EDGES = south north
+
