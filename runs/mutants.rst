@@ -124,12 +124,22 @@ the grade's RTL with the bench and cases of revision 2:
    * - Set
      - Caught
      - Survivors
+     - Caught with the 0.9 ns run
+     - Survivors
    * - drawn (26 of 30 needed)
      - 27 of 30 (90 %), and mutant 25 proved equivalent and replaced
      - 8, 13, 20
+     - 28 of 30 (93.3 %)
+     - 8, 20
    * - control (14 of 20 needed)
      - 18 of 20 (90 %)
      - 98, 105
+     - 19 of 20 (95 %)
+     - 105
+
+The last two columns count the protocol run at a 0.9 ns core period, an
+extra bench that the command does not count at a release (section Core
+period of 0.9 ns). Under the release bars the first two still hold.
 
 The grade's run and two repeats on the same RTL gave these figures, and
 ``--only lock,design,bench`` passed (17 of 17 bench items). No case was
@@ -198,8 +208,154 @@ five phases of ``clk`` against ``pclk`` for each period:
 
 In the resets run's test-mode excursion, where the ``pclk`` domain runs on
 ``clk``, the mutated copy is loaded 1 to 4 ns apart against about 10 ns for
-the design, but the bench reads no STATUS there. Every bench run sets the
-core period to 0.8 ns, and no case can reset the core or enter test mode,
-so no content of ``tests/cases/`` shows these two mutants. A check needs a
-bench run that watches STATUS at another core period (0.7 ns, for
-example), which the locked bench and run list don't allow. Both stay open.
+the design, but the bench reads no STATUS there. No case can reset the core
+or enter test mode, so no content of ``tests/cases/`` shows these two
+mutants at 0.8 ns. The clocks are asynchronous in the specification, so a
+bench run at another core period is a fair test of the handshake.
+
+Core period of 0.9 ns
+---------------------
+
+The bench reads the core period once, at time 0, from the first
+``+period_ns`` on its command line, and holds ``pclk`` at 4.0 ns with no
+plusarg. The sign-off command adds the first clock's period
+(``+period_ns=0.8``) after each run's own plusargs, so a run that gives its
+own period keeps it. The protocol run, on the bench that the command had
+built, printed these periods and ended at these times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs after ``+test=protocol``
+     - Period printed
+     - ``$finish`` at
+   * - ``+period_ns=0.8``
+     - 0.800 ns
+     - 26 us
+   * - ``+period_ns=0.7 +period_ns=0.8``
+     - 0.700 ns
+     - 23 us
+   * - ``+period_ns=0.8 +period_ns=0.7``
+     - 0.800 ns
+     - 26 us
+   * - ``+period_ns=0.9 +period_ns=0.8``
+     - 0.900 ns
+     - 29 us
+
+The mutants check's own command line for the new run is
+``+test=protocol +period_ns=0.9 +period_ns=0.8 +signoff_mutant=13``, and
+its log shows ``clk period 0.900 ns``.
+
+All twelve runs were repeated at 0.7 and 0.9 ns on the mutants check's
+build of the RTL, with no mutant and with mutant 13 or 98 switched on
+(``+signoff_mutant``). Every run passed with no mutant. With either mutant
+only the protocol run failed, and only at 0.9 ns:
+
+.. code-block:: text
+
+   ERROR at 22553.300 ns: case protocol: STATUS copy changed twice within six pclk cycles, to 0x10 and to 0x11 by 22201.3 ns
+
+The protocol run alone, at more periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core period
+     - Design
+     - Mutants 13 and 98
+   * - 0.60, 0.65, 0.70 and 0.75 ns
+     - pass
+     - pass
+   * - 0.85 and 0.90 ns
+     - pass
+     - fail, 1 error
+   * - 0.95 ns
+     - pass
+     - fail, 3 errors
+   * - 1.0 and 1.1 ns
+     - pass
+     - fail, 2 errors
+
+The bench reads STATUS in every other ``pclk`` cycle and flags two changes
+of the copy only when its reads show them within six ``pclk`` cycles. At
+0.7 ns the mutated copy is loaded at least four ``pclk`` cycles apart, and
+no window of the protocol case gave such a pair of reads. Why the reads miss
+that spacing was not analysed, so 0.9 ns is used.
+
+The bench of ``design.json`` holds at most twelve runs and has twelve. With
+the run added there as a thirteenth entry, the design check failed:
+
+.. code-block:: text
+
+   $ signoff run signoff/dru.toml --only design,bench,mutants --out build/so-13 -j 3
+   FAIL  design       13 of 14 items passed, 6 s
+           fail bench/runs: 13 runs (at most 12)
+   PASS  bench        18 of 18 items passed, 50 s
+   PASS  mutants      2 of 2 items passed, 242 s
+   SIGNOFF FAIL dru (not signed off): 2 passed; failed: design; ...
+
+Its mutants check caught 13 and 98 on the new run (28 of 30 and 19 of 20).
+The run therefore stands as an extra bench in ``signoff/dru.common.toml``,
+which the configurations of both parts include: the same testbench with the one run ``+test=protocol +period_ns=0.9``, while
+every run of ``design.json`` is unchanged. The command counts an extra
+bench in the coverage and mutants checks, not in the bench check and not
+at a release. Its run without a mutant is judged in the mutants check,
+where it passed.
+
+.. code-block:: text
+
+   $ signoff run signoff/dru.toml --only lock,design,bench,coverage,mutants --out build/so-extra -j 3
+   (with the extra bench then in signoff/dru.toml itself)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        17 of 17 items passed, 98 s
+   PASS  coverage     3 of 3 items passed, 99 s
+           note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+           note: branches: 95.8% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 298 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 8 (all): rtl/dru_macro_arbiter.sv:44: '~block' stuck at 1 in 'request & ~block', ...
+           note: survivor 20 (all): rtl/dru_front.sv:71: u_front.check_busy stuck at 0 in 'check_busy | cls_valid', ...
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 105 (control): rtl/dru_bwd_sweep.sv:101: u_back.u_bwd_sweep.remaining[4] stuck at 1 ...
+   SIGNOFF PARTIAL dru (not signed off): 5 passed; not run: gatesim, size, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks of the test command
+     - ``design.json`` runs only
+     - With the extra bench
+   * - drawn mutants
+     - 27 of 30, survivors 8, 13, 20
+     - 28 of 30, survivors 8, 20
+   * - control mutants
+     - 18 of 20, survivors 98, 105
+     - 19 of 20, survivor 105
+   * - coverage, lines and branches
+     - 99.5 % and 95.8 %
+     - 99.5 % and 95.8 %
+   * - bench items
+     - 17 of 17
+     - 17 of 17
+   * - wall time, ``-j 3``
+     - 319, 342, 334 and 393 s (mean 347 s)
+     - 300, 355, 400 and 393 s (mean 362 s)
+
+Both columns come from the same command, with ``--out build/so-base`` and
+``build/so-extra`` and three repeats of each in turn (``so-base2`` to
+``so-base4`` and ``so-extra2`` to ``so-extra4``), every one with the same
+verdicts and counts. The machine was shared with other jobs, so the extra
+bench's cost to the test command, about 15 s on average, is smaller than
+the spread between repeats of one configuration. It comes from a second
+build of the bench in the coverage and mutants checks and one more run for
+each clean pass and each survivor.
+
+Giving the protocol entry of ``design.json`` its own 0.9 ns period would
+count at a release. That was run too (``--out build/so-swap``) and caught
+13 and 98 with no other verdict and no coverage figure changed, but it
+drops the protocol case at the signed-off 0.8 ns, so it was not made.
+
+Not run: the gatesim check, which needs the synthesized and final
+netlists, so whether it takes the extra bench was not seen, and a
+``--release`` run. Mutants 13 and 98 stay survivors under the release bars.

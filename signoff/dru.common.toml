@@ -105,3 +105,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The protocol case with the core at 0.9 ns against pclk's 4.0 ns. At 0.8 ns
+# the core is exactly a fifth of pclk, which hides a status handshake that
+# requests again before the acknowledge falls. The bench keeps the first
+# +period_ns that it is given, and design.json's bench has the twelve runs
+# that the command allows, so this run stands here.
+[[extra_bench]]
+top = "dru_tb"
+files = ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/dru_tb.sv"]
+plusargs = ["+test=protocol +period_ns=0.9"]
