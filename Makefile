@@ -10,6 +10,10 @@ $(error no flow settings $(FLOW_CONFIG) for PART=$(PART))
 endif
 SIGNOFF_CONFIG = signoff/$(PART_NAME).toml
 BIST_CONFIG = signoff/$(PART_NAME)_bist.toml
+BUILD ?= build/flow$(PART_TAG)
+BUILD_PATH = $(abspath $(BUILD))
+RESULTS = $(BUILD_PATH)/results/asap7/dru/base
+STAMPS = $(BUILD_PATH)/stamps
 
 include tools/tools.mk
 include mk/checks.mk
@@ -25,16 +29,12 @@ include mk/clock_tree.mk
 include mk/lockstep.mk
 include mk/wire_delay.mk
 
-BUILD ?= build/flow$(PART_TAG)
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC ?= constraints/func.sdc
 CLOCK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 export SYNTH_PARAMETERS ?=
 
 FLOW_HOME ?= /opt/orfs/flow
-BUILD_PATH = $(abspath $(BUILD))
-RESULTS = $(BUILD_PATH)/results/asap7/dru/base
-STAMPS = $(BUILD_PATH)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(BUILD_PATH) FLOW_BUILD=$(BUILD_PATH) \
   SDC_FILE=$(abspath $(SDC)) SYNTH_NETLIST_FILES=$(BUILD_PATH)/synth/dru.v
