@@ -456,6 +456,17 @@ check that covers the finding.
        that mixes ``tools/`` with other files. History is not rewritten.
      - ``scripts/check_commits.py`` in the own checks of ``make signoff``,
        bad history (``check-commits-bad``)
+   * - R12
+     - Mutants 13 and 98 survived because the locked bench runs the core at
+       exactly a fifth of ``pclk``, while the clocks are asynchronous.
+     - low
+     - The bench takes the first ``+period_ns`` it is given. The protocol
+       case at a 0.9 ns core period catches both; design.json holds the
+       twelve runs that the command allows, so the run is an extra bench of
+       both parts' configurations. The command counts no extra bench at a
+       release.
+     - mutants check with the extra bench; ``runs/mutants.rst``, section
+       Core period of 0.9 ns
    * - R13a
      - No bench run reached one record left, a pop and a record landing in
        the same cycle in the output's head copies (0 in each of the twelve
