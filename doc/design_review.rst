@@ -456,43 +456,6 @@ check that covers the finding.
        that mixes ``tools/`` with other files. History is not rewritten.
      - ``scripts/check_commits.py`` in the own checks of ``make signoff``,
        bad history (``check-commits-bad``)
-   * - R12
-     - Mutants 13 and 98 survived because the locked bench runs the core at
-       exactly a fifth of ``pclk``, while the clocks are asynchronous.
-     - low
-     - The bench takes the first ``+period_ns`` it is given. The protocol
-       case at a 0.9 ns core period catches both; design.json holds the
-       twelve runs that the command allows, so the run is an extra bench of
-       both parts' configurations. The command counts no extra bench at a
-       release.
-     - mutants check with the extra bench; ``runs/mutants.rst``, section
-       Core period of 0.9 ns
-   * - R13a
-     - No bench run reached one record left, a pop and a record landing in
-       the same cycle in the output's head copies (0 in each of the twelve
-       runs). A head copy that missed the landing record in that cycle
-       passed every run.
-     - medium
-     - The ``line_ends`` case ends with six full lines of four runs at the
-       shortest spacing, generated from the model, whose last records in
-       each bank are popped over a span of beats round the cycle in which
-       the next line's first records land. The run reaches the case once in
-       each bank, and the copy without that refill fails it.
-     - ``line_ends`` run; ``make head-cover``, with the ``spacing`` run as
-       its bad input (``head-cover-bad``)
-   * - R13b
-     - The grade's record rested on work that the repository did not hold:
-       a side-by-side simulation of the earlier and the new record queue
-       (400,000 cycles) and the recomputation of the Wire delay table.
-     - low
-     - Both are tests. The output stage and the run tables run beside their
-       versions before the grade's changes for 400,000 cycles each, with
-       every port compared in every cycle, and the router's timer times the
-       Wire delay table again within 0.5 ps. Figures that no test repeats
-       are written as observations.
-     - ``make lockstep`` with three broken copies (``lockstep-bad``);
-       ``make wire-delay`` with broken tables and layer settings
-       (``wire-delay-bad``)
    * - D1
      - Only the layout's folder followed the part. A square sign-off would
        shift the square netlist against the 2:1 part's chain listing, the
@@ -605,6 +568,43 @@ check that covers the finding.
        tree's levels, insertion and skew are reported for each part.
      - ``runs/clock_tree_1_3.rst``; ``make clock-tree`` with
        ``clock-tree-bad``
+   * - R12
+     - Mutants 13 and 98 survived because the locked bench runs the core at
+       exactly a fifth of ``pclk``, while the clocks are asynchronous.
+     - low
+     - The bench takes the first ``+period_ns`` it is given. The protocol
+       case at a 0.9 ns core period catches both; design.json holds the
+       twelve runs that the command allows, so the run is an extra bench of
+       both parts' configurations. The command counts no extra bench at a
+       release.
+     - mutants check with the extra bench; ``runs/mutants.rst``, section
+       Core period of 0.9 ns
+   * - R13a
+     - No bench run reached one record left, a pop and a record landing in
+       the same cycle in the output's head copies (0 in each of the twelve
+       runs). A head copy that missed the landing record in that cycle
+       passed every run.
+     - medium
+     - The ``line_ends`` case ends with six full lines of four runs at the
+       shortest spacing, generated from the model, whose last records in
+       each bank are popped over a span of beats round the cycle in which
+       the next line's first records land. The run reaches the case once in
+       each bank, and the copy without that refill fails it.
+     - ``line_ends`` run; ``make head-cover``, with the ``spacing`` run as
+       its bad input (``head-cover-bad``)
+   * - R13b
+     - The grade's record rested on work that the repository did not hold:
+       a side-by-side simulation of the earlier and the new record queue
+       (400,000 cycles) and the recomputation of the Wire delay table.
+     - low
+     - Both are tests. The output stage and the run tables run beside their
+       versions before the grade's changes for 400,000 cycles each, with
+       every port compared in every cycle, and the router's timer times the
+       Wire delay table again within 0.5 ps. Figures that no test repeats
+       are written as observations.
+     - ``make lockstep`` with three broken copies (``lockstep-bad``);
+       ``make wire-delay`` with broken tables and layer settings
+       (``wire-delay-bad``)
    * - R14
      - The row-end pairs of the power grid used typed offsets, on which the
        square part's grid depends.
