@@ -83,11 +83,12 @@ The overflow lies at y 23.4 to 23.9 um and x 163.6 to 169.9 um, in the gcell
 row of the M8 strap at y = 23.5 um, under the run-table macros, where the
 strap's via stacks take M6 tracks (``runs/global_route_1_2.png``, drawn by
 ``scripts/congestion_map.py`` from the router's congestion report).
+Cluster 51 stands 3 um below it.
 
 .. image:: global_route_1_2.png
    :width: 600
- Cluster 51 stands 3 um below it. The
-router's last congestion iterations stayed at three edges. Detailed routing
+
+The router's last congestion iterations stayed at three edges. Detailed routing
 finished with no marker and the sign-off routing check passed, so the
 layout went on; the plan's own rows were not moved to clear the strap rows.
 
