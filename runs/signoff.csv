@@ -37,3 +37,22 @@ dru-rev2,setup_slack_ns,0.090868
 dru-rev2,synth_cells,27411
 dru-rev2,timed_endpoints,99590
 dru-rev2,wire_length_um,298343
+dru-square,bench_bist_end_ns,3397.7
+dru-square,bench_bist_start_ns,1397.7
+dru-square,bench_latency_extra_cycles,10
+dru-square,bench_pixels_per_cycle,2
+dru-square,bench_workload_end_ns,20478.7
+dru-square,bench_workload_start_ns,592.3
+dru-square,cell_area_um2,5533.01
+dru-square,core_area_um2,29118
+dru-square,die_area_um2,30422.3
+dru-square,excepted_endpoints,1580
+dru-square,exceptions,28
+dru-square,hold_slack_ns,0.017056
+dru-square,max_delays_ns,14.8
+dru-square,period_ns,0.8
+dru-square,power_mw,33.2563
+dru-square,setup_slack_ns,0.096228
+dru-square,synth_cells,27070
+dru-square,timed_endpoints,100390
+dru-square,wire_length_um,281557
