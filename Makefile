@@ -198,15 +198,14 @@ eco-endpoints: eco
 # the hand-off layout
 gds: eco
 
-# the README's picture of the hand-off layout and the spare clusters over
-# its floorplan, small enough to commit
-doc/layout.png: eco
-	convert $(BUILD_PATH)/reports/eco.png -resize 820x -colors 48 +dither PNG8:$@
-
+# the README's pictures of the part's hand-off layout and of the spare
+# clusters over its floorplan, small enough to commit
 SPARES_PICTURE = $(BUILD_PATH)/reports/spares.png
-doc/spares.png: eco
+.PHONY: pictures
+pictures: eco
+	convert $(BUILD_PATH)/reports/eco.png -resize 820x -colors 48 +dither PNG8:doc/layout$(PART_TAG).png
 	$(KLAYOUT_PYTHON) scripts/spares_picture.py --def $(FINAL_DEF) --out $(SPARES_PICTURE)
-	convert $(SPARES_PICTURE) -resize 900x -colors 48 +dither PNG8:$@
+	convert $(SPARES_PICTURE) -resize 900x -colors 48 +dither PNG8:doc/spares$(PART_TAG).png
 
 # The outline that the synthesized netlist derives, held to the part's slot.
 # OUTLINE_EXTRA_CELL_AREA (um2) is added to the synthesized cells; a change
