@@ -1892,7 +1892,9 @@ columns and three channels, so the derivative is planned as two bands.
      - 42, about 1.1 um apart
 
 No north pin stands over a macro. The north ports reach the logic band
-through the channels, and the clock's root sits just under the band. The
+through the channels. The clock's root buffer stands at the north end of
+its channel, under the pin, and the trunk runs down the channel to the
+logic band, so no clock wire crosses a macro to reach the tree. The
 floorplan script finds the macros, the gaps between them and the band's
 foot by query, so every coordinate follows from the outline.
 
@@ -1903,7 +1905,11 @@ The supply bumps are a 50 um checkerboard over the square die, 4 x 4, with
 each bump fed to the analysis as points on the M9 straps under its 16 um
 pad (14 VDD and 12 VSS points). The grid is the 2:1 part's, with its row-end
 pairs and the 2.7 um clearance of the macro clock taps, and the drop goal of
-2.2% holds at both loads.
+2.2% applies at both loads. The north ports' wires turn at the channels'
+north ends as the macros' wires turn at the band's foot, so the M8 pairs
+are set with their gaps as near both edges of the band as the 10.8 um pitch
+allows (1.2 um from each gap's centre); a pair over the channels' north ends
+took M6 tracks there with its via stacks, and global routing overflowed.
 
 The clock tree runs from the north ``clk`` pin, and the 16 chains are
 stitched again by placement. The scan path starts in the west strip and
@@ -1912,7 +1918,16 @@ and a path up and back would leave its sparse registers far apart. The
 spare clusters and the ``pclk`` and ``tck`` groups are placed by the rule of
 section Spare cells over every register of the part, so they cover the
 logic band, the channels and the west strip, and every register stays
-within 30 um of a complete cluster with any one cluster used.
+within 30 um of a complete cluster with any one cluster used. On the square
+part that rule's plan leaves a register 28.7 um from its second centre at
+global placement, beyond the 25 um that leaves the rest of the reach to
+legalization. Where a plan misses 25 um, the centres are chosen again by a
+traversal that takes each time the register farthest from its second
+centre, with registers that global placement left over a macro counted at
+the edge that legalization pushes them to, centres kept 1 um clear of the
+macros and each cluster set at the free spot nearest its centre. The
+better of the two plans is kept, which on the square part gives 25.1 um at
+global placement, and on the 2:1 part the first plan (23.4 um) stands.
 
 Building two parts
 ------------------
