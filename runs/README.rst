@@ -435,3 +435,96 @@ trial's DEF afterwards.
      - 1.77 (VDD)
      - 27.25
      - 1.92 % of 31,735 cells
+
+Release 1.4 runs
+----------------
+
+The square derivative, built with ``PART=square`` from the main line of the
+1.3 part (record Release 1.4: the square derivative). The flow's columns are
+the stage report of the last layout step; s6's sign-off columns are the
+whole sign-off run of the square part. Power is sign-off's at the
+dense-scene workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup, flow (ps)
+     - Setup, sign-off (ps)
+     - Hold, flow (ps)
+     - Hold, sign-off (ps)
+     - Hold buffers
+     - Power (mW)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - s1, first placement of the square floorplan, commit de60de1's settings before its scan and spare changes (chain hop 54.65 um)
+     - global route
+     - +74.7
+     - not run
+     - +4.3
+     - not run
+     - 221
+     - not run
+     - 0
+     - not routed
+     - 5,485.4
+   * - s2, one scan strip down the west strip (spare reach after a use 30.56 um)
+     - detailed route, no ECO
+     - +75.9
+     - not run
+     - -0.6
+     - not run
+     - 155
+     - not run
+     - not kept
+     - 0 router markers
+     - 5,461.3
+   * - s3, spare plan trials in ``build/sq-t3`` (see Spares)
+     - placement
+     - not timed
+     - not run
+     - not timed
+     - not run
+     - none
+     - not run
+     - not routed
+     - not routed
+     - not kept
+   * - s4, the second spare traversal, commit de60de1
+     - detailed route, no ECO
+     - +90.5
+     - not run
+     - +1.7
+     - not run
+     - 177
+     - not run
+     - 1 M6 edge one track over
+     - 0 router markers
+     - 5,477.9
+   * - s5, M8 gaps at both band edges, ``build/sq-t5``
+     - global route
+     - +83.1
+     - not run
+     - +4.3
+     - not run
+     - 162
+     - not run
+     - 0
+     - not routed
+     - 5,493.7
+   * - s6, ``make signoff-part PART=square`` of commit c9a0a2f, recorded (SIGNOFF PASS, BIST load goals met, own checks pass after the build fault of 9924f41)
+     - GDS
+     - +95.4
+     - +96.2
+     - +17.0
+     - +17.1
+     - 837
+     - 33.26
+     - 0
+     - 0 (deck on 65 of 324 windows)
+     - 5,533.0
+
+In s6 the drop was 1.80 % (VSS) at the stream load and 1.80 % (VDD) at the
+all-macro BIST load (27.73 mW), and the SLVT share 2.90 % of 31,720 cells.
