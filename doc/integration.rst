@@ -12,11 +12,13 @@ full-mask part built from its own RTL, which carries the function of
 revision 2. It keeps release 1.2's die, so it takes the same place in the
 SoC floorplan. The grade is a property of the part. The ID register and the
 IDCODE hold revision 2's values and do not give the grade, which the SoC's
-own part number must carry. Unless a figure names another run, it was
-measured by the release 1.3 run (``make signoff`` from commit 4eca243), or
-by the recorded run of commit 0ee1fcd (run i2 of the runs table), whose
-layout is byte-equal, and the pin and scan figures are read from that
-layout's final DEF.
+own part number must carry. Release 1.4 keeps this layout byte for byte
+and adds a square derivative for a square slot, described in section Square
+derivative. Unless a figure names another run, it was measured by the
+release 1.3 run (``make signoff`` from commit 4eca243), or by the recorded
+run of commit 0ee1fcd (run i2 of the runs table), whose layout is
+byte-equal, and the pin and scan figures are read from that layout's final
+DEF.
 
 Outline and layers
 ==================
@@ -742,3 +744,158 @@ gate cell (ICGx1) carry a ``when`` condition that passes no rising edge while
 register behind a clock gate is untimed in shift unless the condition is
 removed or the gates are otherwise handled. Sign-off reads a copy of the
 kit's sequential Liberty files with the condition removed.
+
+Square derivative
+=================
+
+The square derivative is a second part with the same RTL, ports, port
+budgets, registers, TAP, BIST, reset and clock behaviour as the 2:1 part, so
+every section above holds for it except the outline, the pin positions, the
+clock tree's figures, the supply bumps and mesh, and the scan order
+(specification, section Square derivative). Its figures are those of run s6
+of the runs table (commit c9a0a2f), and its pin positions are read from
+that run's final DEF.
+
+.. list-table:: Outline of the square part
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die
+     - 174.42 x 174.42 um (30,422.3 um²)
+   * - Core
+     - 170.64 x 170.64 um, its lower left corner at (1.89, 1.89) um
+   * - Utilization of the core
+     - 53.18%, with 9,831 um² of macros and 116.6 um² of spare cells
+   * - Macros
+     - ten, in a band against the north edge of the core, from
+       x = 12.906 um to the core's east edge and from y = 88.32 um up;
+       channels of 14.1 um between the second and third, fourth and fifth,
+       and sixth and seventh columns
+   * - Signal routing, signal pins, supply mesh
+     - as for the 2:1 part
+
+.. list-table:: Pins of the square part
+   :header-rows: 1
+   :widths: 11 8 47 20 14
+
+   * - Edge
+     - Layer
+     - Ports, in order along the edge
+     - Span (um)
+     - Pitch (um)
+   * - West
+     - M4
+     - as for the 2:1 part (55 pins)
+     - y 2.652 to 87.516
+     - 1.57
+   * - East
+     - M4
+     - as for the 2:1 part (33 pins)
+     - y 3.180 to 86.988
+     - 2.62
+   * - South
+     - M5
+     - as for the 2:1 part (81 pins)
+     - x 51.228 to 123.228
+     - 0.90
+   * - North
+     - M5
+     - from the west: ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``tck``,
+       ``tdi``, ``tdo``, ``test_mode``, ``tms``, ``trst_n``, ``pclk``,
+       ``presetn``, ``scan_out[15:0]``, in four groups over the west strip
+       (x 3.420 to 11.868), the first channel (48.444 to 59.004), the second
+       (95.580 to 107.148) and the third (143.724 to 154.284), with ``clk``
+       at x 101.100 between ``pclk`` and ``presetn``
+     - x 3.420 to 154.284
+     - 1.06 within a group
+
+No north pin stands over a macro. The clock's root buffer stands at the
+north end of the second channel, under the ``clk`` pin.
+
+.. list-table:: Clock figures of the square part (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion, mean over the registers, ``func``
+       (``make clock-tree``)
+     - 261.1
+     - not measured
+     - 155.9
+   * - ``clk`` skew over the registers (``make clock-tree``)
+     - 28.3
+     - not measured
+     - 22.4
+   * - ``clk`` mean at the port registers (sign-off clocks check)
+     - 251.9
+     - 186.9
+     - not read
+   * - ``pclk`` mean at the port registers (sign-off clocks check)
+     - 160.7
+     - 121.9
+     - not read
+   * - ``tck`` mean at the port registers (sign-off clocks check)
+     - 115.6
+     - 85.4
+     - not read
+   * - Clock pin slew, worst
+     - not read
+     - 29.3
+     - not read
+
+The port budgets are counted from these means, as for the 2:1 part, so the
+SoC's own budgets are unchanged; only the insertion that it balances
+against differs.
+
+.. list-table:: Power of the square part (typical corner)
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Figure
+     - Stream workload
+     - All-macro BIST
+   * - Total power
+     - 33.26 mW
+     - 27.73 mW
+   * - Macros
+     - 16.98 mW
+     - 16.96 mW
+   * - Clock network
+     - 5.11 mW
+     - 3.37 mW
+   * - Registers
+     - 10.03 mW
+     - 4.70 mW
+   * - Combinational logic
+     - 1.13 mW
+     - 2.70 mW
+   * - Static drop, VDD
+     - 1.65% (11.5 mV)
+     - 1.80% (12.6 mV)
+   * - Static drop, VSS
+     - 1.80% (12.6 mV)
+     - 1.54% (10.8 mV)
+
+The square part assumes 4 x 4 bumps at a 50 um pitch with 16 um pads, VDD
+and VSS alternating in a checkerboard and centred on the die, with VDD at
+the lower left bump. The bump centres lie at x and y = 12.21, 62.21, 112.21
+and 162.21 um. They give 14 feed points on VDD and 12 on VSS, and each net
+has eight bumps. The SoC's bumps must match this pattern, or the drop must
+be analysed again.
+
+The mesh has the 2:1 part's straps and pitches. The first M8 strap is
+centred 2.678 um from the core's south edge, an offset that sets the gaps
+between pairs 1.2 um from both the band's foot (y = 88.32 um) and its top,
+so that the north ports' wires, which turn at the channels' north ends,
+find their M6 tracks free. The supply pins are 16 M9 straps for VDD (centres
+from x = 7.09 um) and 16 for VSS (from x = 3.89 um). Seven row ends get
+their own M5 pair.
+
+The 16 chains hold the same 9,156 flops with 16 lockup latches, 572 to 573
+flops a chain, and the longest hop is 22.79 um. The spare cells are the
+same 64 clusters and four groups, placed for the square part's registers.
