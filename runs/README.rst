@@ -526,5 +526,29 @@ dense-scene workload.
      - 0 (deck on 65 of 324 windows)
      - 5,533.0
 
-In s6 the drop was 1.80 % (VSS) at the stream load and 1.80 % (VDD) at the
-all-macro BIST load (27.73 mW), and the SLVT share 2.90 % of 31,720 cells.
+   * - release 1.4, square part, ``make signoff SIGNOFF_RELEASE=--release`` from a clean clone of commit e8b88b4 (SIGNOFF PASS under the release bars, record 21 of 21, BIST load goals met, own checks pass; layout byte-equal to s6's)
+     - GDS
+     - +95.4
+     - +96.2
+     - +17.0
+     - +17.1
+     - 837
+     - 33.26
+     - 0
+     - 0 (deck on 65 of 324 windows; see Release 1.4)
+     - 5,533.0
+   * - release 1.4, 2:1 part, the same run (SIGNOFF PASS under the release bars, record 21 of 21, BIST load goals met, own checks pass; hand-off DEF release 1.3's)
+     - GDS
+     - +81.5
+     - +81.5
+     - +17.0
+     - +16.9
+     - 810
+     - 32.81
+     - 0
+     - 0 (deck on 65 of 325 windows)
+     - 5,522.3
+
+In s6 and in the release run the square part's drop was 1.80 % (VSS) at the
+stream load and 1.80 % (VDD) at the all-macro BIST load (27.73 mW), and the
+SLVT share 2.90 % of 31,720 cells.
