@@ -75,18 +75,60 @@ def macro_windows(def_path, lef_paths, grid, die):
     return found
 
 
+def def_die(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    area = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not area:
+        raise SystemExit(f"{path}: no UNITS or DIEAREA")
+    x0, y0, x1, y1 = (int(v) / int(units.group(1)) for v in area.groups())
+    return (x1 - x0, y1 - y0)
+
+
+def report_grid(runs, die):
+    """The grid from the deck's note of the die's window count, as the pair
+    of factors whose ratio lies nearest the die's aspect."""
+    totals = set()
+    for run in runs:
+        try:
+            with open(os.path.join(run, "report.json")) as handle:
+                notes = json.load(handle)["checks"]["drc"].get("notes", [])
+        except (OSError, ValueError, KeyError):
+            continue
+        for note in notes:
+            match = re.search(r"of the die's (\d+) windows", note)
+            if match:
+                totals.add(int(match.group(1)))
+    if len(totals) != 1:
+        raise SystemExit(f"no single window count in the runs' drc notes: {sorted(totals)}")
+    total = totals.pop()
+    aspect = die[0] / die[1]
+    pairs = [(columns, total // columns) for columns in range(1, total + 1) if total % columns == 0]
+    return min(pairs, key=lambda pair: abs(pair[0] / pair[1] - aspect))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="+", help="sign-off output folders that ran the drc check")
-    parser.add_argument("--grid", default="25x13", help="windows across and up the die")
-    parser.add_argument("--die", default="246.996x125.280", help="die size in um")
+    parser.add_argument("--grid", help="windows across and up the die; by default the factors of the runs' "
+                        "window count nearest the die's aspect")
+    parser.add_argument("--die", help="die size in um; by default the DIEAREA of --def")
     parser.add_argument("--layer", default="2/0", help="a layer drawn in every window")
     parser.add_argument("--def", dest="def_path", help="the layout's DEF, to tell the windows over macros")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros, with --def")
     args = parser.parse_args()
 
-    grid = tuple(int(v) for v in args.grid.split("x"))
-    die = tuple(float(v) for v in args.die.split("x"))
+    if args.die:
+        die = tuple(float(v) for v in args.die.split("x"))
+    elif args.def_path:
+        die = def_die(args.def_path)
+    else:
+        raise SystemExit("no die size: give --die or --def")
+    if args.grid:
+        grid = tuple(int(v) for v in args.grid.split("x"))
+    else:
+        grid = report_grid(args.runs, die)
     layer = tuple(int(v) for v in args.layer.split("/"))
     union = set()
     failed = False

@@ -13,7 +13,7 @@ import klayout.db as kdb
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "drc_windows.py")
 
 
-def make_run(root, name, markers=0, status="pass", report=True, shapes=True, at=(93.0, 33.0)):
+def make_run(root, name, markers=0, status="pass", report=True, shapes=True, at=(93.0, 33.0), windows=325):
     run = os.path.join(root, name)
     os.makedirs(os.path.join(run, "drc"))
     layout = kdb.Layout()
@@ -28,14 +28,16 @@ def make_run(root, name, markers=0, status="pass", report=True, shapes=True, at=
         top.shapes(layout.layer(3, 0)).insert(kdb.DBox(0, 0, 1, 1))
     layout.write(os.path.join(run, "drc", "window0.gds"))
     if report:
-        body = {"checks": {"drc": {"status": status, "figures": {"drc_violations": {"value": markers}}}}}
+        notes = [f"the deck ran on 1 of the die's {windows} windows"] if windows else []
+        body = {"checks": {"drc": {"status": status, "figures": {"drc_violations": {"value": markers}},
+                                   "notes": notes}}}
         with open(os.path.join(run, "report.json"), "w") as handle:
             json.dump(body, handle)
     return run
 
 
-def run_check(*runs):
-    result = subprocess.run([sys.executable, SCRIPT, *runs], capture_output=True, text=True)
+def run_check(*runs, die=("--die", "246.996x125.280")):
+    result = subprocess.run([sys.executable, SCRIPT, *die, *runs], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -53,6 +55,11 @@ def main():
         }
         for what, run in broken.items():
             code, text = run_check(run)
+            print(f"{what}: {'caught' if code != 0 else 'NOT CAUGHT'}")
+            failed |= code == 0
+        for what, run, die in (("no window count in the notes", make_run(root, "no_count", windows=0), ("--die", "246.996x125.280")),
+                               ("no die size", make_run(root, "no_die"), ())):
+            code, text = run_check(run, die=die)
             print(f"{what}: {'caught' if code != 0 else 'NOT CAUGHT'}")
             failed |= code == 0
     return 1 if failed else 0
