@@ -60,7 +60,16 @@ die at the west strip, +96.2 ps; in the func mode the worst is
 (``runs/signoff_timing_1.4_square.txt``, ``make worst-paths PART=square``
 on the release build).
 
-DRC_DRAWS
+After the release run, twelve further draws of the layout deck
+(``signoff run signoff/dru_square.toml --only drc --seed N``, seeds 1 to
+12) ran on the square layout of run s6, byte-equal to the release build's.
+With s6's own draw they judged 205 of the square die's 324 windows, 165 of
+the 199 not mostly over macros, with 0 markers
+(``runs/drc_windows_1_4_square.txt``). The window count reads the die from
+the layout's DEF and the grid from the deck's window count since the
+commits after e8b88b4; before, it took the 2:1 grid and release 1.0's die, which
+mapped the square draws to the wrong cells. The 2:1 part's layout is
+release 1.3's, whose thirteen draws judged 189 of 325 windows.
 
 CI (``.ci/run``) passed from a clean clone of commit 53dba3e, the release
 commit's parent but for the picture target, with an empty build folder and

@@ -259,8 +259,10 @@ of each load (0 to 2.4 % of 0.7 V).
 Not checked
 -----------
 
-The layout deck judged 65 of the square die's 324 windows in s6, with no
-further draws. The spare plan's second traversal was compared with the first
+The layout deck judged 65 of the square die's 324 windows in s6; with
+twelve further draws it judged 205 of them, 165 of the 199 not mostly over
+macros, all with 0 markers (``runs/drc_windows_1_4_square.txt``). The other
+119, most of them over the macro band, were never drawn. The spare plan's second traversal was compared with the first
 on the square part only; the 1.3 part keeps its first plan, which meets the
 plan's bound. The clock tree's extra buffers against the 1.3 part were not
 traced further than the figures above.
