@@ -105,3 +105,21 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 30944
+
+# low-power revision: the dense-scene workload's power on both parts, with
+# the timing and drop goals of the 1.25 GHz grade kept under it
+[[goal]]
+figure = "power_mw"
+max = 30.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.2
