@@ -81,10 +81,9 @@ matching right pixel would lie before the start of the line. Otherwise it
 passes if and only if ``|dL[x] - dR[x - idx]| <= TOL``.
 
 The right disparities are held in a window of the last ``256 + LANES`` = 258
-values. Entry 0 is the newest, lane ``LANES-1`` of the current beat, so lane
-``l`` finds ``dR[x - idx]`` at entry ``(LANES - 1 - l) + idx``, which lies
-between 0 and 257. Because of the ``idx > x`` rule no window entry from an
-earlier line is ever used.
+values, written in place (section Low-power revision), so lane ``l`` finds
+``dR[x - idx]`` there for every ``idx`` up to 256. Because of the
+``idx > x`` rule no window entry from an earlier line is ever used.
 
 Classifier
 ----------
@@ -259,10 +258,11 @@ Pipeline
      - port registers, line and beat counters, protocol checks, pending and
        active configuration, sticky status
    * - ``dru_window``
-     - shift-register file of the last 258 right disparities in 17 banks of
-       16 entries (the last holds two), clock-gated by beat valid
+     - file of the last 258 right disparities in 17 banks of 16 entries (the
+       last holds two), written in place a pair at a time behind a write
+       pointer, with a clock gate for each pair
    * - ``dru_check``
-     - rounded index per lane, two-stage select, tolerance test
+     - physical and logical index per lane, two-stage select, tolerance test
    * - ``dru_classify``
      - occlusion or mismatch for every failed pixel
    * - ``dru_fwd_sweep``
@@ -296,13 +296,16 @@ itself, next to their BIST multiplexers.
 The stream passes these steps, one beat a cycle:
 
 1. Port registers.
-2. Window shift and index. Each lane's index is computed and registered in one
-   copy for each window bank, so each copy drives about 200 loads rather than
-   the 3,100 flops of the window.
+2. Window write and index. The beat is written into the window's pair at the
+   write pointer. Each lane's physical entry is computed from the pointer and
+   registered in one copy for each window bank, so each copy drives about
+   200 loads rather than the 3,100 flops of the window.
 3. Bank select. Each bank picks one of its 16 entries with the low four index
    bits, and the 17 results of each lane are registered.
-4. Bank pick. The high index bits pick the bank. Both select stages see the
-   window as it stood in one cycle, so the window keeps shifting.
+4. Bank pick. The high index bits pick the bank. The first stage reads the
+   window in the cycle after the beat's write and registers the oldest pair
+   at the edge where the next beat overwrites it, so a beat can be written
+   in every cycle.
 5. Tolerance test.
 6. Classification. The rule for lane 1 needs lane 0 of the next beat, which
    is taken from one stage further back in the pipeline.
@@ -577,7 +580,8 @@ Inside every wrapper the macro instance is ``u_macro``.
 A start takes the macros from the datapath. Input is dropped (DROPPED is
 set), the output is held invalid, and the lines in flight are abandoned. When
 the run ends, the datapath state is cleared (descriptors, selectors and
-sweeps) and the core waits for the next SOF. The result is FAIL if any read
+sweeps) and the core waits for the next SOF. The window's write pointer is
+kept. The result is FAIL if any read
 mismatched, with the first failing macro (the lowest number if several fail
 in that cycle), its address and its march element, and a 12-bit saturating
 count of failing word reads summed over the macros. ``rst_n`` aborts a run
@@ -675,9 +679,11 @@ Clock gating
 
 Registers of the ``clk`` domain that load on only some cycles are clocked
 through a clock gate, ``dru_clock_gate`` (the kit's ICGx1), whose enable is
-the register's load condition. The block has 76 gates, the window's among
-them, and 6,483 of its 9,235 flops are behind one. A bank is one gate and the
-registers it clocks.
+the register's load condition. The block has 204 gates, 129 of them the
+window's pair gates (section Low-power revision). The synthesized netlist of
+the grade had 76, one of them for the whole window, and 6,483 of its 9,235
+flops were behind one. The revision gates the same flops. A bank is one gate
+and the registers it clocks.
 
 .. list-table:: Gated banks
    :header-rows: 1
@@ -689,6 +695,12 @@ registers it clocks.
      - Flops per gate
      - Duty
      - Saving per gate (uW)
+   * - Window, entry pair
+     - ``beat_accept`` and ``wp`` = pair
+     - 129
+     - 24
+     - 0.0064
+     - 41
    * - Output, line start registers
      - ``start``
      - 1
@@ -841,10 +853,11 @@ registers it clocks.
      - 0
      - 20
 
-The window's gate is not listed. It clocks the 3,096 flops of the disparity
-window with beat valid (duty 0.824), as in release 1.0. The 75 gates in the
-table clock 3,387 flops and save an estimated 5.3 mW. Flop counts are those of the synthesized
-netlist of the grade. The queue entries' duty and saving are estimates: each
+Release 1.4 clocked the 3,096 flops of the disparity window through one gate
+with beat valid (duty 0.824), as in release 1.0, and the pair gates replace
+that gate (section Low-power revision, which derives their duty and their
+saving). The 75 other gates clock 3,387 flops and save an estimated 5.3 mW.
+Their flop counts are those of the synthesized netlist of the grade. The queue entries' duty and saving are estimates: each
 entry is written by about half of the records of its parity, so its duty is
 half of the 0.060 that the whole queue's gate had, and its saving scales
 with its flops and duty from that gate's figure. Duties are the fraction of ``clk`` cycles with the enable high in the
@@ -910,8 +923,8 @@ blocked.
 A gate whose enable is constant under a mode's case analysis stops its
 registers' clock in that mode's timing, so they are neither timed nor counted
 in the clock's mean arrival, which the port budgets count from. Only the
-window's gate does so, in the bist mode, where stream input is dropped, as in
-release 1.0. The arbiters' gates take the requests without the BIST block,
+window's pair gates do so, in the bist mode, where stream input is dropped,
+as the single window gate did from release 1.0. The arbiters' gates take the requests without the BIST block,
 which the bist mode holds on, so that the 976 registers behind them stay
 timed in bist.
 
@@ -1008,9 +1021,11 @@ stages, so that the reset is controllable from the pin during scan.
      - Effect
    * - ``rst_n``
      - Datapath, scheduler, selectors, active configuration, status and BIST
-       engine are reset. The output is invalid, and input is dropped until
-       the first SOF after release. A BIST run is aborted and its status
-       reads idle. The APB shadows and the TAP keep their state.
+       engine are reset, and the window's write pointer returns to pair 0.
+       The window's entries have no reset and keep their contents. The
+       output is invalid, and input is dropped until the first SOF after
+       release. A BIST run is aborted and its status reads idle. The APB
+       shadows and the TAP keep their state.
    * - ``presetn``
      - APB registers and shadows are reset. The core keeps its active
        configuration and keeps streaming.
@@ -1731,7 +1746,9 @@ section Side by side with the earlier units.
 Power
 -----
 
-The dense-scene workload may draw at most 35.6 mW. Release 1.1's goal of
+The dense-scene workload could draw at most 35.6 mW in releases 1.3 and
+1.4, and at most 30.0 mW from the low-power revision on (section Low-power
+revision). Release 1.1's goal of
 32.0 mW left the standard cells 16.78 mW beside the macros' 15.2 mW (1.1
 drew 29.55 mW, 14.35 mW of it in cells). The cells' power follows the clock,
 so at 1.25 GHz they get 16.78 x 1.25 / 1.125 = 18.64 mW, and the
@@ -1833,11 +1850,12 @@ so the derivative takes 1.89 um on both axes. Both dies are under the
 specification's 30,944 um². Each die is its part's slot, and the floorplan
 check fails any other.
 
-One netlist feeds both floored outlines, so the main line must keep its
-synthesized cells within -37.9 to +39.9 um² of release 1.3's, 0.9% of the
-cells. Release 1.3's own RTL change (-40.9 um²) was larger than that. The
-outline script prints each part's window, and the outline check fails a
-netlist that steps either die.
+One netlist feeds both floored outlines, so in release 1.4 the main line
+had to keep its synthesized cells within -37.9 to +39.9 um² of release
+1.3's, 0.9% of the cells, and the outline check failed a netlist that
+stepped either die. Release 1.3's own RTL change (-40.9 um²) was larger than
+that. From the low-power revision on, both dies are held as slots (section
+Low-power revision).
 
 Floorplan
 ---------
@@ -1970,3 +1988,246 @@ command at both loads and every own check on each part's own files. CI
 places both parts with their checks and runs the outline check of both. An
 RTL change that a report, a review or a failing test calls for is taken by
 both parts, and both are signed off again.
+
+Low-power revision
+==================
+
+Release 1.5 is a low-power revision of both parts. The disparity window is
+written in place behind a write pointer instead of shifted, and every pair
+of its entries has a clock gate of its own. The function, ports, registers,
+IDs, modes and latency are those of release 1.4, and both parts keep their
+dies. Only ``dru_window``, the index stage of ``dru_check`` and the wiring
+between them in ``dru_front`` (the core reset into the window and the write
+pointer from the window to the check) change, with what follows from them in
+both layouts.
+
+Of the block's units, the window drew the most power. At the
+dense-scene workload it shifted at every accepted beat, so its gate's duty
+was 0.824, and its 3,096 flops, a third of the block's, were clocked in 82%
+of cycles, most of them taking new data. By the figures of section Smallest
+bank that clocking alone is about 5 mW of the 15.8 mW of standard cells
+(section Speed grade, Power). Written in place, each right disparity is
+written once, and an entry is clocked in under 1% of cycles.
+
+The requirements have each lane select from a shift-register file of the
+last 258 right disparities, and the revision departs from that structure.
+Its file still holds exactly the last 258 right disparities, and every lane
+selects the same disparity as from the shifting file, so nothing seen at the
+ports changes. The disparities are written in place to save the shifting
+file's clocking power, about 5 mW at the dense-scene workload.
+
+Window
+------
+
+The file keeps its 258 entries of 12 bits in 17 banks of 16 entries, the
+last holding two. A write pointer ``wp`` (0 to 128, 8 bits) names the pair
+of entries that the next accepted beat writes. At the edge that accepts a
+beat, physical entry ``2 * wp + l`` takes the right disparity of lane ``l``,
+and ``wp`` advances by one, modulo 129. The pointer runs on across lines and
+frames, and it is cleared only by the core reset. Pair ``k`` lies in bank
+``k >> 3``, so no pair spans two banks.
+
+Note that this is the reverse of release 1.4's lane order, in which entry 0
+held lane ``LANES - 1`` of the newest beat and lane 0 lay above it.
+
+The data input of every entry is its lane's right disparity from the port
+register, so no entry has a load multiplexer. A pair takes a beat only
+through its clock gate.
+
+Select
+------
+
+The per-bank index copies load at the edge that writes the beat into the
+file, so the first select stage reads the file with the beat already in it.
+Lane ``l`` of a beat written at pointer ``wp`` finds ``dR[x - idx]`` in
+physical entry
+
+    ``p = (2 * wp + l - idx) mod 258``
+
+with ``wp`` taken before it advances. At ``idx = 0`` that is the lane's own
+new entry, and at ``idx = 1`` on lane 1 it is lane 0's entry of the same
+beat. The oldest pair, ``(wp + 1) mod 129``, is the one that the next beat
+overwrites. Lane 0 reads it at ``idx`` of 255 and 256, and lane 1 at 256.
+If the next beat is accepted in the following cycle, it is written into
+that pair at the edge where the first select stage registers its result, so
+the stage samples the pair's old contents.
+
+Chained after release 1.4's rounding adder, a subtraction and a wrap would
+not fit the period with the 40 ps setup goal. On the release 1.4 layouts the
+index stage has +226.7 ps of setup slack on the 2:1 part and +237.5 ps on
+the square part (table Starting point below), and the 2:1 part's worst path
+takes 474 ps after the launching clock edge. A 9-bit subtraction (about
+260 ps) and a wrap (100 to 150 ps) after it would take 360 to 410 ps more,
+against at most 197.5 ps that the goal leaves. The rounding and the lane
+offset are therefore folded into the pointer. With
+``idx = dL[11:4] + dL[3]``,
+
+    ``p = {wp, l} - dL[11:4] - dL[3]``
+
+is computed as it stands and with 258 added, and the borrow of the first
+chooses between them. ``dL[3]`` enters as the borrow in, so each is one
+9-bit carry chain, and the stage is one carry chain and a 2:1 multiplexer,
+the depth of release 1.4's stage. Each per-bank copy takes the low bits of
+``p`` (``p[3:0]``, and ``p[0]`` for the last bank), and the bank decode
+takes its high bits ``p[8:4]``. The index stage's slack is reported at
+global placement on both parts before the RTL is frozen, and at sign-off.
+
+The logical index, ``idx + LANES - 1 - l`` as in release 1.4, is still
+registered for the column test, which is unchanged. A pixel with
+``idx > x`` fails whatever its entry holds, so no entry from an earlier line
+is used, whatever the pointer held when the line began.
+
+Pair gates
+----------
+
+Each of the 129 pairs has its own ``dru_clock_gate`` for its 24 flops. The
+enable of gate ``k`` is a beat accepted (``beat_accept``) with ``wp = k``,
+and its test enable is ``scan_en``. Every accepted beat opens one gate, so a
+gate's duty is the window's 0.824 shared among 129 pairs, 0.0064. The write
+pointer stays on the free-running clock, because 8 flops at a duty
+of 0.824 are too few to pay for a gate (section Smallest bank).
+
+A gate for each pair is the grouping that suits both power and area. A gate
+shared by two pairs would save about 0.1 mW, but every flop behind it would
+then need a load multiplexer to hold the pair that is not written, 3,096
+multiplexers in all, whose area and power outweigh that saving. A gate for
+each entry would double the gates for nothing, because both entries of a
+pair are written at one edge.
+
+.. list-table:: Write pointer and pair gates
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Event or mode
+     - Write pointer
+     - Pair gates
+   * - Accepted beat
+     - advances by one, modulo 129
+     - gate ``wp`` opens for one edge
+   * - Core reset (``rst_n``)
+     - cleared to 0
+     - closed, since no beat is accepted in reset. The file has no reset
+       and keeps its contents
+   * - Datapath flush at the start and end of a BIST run (``dp_flush``)
+     - kept
+     - closed, since no beat is accepted in the flush cycle
+   * - Scan shift (``scan_en`` 1)
+     - shifts along its chain like any scan flop
+     - every gate open through its test enable, so every window flop shifts
+   * - Capture (``scan_en`` 0)
+     - loads its functional next value
+     - each gate follows its functional enable
+   * - ``bist`` mode
+     - held, since no beat is accepted
+     - every gate closed, so the window's flops are neither timed nor
+       counted in the clock's mean arrival (section Held values)
+
+The core reset gives the pointer a known value within 0 to 128, so that the
+gates' enables and the folded index are known from the first beat. Its
+value is otherwise of no consequence, because every select is taken
+relative to the pointer. The flush keeps the pointer, and that is safe for
+the same reason. The first beat after a flush is written at whatever pair
+the pointer names, and its lanes find their entries exactly as after a
+reset. Entries written before the flush, or never written since power-up,
+are selected only by a pixel with ``idx > x``, which fails whatever the
+entry holds.
+
+A scan load can leave any value in the pointer, including 129 to 255,
+which opens no gate and names no pair. Functional operation after a scan
+test must therefore begin with the core reset.
+
+The 129 gates are placed among their flops. The window's branch of the
+clock tree then no longer hangs from one gate that clocks 3,096 flops at
+level 4, which set the depth of the whole tree in release 1.3 (record Clock
+tree of release 1.3). The tree's levels, insertion delay and skew are
+measured again on both parts.
+
+Outline
+-------
+
+Both dies are slots that chip integration holds, 244.836 x 124.2 um for the
+2:1 part and 174.42 x 174.42 um for the square part, and the revision keeps
+them. The derivations of sections Area and Square derivative gave the two
+slots and stay as each slot's origin. The revision adds about 34 um² of
+gates (129 ICGx1 of 0.262 um², less the one gate of release 1.4), and the
+pointer and the subtractors a little more, so its synthesized cells may
+leave the window of -37.9 to +39.9 um² in which one netlist derives both
+dies. The outline check therefore holds each part's die to its slot, and
+its placed utilization (the placed cells, the macros and the spares over
+the core area) to at most 54%.
+
+Power
+-----
+
+By section Smallest bank, a flop clocked with duty ``d`` costs ``d * 1.81``
+uW at 1.125 GHz for its clock pin and its share of the leaf clock net, which
+is about ``d * 2.0`` uW at 1.25 GHz, and a gate costs
+``2.19 + 6.02 * d`` uW at 1.25 GHz.
+
+.. list-table:: Window clocking power at 1.25 GHz, estimated
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.4
+     - Low-power revision
+   * - Window flops
+     - 3,096 at a duty of 0.824, 5.10 mW
+     - 3,096 at a duty of 0.0064, 0.04 mW
+   * - Gates
+     - one at a duty of 0.824, 0.01 mW
+     - 129 at a duty of 0.0064, 0.29 mW
+   * - Write pointer
+     - none
+     - 8 flops on the free-running clock, 0.02 mW
+   * - Total
+     - 5.11 mW
+     - 0.35 mW
+
+The revision saves about 4.8 mW of clocking. The estimate counts the clock
+alone. The shifting file's flops also took new data at most beats and drove
+the select multiplexers, and that power falls as well. The pointer's decode,
+the subtractors and the change in the clock tree are not estimated.
+
+The power at the dense-scene workload must be at most 30.0 mW on both parts,
+and at both all-macro BIST loads, and every other goal of release 1.4 holds.
+Release 1.4 drew 32.81 mW on the 2:1 part and 33.26 mW on the square part
+(record Release 1.4), so the estimate gives about 28.0 and 28.5 mW and
+leaves 2.0 and 1.5 mW for what it does not count. The BIST loads (27.25 and
+27.73 mW) accept no beats, so they gain only the pair gates' own power.
+
+The revision starts from the window's own power and the index stage's
+slack, taken from release 1.4's release sign-off runs at the dense-scene
+workload (``dru`` and ``dru-square``) by their per-instance power and their
+timing at SS (record Release 1.5: the low-power revision, section Starting
+point).
+
+.. list-table:: Starting point
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - 2:1 part
+     - Square derivative
+   * - Window flops (3,096)
+     - 5.027 mW
+     - 5.018 mW
+   * - Window gate
+     - 0.003 mW
+     - 0.002 mW
+   * - Gated branch, buffers and leaf nets (with three lockup latches on
+       the square part)
+     - 1.506 mW
+     - 1.511 mW
+   * - Window's own power, of the block's
+     - 6.535 mW of 32.809 mW
+     - 6.531 mW of 33.256 mW
+   * - Index stage, worst setup slack at SS (from ``port_left`` into the
+       per-bank index copies and the index register)
+     - +226.7 ps
+     - +237.5 ps
+
+The window draws 6.5 mW on each part, 1.4 mW more than the estimate, mostly
+in its gated branch. Behind the pair gates the branch is clocked at their
+duty, so most of that power falls as well, and the estimate of the saving
+errs low.
