@@ -187,6 +187,23 @@ route-endpoints: grt
 	  ENDPOINT_REPORT=$(BUILD_PATH)/reports/grt_endpoints.rpt
 	$(PYTHON) scripts/slack_groups.py $(BUILD_PATH)/reports/grt_endpoints.rpt
 
+# worst setup slack into the index stage of the check and the count of the
+# window's gate enables, after placement and after global routing
+.PHONY: place-index-slack route-index-slack
+place-index-slack: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/index_slack.tcl RUN_LOG_NAME_STEM=3_index_slack STAGE_PARASITICS=placement \
+	  STAGE_ODB=$(RESULTS)/3_place.odb STAGE_SDC=$(RESULTS)/3_place.sdc \
+	  INDEX_REPORT=$(BUILD_PATH)/reports/place_index_slack.rpt > $(BUILD_PATH)/index_slack.log 2>&1 \
+	  || { tail -5 $(BUILD_PATH)/index_slack.log; exit 1; }
+	grep '^index slack:' $(BUILD_PATH)/reports/place_index_slack.rpt
+
+route-index-slack: grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/index_slack.tcl RUN_LOG_NAME_STEM=5_index_slack STAGE_PARASITICS=global_routing \
+	  STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_SDC=$(RESULTS)/5_1_grt.sdc \
+	  INDEX_REPORT=$(BUILD_PATH)/reports/grt_index_slack.rpt > $(BUILD_PATH)/index_slack.log 2>&1 \
+	  || { tail -5 $(BUILD_PATH)/index_slack.log; exit 1; }
+	grep '^index slack:' $(BUILD_PATH)/reports/grt_index_slack.rpt
+
 # the same on the hand-off layout, with the parasitics of the sign-off engine
 eco-endpoints: eco
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/endpoint_slack.tcl RUN_LOG_NAME_STEM=6_endpoints \
