@@ -17,6 +17,7 @@ module dru_check
   input  logic [LANES-1:0] beat_boundary,
   input  logic [11:0] active_tolerance,
   input  logic [(WINDOW_REACH+LANES)*DISPARITY_BITS-1:0] window,
+  input  logic [$clog2((WINDOW_REACH+LANES)/LANES)-1:0] write_pointer,
 
   output logic busy,
 
@@ -41,6 +42,8 @@ module dru_check
   localparam int BANKS = (ENTRIES + BANK_SIZE - 1) / BANK_SIZE;
   localparam int REACH_BITS = $clog2(ENTRIES);
   localparam int ENTRY_BITS = $clog2(BANK_SIZE);
+  localparam int POINTER_BITS = $clog2(ENTRIES / LANES);
+  localparam int BANK_BITS = REACH_BITS - ENTRY_BITS;
 
   logic index_valid;
   logic index_sol;
@@ -109,7 +112,12 @@ module dru_check
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [W:0] reach_sum;
     logic [REACH_BITS-1:0] reach;
-    logic [REACH_BITS-1:0] index_reach;
+    logic [REACH_BITS-LANE_SHIFT-1:0] index_column;
+    logic [REACH_BITS:0] head;
+    logic [REACH_BITS:0] direct;
+    logic [REACH_BITS:0] wrapped;
+    logic [REACH_BITS-1:0] entry_index;
+    logic [BANK_BITS-1:0] index_bank;
     logic [BANKS*W-1:0] bank_entries;
     logic [BANKS-1:0] select_hot;
     logic select_reject;
@@ -123,18 +131,29 @@ module dru_check
     logic [W:0] pick_high;
     logic pick_reject;
 
-    // window entry of the right pixel, (LANES-1-lane) + round(left)
+    // logical reach, (LANES-1-lane) + round(left), kept for the column test
     assign reach_sum = {1'b0, beat_left[lane*W +: W]} + (W+1)'(8 + 16 * (LANES - 1 - lane));
     assign reach = reach_sum[W:4];
 
+    // Physical entry of the right pixel, (LANES * wp + lane - round(left)) mod
+    // ENTRIES. The rounding bit is the subtraction's borrow in, and the wrap
+    // is a second subtraction from the head plus ENTRIES that the borrow
+    // chooses, so the stage keeps one carry chain.
+    assign head = (REACH_BITS+1)'({write_pointer, LANE_SHIFT'(lane)});
+    assign direct = head - (REACH_BITS+1)'(beat_left[lane*W+4 +: W-4]) - (REACH_BITS+1)'(beat_left[lane*W+3]);
+    assign wrapped = head + (REACH_BITS+1)'(ENTRIES) - (REACH_BITS+1)'(beat_left[lane*W+4 +: W-4])
+      - (REACH_BITS+1)'(beat_left[lane*W+3]);
+    assign entry_index = direct[REACH_BITS] ? wrapped[REACH_BITS-1:0] : direct[REACH_BITS-1:0];
+
     always_ff @(posedge clk) begin
-      index_reach <= reach;
+      index_column <= reach[REACH_BITS-1:LANE_SHIFT];
+      index_bank <= entry_index[REACH_BITS-1:ENTRY_BITS];
     end
 
     // first stage: every bank picks an entry with its own copy of the low index bits
     // the copies are equal registers, which synthesis must keep so that each drives about 200 loads.
-    // they load at the edge that shifts this beat into the window, so the first stage
-    // reads the window as it stood for this beat and the second reads registers only.
+    // they load at the edge that writes this beat into the window, so the first stage
+    // reads the window with the beat in it and the second reads registers only.
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       localparam int FIRST = bank * BANK_SIZE;
       localparam int SIZE = (ENTRIES - FIRST < BANK_SIZE) ? ENTRIES - FIRST : BANK_SIZE;
@@ -149,7 +168,7 @@ module dru_check
       end
 
       always_ff @(posedge clk) begin
-        entry_select <= reach[SELECT_BITS-1:0];
+        entry_select <= entry_index[SELECT_BITS-1:0];
       end
 
       always_ff @(posedge clk) begin
@@ -166,9 +185,9 @@ module dru_check
 
     always_ff @(posedge clk) begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        select_hot[bank] <= index_reach[REACH_BITS-1:ENTRY_BITS] == (REACH_BITS-ENTRY_BITS)'(bank);
+        select_hot[bank] <= index_bank == BANK_BITS'(bank);
       end
-      select_reject <= BEAT_BITS'(index_reach[REACH_BITS-1:LANE_SHIFT]) > index_beat;
+      select_reject <= BEAT_BITS'(index_column) > index_beat;
       select_low <= low_sum[W] ? '0 : low_sum[W-1:0];
       select_high <= high_sum;
     end

@@ -39,6 +39,7 @@ module dru_front #(
 
   localparam int BEAT_BITS = $clog2(dru_pkg::MAX_LINE_PIXELS / LANES);
   localparam int ENTRIES = dru_pkg::WINDOW_REACH + LANES;
+  localparam int POINTER_BITS = $clog2(ENTRIES / LANES);
 
   logic beat_accept;
   logic beat_sol;
@@ -55,6 +56,7 @@ module dru_front #(
   logic check_busy;
 
   logic [ENTRIES*12-1:0] window;
+  logic [POINTER_BITS-1:0] write_pointer;
 
   logic select_valid;
   logic select_sol;
@@ -114,11 +116,13 @@ module dru_front #(
   dru_window #(
     .LANES (LANES)
   ) u_window (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .shift       (beat_accept),
-    .shift_right (beat_right),
-    .window      (window)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .write_enable  (beat_accept),
+    .write_right   (beat_right),
+    .window        (window),
+    .write_pointer (write_pointer)
   );
 
   dru_check #(
@@ -137,6 +141,7 @@ module dru_front #(
     .beat_boundary    (beat_boundary),
     .active_tolerance (active_tolerance),
     .window           (window),
+    .write_pointer    (write_pointer),
     .busy             (check_busy),
     .select_valid     (select_valid),
     .select_sol       (select_sol),

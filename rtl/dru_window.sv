@@ -4,45 +4,45 @@ module dru_window
   parameter int LANES = 2
 ) (
   input  logic clk,
+  input  logic rst,
   input  logic scan_en,
-  input  logic shift,
-  input  logic [LANES*DISPARITY_BITS-1:0] shift_right,
-  output logic [(WINDOW_REACH+LANES)*DISPARITY_BITS-1:0] window
+  input  logic write_enable,
+  input  logic [LANES*DISPARITY_BITS-1:0] write_right,
+  output logic [(WINDOW_REACH+LANES)*DISPARITY_BITS-1:0] window,
+  output logic [$clog2((WINDOW_REACH+LANES)/LANES)-1:0] write_pointer
 );
 
   localparam int W = DISPARITY_BITS;
   localparam int ENTRIES = WINDOW_REACH + LANES;
-  localparam int BANKS = (ENTRIES + BANK_SIZE - 1) / BANK_SIZE;
+  localparam int PAIRS = ENTRIES / LANES;
+  localparam int POINTER_BITS = $clog2(PAIRS);
 
-  logic window_clk;
-  logic [LANES*W-1:0] newest;
-  logic [ENTRIES*W-1:0] shifted;
-
-  dru_clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (shift),
-    .test_enable (scan_en),
-    .gclk        (window_clk)
-  );
-
-  // entry 0 holds the newest pixel, the last lane of the latest beat
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_newest
-    assign newest[(LANES-1-lane)*W +: W] = shift_right[lane*W +: W];
+  // write pointer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+    end else if (write_enable) begin
+      write_pointer <= (write_pointer == POINTER_BITS'(PAIRS - 1)) ? '0 : write_pointer + 1'b1;
+    end
   end
 
-  assign shifted = {window[(ENTRIES-LANES)*W-1:0], newest};
+  // entry LANES * pair + lane takes that lane of the beat written at the pair
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    logic pair_clk;
+    logic [LANES*W-1:0] entries;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    localparam int FIRST = bank * BANK_SIZE;
-    localparam int SIZE = (ENTRIES - FIRST < BANK_SIZE) ? ENTRIES - FIRST : BANK_SIZE;
+    dru_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_enable & (write_pointer == POINTER_BITS'(pair))),
+      .test_enable (scan_en),
+      .gclk        (pair_clk)
+    );
 
-    logic [SIZE*W-1:0] entries;
-
-    always_ff @(posedge window_clk) begin
-      entries <= shifted[FIRST*W +: SIZE*W];
+    always_ff @(posedge pair_clk) begin
+      entries <= write_right;
     end
 
-    assign window[FIRST*W +: SIZE*W] = entries;
+    assign window[pair*LANES*W +: LANES*W] = entries;
   end
 
 endmodule
