@@ -224,27 +224,39 @@ pictures: eco
 	$(KLAYOUT_PYTHON) scripts/spares_picture.py --def $(FINAL_DEF) --out $(SPARES_PICTURE)
 	convert $(SPARES_PICTURE) -resize 900x -colors 48 +dither PNG8:doc/spares$(PART_TAG).png
 
-# The outline that the synthesized netlist derives, held to the part's slot.
-# OUTLINE_EXTRA_CELL_AREA (um2) is added to the synthesized cells; a change
-# of 100 um2 either way must step the die, as the outline's window of both
-# parts is narrower.
-OUTLINE_EXTRA_CELL_AREA ?= 0
-OUTLINE_BAD_AREA = 100
+# The placed design's die against the part's slot, and its utilization
+# against OUTLINE_UTIL_MAX, after the floorplan's report of the outline that
+# the synthesized netlist derives. The bad inputs grow the die by two rows
+# or by one site, or add cell area 0.5 um2 over the room that the check
+# reports. The room less 0.5 um2 must still pass.
+OUTLINE_LOGS = $(BUILD_PATH)/logs/asap7/dru/base
+outline_check = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline_check.tcl RUN_LOG_NAME_STEM=3_outline \
+  STAGE_ODB=$(RESULTS)/3_place.odb $(1) > $(2) 2>&1
+OUTLINE_BAD_DIES = "0 0.54" "0.054 0"
 .PHONY: outline outline-bad
-outline: synth
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline_check.tcl RUN_LOG_NAME_STEM=1_outline \
-	  STAGE_ODB=$(RESULTS)/1_synth.odb OUTLINE_EXTRA_CELL_AREA=$(OUTLINE_EXTRA_CELL_AREA) \
-	  > $(BUILD_PATH)/outline.log 2>&1; status=$$?; grep 'outline:' $(BUILD_PATH)/outline.log; exit $$status
+outline: place
+	grep -h '^outline:' $(OUTLINE_LOGS)/2_1_floorplan.log
+	$(call outline_check,,$(BUILD_PATH)/outline.log); status=$$?; grep '^outline:' $(BUILD_PATH)/outline.log; exit $$status
 
-outline-bad: synth
-	for extra in -$(OUTLINE_BAD_AREA) $(OUTLINE_BAD_AREA); do \
-	  if $(MAKE) --no-print-directory outline OUTLINE_EXTRA_CELL_AREA=$$extra BUILD_PATH=$(BUILD_PATH) \
-	    > $(BUILD_PATH)/outline_bad.log 2>&1; then \
-	    echo "outline: $$extra um2 of cells not caught"; exit 1; \
+outline-bad: place
+	for growth in $(OUTLINE_BAD_DIES); do \
+	  if $(call outline_check,"OUTLINE_EXTRA_DIE_UM=$$growth",$(BUILD_PATH)/outline_bad.log); then \
+	    echo "outline: die grown by $$growth um not caught"; exit 1; \
 	  fi; \
-	  grep -o 'outline: die .*' $(BUILD_PATH)/outline_bad.log | head -1 | sed "s/^/$$extra um2: /"; \
-	  grep -q "not the slot's" $(BUILD_PATH)/outline_bad.log || exit 1; \
+	  grep "^outline: die .*not the slot's" $(BUILD_PATH)/outline_bad.log || exit 1; \
 	done
+	$(call outline_check,,$(BUILD_PATH)/outline_bad.log)
+	room=$$(sed -n 's/^outline: utilization .*(room \([0-9.]*\) um2)$$/\1/p' $(BUILD_PATH)/outline_bad.log); \
+	test -n "$$room" || { echo "outline: no room in the check's report"; exit 1; }; \
+	over=$$(awk "BEGIN { print $$room + 0.5 }"); \
+	under=$$(awk "BEGIN { print $$room - 0.5 }"); \
+	if $(call outline_check,OUTLINE_EXTRA_CELL_AREA=$$over,$(BUILD_PATH)/outline_bad.log); then \
+	  echo "outline: $$over um2 of cells not caught"; exit 1; \
+	fi; \
+	grep '^outline: utilization .*over the limit' $(BUILD_PATH)/outline_bad.log || exit 1; \
+	$(call outline_check,OUTLINE_EXTRA_CELL_AREA=$$under,$(BUILD_PATH)/outline_bad.log) || \
+	  { echo "outline: $$under um2 of cells failed under the limit"; exit 1; }; \
+	grep '^outline: utilization' $(BUILD_PATH)/outline_bad.log
 
 # floorplan and scan targets on the placed design
 check: place

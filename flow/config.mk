@@ -31,8 +31,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # in their wrapper.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
 
-# floorplan; the die must stay that of the SoC floorplan's slot
+# Floorplan. The die is the SoC floorplan's slot, and the placed cells, taps
+# and macros may take at most OUTLINE_UTIL_MAX percent of the core.
 export DIE_SLOT_UM = 244.836 124.200
+export OUTLINE_UTIL_MAX = 54
 export UTILIZATION_TARGET = 54
 export GROWTH_RESERVE = 0.12
 export UTILIZATION_PLACE_ALLOWANCE = 2

@@ -1,6 +1,7 @@
-# core outline from the synthesized netlist: twice as wide as tall, sized so
-# that cells, taps and macros fill UTILIZATION_TARGET percent of it once scan,
-# the clock tree and repair have added their share
+# The die is the part's slot. The outline that the synthesized netlist
+# derives, with cells, taps and macros at UTILIZATION_TARGET percent once scan,
+# the clock tree and repair have added their share, is only reported, because
+# it gave the slots and shows how far the netlist has moved from them.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -82,24 +83,20 @@ proc even_rows { core_area row_height } {
   return [expr {2 * int(floor(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height / 2 + 1e-6))}]
 }
 
-set extra [expr {[info exists ::env(OUTLINE_EXTRA_CELL_AREA)] ? $::env(OUTLINE_EXTRA_CELL_AREA) : 0.0}]
-set core_area [derive_core [expr {$cell_area + $extra}] $scan_growth $spare_area $macro_area $tap_area $target $row_height]
-set rows [even_rows $core_area $row_height]
-set height [expr {$rows * $row_height}]
-set sites [expr {round($height * $::env(CORE_ASPECT) / $site_width)}]
-set width [expr {$sites * $site_width}]
-set margin_x [expr {$site_width * round($::env(CORE_MARGIN_UM) / $site_width)}]
-set margin_y [expr {$row_height * round($::env(CORE_MARGIN_UM) / $row_height)}]
+set core_area [derive_core $cell_area $scan_growth $spare_area $macro_area $tap_area $target $row_height]
+set derived_rows [even_rows $core_area $row_height]
+set derived_height [expr {$derived_rows * $row_height}]
+set derived_width [expr {$site_width * round($derived_height * $::env(CORE_ASPECT) / $site_width)}]
 
-# the change of synthesized cell area that the row count holds, both ways
+# the change of synthesized cell area that the derived row count holds, both ways
 set window {}
 foreach direction {-1 1} {
   set inside 0.0
   set outside [expr {$direction * 1000.0}]
   for { set step 0 } { $step < 40 } { incr step } {
     set middle [expr {($inside + $outside) / 2.0}]
-    set trial [derive_core [expr {$cell_area + $extra + $middle}] $scan_growth $spare_area $macro_area $tap_area $target $row_height]
-    if { [even_rows $trial $row_height] == $rows } {
+    set trial [derive_core [expr {$cell_area + $middle}] $scan_growth $spare_area $macro_area $tap_area $target $row_height]
+    if { [even_rows $trial $row_height] == $derived_rows } {
       set inside $middle
     } else {
       set outside $middle
@@ -108,16 +105,33 @@ foreach direction {-1 1} {
   lappend window $inside
 }
 
+set margin_x [expr {$site_width * round($::env(CORE_MARGIN_UM) / $site_width)}]
+set margin_y [expr {$row_height * round($::env(CORE_MARGIN_UM) / $row_height)}]
+
+puts [format "outline: cells %.1f um2 (%d flops, scan %+.1f), reserve %.0f%%, macros %.1f um2" \
+  $cell_area $flops $scan_growth [expr {100 * $::env(GROWTH_RESERVE)}] $macro_area]
+puts [format "outline: spares %.1f um2 (%d clusters of %.2f um2, %d clock groups of %.2f um2)" \
+  $spare_area $::env(SPARE_CLUSTERS) $cluster_area $groups $group_area]
+puts [format "outline: derived core %.3f x %.3f um (%d rows of %.1f), die %.3f x %.3f um" \
+  $derived_width $derived_height $derived_rows [expr {sqrt($core_area / $::env(CORE_ASPECT)) / $row_height}] \
+  [expr {2 * $margin_x + $derived_width}] [expr {2 * $margin_y + $derived_height}]]
+puts [format "outline: the derived rows hold for %+.1f to %+.1f um2 of synthesized cells" {*}$window]
+
+# core inside the slot, by the margin and on whole rows and sites
+lassign $::env(DIE_SLOT_UM) slot_width slot_height
+set rows [expr {round(($slot_height - 2 * $margin_y) / $row_height)}]
+set sites [expr {round(($slot_width - 2 * $margin_x) / $site_width)}]
+set height [expr {$rows * $row_height}]
+set width [expr {$sites * $site_width}]
+if { abs(2 * $margin_x + $width - $slot_width) > 0.0005 || abs(2 * $margin_y + $height - $slot_height) > 0.0005 } {
+  error [format "outline: slot %.3f x %.3f um is not whole rows and sites inside margins of %.3f x %.3f um" \
+    $slot_width $slot_height $margin_x $margin_y]
+}
+
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
   [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
 
-puts [format "outline: cells %.1f um2 (%d flops, scan %+.1f), reserve %.0f%%, macros %.1f um2" \
-  [expr {$cell_area + $extra}] $flops $scan_growth [expr {100 * $::env(GROWTH_RESERVE)}] $macro_area]
-puts [format "outline: spares %.1f um2 (%d clusters of %.2f um2, %d clock groups of %.2f um2)" \
-  $spare_area $::env(SPARE_CLUSTERS) $cluster_area $groups $group_area]
-puts [format "outline: core %.3f x %.3f um (%d rows of %.1f derived), %.1f um2, die %s" \
-  $width $height $rows [expr {sqrt($core_area / $::env(CORE_ASPECT)) / $row_height}] \
-  [expr {$width * $height}] $::env(DIE_AREA)]
-puts [format "outline: the rows hold for %+.1f to %+.1f um2 of synthesized cells" {*}$window]
+puts [format "outline: core %.3f x %.3f um (%d rows of %d sites), %.1f um2, die %s from the slot" \
+  $width $height $rows $sites [expr {$width * $height}] $::env(DIE_AREA)]

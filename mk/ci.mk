@@ -33,10 +33,10 @@ ci-function: macro-views
 	$(SIGNOFF) run signoff/dru.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function -j $(THREADS) | tee $(CI_OUT)/function.log
 	tail -1 $(CI_OUT)/function.log | grep -q 'SIGNOFF PARTIAL'
 
-# the outline that synthesis derives, held to the part's slot, then the
-# flow through placement, held to its constraints, floorplan and scan
+# the flow through placement, with its die and utilization held to the
+# part's slot and limit, then held to its constraints, floorplan and scan
 # targets, proved equal to the RTL, and judged early by the sign-off command
-ci-flow: outline outline-bad place place-checks check check-mutants parasitics-bad equiv early
+ci-flow: place outline outline-bad place-checks check check-mutants parasitics-bad equiv early
 
 place-checks: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_checks \
