@@ -8,6 +8,7 @@ import re
 import sys
 import textwrap
 from collections import Counter, defaultdict
+from types import SimpleNamespace
 
 TSV_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 REPORT_FIGURES = ("power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw")
@@ -235,7 +236,7 @@ def read_net(layout, statement, path, start):
 
 # power table and report
 
-def read_instances(path):
+def read_instances(path, parts=None):
     rows = {}
     with open_text(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
@@ -263,6 +264,8 @@ def read_instances(path):
             if name in rows:
                 raise InputError(f"{path}:{number}: instance {name} twice")
             rows[name] = (fields[position["cell"]], total * 1e3)
+            if parts is not None:
+                parts[name] = (internal * 1e3, switching * 1e3, leakage * 1e3)
     if not rows:
         raise InputError(f"{path}: no instances")
     return rows
@@ -467,46 +470,35 @@ def table(title, header, rows, text_columns=1):
     return "\n".join(lines) + "\n"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="sign-off power by cell class, and hold buffers by endpoint")
-    parser.add_argument("run", help="sign-off run folder with report.json and power/instances.tsv")
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--clock-port", action="append", default=None)
-    parser.add_argument("--macro-clock-pin", action="append", default=None)
-    parser.add_argument("--json", dest="json_path")
-    arguments = parser.parse_args()
-    clock_ports = arguments.clock_port or ["clk", "pclk", "tck"]
-    macro_clock_pins = set(arguments.macro_clock_pin or ["clk"])
+def load_run(run, def_path, lef_paths, clock_ports, macro_clock_pins, parts=None):
+    report = read_report(os.path.join(run, "report.json"))
+    rows = read_instances(os.path.join(run, "power", "instances.tsv"), parts)
+    masters = read_lef(lef_paths)
+    layout = read_def(def_path)
 
-    try:
-        report = read_report(os.path.join(arguments.run, "report.json"))
-        rows = read_instances(os.path.join(arguments.run, "power", "instances.tsv"))
-        masters = read_lef(arguments.lef)
-        layout = read_def(arguments.def_path)
+    # the power table against the layout
+    absent = sorted(set(rows) - set(layout.components))
+    if absent:
+        raise InputError(f"instances.tsv rows absent from the DEF: {len(absent)}, first {absent[0]}")
+    unlisted = sorted(name for name in set(layout.components) - set(rows)
+                      if not masters.get(layout.components[name], Master("")).physical)
+    if unlisted:
+        raise InputError(f"DEF cells with signal pins absent from instances.tsv: {len(unlisted)}, first {unlisted[0]}")
+    for name, (cell, power) in rows.items():
+        if cell != layout.components[name]:
+            raise InputError(f"{name} is {cell} in instances.tsv and {layout.components[name]} in the DEF")
 
-        # the power table against the layout
-        absent = sorted(set(rows) - set(layout.components))
-        if absent:
-            raise InputError(f"instances.tsv rows absent from the DEF: {len(absent)}, first {absent[0]}")
-        unlisted = sorted(name for name in set(layout.components) - set(rows)
-                          if not masters.get(layout.components[name], Master("")).physical)
-        if unlisted:
-            raise InputError(f"DEF cells with signal pins absent from instances.tsv: {len(unlisted)}, first {unlisted[0]}")
-        for name, (cell, power) in rows.items():
-            if cell != layout.components[name]:
-                raise InputError(f"{name} is {cell} in instances.tsv and {layout.components[name]} in the DEF")
+    netlist = Netlist(layout, masters)
+    clock_network, clock_gates, clock_sinks = trace_clocks(netlist, clock_ports, macro_clock_pins)
+    use_clock_drivers = {netlist.drivers[net][0] for net, use in layout.net_use.items()
+                         if use == "CLOCK" and netlist.drivers.get(net, ("PIN",))[0] != "PIN"}
+    classes = classify(netlist, clock_network | use_clock_drivers)
+    return SimpleNamespace(report=report, rows=rows, netlist=netlist, classes=classes,
+                           clock_network=clock_network, clock_gates=clock_gates, clock_sinks=clock_sinks,
+                           use_clock_drivers=use_clock_drivers)
 
-        netlist = Netlist(layout, masters)
-        clock_network, clock_gates, clock_sinks = trace_clocks(netlist, clock_ports, macro_clock_pins)
-        use_clock_drivers = {netlist.drivers[net][0] for net, use in layout.net_use.items()
-                             if use == "CLOCK" and netlist.drivers.get(net, ("PIN",))[0] != "PIN"}
-        classes = classify(netlist, clock_network | use_clock_drivers)
-    except InputError as error:
-        print(f"power_classes: {error}", file=sys.stderr)
-        return 1
 
-    # sums by class
+def class_sums(classes, rows, report):
     count = Counter(classes.values())
     power = defaultdict(float)
     listed_macro_power = 0.0
@@ -524,6 +516,31 @@ def main():
     power["macro"] = report["macro_power_mw"]
     total = sum(power.values())
     deviation = abs(total - report["power_mw"]) / report["power_mw"]
+    return count, power, listed_macro_power, physical_unlisted, total, deviation
+
+
+def main():
+    parser = argparse.ArgumentParser(description="sign-off power by cell class, and hold buffers by endpoint")
+    parser.add_argument("run", help="sign-off run folder with report.json and power/instances.tsv")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--clock-port", action="append", default=None)
+    parser.add_argument("--macro-clock-pin", action="append", default=None)
+    parser.add_argument("--json", dest="json_path")
+    arguments = parser.parse_args()
+    clock_ports = arguments.clock_port or ["clk", "pclk", "tck"]
+    macro_clock_pins = set(arguments.macro_clock_pin or ["clk"])
+
+    try:
+        loaded = load_run(arguments.run, arguments.def_path, arguments.lef, clock_ports, macro_clock_pins)
+    except InputError as error:
+        print(f"power_classes: {error}", file=sys.stderr)
+        return 1
+    report, rows, netlist, classes = loaded.report, loaded.rows, loaded.netlist, loaded.classes
+    use_clock_drivers, clock_network, clock_gates = loaded.use_clock_drivers, loaded.clock_network, loaded.clock_gates
+    clock_sinks = loaded.clock_sinks
+
+    count, power, listed_macro_power, physical_unlisted, total, deviation = class_sums(classes, rows, report)
 
     output = []
     class_rows = [[label, f"{count[kind]:,}", f"{power[kind]:.2f}"] for kind, label in CLASS_ORDER]

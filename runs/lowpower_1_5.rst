@@ -1,0 +1,237 @@
+Release 1.5: the low-power revision
+===================================
+
+Release 1.5 keeps the function, ports, registers, latency and die slots of
+release 1.4, and must bring the power of each part at the dense-scene
+workload to 30.0 mW or less, at the same 800 ps clock.
+
+Starting point
+--------------
+
+The figures of this section come from release 1.4, commit e8b88b4, and its
+release sign-off run (record Release 1.4): the runs ``signoff/dru`` and
+``signoff/dru-square`` at the dense-scene workload, and the all-macro BIST
+loads ``signoff/dru-bist`` and ``signoff/dru-square-bist``. The power is
+sign-off's, at TT with the workload's activity. Each run was read by
+
+.. code-block:: sh
+
+   make window-power WINDOW_POWER_RUN=<run folder>
+   make window-power PART=square WINDOW_POWER_RUN=<run folder>
+
+which takes the run's per-instance power (``power/instances.tsv``) and the
+layout that the run measured (``layout/final.def``). The window's flops are
+the flip-flops under ``u_front.u_window``, its gates are the ICG cells under
+it, and each gate's branch is traced from its output through buffers and
+inverters to the clock pins that it reaches. A buffer carries the switching
+power of the net that it drives, so the branch row holds the leaf nets and
+the gate row the net from the gate to the first buffers.
+
+.. list-table:: The window at release 1.4 (mW)
+   :header-rows: 1
+
+   * - Item
+     - 2:1 part, cells
+     - 2:1 part
+     - Square part, cells
+     - Square part
+   * - Window flops
+     - 3,096
+     - 5.027
+     - 3,096
+     - 5.018
+   * - Gate (ICGx1)
+     - 1
+     - 0.003
+     - 1
+     - 0.002
+   * - Gated branch buffers, with the leaf nets
+     - 125
+     - 1.506
+     - 126
+     - 1.508
+   * - Scan lockup latches on the branch
+     - 0
+     - 0.000
+     - 3
+     - 0.003
+   * - Window total
+     - 3,222
+     - 6.535
+     - 3,226
+     - 6.531
+   * - Block total (``power_mw``)
+     -
+     - 32.809
+     -
+     - 33.256
+   * - Window share of the block, of its standard cells
+     -
+     - 19.9%, 41.3%
+     -
+     - 19.6%, 40.1%
+   * - Window total at the BIST load
+     -
+     - 0.018
+     -
+     - 0.017
+
+In both parts the one gate, ``u_front.u_window.u_clock_gate``, clocks all
+3,096 window flops through three levels of buffers, and no window flop is
+clocked from elsewhere. The flops' power is nearly all internal (4.46 mW of
+5.03 mW), which the clock pin draws at every edge that the gate passes. The
+branch's 1.51 mW is mostly the switching of its leaf nets (1.09 mW), a
+third of the clock tree's power on the 2:1 part and 30% on the square part. On the square part the scan stitching put
+three lockup latches (``scan_lockup_8_89``, ``scan_lockup_9_71`` and
+``scan_lockup_9_323``) on the branch, and they are counted in its total. The
+logic that loads only window flops (3,232 cells on the 2:1 part and 3,245 on
+the square part, 0.16 mW in each) carries synthesis' names and is left out
+of the window's total. Under the BIST loads the gate is shut.
+
+.. list-table:: Block power by class at release 1.4 (mW)
+   :header-rows: 1
+
+   * - Class
+     - 2:1 part, cells
+     - 2:1 part
+     - Square part, cells
+     - Square part
+     - 2:1 part, BIST load
+     - Square part, BIST load
+   * - Macros
+     - 10
+     - 16.983
+     - 10
+     - 16.982
+     - 16.963
+     - 16.963
+   * - Flops
+     - 9,321
+     - 10.006
+     - 9,323
+     - 10.031
+     - 4.669
+     - 4.703
+   * - Clock tree
+     - 739
+     - 4.585
+     - 843
+     - 5.060
+     - 2.829
+     - 3.330
+   * - Clock gates
+     - 76
+     - 0.050
+     - 76
+     - 0.050
+     - 0.042
+     - 0.043
+   * - Logic
+     - 20,789
+     - 1.152
+     - 20,641
+     - 1.100
+     - 2.681
+     - 2.646
+   * - Hold buffers
+     - 810
+     - 0.032
+     - 837
+     - 0.033
+     - 0.071
+     - 0.050
+   * - Total
+     - 31,745
+     - 32.809
+     - 31,730
+     - 33.256
+     - 27.255
+     - 27.734
+
+The macro row is ``macro_power_mw`` of the run's ``report.json``, which
+holds the sign-off command's fixed estimate. The clock tree holds the
+buffers and the clock mux on clock nets. Logic holds the repair buffers
+(1,917 and 1,790), and its power includes the fill, tap and decap cells,
+which draw none and are in no count. Hold buffers are the repeaters named
+``hold*``, which the flow's and the ECO's hold repair insert, as the targets
+check counts them. In each of the four runs the classes sum to the run's
+``power_mw`` within 0.001 mW. At the dense-scene workload the 2:1 part is
+2.81 mW over the goal and the square part 3.26 mW. Both BIST loads are under
+it.
+
+The index stage adds each lane's constant to ``beat_left``, which is the
+ingress register ``u_front.u_ingress.port_left``, and loads the sum into the
+lane's ``index_reach`` and its low bits into the copies
+``g_bank[*].entry_select`` of ``u_front.u_check.g_lane[*]``. Each part has
+144 ends there (128 copy bits and 16 ``index_reach`` bits). Sign-off's
+timing at SS lists every setup end with its slack and start point
+(``timing/<mode>/SS/sta.tsv``), and the func, bist and tap modes give the
+same worst slack. Every worst path starts at a bit of ``port_left``.
+
+.. list-table:: Index stage, worst setup slack at SS in sign-off's timing (ps)
+   :header-rows: 1
+
+   * - Ends
+     - 2:1 part
+     - Square part
+   * - ``entry_select``
+     - +226.7 (lane 0, bank 9, bit 2, from ``port_left[3]``)
+     - +264.3 (lane 0, bank 7, bit 3, from ``port_left[5]``)
+   * - ``index_reach``
+     - +228.6 (lane 0, bit 2, from ``port_left[3]``)
+     - +237.5 (lane 0, bit 6, from ``port_left[5]``)
+
+The stages of each part's worst path were taken from the router's timer on
+the run's own layout, SS parasitics and func constraints as sign-off
+applied them. Its slack is 0.8 ps under sign-off's on the 2:1 part and
+5.7 ps under it on the square part. The commands were these, after the
+kit's LEF files and the SS libraries that the run's
+``timing/func/SS/sta.tcl`` lists, with the macro views of the release
+build:
+
+.. code-block:: tcl
+
+   read_def $run/layout/final.def
+   read_spef $run/parasitics/SS.spef
+   set_cmd_units -time ns -capacitance pF -resistance kOhm
+   read_sdc $run/timing/func/SS/effective.sdc
+   report_checks -path_delay max -to [get_pins $end] -format full_clock_expanded \
+     -fields {slew cap fanout input_pins} -digits 4
+
+.. list-table:: Index stage, worst path by stage in the router's timer (ps)
+   :header-rows: 1
+
+   * - Stage
+     - 2:1 part, to bank 9's ``entry_select[2]``
+     - Square part, to ``index_reach[6]``
+   * - Clock at ``port_left``
+     - 291.7
+     - 265.2
+   * - Clock to output
+     - 99.8
+     - 111.0
+   * - Reach adder
+     - 272.6 (INV, AO332, AND3, INV, AO32)
+     - 380.8 (INV, AO332, AND3, INV, OR3, NOR2, OA21)
+   * - Repair inverters to the copies
+     - 101.7 (two INVx1, the second with a fanout of 5)
+     - none
+   * - Arrival
+     - 765.8
+     - 757.0
+   * - Clock at the end, after the 800 ps period
+     - 249.4
+     - 229.0
+   * - Uncertainty, pessimism removed, setup
+     - -27.0, +19.5, -50.1
+     - -27.0, +20.8, -34.1
+   * - Slack
+     - +225.9
+     - +231.8
+
+On both parts the launching register's clock arrives later than the end's
+(42.3 ps and 36.2 ps), and the adder takes 273 ps to 381 ps of the path.
+
+Not measured here: the gate's duty at the workload, and the power of the
+window's data logic by any measure other than the cells that load only
+window flops.
