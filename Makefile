@@ -26,6 +26,7 @@ include mk/power.mk
 include mk/paths.mk
 include mk/scan_enable.mk
 include mk/clock_tree.mk
+include mk/hold_buffers.mk
 include mk/lockstep.mk
 include mk/wire_delay.mk
 

@@ -48,44 +48,47 @@ proc arrival { pin } {
 }
 
 # Walk down from the port. Each cell that passes the edge on is a level,
-# clock gates included, and the gates are counted apart as well.
+# clock gates included, and the gates are counted apart as well. Every line
+# names the tree cell that drives it (the port for the root), so that the
+# branches below each gate can be rebuilt from the file.
 set out [open $::env(CLOCK_TREE_FILE) w]
 puts $out "corner\t$corner"
 puts $out "port\t[$port getName]"
 puts $out "parasitics\t$::env(STAGE_PARASITICS)"
-set frontier [list [list [$port getNet] 0 0]]
+set frontier [list [list [$port getNet] 0 0 [$port getName]]]
 set buffers 0
 while { [llength $frontier] > 0 } {
   set frontier [lassign $frontier entry]
-  lassign $entry net level gates
+  lassign $entry net level gates driver
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set name [$inst getName]
+    set pin "$name/[[$iterm getMTerm] getName]"
     set master_name [$master getName]
     if { [$master isBlock] } {
-      puts $out "sink\tmacro\t$pin\t$level\t$gates\t[arrival $pin]"
+      puts $out "sink\tmacro\t$pin\t$level\t$gates\t$driver\t[arrival $pin]"
     } elseif { [regexp {^(BUF|INV|HB)} $master_name] } {
       incr buffers
-      puts $out "buffer\t[$inst getName]\t$master_name\t[expr {$level + 1}]\t[arrival $pin]"
+      puts $out "buffer\t$name\t$master_name\t[expr {$level + 1}]\t$driver\t[arrival $pin]"
       set driven [[$inst findITerm Y] getNet]
       if { $driven != "NULL" } {
-        lappend frontier [list $driven [expr {$level + 1}] $gates]
+        lappend frontier [list $driven [expr {$level + 1}] $gates $name]
       }
     } elseif { [regexp {^ICG} $master_name] } {
-      puts $out "gate\t[$inst getName]\t$master_name\t[expr {$level + 1}]\t[arrival $pin]"
+      puts $out "gate\t$name\t$master_name\t[expr {$level + 1}]\t$driver\t[arrival $pin]"
       set driven [[$inst findITerm GCLK] getNet]
       if { $driven != "NULL" } {
-        lappend frontier [list $driven [expr {$level + 1}] [expr {$gates + 1}]]
+        lappend frontier [list $driven [expr {$level + 1}] [expr {$gates + 1}] $name]
       }
     } elseif { [$master isSequential] } {
-      puts $out "sink\tregister\t$pin\t$level\t$gates\t[arrival $pin]"
+      puts $out "sink\tregister\t$pin\t$level\t$gates\t$driver\t[arrival $pin]"
     } else {
       # a clock mux, whose other input the mode selects
-      puts $out "other\t$pin\t$master_name\t$level"
+      puts $out "other\t$pin\t$master_name\t$level\t$driver"
     }
   }
 }

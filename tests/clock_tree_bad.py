@@ -68,7 +68,54 @@ def corner_dropped(lines):
 
 
 def tail_added(lines):
-    return lines + ["sink\tregister\textra/CLK\t8\t0\t280.0"]
+    return lines + ["sink\tregister\textra/CLK\t8\t0\tclkbuf_0_clk\t280.0"]
+
+
+def driver_unknown(lines):
+    index = first_register(lines)
+    fields = lines[index].split("\t")
+    fields[5] = "clkbuf_missing"
+    lines[index] = "\t".join(fields)
+    return lines
+
+
+def buffer_repeated(lines):
+    index = next(index for index, line in enumerate(lines) if line.startswith("buffer\t"))
+    return lines[:index + 1] + [lines[index]] + lines[index + 1:]
+
+
+def driver_loop(lines):
+    # the root buffer driven by a buffer below it
+    buffers = [index for index, line in enumerate(lines) if line.startswith("buffer\t")]
+    root = buffers[0]
+    root_name = lines[root].split("\t")[1]
+    child = next(lines[index].split("\t")[1] for index in buffers if lines[index].split("\t")[4] == root_name)
+    fields = lines[root].split("\t")
+    fields[4] = child
+    lines[root] = "\t".join(fields)
+    return lines
+
+
+def branch_moved(lines):
+    # an ungated leaf buffer hung below a gate in this corner's file alone
+    gate = next(line.split("\t")[1] for line in lines if line.startswith("gate\t"))
+    gates = {line.split("\t")[1] for line in lines if line.startswith("gate\t")}
+    drivers = {line.split("\t")[1]: line.split("\t")[4] for line in lines if line.split("\t")[0] in ("buffer", "gate")}
+
+    def ungated(name):
+        while name in drivers:
+            name = drivers[name]
+            if name in gates:
+                return False
+        return True
+
+    index = next(index for index, line in enumerate(lines)
+                 if line.startswith("buffer\t") and ungated(line.split("\t")[1])
+                 and line.split("\t")[1] not in drivers.values())
+    fields = lines[index].split("\t")
+    fields[4] = gate
+    lines[index] = "\t".join(fields)
+    return lines
 
 
 # name, change of the first file (None removes it), message expected from the report
@@ -85,6 +132,10 @@ MUTANTS = [
     ("sink_repeated", sink_repeated, "listed twice"),
     ("corner_dropped", corner_dropped, "no corner line"),
     ("tail_added", tail_added, "a line after the end"),
+    ("driver_unknown", driver_unknown, "unknown driver"),
+    ("buffer_repeated", buffer_repeated, "listed twice"),
+    ("driver_loop", driver_loop, "form a loop"),
+    ("branch_moved", branch_moved, "different branches"),
 ]
 
 
@@ -115,8 +166,9 @@ def make_copy(trees, work, name, mutate):
 
 def run_check(check, folder, copies):
     out = os.path.join(folder, "report.txt")
-    result = subprocess.run(check + copies + ["--out", out], capture_output=True, text=True)
-    return result.returncode, (result.stdout + result.stderr).strip(), os.path.exists(out)
+    gates = os.path.join(folder, "gates.tsv")
+    result = subprocess.run(check + copies + ["--out", out, "--gates", gates], capture_output=True, text=True)
+    return result.returncode, (result.stdout + result.stderr).strip(), os.path.exists(out) or os.path.exists(gates)
 
 
 def main():
