@@ -21,9 +21,14 @@ Findings 44 to 46 came from reading release 1.2's results. The square
 derivative's plan was reviewed before its layout (D1 to D4), and its section
 of the specification by a reviewer who had no part in it, given the
 requirements and the section (S1 to S6). R10 to R14 came from reading
-release 1.3's results and records. Only faults shown with a failing case
+release 1.3's results and records. The low-power revision's plan was
+reviewed before its RTL (P1 to P3), and its section of the specification by
+a reviewer who had no part in it, given the requirements and the section,
+with the RTL to read (L1 to L5). Only faults shown with a failing case
 are listed. No requirement was eased; S1 records where the derivative's
-outline departs from the requirements' at the order of the part.
+outline departs from the requirements' at the order of the part, and P3
+where the revision's window departs from the requirements' shift-register
+file.
 
 The last column names the testbench run (``workload``, ``bist_pass``,
 ``bist_fault``, ``resets``, ``spacing``, ``line_ends``, ``limits``,
@@ -612,4 +617,84 @@ check that covers the finding.
      - The offsets follow from the strap width, spacing, pitch and offset;
        the 2:1 part's floorplan DEF is byte-equal.
      - ``make layout-frozen``; the square part's drop at both loads
-
+   * - P1
+     - The plan defined the select's head by what an entry holds, which does
+       not match when the index copies load. A head taken as the entry last
+       written gives physical entry 256 for the first beat after reset (lane
+       1, x = 1, idx = 1), never written since reset, so ``pick_fail`` is
+       unknown, and in traffic it reads ``dR[x - idx - 2]``. Filling the
+       pair in release 1.4's order (entry ``2 * wp`` from lane 1) makes lane
+       0 at x = 0, idx = 0 read the last pixel of the previous line.
+     - medium
+     - The mapping is stated outright: entry ``2 * wp + l`` takes lane ``l``
+       at the edge where ``wp`` advances, and lane ``l`` selects
+       ``(2 * wp + l - idx) mod 258`` with the pointer before it advances.
+     - ``line_ends`` (first beat after a core reset with idx 0 and 1, idx
+       256 at x of 256 and more, the wrap at ``wp`` 0 and 128, a gap in
+       mid-line); ``make lockstep`` (window pair beside release 1.4's,
+       with six broken copies in ``lockstep-bad``); ``make window-cover``
+   * - P2
+     - A subtraction and wrap chained after the rounding adder would not fit
+       800 ps with the 40 ps goal: port register 111 ps, rounding adder
+       about 220 ps, 9-bit subtraction about 260 ps, wrap 100 to 150 ps and
+       the fanout to 17 copies a lane about 100 ps, 790 to 840 ps against
+       697 ps.
+     - medium
+     - The rounding and lane offset are folded into the pointer,
+       ``p = {wp, l} - dL[11:4] - dL[3]``, computed with and without 258
+       added, the borrow choosing. The logical column stays registered for
+       ``idx > x``.
+     - ``place-index-slack`` and ``route-index-slack`` on both parts before
+       the RTL was frozen; sign-off's setup slack
+   * - P3
+     - The revision departs from the requirements' shift-register file
+       without recording it, and the plan's units table and pipeline text
+       still described the shifting window.
+     - medium
+     - The departure and its reason stand in the specification (section
+       Low-power revision), the README and this table. The units table,
+       pipeline steps, reset and clock gating tables describe the revision.
+     - L1 to L5 below; the locked bench's reset cases
+   * - L1
+     - The section called the folded stage the depth of release 1.4's. At
+       global routing the 2:1 part's worst index path has 516.7 ps of logic
+       against 374.3 ps before, through the wrapped result's three operands,
+       and at placement the pointer's fanout to the 129 gate decodes leads
+       the worst path.
+     - medium
+     - The section gives the measured slack at placement and global routing
+       on both parts (+86.8 and +171.2 ps, +135.9 and +142.7 ps), all over
+       the goal by more than 45 ps, and keeps the RTL.
+     - ``route-index-slack``; sign-off's setup slack on both parts
+   * - L2
+     - The pair gates' table said that no gate opens in reset. At the first
+       edge of a core reset the ingress still holds a beat from before it,
+       so ``beat_accept`` is 1 and the gate at the pointer opens once.
+     - low
+     - The table states the first edge. The entry written then is read only
+       by a pixel with ``idx > x``, so the RTL is kept.
+     - ``make lockstep`` (core resets with a beat in their first cycle)
+   * - L3
+     - The section put the 1.4 mW by which the window exceeds the estimate
+       mostly in the gated branch. By the starting point's figures about
+       1.0 mW of it lies in the flops and 0.4 mW in the branch.
+     - low
+     - Corrected.
+     - ``runs/lowpower_1_5.rst``, Starting point
+   * - L4
+     - Section Power grid and IR drop still gave 35.6 mW near 1.2 W/mm² as
+       the budget, where the revision's is 30.0 mW.
+     - low
+     - The section gives both, 1.2 W/mm² for releases 1.3 and 1.4 and about
+       1.0 W/mm² for the revision.
+     - drop goals of both parts at both loads
+   * - L5
+     - The departure from the requirements' shift-register file had no row
+       of its own in this table, with no test that compares the window with
+       a shifting one.
+     - low
+     - Recorded as P3. The window and check run beside release 1.4's
+       shifting window for 400,000 cycles with every port of the check
+       compared in every cycle, ``pick_fail`` only while ``pick_valid`` is
+       1 (section Low-power revision, Select).
+     - ``make lockstep`` (window pair)

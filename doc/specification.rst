@@ -1607,8 +1607,9 @@ at 1.25 GHz, and 128.9 uW of leakage. Counted together with the specification's
 figures, they would charge the macros twice. Sign-off therefore reads copies
 of the two fakeram Liberty files with their power groups removed and their
 timing unchanged, made from the kit's files at build time. The logic's power
-comes from the workload run's activity. The power budget of section Speed
-grade, 35.6 mW on a core of about 0.029 mm², gives a density near 1.2 W/mm².
+comes from the workload run's activity. The power budget of releases 1.3
+and 1.4, 35.6 mW on a core of about 0.029 mm², gives a density near
+1.2 W/mm², and the revision's 30.0 mW about 1.0 W/mm².
 
 Timing budgets
 ==============
@@ -2065,17 +2066,44 @@ offset are therefore folded into the pointer. With
     ``p = {wp, l} - dL[11:4] - dL[3]``
 
 is computed as it stands and with 258 added, and the borrow of the first
-chooses between them. ``dL[3]`` enters as the borrow in, so each is one
-9-bit carry chain, and the stage is one carry chain and a 2:1 multiplexer,
-the depth of release 1.4's stage. Each per-bank copy takes the low bits of
-``p`` (``p[3:0]``, and ``p[0]`` for the last bank), and the bank decode
-takes its high bits ``p[8:4]``. The index stage's slack is reported at
-global placement on both parts before the RTL is frozen, and at sign-off.
+chooses between them. ``dL[3]`` enters as the borrow in, so the direct
+result is one 9-bit carry chain and the stage ends in a 2:1 multiplexer.
+The wrapped result has three operands (``{wp, l}``, 258 and ``dL``), and the
+pointer also drives the decode of the 129 gate enables, so the stage is
+deeper than release 1.4's. Each per-bank copy takes the low bits of ``p``
+(``p[3:0]``, and ``p[0]`` for the last bank), and the bank decode takes its
+high bits ``p[8:4]``. The index stage's slack is reported at global
+placement on both parts before the RTL is frozen, and at sign-off.
+
+.. list-table:: Index stage, worst setup slack of the revision (flow timing at SS)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage of the layout
+     - 2:1 part
+     - Square derivative
+   * - Global placement, ideal clocks (worst path from ``wp`` into the bank
+       number)
+     - +86.8 ps
+     - +171.2 ps
+   * - Global routing, propagated clocks
+     - +135.9 ps
+     - +142.7 ps
+
+Both stay above the 40 ps goal by more than 45 ps, so the pointer is not
+copied for the check and neither ``{wp, l}`` nor ``{wp, l} + 258`` is
+registered ahead of the stage.
 
 The logical index, ``idx + LANES - 1 - l`` as in release 1.4, is still
 registered for the column test, which is unchanged. A pixel with
 ``idx > x`` fails whatever its entry holds, so no entry from an earlier line
 is used, whatever the pointer held when the line began.
+
+In a cycle without an accepted beat the index stage still computes an
+entry, relative to the next write position where release 1.4's counted
+from the last beat written, so ``pick_fail`` of ``dru_check`` can differ
+from release 1.4's while ``pick_valid`` is low. The classifier uses
+``pick_fail`` only with ``pick_valid``, so nothing changes at the ports.
 
 Pair gates
 ----------
@@ -2106,8 +2134,11 @@ pair are written at one edge.
      - gate ``wp`` opens for one edge
    * - Core reset (``rst_n``)
      - cleared to 0
-     - closed, since no beat is accepted in reset. The file has no reset
-       and keeps its contents
+     - closed from the second edge of the reset on. At its first edge the
+       ingress state and port registers still hold their values from before
+       the reset, so a beat can be accepted and the gate at the pointer
+       opens once. The file has no reset, and an entry written then is read
+       only by a pixel with ``idx > x``
    * - Datapath flush at the start and end of a BIST run (``dp_flush``)
      - kept
      - closed, since no beat is accepted in the flush cycle
@@ -2227,7 +2258,9 @@ point).
      - +226.7 ps
      - +237.5 ps
 
-The window draws 6.5 mW on each part, 1.4 mW more than the estimate, mostly
-in its gated branch. Behind the pair gates the branch is clocked at their
-duty, so most of that power falls as well, and the estimate of the saving
-errs low.
+The window draws 6.5 mW on each part, 1.4 mW more than the estimate. About
+1.0 mW of that lies in the flops, whose power also holds the data pins'
+switching and internal power (about 0.57 mW that is not the clock pin's),
+and about 0.4 mW in the gated branch. Behind the pair gates the flops and
+the branch are clocked at the pairs' duty, so most of both falls as well,
+and the estimate of the saving errs low.
