@@ -25,7 +25,7 @@ ci-parts: macro-views
 
 # the side-by-side simulations, the bench's head-copy count and the wire
 # delay table, each with the broken inputs that it must fail
-ci-claims: lockstep lockstep-bad head-cover head-cover-bad wire-delay wire-delay-bad
+ci-claims: lockstep lockstep-bad head-cover head-cover-bad window-cover window-cover-bad wire-delay wire-delay-bad
 
 # the bench, and the checks that need only the sources
 ci-function: macro-views

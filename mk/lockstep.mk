@@ -11,16 +11,22 @@ KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 LOCKSTEP_OUTPUT_COMMIT = 9074b54
 LOCKSTEP_TABLES_COMMIT = ebeec0d
 
+# the shifting window and its check as release 1.4 built them
+LOCKSTEP_WINDOW_COMMIT = e8b88b4
+
 LOCKSTEP_KIT = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v)
 LOCKSTEP_OUTPUT_FILES = tests/lockstep/lockstep_output_tb.sv tests/lockstep/dru_output_reference.sv \
   rtl/dru_output.sv rtl/dru_clock_gate.sv
 LOCKSTEP_TABLES_FILES = tests/lockstep/lockstep_tables_tb.sv tests/lockstep/dru_run_tables_reference.sv \
   rtl/dru_run_tables.sv rtl/dru_macro_arbiter.sv rtl/dru_clock_gate.sv
+LOCKSTEP_WINDOW_FILES = rtl/dru_pkg.sv tests/lockstep/lockstep_window_tb.sv \
+  tests/lockstep/dru_window_reference.sv tests/lockstep/dru_check_reference.sv \
+  rtl/dru_window.sv rtl/dru_check.sv rtl/dru_clock_gate.sv
 LOCKSTEP_RUN = $(call sim_4state_command,{list},{top},$(LOCKSTEP_SEED)) +cycles=$(LOCKSTEP_CYCLES)
 
-.PHONY: lockstep lockstep-output lockstep-tables lockstep-bad lockstep-lists lockstep-references head-cover head-cover-bad head-cover-list
+.PHONY: lockstep lockstep-output lockstep-tables lockstep-window lockstep-bad lockstep-lists lockstep-references head-cover head-cover-bad head-cover-list
 
-lockstep lockstep-output lockstep-tables lockstep-bad head-cover head-cover-bad: THREADS = $(LOCKSTEP_THREADS)
+lockstep lockstep-output lockstep-tables lockstep-window lockstep-bad head-cover head-cover-bad: THREADS = $(LOCKSTEP_THREADS)
 
 lockstep-references:
 	(echo '// rtl/dru_output.sv at the parent of commit $(LOCKSTEP_OUTPUT_COMMIT), module renamed; written by make lockstep-references'; \
@@ -29,8 +35,16 @@ lockstep-references:
 	(echo '// rtl/dru_run_tables.sv at the parent of commit $(LOCKSTEP_TABLES_COMMIT), module renamed; written by make lockstep-references'; \
 	  git show $(LOCKSTEP_TABLES_COMMIT)^:rtl/dru_run_tables.sv | sed 's/^module dru_run_tables #/module dru_run_tables_reference #/') \
 	  > tests/lockstep/dru_run_tables_reference.sv
+	(echo '// rtl/dru_window.sv at commit $(LOCKSTEP_WINDOW_COMMIT), module renamed; written by make lockstep-references'; \
+	  git show $(LOCKSTEP_WINDOW_COMMIT):rtl/dru_window.sv | sed 's/^module dru_window$$/module dru_window_reference/') \
+	  > tests/lockstep/dru_window_reference.sv
+	(echo '// rtl/dru_check.sv at commit $(LOCKSTEP_WINDOW_COMMIT), module renamed; written by make lockstep-references'; \
+	  git show $(LOCKSTEP_WINDOW_COMMIT):rtl/dru_check.sv | sed 's/^module dru_check$$/module dru_check_reference/') \
+	  > tests/lockstep/dru_check_reference.sv
 	grep -q '^module dru_output_reference #' tests/lockstep/dru_output_reference.sv
 	grep -q '^module dru_run_tables_reference #' tests/lockstep/dru_run_tables_reference.sv
+	grep -q '^module dru_window_reference$$' tests/lockstep/dru_window_reference.sv
+	grep -q '^module dru_check_reference$$' tests/lockstep/dru_check_reference.sv
 
 # file lists, with the kit's cell models as a library
 lockstep-lists:
@@ -40,12 +54,15 @@ lockstep-lists:
 	  > $(LOCKSTEP)/output.f
 	(for file in $(LOCKSTEP_TABLES_FILES); do echo $$file; done; for file in $(LOCKSTEP_KIT); do echo "-v $$file"; done) \
 	  > $(LOCKSTEP)/tables.f
+	(for file in $(LOCKSTEP_WINDOW_FILES); do echo $$file; done; for file in $(LOCKSTEP_KIT); do echo "-v $$file"; done) \
+	  > $(LOCKSTEP)/window.f
 
-# the stage and the tables before and after the grade's changes, side by
-# side from one random stimulus
-lockstep: lockstep-output lockstep-tables
+# the stage and the tables before and after the grade's changes, and the
+# window and its check before and after the low-power revision, each pair
+# side by side from one random stimulus
+lockstep: lockstep-output lockstep-tables lockstep-window
 
-lockstep-output lockstep-tables: lockstep-%: lockstep-lists
+lockstep-output lockstep-tables lockstep-window: lockstep-%: lockstep-lists
 	$(subst {top},lockstep_$*_tb,$(subst {list},$(LOCKSTEP)/$*.f,$(LOCKSTEP_RUN))) > $(LOCKSTEP)/$*.log 2>&1 \
 	  || { tail -20 $(LOCKSTEP)/$*.log; exit 1; }
 	grep -E '^(lockstep|cover) ' $(LOCKSTEP)/$*.log
@@ -55,6 +72,7 @@ lockstep-output lockstep-tables: lockstep-%: lockstep-lists
 lockstep-bad: lockstep-lists
 	$(PYTHON) tests/lockstep_bad.py --work $(LOCKSTEP)/bad \
 	  --list lockstep_output_tb=$(LOCKSTEP)/output.f --list lockstep_tables_tb=$(LOCKSTEP)/tables.f \
+	  --list lockstep_window_tb=$(LOCKSTEP)/window.f \
 	  -- $(LOCKSTEP_RUN) -D SYNTHESIS
 
 # The bench's run that reaches one record left, a pop and a landing record
@@ -80,5 +98,37 @@ head-cover-bad: head-cover-list
 	$(call head_cover,$(HEAD_COVER_BAD_RUN),head_cover_bad)
 	! grep -qE '^cover bench: .* bank 0 [1-9][0-9]*, bank 1 [1-9][0-9]*$$' $(LOCKSTEP)/head_cover_bad.log
 	@echo "head-cover-bad: the $(HEAD_COVER_BAD_RUN) run fails the count as it must"
+
+# The bench's line_ends run with the window's picks counted by a bound
+# monitor: the first beat after the core reset and after a gap in mid-line,
+# picks at the pointer's wrap and idx 256 at x of 256 and more. Broken
+# copies of the window and its check must fail the run.
+WINDOW_COVER_RUN = +test=line_ends
+WINDOW_COVER_BAD ?= head_after_advance,head_last_written,lanes_reversed,pointer_wrap_130,pointer_wrap_128,select_wrap_257
+WINDOW_COVER_FILES = $(shell $(PYTHON) -c 'import json; design = json.load(open("design.json")); print(" ".join(design["bench"]["files"] + design["files"]))') \
+  tests/lockstep/window_cover.sv
+window_cover_run = $(call sim_4state_command,$(1),dru_tb,1) $(WINDOW_COVER_RUN) +period_ns=$(CLOCK_PERIOD_NS)
+
+.PHONY: window-cover window-cover-bad window-cover-list
+
+window-cover window-cover-bad: THREADS = $(LOCKSTEP_THREADS)
+
+window-cover-list: lockstep-lists
+	(for file in $(WINDOW_COVER_FILES); do echo $$file; done; for file in $(LOCKSTEP_KIT); do echo "-v $$file"; done) \
+	  > $(LOCKSTEP)/window_bench.f
+
+window-cover: window-cover-list
+	$(call window_cover_run,$(LOCKSTEP)/window_bench.f) > $(LOCKSTEP)/window_cover.log 2>&1 \
+	  || { tail -20 $(LOCKSTEP)/window_cover.log; exit 1; }
+	grep '^cover bench window: ' $(LOCKSTEP)/window_cover.log
+	grep -q '^BENCH PASS' $(LOCKSTEP)/window_cover.log
+	grep -qE '^cover bench window: first beat after a core reset at wp 0 with idx = lane [1-9][0-9]*, after a gap [1-9][0-9]*, gaps [1-9]' $(LOCKSTEP)/window_cover.log
+	grep -qE '^cover bench window: picks of entry 256 or 257 at wp 128 [1-9][0-9]*, across the wrap at wp 0 [1-9]' $(LOCKSTEP)/window_cover.log
+	grep -qE '^cover bench window: idx 256 at x 256 [1-9][0-9]*, at x 257 [1-9][0-9]*, at x over 257 [1-9]' $(LOCKSTEP)/window_cover.log
+
+window-cover-bad: window-cover-list
+	$(PYTHON) tests/lockstep_bad.py --work $(LOCKSTEP)/window_cover_bad --names $(WINDOW_COVER_BAD) \
+	  --top dru_tb --list dru_tb=$(LOCKSTEP)/window_bench.f --expect 'MISMATCH case line_ends' \
+	  -- $(call window_cover_run,{list})
 
 .DEFAULT_GOAL := $(lockstep_default_goal)

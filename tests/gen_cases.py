@@ -236,10 +236,13 @@ def case_line_ends():
     starts = [FIRST_CYCLE + 2048 * number for number in range(12)]
     designed = case.designed
 
-    # matching line, then left ends that point outside the right image
+    # matching line, then left ends that point outside the right image. The
+    # line's first beat is the first after the run's core reset, with idx 0
+    # on lane 0 and idx 1 on lane 1, both matching right pixel 0 alone.
     left, right, boundary = plain_line(256, 160)
     for x in range(236, 246):
         right[x] = 640
+    left[0], left[1], right[0] = 0, 16, 8
     case.add_line(starts[0], left, right, boundary, sof=1)
     left, right, boundary = plain_line(256, 160)
     for x in range(20, 30):
@@ -350,7 +353,139 @@ def case_line_ends():
                                  (20, 20, CLASS_MISMATCH, (left[19] + left[21]) >> 1),
                                  (last_even - 1, last_even, ONE_SIDED_MISMATCH, left[last_even - 2]),
                                  (last_even + 1, last_even + 2, ONE_SIDED_MISMATCH, left[last_even + 3])]
+
+    # The window's write pointer counts the beats accepted since the core
+    # reset, modulo 129. A frame of three lines: picks at the pointer's wrap
+    # and idx 256 at x of 256 and more, then a line whose last beat before a
+    # gap is on pointer 128, with its tail dropped, then a line from pointer
+    # 0 whose first beat has idx 0 and 1 again.
+    pointer = accepted_beats(case) % WINDOW_PAIRS
+    start = FIRST_CYCLE + 2048 * 20
+    picks = wrap_picks(pointer, 1600)
+    picks.update({255: 256, 256: 256, 259: 256, 262: 256, 700: 256, 1203: 256})
+    left, right, boundary = pointer_line(1600, picks)
+    case.add_line(start, left, right, boundary, sof=1)
+    pointer = accepted_beats(case) % WINDOW_PAIRS
+
+    beats = (WINDOW_PAIRS - 1 - pointer) % WINDOW_PAIRS + 1 + WINDOW_PAIRS
+    left, right, boundary = pointer_line(2 * beats, wrap_picks(pointer, 2 * beats))
+    end = case.add_line(start + 2048, left, right, boundary, eol=False)
+    left, right, boundary = plain_line(80, 160)
+    case.add_line(end + 1, left, right, boundary, sol=False)
+    assert accepted_beats(case) % WINDOW_PAIRS == 0
+
+    picks = wrap_picks(0, 1200, turn=3)
+    picks.update({0: 0, 1: 1, 263: 256, 901: 256})
+    left, right, boundary = pointer_line(1200, picks)
+    case.add_line(start + 4096, left, right, boundary, eof=1)
     return case
+
+
+# the window: pairs of entries and the write pointer's range
+WINDOW_PAIRS = 129
+WINDOW_ENTRIES = LANES * WINDOW_PAIRS
+
+# lanes and indices at the beats on pointer 128 and on pointer 0 within a
+# line, taken in turn at each wrap; each set reads entry 256 or 257 on 128,
+# or across the wrap on 0
+WRAP_HIGH = [((0, 0), (1, 1)), ((1, 0),), ((0, 256),), ((1, 256),)]
+WRAP_LOW = [((0, 256),), ((0, 2), (1, 3)), ((0, 1),), ((1, 2),)]
+
+
+def accepted_beats(case):
+    core = model.simulate(case.config, case.beats, sorted(case.events, key=lambda event: event.cycle))
+    return sum(len(line.beats) for line in core.lines)
+
+
+def wrap_picks(pointer, width, turn=0):
+    picks = {}
+    for beat in range(width // LANES - 1):
+        here = (pointer + beat) % WINDOW_PAIRS
+        if here == WINDOW_PAIRS - 1:
+            for lane, index in WRAP_HIGH[turn % len(WRAP_HIGH)]:
+                picks[LANES * beat + lane] = index
+            for lane, index in WRAP_LOW[turn % len(WRAP_LOW)]:
+                picks[LANES * (beat + 1) + lane] = index
+            turn += 1
+    return {x: index for x, index in picks.items() if index <= x}
+
+
+def pointer_line(width, picks):
+    # index 10 and matched everywhere but at the picks, each matched to its
+    # own right pixel, whose neighbours keep 160
+    left = [160] * width
+    right = [160] * width
+    targets = {}
+    for x, index in picks.items():
+        left[x] = min(16 * index, MAX_DISPARITY)
+        if index <= x:
+            targets.setdefault(x - index, []).append(left[x])
+    for target, values in targets.items():
+        right[target] = (min(values) + max(values)) >> 1
+    return left, right, [0] * width
+
+
+def pointer_events(case):
+    # The picks of the first case after a run's reset by the pointer that the
+    # RTL's window holds. A pick is held if the model keeps its pixel valid
+    # and every right pixel one or two from its own, written in its line by
+    # then, is outside the tolerance, so that the wrong entry fails it.
+    tolerance = case.config.tolerance
+    pointer = 0
+    texts = []
+    held = set()
+    loose = 0
+    for number, line in enumerate(case.core.lines):
+        left = [lane for beat in line.beats for lane in beat.left]
+        right = [lane for beat in line.beats for lane in beat.right]
+        count = len(line.beats)
+        for beat_number in range(count):
+            for lane in range(LANES):
+                x = LANES * beat_number + lane
+                index = index_of(left[x])
+                entry = (LANES * pointer + lane - index) % WINDOW_ENTRIES
+                kind = None
+                if number == 0 and beat_number == 0:
+                    kind = "first beat after the core reset"
+                elif number > 0 and beat_number == 0 and case.core.lines[number - 1].end_reason == "gap":
+                    kind = "first beat after the gap"
+                elif index > x:
+                    continue
+                elif pointer == WINDOW_PAIRS - 1 and beat_number < count - 1 and entry >= WINDOW_ENTRIES - LANES:
+                    kind = "entry %d at pointer 128" % entry
+                elif pointer == 0 and beat_number > 0 and LANES * pointer + lane < index:
+                    kind = "across the wrap at pointer 0"
+                elif index == 256:
+                    kind = "idx 256 at x %s" % ("256" if x == 256 else "257" if x == 257 else "over 257")
+                if kind is None:
+                    continue
+                target = x - index
+                written = LANES * beat_number + LANES - 1
+                wrong = [target + step for step in (-2, -1, 1, 2) if 0 <= target + step <= written]
+                good = (index <= x and line.result.classes[x] == CLASS_VALID
+                        and all(abs(left[x] - right[other]) > tolerance for other in wrong))
+                if not good:
+                    loose += 1
+                    continue
+                held.add("%s, lane %d idx %d" % (kind, lane, index) if kind.startswith("first") else kind)
+                texts.append("%s window: line %2d beat %4d wp %3d lane %d x %4d idx %3d entry %3d: %s"
+                             % (case.name, number, beat_number, pointer, lane, x, index, entry, kind))
+            pointer = (pointer + 1) % WINDOW_PAIRS
+        if line.end_reason == "gap":
+            following = case.core.lines[number + 1].sol_cycle if number + 1 < len(case.core.lines) else None
+            dropped = sum(1 for beat in case.beats if beat.cycle > line.sol_cycle + count
+                          and (following is None or beat.cycle < following))
+            texts.append("%s window: line %2d ends with a gap in mid-line after %d beats, %d beats dropped "
+                         "after it, wp %d" % (case.name, number, count, dropped, pointer))
+            held.add("gap")
+    texts.append("%s window: %d further picks of these kinds not held, their pixel failing or a right "
+                 "pixel one or two away matching too" % (case.name, loose))
+    wanted = {"first beat after the core reset, lane 0 idx 0", "first beat after the core reset, lane 1 idx 1",
+              "first beat after the gap, lane 0 idx 0", "first beat after the gap, lane 1 idx 1",
+              "entry 256 at pointer 128", "entry 257 at pointer 128", "across the wrap at pointer 0",
+              "idx 256 at x 256", "idx 256 at x 257", "idx 256 at x over 257", "gap"}
+    assert wanted <= held, "%s: window events not held: %s" % (case.name, sorted(wanted - held))
+    return texts
 
 
 def last_record_line(last_even):
@@ -855,6 +990,10 @@ def main():
                         differences += 1
         if not arguments.quiet:
             print(summary(case))
+        if case.name == "line_ends":
+            events = pointer_events(case)
+            if not arguments.quiet:
+                print("\n".join(events))
     if not arguments.quiet:
         print("total %d cycles, %.2f MB" % (total, size / 1e6))
     return 1 if differences else 0
