@@ -1,0 +1,247 @@
+Release history
+===============
+
+Releases 1.0 to 1.3 built the 2:1 part alone, each from its own commit.
+Every one of them was made from a clean checkout of its commit, with the
+build folder linked to an empty folder, by ``make signoff
+SIGNOFF_RELEASE=--release``, which gave SIGNOFF PASS under the release bars
+with nothing pending, and the project's own checks passed. Release 1.2 built
+two layouts from one commit: the base, with 64 spare clusters, and revision
+2, a metal-only ECO of 19 spares on the base, which is the hand-off. Its
+patch, configuration and make targets stay with that commit. Release 1.3
+made the block a 1.25 GHz grade of revision 2, a new full-mask part with
+release 1.2's die. Release 1.4 and later are in the README's targets table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+     - Record rows from
+     - Layout deck draws
+   * - 1.0
+     - 6a599a0
+     - ``make signoff SIGNOFF_RELEASE=--release`` from a clean checkout,
+       37 min 38 s (record Release 1.0)
+     - a whole sign-off run of the same layout in the working build
+     - ``runs/drc_windows.txt``
+   * - 1.1
+     - 8d18840
+     - the same, 53 min 24 s (record Release 1.1)
+     - the recorded whole sign-off of a build of commit 91630f4, whose final
+       and ECO DEFs and netlist are byte-equal to the release's
+     - ``runs/drc_windows_1_1.txt``
+   * - 1.2, base and revision 2
+     - cafb3a2
+     - the same for both configurations, 49 min 42 s (record Release 1.2)
+     - the recorded whole sign-off runs of a build of commit 5666742, whose
+       base DEF, revision 2 DEF and revision 2 netlist are byte-equal to the
+       release's
+     - ``runs/drc_windows_1_2.txt``
+   * - 1.3
+     - 4eca243
+     - the same from a clean clone, 45 min 35 s (record Release 1.3)
+     - the recorded run i2 of commit 0ee1fcd, whose final and hand-off DEFs
+       are byte-equal to the release's
+     - ``runs/drc_windows_1_3.txt``
+
+Figures are from the release runs unless a row names another. The release
+1.3 build's layouts are byte-equal to those of the recorded run of commit
+0ee1fcd (run i2 of the runs table), and its figures are equal. The layout
+deck counts join the release run's own draw, or that of the run behind its
+record rows, with twelve further draws (``make signoff-drc-seeds``) on a
+layout equal to the release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.0 (6a599a0)
+     - Release 1.1 (8d18840)
+     - Release 1.2 base (cafb3a2)
+     - Release 1.2 revision 2 (cafb3a2), the hand-off
+     - Release 1.3 (4eca243)
+   * - Core clock period
+     - 889 ps to release 1.2, 800 ps from release 1.3
+     - 889 ps
+     - 889 ps
+     - 889 ps
+     - 889 ps
+     - 800 ps
+   * - Core clock, SS 0.63 V 100 C
+     - 27 ps setup and 8 ps hold uncertainty, 5% OCV. Goals of 45 ps setup
+       and 15 ps hold in releases 1.1 and 1.2, 40 ps and 15 ps in release 1.3
+     - setup +120.7 ps, hold +19.1 ps over all modes and corners
+     - setup +92.2 ps, hold +17.1 ps over all modes and corners
+     - setup +90.9 ps, hold +17.1 ps over all modes and corners
+     - setup +90.9 ps, hold +17.1 ps over all modes and corners
+     - setup +81.5 ps, hold +16.9 ps over all modes and corners
+   * - Modes
+     - func, bist, tap, shift, capture closed
+     - 105 of 105 slack items pass
+     - 105 of 105 slack items pass
+     - 105 of 105 slack items pass, capture now times ``scan_en``
+     - 105 of 105 slack items pass
+     - 105 of 105 slack items pass
+   * - Power at the dense-scene workload
+     - releases 1.1 and 1.2: at most 32.0 mW; release 1.3: at most 35.6 mW
+     - 35.05 mW (15.22 mW of it the macros' fixed estimate)
+     - 29.55 mW (15.22 mW of it the macros' fixed estimate)
+     - 29.44 mW (15.22 mW of it the macros' fixed estimate)
+     - 29.44 mW
+     - 32.81 mW (16.98 mW of it the macros' fixed estimate)
+   * - Flow against sign-off
+     - the flow's last slack within about 25 ps of sign-off's
+     - setup +108.8 against +120.7 ps, hold +19.2 against +19.1 ps
+     - setup +92.2 against +92.2 ps, hold +17.0 against +17.1 ps
+     - setup +90.8 against +90.9 ps, hold +17.1 against +17.1 ps
+     - setup +90.8 against +90.9 ps, hold +17.1 against +17.1 ps
+     - setup +81.5 against +81.5 ps, hold +17.0 against +16.9 ps
+   * - Throughput
+     - 2 pixels per cycle
+     - 2.000 (bench workload run)
+     - 2.000 (bench workload run)
+     - 2.000 (bench workload run)
+     - 2.000 (patched bench workload run)
+     - 2.000 (bench workload run)
+   * - Output latency beyond 2 x LINE_TIME
+     - 0 to 16 cycles, equal for every pixel
+     - 10 for every line (bench workload run)
+     - 10 for every line (bench workload run)
+     - 10 for every line (bench workload run)
+     - 10 for every line (patched bench workload run)
+     - 10 for every line (bench workload run)
+   * - Instances
+     - about 48,000 first estimated; corrected planned size about 30,000
+       synthesized cells (two lanes, see above), 60,000 at most
+     - 30,292 synthesized cells; 36,569 placed cells with taps and fill
+     - 27,356 synthesized cells; 30,891 placed cells with taps and fill
+     - 27,356 synthesized cells; 31,944 placed cells with taps, fill and 1,088 spares
+     - 27,411 synthesized cells of the patched RTL; the base's 31,944 placed cells
+     - 27,070 synthesized cells; 31,735 placed cells with taps, fill and 1,104 spares
+   * - SLVT share
+     - at most 35% of cells
+     - 2.49%
+     - 2.86% of 30,891 cells
+     - 2.69% of 31,944 cells
+     - the base's cells
+     - 1.92% of 31,735 cells
+   * - Hold buffers
+     - under 8% of cell area; from release 1.1: at most 1,500
+     - 3,875 cells, 5.43% of cell area
+     - 629 cells, 0.75% of cell area
+     - 627 cells, 0.73% of cell area
+     - the base's 627
+     - 810 cells, 0.93% of cell area
+   * - Utilization, core and die
+     - 54%; a die of at most 30,944 um², and from release 1.4 the slot of each part
+     - 53.82%, core 243.0 x 121.5 um
+     - 53.09%, core 240.84 x 120.42 um
+     - 53.44%, core 240.84 x 120.42 um (spares counted)
+     - the base's outline
+     - 53.39%, core 240.84 x 120.42 um (spares counted), release 1.2's die
+   * - Scan
+     - 16 chains within 4 flops, hops up to 25 um, lockups at domain changes
+     - 567 to 568 flops, longest hop 21.06 um, 74 lockups, scan shift passes
+     - 567 to 568 flops, longest hop 19.22 um, 12 lockups, scan shift passes
+     - 567 to 568 flops, longest hop 19.76 um, 12 lockups, scan shift passes
+     - the base's chains, scan shift passes
+     - 572 to 573 flops, longest hop 20.41 um, 14 lockups, scan shift passes
+   * - Static IR drop
+     - 2.4% at the measured load (3% at 1.25 times); releases 1.1 and 1.2:
+       at most 2.2%; release 1.3: at most 2.2% at both loads
+     - 2.04% dense scene (35.0 mW), 2.05% all-macro BIST (30.5 mW)
+     - 1.74% dense scene (29.5 mW), 1.72% all-macro BIST (24.3 mW), worst on VDD
+     - 2.02% dense scene (29.4 mW), 2.12% all-macro BIST (24.4 mW), worst on VDD
+     - 2.02% dense scene (29.4 mW), 2.12% all-macro BIST (24.4 mW)
+     - 1.98% dense scene (32.8 mW), 1.77% all-macro BIST (27.3 mW), worst on VDD
+   * - Clock pin slew at TT
+     - at most 60 ps
+     - 27.1 ps
+     - 25.0 ps
+     - 25.2 ps
+     - 25.2 ps
+     - 30.2 ps
+   * - Clock tree of ``clk`` on the hand-off layout (``make clock-tree``,
+       func, sign-off engine's parasitics, no derates)
+     - no target; the tree builder's skew bound is 20 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 708 buffers and 76 gates; registers 7 to 10 cells from the port,
+       macro clock pins 4 to 6; insertion at the registers 272.5, 281.5 and
+       298.2 ps (min, mean, max) at SS and 162.9, 172.6 and 184.2 ps at FF;
+       skew over the registers 25.7 ps at SS and 21.3 ps at FF
+       (record Clock tree of release 1.3)
+   * - Global routing
+     - no overflow before detailed routing
+     - 0 edges over capacity
+     - 0 edges over capacity
+     - 3 M6 edges one track over the router's adjusted capacity, all with free tracks (``runs/spare_cells.rst``)
+     - 41 nets routed again, M1 to M6 only
+     - 0 edges over capacity
+   * - DRC and LVS
+     - no marker beyond a stock block's
+     - 0 judged markers on 196 of 325 windows over 13 draws (178 of the 218
+       without macros), LVS passes
+     - 0 judged markers on 192 of 325 windows over 13 draws (179 of the 218
+       without macros), LVS passes (``runs/drc_windows.rst``)
+     - 0 judged markers on 189 of 325 windows over 13 draws (179 of the 218
+       without macros), LVS passes
+     - 0 judged markers on 189 of 325 windows over 13 draws (179 of the 218
+       without macros), LVS passes (``runs/drc_windows_1_2.txt``)
+     - 0 judged markers on 189 of 325 windows over 13 draws (175 of the 218
+       without macros), LVS passes (``runs/drc_windows_1_3.txt``)
+   * - Coverage
+     - 90% of lines and branches
+     - 99.5% lines, 96.2% branches
+     - 99.5% lines, 95.9% branches
+     - 99.5% lines, 95.9% branches
+     - 99.5% lines, 95.9% branches of the patched RTL
+     - 99.5% lines, 95.8% branches
+   * - Mutants
+     - 85% of 30, 70% of 20 in control
+     - 96.7% (29 of 30), 90% control (18 of 20)
+     - 93.3% (28 of 30), 95% control (19 of 20)
+     - 93.3% (28 of 30), 95% control (19 of 20)
+     - 93.3% (28 of 30), 95% control (19 of 20) on the patched RTL
+     - 90% (27 of 30, one more proved equivalent), 90% control (18 of 20)
+   * - BIST through the TAP on the final netlist
+     - passes, names a failing macro and address
+     - a stuck-at in each of the ten macros named with its address, on the
+       RTL and the final netlist (``runs/bist_faults.rst``)
+     - the same eleven faults named with macro and address on the RTL and the
+       final netlist, and a passing BIST run on the final netlist
+     - the eleven faults named with macro and address on the RTL and the final netlist, and a passing BIST run
+     - the eleven faults and a passing run on the final netlist
+     - the eleven faults named with macro and address on the RTL and the final netlist, and a passing BIST run, at 800 ps
+   * - Hand-off views
+     - LEF, Liberty at two corners, netlist, SPEF, SDC of every mode, scan
+       definitions
+     - read back: LEF pins equal the DEF's, 755 port slacks of each model
+       within 2 ps of flat timing
+     - read back: LEF pins equal the DEF's, 755 port slacks of each model
+       within 2 ps of flat timing, the ten SDC files read with no helper
+       (``runs/views.rst``)
+     - read back as in 1.1
+     - read back: LEF pins equal the DEF's, port slacks of each model within 2 ps of flat timing, the ten SDC files read with no helper
+     - read back: LEF pins equal the DEF's, 755 port slacks of each model within 2 ps of flat timing, the ten SDC files read with no helper
+   * - Spare cells
+     - about 2% of the standard-cell area, every register within 30 um of a
+       complete cluster; release 1.3: also with any one cluster used, and
+       spare flops on ``pclk`` and ``tck``
+     - none
+     - none
+     - 64 clusters, 1,088 cells, 113.8 um2; farthest register 19.63 um from a complete cluster
+     - 19 spares of 4 clusters in use; the unused ones leave the farthest register 30.62 um from a complete cluster
+     - 64 clusters and 4 groups, 1,104 cells, 116.6 um2; farthest register 19.17 um from a complete cluster, 22.73 um with the worst single cluster used; APB registers within 16.52 um of each ``pclk`` group, TAP registers within 15.42 um of each ``tck`` group
+   * - Metal-only change
+     - cells, places, fill, pins, clock tree and the supply layers M8 and M9 kept
+     - none
+     - none
+     - none
+     - masks M1 to M6 and V1 to V5 changed, M7 to M9 kept; ``frozen`` passes with no cell added, removed, resized or moved (``runs/rev2_eco.rst``)
+     - none, a new full-mask part
