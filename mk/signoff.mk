@@ -94,9 +94,11 @@ bumps: floorplan
 targets:
 	$(CHECK_TARGETS) --def $(FINAL_DEF)
 
-# The 1.3 part is in production, so its hand-off DEF must stay release
-# 1.3's. A change that it takes is signed off and renews the hash here.
-FROZEN_DEF_SHA256_wide = d8c006ad8c16a8dc4390874b39bda38e0b7ed94ed9acff55415be56e0d304a79
+# Both parts are in production, so each hand-off DEF must stay the low-power
+# revision's. A change that a part takes is signed off and renews its hash
+# here. Release 1.3's 2:1 DEF, which release 1.4 kept, hashed to d8c006ad8c16.
+FROZEN_DEF_SHA256_wide = c66930704b3cc4970d33dcd43df1272ec7dad27fe7ce5acab949cfd45a6750c7
+FROZEN_DEF_SHA256_square = 69968a09c5d2a476a444dcc6f5a9438d13a4019d3d53826d83e6047e55e645df
 FROZEN_DEF_SHA256 = $(FROZEN_DEF_SHA256_$(PART))
 frozen_def_check = test -n "$(FROZEN_DEF_SHA256)" && digest=$$(sha256sum < $(1) | cut -d' ' -f1) && \
   echo "$(1): sha256 $$digest, frozen $(FROZEN_DEF_SHA256)" && test "$$digest" = "$(FROZEN_DEF_SHA256)"
