@@ -66,8 +66,13 @@ foreach segment $segments {
   }
 }
 
-# scan flops, with those that global placement left over a macro taken to
-# the nearest edge that legalization will push them to
+# The flops are legalized before the path is laid. Legalization moved flops
+# that global placement had left over a macro 17 um from the edge that the
+# path had taken them to, which left hops of 42 um; legal places move little
+# in the flow's own legalization after repair.
+detailed_placement
+
+# scan flops, with any that is still over a macro taken to the nearest edge
 array set members {}
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
@@ -342,14 +347,43 @@ proc draw_closer { moving anchor other } {
   if { $best < 0 } {
     return 0
   }
-  set inst $::instance($moving)
+  move_flop $moving $best_x $best_y
+  return 1
+}
+
+proc move_flop { p x y } {
+  set inst $::instance($p)
   set box [$inst getBBox]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  $inst setLocation [expr {round($best_x * $dbu - ([$box xMax] - [$box xMin]) / 2.0)}] \
-    [expr {round($best_y * $dbu - ([$box yMax] - [$box yMin]) / 2.0)}]
-  set ::px($moving) $best_x
-  set ::py($moving) $best_y
-  return 1
+  $inst setLocation [expr {round($x * $dbu - ([$box xMax] - [$box xMin]) / 2.0)}] \
+    [expr {round($y * $dbu - ([$box yMax] - [$box yMin]) / 2.0)}]
+  set ::px($p) $x
+  set ::py($p) $y
+}
+
+# Where the hops on both sides are long too, as between sparse flops in a
+# narrow strip, the two ends are spread evenly between their outer
+# neighbours when that shortens the longest of the three hops.
+proc spread { i j } {
+  set a $::before($i)
+  set b $::after($j)
+  if { $a < 0 || $b < 0 } {
+    return 0
+  }
+  set worst [expr {max([hop $a $i], [hop $i $j], [hop $j $b])}]
+  if { [hop $a $b] / 3.0 >= $worst } {
+    return 0
+  }
+  set ix [expr {$::px($a) + ($::px($b) - $::px($a)) / 3.0}]
+  set iy [expr {$::py($a) + ($::py($b) - $::py($a)) / 3.0}]
+  set jx [expr {$::px($a) + 2.0 * ($::px($b) - $::px($a)) / 3.0}]
+  set jy [expr {$::py($a) + 2.0 * ($::py($b) - $::py($a)) / 3.0}]
+  if { [inside_macro $ix $iy] || [inside_macro $jx $jy] } {
+    return 0
+  }
+  move_flop $i $ix $iy
+  move_flop $j $jx $jy
+  return 2
 }
 
 set ::scan_macros $macros
@@ -360,6 +394,9 @@ for { set i $first } { $i >= 0 } { set i $after($i) } {
     incr drawn [draw_closer $j $i $after($j)]
     if { [long $i $j] } {
       incr drawn [draw_closer $i $j $before($i)]
+    }
+    if { [long $i $j] } {
+      incr drawn [spread $i $j]
     }
   }
 }
