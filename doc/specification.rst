@@ -1084,8 +1084,9 @@ Scan
 ====
 
 Scan uses the kit's scan flops, swapped in after the floorplan and stitched
-by placement after a first global placement, into 16 chains whose lengths lie
-within four flops of each other, with no hop longer than 25 um. Every flop is
+by placement after a first global placement and a legalization, into 16
+chains whose lengths lie within four flops of each other, with no hop longer
+than 25 um. Every flop is
 on a chain except the first two stages of each reset pipeline, the TAP's
 flops and the spare flops (section Spare cells). The synchronizers of ``dru_sync`` are plain flops and are on chains.
 A lockup latch (DLLx1) is placed wherever a chain passes from one clock
@@ -1097,7 +1098,10 @@ after another, starting with the net that the last window ended on, so that
 most hops stay on one branch of the tree. A hop between the branches of two
 clock gates shares only the top of the tree, and the 5% derate on the rest
 of both branches, some 80 ps each at FF, takes about 8 ps of its hold, which
-would cost a hold buffer on most such hops. The kit's scan flop has only an inverted output, so a chain
+would cost a hold buffer on most such hops. A hop over 20 um that is left
+has its ends drawn toward each other, as far as their other hops allow, and
+where those are long too, as between sparse flops beside a macro, the two
+ends are spread evenly between their outer neighbours. The kit's scan flop has only an inverted output, so a chain
 inverts at every flop whose QN drives the next scan input, and the scan
 definitions give the inversion of each chain.
 
