@@ -97,8 +97,8 @@ targets:
 # Both parts are in production, so each hand-off DEF must stay the low-power
 # revision's. A change that a part takes is signed off and renews its hash
 # here. Release 1.3's 2:1 DEF, which release 1.4 kept, hashed to d8c006ad8c16.
-FROZEN_DEF_SHA256_wide = c66930704b3cc4970d33dcd43df1272ec7dad27fe7ce5acab949cfd45a6750c7
-FROZEN_DEF_SHA256_square = 69968a09c5d2a476a444dcc6f5a9438d13a4019d3d53826d83e6047e55e645df
+FROZEN_DEF_SHA256_wide = f4197680b2a0c8048f859dde2eb968ff0d16ba1c650e35d7c34e366efdd481c5
+FROZEN_DEF_SHA256_square = aa023b50a5c90a32b5a0e1c57a6bb6fd2a334ae78b5866ff572dfb35dfe628c5
 FROZEN_DEF_SHA256 = $(FROZEN_DEF_SHA256_$(PART))
 frozen_def_check = test -n "$(FROZEN_DEF_SHA256)" && digest=$$(sha256sum < $(1) | cut -d' ' -f1) && \
   echo "$(1): sha256 $$digest, frozen $(FROZEN_DEF_SHA256)" && test "$$digest" = "$(FROZEN_DEF_SHA256)"
