@@ -345,8 +345,484 @@ floorplan. The square part also has more buffered hops between two gates
 After (release 1.5 layouts)
 ---------------------------
 
-The revision's layouts are measured with the same targets, without the
-``BUILD`` and output settings above, on both parts.
+The revision's layouts are those of run lp2, built by ``make
+signoff-layout`` of commit 2c6d618, whose hand-off DEFs commit 65a1207
+freezes. They were measured in place in ``build/flow`` and
+``build/flow-square``:
+
+.. code-block:: sh
+
+   make clock-tree PART=wide CLOCK_TREE_OUT=build/trace-after/wide/clock_tree \
+     BUILD_THREADS=2 THREADS=2
+   make hold-buffers PART=wide CLOCK_TREE_OUT=build/trace-after/wide/clock_tree \
+     HOLD_BUFFERS_OUT=build/trace-after/wide/hold_buffers THREADS=2
+   make clock-tree-bad hold-buffers-bad PART=wide \
+     CLOCK_TREE_OUT=build/trace-after/wide/clock_tree \
+     HOLD_BUFFERS_OUT=build/trace-after/wide/hold_buffers \
+     CHECKS=build/trace-after/wide/checks THREADS=2
+
+and the same with ``PART=square`` and ``square`` in the output folders. On
+both parts the bad-input tests caught all 16 broken tree files and all 22
+broken listings, passed the unbroken copies and ended in exit 0. The stage
+counts (111, 108, 727 and 151, 57, 887) gave the same stages as the
+layouts.
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table:: The core clock's tree before and after (``make clock-tree``)
+   :header-rows: 1
+
+   * - Figure
+     - 2:1 part, 1.4
+     - 2:1 part, 1.5
+     - Square part, 1.4
+     - Square part, 1.5
+   * - Buffers, clock gates
+     - 708, 76
+     - 754, 204
+     - 804, 76
+     - 807, 204
+   * - Register levels
+     - 7 to 10
+     - 7 to 8
+     - 7 to 8
+     - 6 to 7
+   * - Insertion min, mean, max at SS (ps)
+     - 272.5, 281.5, 298.2
+     - 259.8, 279.6, 296.4
+     - 250.2, 261.1, 278.5
+     - 246.9, 260.6, 272.7
+   * - Insertion min, mean, max at FF (ps)
+     - 162.9, 172.6, 184.2
+     - 156.8, 169.8, 185.5
+     - 144.7, 155.9, 167.0
+     - 136.0, 149.6, 161.9
+   * - Skew at SS, FF (ps)
+     - 25.7, 21.3
+     - 36.6, 28.7
+     - 28.3, 22.4
+     - 25.8, 25.9
+   * - Ungated part: buffers, registers
+     - 206, 2,590
+     - 237, 2,607
+     - 280, 2,588
+     - 237, 2,607
+   * - of them driving buffers only
+     - 44
+     - 38
+     - 59
+     - 50
+   * - driving gates (also driving buffers)
+     - 23 (16)
+     - 50 (14)
+     - 40 (13)
+     - 39 (11)
+   * - leaves, registers a leaf
+     - 139, 20.1
+     - 149, 18.8
+     - 181, 15.1
+     - 148, 18.9
+   * - Gated branches: buffers, registers
+     - 502, 6,486
+     - 517, 6,487
+     - 524, 6,489
+     - 570, 6,492
+   * - leaves, registers a leaf
+     - 443, 14.6
+     - 469, 13.8
+     - 465, 14.0
+     - 516, 12.6
+   * - leaves with fewer than 8 registers
+     - 61
+     - 108
+     - 117
+     - 140
+   * - Window's gates and their level
+     - 1 at 4
+     - 129 at 6
+     - 1 at 4
+     - 129 at 5
+   * - Window's buffers (a gate)
+     - 125
+     - 129 (1)
+     - 126
+     - 162 (1 to 7)
+   * - Window's leaves, registers a leaf
+     - 117, 26.5
+     - 129, 24.0
+     - 118, 26.3
+     - 156, 19.9
+   * - Window's registers (a gate)
+     - 3,096
+     - 3,096 (24)
+     - 3,099
+     - 3,100 (24 to 25)
+   * - Other 75 gates: buffers (a gate)
+     - 377 (1 to 17)
+     - 388 (1 to 15)
+     - 398 (1 to 13)
+     - 408 (1 to 14)
+
+The window's leaves and registers a leaf come from ``gates.tsv`` and the
+tree files, the rest from the reports, whose window lines read:
+
+.. code-block:: text
+
+   gates under u_front.u_window.: 129, 129 buffers (1 a gate), 3096 registers (24 a gate)
+   gates under u_front.u_window.: 129, 162 buffers (1 to 7 a gate), 3100 registers (24 to 25 a gate)
+
+The window's branch no longer hangs from one gate at level 4. On the 2:1
+part the 129 pair gates sit at level 6, fed by 25 buffers of the ungated
+part, and each drives exactly one BUFx16f leaf with its pair's 24 flops, so
+the window's registers stay at level 7. On the square part they sit at
+level 5, fed by 12 buffers. 118 of them drive one leaf and 11 drive 2 to 7
+buffers, so the branch has 162 buffers and 26 of its 156 leaves clock fewer
+than 8 registers. Its registers moved up to level 6 (2,952) and 7 (148).
+The rest of the tree became shallower as well. The 2:1 part's 1,448
+registers at levels 9 and 10 are gone and 590 remain at level 8, and the
+macro clock pins are all at level 4 on the 2:1 part and at 3 to 4 on the
+square part.
+
+The 2:1 part's tree grew by 46 buffers. The ungated part took 31 of them,
+where 50 buffers now feed gates against 23 and 63 lie above a gate against
+35. The window's branch took 4 and the other 75 gates 11, and those gates'
+branches have 108 small leaves against 61. The square part's tree grew by
+3. Its ungated part lost 43 buffers and 33 leaves, while the window's
+branch took 36 and the other gates 10. The two ungated parts now have 237
+buffers each, so the square tree's 53 buffers over the 2:1 part's all lie
+in the gated branches (33 in the window's, 20 in the other gates').
+
+Mean insertion fell on both parts, by 1.9 ps at SS and 2.8 ps at FF on the
+2:1 part and by 0.5 and 6.3 ps on the square part. The 2:1 part's skew rose
+from 25.7 to 36.6 ps at SS and from 21.3 to 28.7 ps at FF. At SS its
+earliest registers are in the ungated part, a spare flop
+(``spare_07_dffhqnx1_0``, 259.8 ps) and ``u_mbist.mem_ce`` (260.3 ps),
+and its latest are the output's ``entry_fill`` (296.4 ps), while the
+window's registers lie between 272.5 and 283.2 ps. The square part's skew
+fell at SS (28.3 to 25.8 ps) and rose at FF (22.4 to 25.9 ps).
+
+Hold buffers
+~~~~~~~~~~~~
+
+.. list-table:: Hold buffers by stage and by endpoint pin before and after (``make hold-buffers``)
+   :header-rows: 1
+
+   * - Stage or pin
+     - 2:1 part, 1.4
+     - 2:1 part, 1.5
+     - Square part, 1.4
+     - Square part, 1.5
+   * - Clock tree
+     - 114
+     - 111
+     - 84
+     - 151
+   * - Global route
+     - 67
+     - 108
+     - 78
+     - 57
+   * - ECO
+     - 629
+     - 727
+     - 675
+     - 887
+   * - All
+     - 810
+     - 946
+     - 837
+     - 1,095
+   * - Scan input (``SI``)
+     - 633
+     - 792
+     - 693
+     - 885
+   * - Data input (``D``)
+     - 164
+     - 154
+     - 142
+     - 208
+   * - Macro input, scan enable
+     - 10, 3
+     - 0, 0
+     - 0, 2
+     - 0, 2
+
+.. list-table:: Hold buffers by unit, all stages (ECO in brackets)
+   :header-rows: 1
+
+   * - Unit
+     - 2:1 part, 1.4
+     - 2:1 part, 1.5
+     - Square part, 1.4
+     - Square part, 1.5
+   * - ``u_front.u_window``
+     - 60 (54)
+     - 164 (155)
+     - 59 (54)
+     - 242 (232)
+   * - ``u_back.u_output``
+     - 149 (145)
+     - 154 (149)
+     - 195 (184)
+     - 188 (157)
+   * - ``u_front.u_ingress``
+     - 118 (25)
+     - 96 (32)
+     - 83 (21)
+     - 113 (46)
+   * - ``u_back.u_bwd_sweep``
+     - 100 (88)
+     - 118 (105)
+     - 148 (140)
+     - 170 (142)
+   * - ``u_back.u_run_tables``
+     - 86 (75)
+     - 73 (57)
+     - 57 (43)
+     - 59 (48)
+   * - ``u_front.u_check``
+     - 85 (73)
+     - 116 (95)
+     - 70 (66)
+     - 99 (91)
+   * - ``u_back.u_line_buffer``
+     - 74 (62)
+     - 71 (52)
+     - 84 (63)
+     - 92 (75)
+   * - ``u_back.u_schedule``
+     - 35 (34)
+     - 25 (21)
+     - 57 (54)
+     - 41 (38)
+   * - ``u_back.u_fwd_sweep``
+     - 32 (28)
+     - 35 (29)
+     - 29 (21)
+     - 15 (11)
+   * - ``u_apb_regs``
+     - 23 (3)
+     - 28 (4)
+     - 29 (9)
+     - 41 (21)
+   * - ``u_mbist``
+     - 23 (20)
+     - 23 (11)
+     - 10 (5)
+     - 19 (14)
+   * - others
+     - 25 (22)
+     - 43 (17)
+     - 16 (15)
+     - 16 (12)
+
+.. list-table:: Largest endpoint groups, all stages (ECO in brackets)
+   :header-rows: 1
+
+   * - Endpoint group
+     - 2:1 part, 1.4
+     - 2:1 part, 1.5
+     - Square part, 1.4
+     - Square part, 1.5
+   * - ``u_front.u_window`` entries (``g_bank.entries``, then
+       ``g_pair.entries``)
+     - 60 (54)
+     - 163 (154)
+     - 59 (54)
+     - 239 (229)
+   * - ``u_back.u_output.g_bank.g_entry.entry_fill``
+     - 85 (84)
+     - 86 (82)
+     - 113 (112)
+     - 76 (69)
+   * - ``u_back.u_bwd_sweep.g_write.entry_record``
+     - 26 (23)
+     - 41 (36)
+     - 39 (38)
+     - 53 (46)
+   * - ``u_front.u_check.g_lane.g_bank.entry``
+     - 50 (44)
+     - 46 (38)
+     - 38 (34)
+     - 45 (40)
+   * - ``u_front.u_ingress.port_left``
+     - 36 (6)
+     - 40 (13)
+     - 34 (5)
+     - 51 (19)
+   * - ``u_front.u_ingress.port_right``
+     - 50 (4)
+     - 33 (7)
+     - 28 (0)
+     - 34 (4)
+   * - ``u_back.u_line_buffer.g_macro.u_arbiter.macro_data``
+     - 22 (19)
+     - 27 (21)
+     - 26 (17)
+     - 27 (23)
+   * - ``u_back.u_output.head_fill``
+     - 11 (10)
+     - 20 (20)
+     - 9 (7)
+     - 23 (15)
+   * - ``u_cdc_config.dst_data``
+     - 2 (2)
+     - 22 (5)
+     - 1 (1)
+     - 1 (1)
+   * - ``u_back.u_run_tables.read_data``
+     - 36 (32)
+     - 20 (19)
+     - 16 (12)
+     - 14 (7)
+
+.. list-table:: Register to register hops and the clocks of their two registers, before and after (hops, with a hold buffer)
+   :header-rows: 1
+
+   * - Clocks of the two registers
+     - 2:1 part, 1.4
+     - 2:1 part, 1.5
+     - Square part, 1.4
+     - Square part, 1.5
+     - Mean divergent clock path (ps), 1.4 and 1.5, 2:1 / square
+   * - One leaf buffer
+     - 8,088, 31 (0.4%)
+     - 6,628, 52 (0.8%)
+     - 7,715, 43 (0.6%)
+     - 6,519, 36 (0.6%)
+     - 0, 0 / 0, 0
+   * - One branch, two leaves
+     - 3,629, 121 (3.3%)
+     - 1,490, 128 (8.6%)
+     - 3,961, 154 (3.9%)
+     - 1,602, 130 (8.1%)
+     - 53.1, 54.3 / 52.8, 56.9
+   * - A gated and an ungated register
+     - 706, 198 (28.0%)
+     - 3,819, 154 (4.0%)
+     - 712, 190 (26.7%)
+     - 3,832, 208 (5.4%)
+     - 168.0, 144.0 / 172.8, 154.7
+   * - Two gates
+     - 742, 293 (39.5%)
+     - 1,246, 432 (34.7%)
+     - 777, 340 (43.8%)
+     - 1,230, 539 (43.8%)
+     - 133.5, 111.1 / 126.3, 143.3
+
+The report lines of the 2:1 part:
+
+.. code-block:: text
+
+   endpoint group                                         clock tree global route          ECO          all
+   u_front.u_window.g_pair.entries                                 2            7          154          163
+     clocks of the two registers    hops  buffered  share    ECO  mean divergent (ps)
+     two gates                      1246       432  34.7%    401                111.1
+
+The window took 104 of the 2:1 part's 136 more buffers and 183 of the
+square part's 258, nearly all in the ECO, and every buffer of the window
+now sits at a scan input. The window's data inputs lost all their buffers
+(19 and 23), because every entry's ``D`` now takes its lane's right
+disparity from the port register (the specification's section Low-power
+revision, Window). Each of the 24 ``u_front.u_ingress.port_right`` flops
+reaches its 129 entries through buffers alone. These hops join an ungated
+and a gated register at a mean divergent clock path of 145.0 ps (2:1) and
+149.3 ps (square), and none of the 3,096 carries a hold buffer. They make
+up most of the 3,113 and 3,120 more hops
+between a gated and an ungated register in the table above. In release 1.4
+the shift register's 3,072 ``D`` hops inside the window carried 1 and 4
+buffered hops, and the 24 hops from the port register 18 and 19.
+
+The scan path takes the flops of one clock net after another, and a hop
+between two gates' branches loses about 8 ps of hold to the derates
+(section Scan of the specification). A window flop's clock net is now its
+pair gate's leaf, so the hops on which the path changes net became hops
+between two pair gates, whose clocks part above the gates. The hops into
+the window's registers were counted from the hop lines of each ECO listing
+(``eco.tsv``) against its fast corner tree file, with the classes and the
+divergent clock path of the report's hop table:
+
+.. list-table:: Hops into the window's registers (hops, with a hold buffer)
+   :header-rows: 1
+
+   * - Hop
+     - 2:1 part, 1.4
+     - 2:1 part, 1.5
+     - Square part, 1.4
+     - Square part, 1.5
+   * - Scan, one leaf
+     - 2,166, 0
+     - 2,534, 0
+     - 2,002, 0
+     - 2,511, 0
+   * - Scan, two leaves of one branch
+     - 866, 6
+     - 2, 0
+     - 1,023, 0
+     - 41, 2
+   * - Scan, two pair gates under one feed buffer
+     - none
+     - 279, 31
+     - none
+     - 248, 63
+   * - Scan, two pair gates under two feed buffers
+     - none
+     - 211, 112
+     - none
+     - 211, 144
+   * - Scan, from another gate or the ungated part
+     - 57, 27
+     - 75, 15
+     - 65, 35
+     - 83, 30
+   * - Data, from the window's own entries
+     - 3,072, 1
+     - none
+     - 3,072, 4
+     - none
+   * - Data, from the port register
+     - 24, 18
+     - 3,096, 0
+     - 24, 19
+     - 3,096, 0
+
+In release 1.4 the window's scan hops between two leaves had a mean
+divergent clock path of 52.2 ps (2:1) and 51.2 ps (square), and 6 of 866
+and none of 1,023 carried a buffer. Between two pair gates under one feed
+buffer it is 71.9 and 75.7 ps, with a buffer on 11.1 and 25.4% of the hops.
+Under two feed buffers it is 124.1 and 159.3 ps, with a buffer on 53.1 and
+68.2%. The
+buffered scan hops into the window rose from 33 to 158 on the 2:1 part and
+from 35 to 239 on the square part, and the window's ``SI`` buffers from 40
+to 164 and from 36 to 242.
+
+Outside the window the 2:1 part has 32 more buffers and the square part 75.
+On the 2:1 part ``u_front.u_check`` took 31 (its ``g_bank.entry`` group
+lost all 21 ``D`` buffers and gained 17 at ``SI``), ``u_cdc_config`` 22
+(``dst_data``, 16 of them at global route) and ``u_back.u_bwd_sweep`` 18,
+while ``u_front.u_ingress`` lost 22, ``u_back.u_run_tables`` 13,
+``u_back.u_schedule`` 10, and the ECO put none on the write data of
+``u_sram_lb1_odd`` (10 before). On the square part the clock tree stage
+inserted 151 against 84, of them 24 in ``u_back.u_output`` and 21 in
+``u_back.u_bwd_sweep`` against 1 each. There, 37 data hops between two
+gates outside the window carry a buffer against none, at 196.6 ps of mean
+divergent clock path against 120.8 ps. 12 of them run from the output's
+waiting gate to its fetch gate, and 24 of 140 from ``u_back.u_fwd_sweep``'s
+line gate into the schedule's close gates.
+
+Neither report times a path, so the hold slack that the ECO saw on any of
+these hops was not measured. Why the port register's 3,096 hops need no
+buffer at a mean of 145 ps of divergent clock path was not traced, nor were
+the changes outside the window (the 2:1 part's skew at SS and its 47 more
+small gated leaves, the square part's clock tree stage, ``u_cdc_config``
+and the check's ``D`` inputs). The tree builder's choice of one leaf a gate
+on the 2:1 part against up to 7 on the square part was not traced either.
+
+The release 1.5 figures of this section are those of run lp2. The release
+run of release 1.5 rebuilds the same layouts, and the hand-off DEFs are
+held by ``make layout-frozen``.
 
 Not checked
 -----------
