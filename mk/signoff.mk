@@ -66,11 +66,12 @@ signoff-run: macro-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 # Power and static drop with the all-macro BIST run as the load, held to the
-# drop goal. The bench and the placement run too, since the goals check
-# judges every goal of the configuration and they give the locked ones.
+# drop goal. The bench, the placement and the timing run too, since the
+# goals check judges every goal of the configuration and they give the
+# locked ones (the setup and hold goals among them).
 # The window check holds the configuration's window inside the march.
 signoff-bist-load: macro-views
-	$(SIGNOFF) run $(BIST_CONFIG) --only bench,placement,power,ir,goals --out $(SIGNOFF_OUT)-bist -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(BIST_CONFIG) --only bench,placement,parasitics,slack,power,ir,goals --out $(SIGNOFF_OUT)-bist -j $(SIGNOFF_JOBS)
 	$(PYTHON) scripts/bist_window.py --run $(SIGNOFF_OUT)-bist --config $(BIST_CONFIG)
 
 bist-window-bad:
