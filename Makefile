@@ -29,6 +29,7 @@ include mk/clock_tree.mk
 include mk/hold_buffers.mk
 include mk/lockstep.mk
 include mk/wire_delay.mk
+include mk/formal.mk
 
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC ?= constraints/func.sdc

@@ -359,3 +359,146 @@ drops the protocol case at the signed-off 0.8 ns, so it was not made.
 Not run: the gatesim check, which needs the synthesized and final
 netlists, so whether it takes the extra bench was not seen, and a
 ``--release`` run. Mutants 13 and 98 stay survivors under the release bars.
+
+Proofs of the release 1.4 survivors
+-----------------------------------
+
+The three survivors of release 1.4 (8 and 20 drawn, 105 control) were
+taken to unbounded proofs of equivalence over the reachable states, on
+release 1.4's RTL (commit ``e8b88b4``), where they were drawn. ``make
+mutant-proofs`` builds and runs the proofs in ``formal/`` and writes to
+``build/formal``. It passes only when every task of every proof ends in a
+proof. A counterexample, a time-out (20 minutes a task) or a missing status
+fails it. All three were proved.
+
+Each proof reads the RTL without delays or assertions, as the mutants check
+does, flattens a unit and applies the mutant to a second copy of it, at the
+cell that the check's description names. Both copies take the same inputs
+and start from the same power-up state, which is otherwise free. The first
+edge resets them, and the outputs are compared in every cycle after it, the
+macro pins as a macro reads them: both enables always, the address under the
+chip enable and the data under the write enable (specification, Held
+values). A cut instance's outputs are free inputs of both copies and its
+inputs are compared outputs, so a proof holds for any behaviour of the cut
+logic. Each clock gate is modelled as a latch and an AND gate, which makes
+each gated register a register with a load enable. The seven variable part
+selects of the RTL were read and each stays inside its vector, so the proofs
+read out-of-range bits as zeros, which keeps undefined values out of them.
+Three methods are used:
+
+* miter: the two copies side by side, with a pass that merges the
+  registers proved equal in both before PDR;
+* step: one copy, in which the mutated logic must give the original's next
+  state and outputs in every reachable state, so the mutant steps through
+  the same states;
+* lemma: a property of the original unit, proved on one copy, and then
+  assumed on the original copy of the miter.
+
+Each proof ends in property-directed reachability (PDR), so a pass holds
+for every cycle, not to a depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Unit
+     - Method
+     - Result
+   * - 8
+     - ``~block`` stuck at 1 in ``request & ~block``, the chip enable of
+       the arbiter of run-table macro 1 (``dru_macro_arbiter.sv:44``)
+     - core: ``dru`` without the reset pipelines, the clock mux, the APB
+       registers and their crossings, the TAP and the ten macros
+     - lemma, then miter
+     - proved: lemma 23 s, miter 188 s
+   * - 20
+     - ``check_busy`` stuck at 0 in ``check_busy | cls_valid``, the drain
+       and commit condition of the ingress (``dru_front.sv:71``)
+     - core
+     - step
+     - proved, 26 s
+   * - 105
+     - bit 4 of the backward sweep's ``remaining`` forced to 1 while the
+       sweep is idle (``dru_bwd_sweep.sv:101``)
+     - sweep: ``dru_back`` without the forward sweep, the line buffers, the
+       output stage and the scheduler
+     - miter
+     - proved, 27 s
+
+The lemma of mutant 8 is that no unit requests macro 1 while
+``bist_active`` is 1, except in the cycle of the flush that starts BIST.
+The mutant's extra chip enable therefore comes only in the second cycle of
+a BIST run, where the block masks ``macro_enable`` and the BIST multiplexer
+drives the pins.
+
+The inputs that the design's environment restricts are driven as follows.
+Every other input of a unit is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Driven as
+     - Reason
+   * - core reset (both units)
+     - 1 at the first edge, free after it
+     - Every register of the domain enters reset at one edge (specification,
+       Resets). A reset at any later edge covers every reset that the
+       pipeline gives.
+   * - ``scan_en`` (both units)
+     - 0
+     - It is 1 only in the shift mode (specification, Modes), where the
+       netlist's chains take the place of the function. The RTL has no
+       chains and reads ``scan_en`` only at the clock gates.
+   * - LINE_TIME of a commit (core)
+     - 2,048 or more when the core loads it
+     - The shadow is 65,535 after reset and refuses a write below 2,048
+       (interface specification, APB registers), and a commit carries it to
+       the core unchanged (specification, Configuration and commit).
+
+``make mutant-proofs-bad`` runs the same proofs on four inputs on which
+they must fail, and each failed. The figures are those of the last run of
+each target, and the cycle of a counterexample can differ between runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - 105-busy: bit 4 of ``remaining`` forced to 1 while the busy sweep
+       waits for a grant
+     - FAIL at cycle 4, a run-table address under its chip enable, 31 s
+   * - 20-short-line: mutant 20 with LINE_TIME free
+     - FAIL at cycle 5, 44 s
+   * - 8-first-cycle: the lemma of mutant 8 without the flush cycle
+     - lemma FAIL at cycle 8, 36 s
+   * - 105-scan: mutant 105 with ``scan_en`` free
+     - FAIL at cycle 20, 15 s
+
+With ``FORMAL_TIMEOUT=20`` every task ended in TIMEOUT and the target
+printed ``MUTANT PROOFS FAIL`` and failed.
+
+The inputs 20-short-line and 105-scan mark the limits of the proofs.
+Mutant 20 is equivalent only because a loaded LINE_TIME is at least 2,048.
+At a LINE_TIME of 0 or 1 a SOF beat one cycle after a line's SOL beat, with
+a new LINE_TIME pending, starts a drain while the line's beat is still in
+the check stages and the back end is idle, and the mutant ends the drain and
+applies the configuration at once. Mutant 105 is equivalent only with
+``scan_en`` at 0. With ``scan_en`` free, the open clock gates let registers
+that load only on a request or a push take the mutated idle count, and in
+the trace an access of macro 1 carries another address under its chip
+enable. The bench raises ``scan_en`` only in the resets run's test-mode
+excursion, and no case drives it. Mutants 8 and 20 were not tried with
+``scan_en`` free.
+
+The proofs were also run on the low-power revision's RTL (commit
+``3b5e9cb``, read from the working tree with ``FORMAL_RTL_COMMIT=``), which
+changes ``dru_front``, where mutant 20 lies, and ``dru_check``, whose
+``busy`` it reads. Mutant 8 was proved (lemma 27 s, miter 464 s), 20 in
+67 s and 105 in 27 s. The mutants check draws from each expression's own
+text, and the revision's draw (sign-off run lp2 of both parts, record
+Release 1.5: the low-power revision) reaches 27 of 30 and 18 of 20 with
+the locked bench alone. Its survivors are the same three changes, with
+mutant 8's change numbered 9 in that draw, so no other survivor was left
+to prove. ``make mutant-proofs`` takes about 3 minutes with three jobs.
