@@ -57,6 +57,7 @@ module dru_front #(
 
   logic [ENTRIES*12-1:0] window;
   logic [POINTER_BITS-1:0] write_pointer;
+  logic [LANES*12-1:0] write_right;
 
   logic select_valid;
   logic select_sol;
@@ -113,6 +114,10 @@ module dru_front #(
     .cfg_pending      (cfg_pending)
   );
 
+  // The idle cycles' data would toggle every data pin of the window's 3,096
+  // flops, so the window sees the right disparities only with a beat taken.
+  assign write_right = beat_right & {LANES*12{beat_accept}};
+
   dru_window #(
     .LANES (LANES)
   ) u_window (
@@ -120,7 +125,7 @@ module dru_front #(
     .rst           (rst),
     .scan_en       (scan_en),
     .write_enable  (beat_accept),
-    .write_right   (beat_right),
+    .write_right   (write_right),
     .window        (window),
     .write_pointer (write_pointer)
   );
