@@ -94,7 +94,7 @@ module lockstep_window_tb;
     .rst           (rst),
     .scan_en       (1'b0),
     .write_enable  (beat_accept),
-    .write_right   (beat_right),
+    .write_right   (beat_right & {LANES*W{beat_accept}}),
     .window        (current_window),
     .write_pointer (write_pointer)
   );
