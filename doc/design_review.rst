@@ -24,7 +24,8 @@ requirements and the section (S1 to S6). R10 to R14 came from reading
 release 1.3's results and records. The low-power revision's plan was
 reviewed before its RTL (P1 to P3), and its section of the specification by
 a reviewer who had no part in it, given the requirements and the section,
-with the RTL to read (L1 to L5). Only faults shown with a failing case
+with the RTL to read (L1 to L5). R19 came from the revision's first
+complete layout. Only faults shown with a failing case
 are listed. No requirement was eased; S1 records where the derivative's
 outline departs from the requirements' at the order of the part, and P3
 where the revision's window departs from the requirements' shift-register
@@ -698,3 +699,15 @@ check that covers the finding.
        compared in every cycle, ``pick_fail`` only while ``pick_valid`` is
        1 (section Low-power revision, Select).
      - ``make lockstep`` (window pair)
+   * - R19
+     - On the revision's first complete layout (run lp2) the all-macro BIST
+       load of the 2:1 part drew 31.5 mW against the 30.0 mW goal. The
+       testbench inverts the input data in every idle cycle, and the port
+       register fed the data pins of all 3,096 window flops, which drew
+       1.96 mW with their clocks gated, and their buffer trees 1.20 mW.
+     - medium
+     - The window takes the right disparities through an AND with
+       ``beat_accept`` in ``dru_front``, so its data pins hold zero without a
+       beat.
+     - goals of ``dru-bist`` and ``dru-square-bist``; ``make lockstep``
+       (the harness wires the AND)

@@ -2037,7 +2037,13 @@ held lane ``LANES - 1`` of the newest beat and lane 0 lay above it.
 
 The data input of every entry is its lane's right disparity from the port
 register, so no entry has a load multiplexer. A pair takes a beat only
-through its clock gate.
+through its clock gate. The disparities reach the window through an AND
+with ``beat_accept`` in ``dru_front``, so they are zero in every cycle
+without a beat. A source may drive any data in idle cycles (the testbench
+inverts every data bit), and without the AND those values toggle the data
+pins of all 3,096 window flops while their clocks are gated. On the first
+layout of the revision this drew 3.2 mW at the all-macro BIST load, where
+the block then drew 31.5 mW against the 30.0 mW goal.
 
 Select
 ------
