@@ -407,7 +407,10 @@ for { set i $first } { $i >= 0 } { set i $after($i) } {
 }
 
 # Each synchronizer's first stage is followed at once by its own second
-# stage, so that it feeds nothing else.
+# stage, so that it feeds nothing else. A first stage that global
+# placement left far from its second, 39 um on one trial, is moved beside
+# it, by the logic of the domain that it samples into, and the path takes
+# both there.
 set index {}
 for { set k 0 } { $k < [llength $path] } { incr k } {
   dict set index [[lindex $path $k 0] getName] $k
@@ -420,9 +423,20 @@ foreach name [dict keys $index] {
   set names [lmap entry $path { [lindex $entry 0] getName }]
   set from [lsearch -exact $names $partner]
   set entry [lindex $path $from]
-  set path [lreplace $path $from $from]
-  set to [expr {[lsearch -exact $names $name] + ($from < [lsearch -exact $names $name] ? 0 : 1)}]
-  set path [linsert $path $to $entry]
+  set at [lsearch -exact $names $name]
+  lassign [lindex $path $at] first_inst first_x first_y first_domain
+  lassign $entry second_inst second_x second_y
+  if { abs($second_x - $first_x) + abs($second_y - $first_y) > $reach } {
+    set box [$first_inst getBBox]
+    $first_inst setLocation [expr {round($second_x * $dbu - ([$box xMax] - [$box xMin]) / 2.0)}] \
+      [expr {round($second_y * $dbu - ([$box yMax] - [$box yMin]) / 2.0)}]
+    set path [lreplace $path $at $at]
+    set path [linsert $path [expr {$from - ($at < $from ? 1 : 0)}] [list $first_inst $second_x $second_y $first_domain]]
+    incr drawn
+  } else {
+    set path [lreplace $path $from $from]
+    set path [linsert $path [expr {$at + ($from < $at ? 0 : 1)}] $entry]
+  }
   incr paired
 }
 

@@ -235,3 +235,115 @@ On both parts the launching register's clock arrives later than the end's
 Not measured here: the gate's duty at the workload, and the power of the
 window's data logic by any measure other than the cells that load only
 window flops.
+
+RTL change
+----------
+
+Commit 3b5e9cb writes the window in place (specification, section Low-power
+revision). Synthesis of both parts gave 4,358.6 um² of cells, 18 um² more
+than release 1.4's, inside the window of the row count, so the derived
+outline is still each part's slot. The first bench run on the RTL passed
+17 of 17, and the mutant draw of the new netlist is 27 of 30 and 18 of 20
+by the locked bench alone (survivors 9, 20 and 105).
+
+The index stage now starts at the pointer as well as at ``port_left``. Its
+worst setup slack, from ``place-index-slack`` and ``route-index-slack`` on
+the first layouts (run lp1 below) and from the sign-off run's end list at
+SS (func):
+
+.. list-table:: Index stage and gate enables, worst setup slack (ps)
+   :header-rows: 1
+
+   * - Ends
+     - 2:1, placement
+     - 2:1, global route
+     - 2:1, sign-off
+     - Square, placement
+     - Square, global route
+     - Square, sign-off
+   * - ``entry_select`` (per-bank copies)
+     - +148.6
+     - +135.9
+     - +155.5
+     - +229.8
+     - +142.7
+     - +153.1
+   * - ``index_bank`` (bank number)
+     - +86.8
+     - +137.2
+     - +156.1
+     - +171.2
+     - +180.3
+     - +184.7
+   * - ``index_column`` (column test)
+     - +252.8
+     - +206.7
+     - +218.0
+     - +267.0
+     - +184.8
+     - +204.8
+   * - Gate enables of the window
+     - +190.3
+     - +160.9
+     - +182.9
+     - +240.9
+     - +149.3
+     - +187.5
+
+Placement runs with ideal clocks, so its worst path there starts at the
+pointer, whose fanout to the 129 gate decodes and both lanes' subtractors
+leads into the wrapped subtraction. With the tree built the worst ends
+start at ``port_left`` as before, and the stage has lost about 70 ps
+against release 1.4's +226.7 and +237.5 ps at sign-off. Every figure stays
+over 80 ps above the 40 ps goal, so the RTL was frozen as it stood.
+
+Trials
+------
+
+lp1 was the first layout of the revision, with the flow of release 1.4 and
+the outline check on the slots. Both parts gave SIGNOFF PASS, at 28.503 mW
+(2:1) and 28.342 mW (square), setup +122.0 and +115.5 ps and hold +15.8 and
++17.0 ps. The own checks then failed the floorplan check on chain hops:
+
+.. code-block:: text
+
+   FAIL chain hops: longest hop 42.61 um (chain 9, u_back.u_line_buffer.g_macro[3].u_arbiter.macro_data[14]$_DFF_P_ to u_back.u_line_buffer.g_macro[3].u_arbiter.macro_data[22]$_DFF_P_)
+   FAIL chain hops: longest hop 34.29 um (chain 0, u_back.u_line_buffer.g_macro[0].u_arbiter.macro_data[120]$_SDFF_PP0_ to u_back.u_line_buffer.g_macro[0].u_arbiter.macro_data[26]$_DFF_P_)
+
+The same check fails at placement, where CI runs it, so the cause lay in
+stitching. On the 2:1 part, global placement had left both line-buffer
+flops over a macro, at (122.34, 53.36) and (121.63, 61.90). The stitcher
+counts such a flop at the macro's nearest edge, but legalization moved them
+to (122.6, 36.7) and (139.3, 62.6), 17 um away. On the square part three
+hops between sparse flops of the west strip, 19.1, 33.3 and 17.8 um at
+y = 162 to 95, were already there at stitching, and the step that draws a
+long hop's ends together may not lengthen the hops on either side past
+20 um. The revision's placement had moved these flops; release 1.4 left
+19.76 and 22.79 um.
+
+Commit 254e745 legalizes the flops before the path is laid and, where a
+long hop's outer neighbours allow it, spreads its two ends evenly between
+them (the three hops of the square part then become about 22.4 um each).
+lp2 is the layout of that commit.
+
+lp2 placed both parts within the hop limit (longest hop 20.41 um and
+23.17 um at placement and at the end) with global routing free of overflow,
+and both gave SIGNOFF PASS: 28.412 and 28.409 mW, setup +115.8 and
++89.3 ps, hold +17.1 and +15.4 ps. The all-macro BIST load of the 2:1 part
+then failed its goals check:
+
+.. code-block:: text
+
+   FAIL  goals        8 of 9 items passed, 0 s
+   power_mw: 31.5 (at most 30)
+
+By ``make window-power`` on that run, the window's flops drew 1.96 mW with
+their clocks gated and the logic that loads only them 1.20 mW, against
+0.72 and 0.41 mW at the stream load. The testbench inverts every input
+data bit in each idle cycle, and the port register fed the data pins of all
+3,096 window flops, where release 1.4's entries took their data from their
+neighbours. Commit b008dea takes the window's data through an AND with
+``beat_accept`` in ``dru_front`` (review table, R19). The goals check of
+that run also needed the timing, which the BIST load had not run until the
+locked limits gave every configuration setup and hold goals (commit
+f18db66). lp3 is the layout of commit b008dea.
