@@ -1101,7 +1101,10 @@ of both branches, some 80 ps each at FF, takes about 8 ps of its hold, which
 would cost a hold buffer on most such hops. A hop over 20 um that is left
 has its ends drawn toward each other, as far as their other hops allow, and
 where those are long too, as between sparse flops beside a macro, the two
-ends are spread evenly between their outer neighbours. The kit's scan flop has only an inverted output, so a chain
+ends are spread evenly between their outer neighbours. Each synchronizer's
+first stage is followed on its chain by its own second stage, and a first
+stage that placement left more than 20 um from its second is moved beside
+it, by the logic of the domain that it samples into. The kit's scan flop has only an inverted output, so a chain
 inverts at every flop whose QN drives the next scan input, and the scan
 definitions give the inversion of each chain.
 
