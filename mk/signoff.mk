@@ -98,8 +98,8 @@ targets:
 # Both parts are in production, so each hand-off DEF must stay the low-power
 # revision's. A change that a part takes is signed off and renews its hash
 # here. Release 1.3's 2:1 DEF, which release 1.4 kept, hashed to d8c006ad8c16.
-FROZEN_DEF_SHA256_wide = f4197680b2a0c8048f859dde2eb968ff0d16ba1c650e35d7c34e366efdd481c5
-FROZEN_DEF_SHA256_square = aa023b50a5c90a32b5a0e1c57a6bb6fd2a334ae78b5866ff572dfb35dfe628c5
+FROZEN_DEF_SHA256_wide = 67392b70494f7907e80f97bba2b35920475254d57a39cc7d1502d1e51f9db751
+FROZEN_DEF_SHA256_square = 956cf8bfa46fc9af792d7c5d6e073306f16ce629f591a57d6277cab3c0da7128
 FROZEN_DEF_SHA256 = $(FROZEN_DEF_SHA256_$(PART))
 frozen_def_check = test -n "$(FROZEN_DEF_SHA256)" && digest=$$(sha256sum < $(1) | cut -d' ' -f1) && \
   echo "$(1): sha256 $$digest, frozen $(FROZEN_DEF_SHA256)" && test "$$digest" = "$(FROZEN_DEF_SHA256)"

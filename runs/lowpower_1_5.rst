@@ -347,3 +347,15 @@ neighbours. Commit b008dea takes the window's data through an AND with
 that run also needed the timing, which the BIST load had not run until the
 locked limits gave every configuration setup and hold goals (commit
 f18db66). lp3 is the layout of commit b008dea.
+
+lp3's square placement failed the floorplan check on chain hops again, at
+46.17 and 39.85 um in chain 9 around ``u_apb_regs.u_sync_core_reset``.
+Global placement had left its first stage at (94.5, 49.8), by the core
+logic that it samples, and its second stage at (93.2, 10.9), by the APB
+registers, and the path pairs the two stages. A trial that moved the second
+stage beside the first passed the hops (19.22 um) but moved the APB block's
+extent, so a register stood 30.35 um from a ``pclk`` spare group (limit
+30 um). Commit 7d25f32 moves the first stage beside the second instead, by
+the logic of the domain that it samples into, and the path takes the pair
+there. lp4 is the layout of that commit, and its placement passed every
+check of the floorplan on both parts (longest hop 20.30 and 19.22 um).
