@@ -5,19 +5,19 @@ dru,bench_latency_extra_cycles,10
 dru,bench_pixels_per_cycle,2
 dru,bench_workload_end_ns,20478.7
 dru,bench_workload_start_ns,592.3
-dru,cell_area_um2,5522.26
+dru,cell_area_um2,5593.14
 dru,core_area_um2,29002
 dru,die_area_um2,30408.6
-dru,excepted_endpoints,1578
+dru,excepted_endpoints,1590
 dru,exceptions,28
-dru,hold_slack_ns,0.016935
+dru,hold_slack_ns,0.017056
 dru,max_delays_ns,14.8
 dru,period_ns,0.8
-dru,power_mw,32.809
-dru,setup_slack_ns,0.081472
-dru,synth_cells,27070
-dru,timed_endpoints,100390
-dru,wire_length_um,290212
+dru,power_mw,27.7656
+dru,setup_slack_ns,0.07912
+dru,synth_cells,25471
+dru,timed_endpoints,101217
+dru,wire_length_um,303777
 dru-rev2,bench_bist_end_ns,3397.7
 dru-rev2,bench_bist_start_ns,1397.7
 dru-rev2,bench_latency_extra_cycles,10
@@ -43,16 +43,16 @@ dru-square,bench_latency_extra_cycles,10
 dru-square,bench_pixels_per_cycle,2
 dru-square,bench_workload_end_ns,20478.7
 dru-square,bench_workload_start_ns,592.3
-dru-square,cell_area_um2,5533.01
+dru-square,cell_area_um2,5560.01
 dru-square,core_area_um2,29118
 dru-square,die_area_um2,30422.3
-dru-square,excepted_endpoints,1580
+dru-square,excepted_endpoints,1612
 dru-square,exceptions,28
-dru-square,hold_slack_ns,0.017056
+dru-square,hold_slack_ns,0.015571
 dru-square,max_delays_ns,14.8
 dru-square,period_ns,0.8
-dru-square,power_mw,33.2563
-dru-square,setup_slack_ns,0.096228
-dru-square,synth_cells,27070
-dru-square,timed_endpoints,100390
-dru-square,wire_length_um,281557
+dru-square,power_mw,27.6709
+dru-square,setup_slack_ns,0.060276
+dru-square,synth_cells,25471
+dru-square,timed_endpoints,101238
+dru-square,wire_length_um,290196
