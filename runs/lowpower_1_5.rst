@@ -359,3 +359,93 @@ extent, so a register stood 30.35 um from a ``pclk`` spare group (limit
 the logic of the domain that it samples into, and the path takes the pair
 there. lp4 is the layout of that commit, and its placement passed every
 check of the floorplan on both parts (longest hop 20.30 and 19.22 um).
+
+Power
+-----
+
+The figures are sign-off's at the dense-scene workload, from the recorded
+runs of lp4 (commit a9845b3, record in ``runs/signoff.csv``), split by
+``make window-power`` as for the starting point.
+
+.. list-table:: Block power by class, release 1.4 and the revision (mW)
+   :header-rows: 1
+
+   * - Class
+     - 2:1, release 1.4
+     - 2:1, revision
+     - Square, release 1.4
+     - Square, revision
+   * - Macros (fixed estimate)
+     - 16.983
+     - 16.980
+     - 16.982
+     - 16.980
+   * - Flops
+     - 10.006
+     - 5.525
+     - 10.031
+     - 5.521
+   * - Clock tree
+     - 4.585
+     - 3.535
+     - 5.060
+     - 3.462
+   * - Clock gates
+     - 0.050
+     - 0.107
+     - 0.050
+     - 0.106
+   * - Logic
+     - 1.152
+     - 1.591
+     - 1.100
+     - 1.566
+   * - Hold buffers
+     - 0.032
+     - 0.027
+     - 0.033
+     - 0.035
+   * - Total
+     - 32.809
+     - 27.766
+     - 33.256
+     - 27.671
+
+.. list-table:: The window's own power (mW)
+   :header-rows: 1
+
+   * - Item
+     - 2:1, release 1.4
+     - 2:1, revision
+     - Square, release 1.4
+     - Square, revision
+   * - Flops (3,096 entries, and the pointer's 8 in the revision)
+     - 5.027
+     - 0.377
+     - 5.018
+     - 0.379
+   * - Gates
+     - 0.003 (one)
+     - 0.059 (129)
+     - 0.002 (one)
+     - 0.058 (129)
+   * - Gated branch buffers and leaf nets
+     - 1.506
+     - 0.018
+     - 1.508
+     - 0.018
+   * - Window total
+     - 6.535
+     - 0.454
+     - 6.531
+     - 0.456
+
+The window's own power falls by 6.08 mW on each part and the block's by
+5.04 and 5.59 mW. The flops fall by 4.48 mW, more than the window's
+clocking alone, since the entries no longer take new data at every beat.
+The clock tree falls by 1.05 and 1.60 mW, most of it the leaf nets behind
+the window's gates. Logic rises by 0.44 and 0.47 mW: the right disparities
+are now broadcast to 129 pairs through buffer trees and the AND with
+``beat_accept``, where each entry used to take its neighbour's output. The
+estimate of the specification's section Low-power revision gave 28.0 and
+28.5 mW. The macros' fixed estimate is 61% of what remains.
