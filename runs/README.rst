@@ -552,3 +552,71 @@ dense-scene workload.
 In s6 and in the release run the square part's drop was 1.80 % (VSS) at the
 stream load and 1.80 % (VDD) at the all-macro BIST load (27.73 mW), and the
 SLVT share 2.90 % of 31,720 cells.
+
+Release 1.5 runs
+----------------
+
+The low-power revision of both parts (record Release 1.5: the low-power
+revision). Each run built both parts side by side with ``make
+signoff-layout``; the flow's columns are the ECO stage's report and the
+sign-off columns the whole sign-off run of each part at the dense-scene
+workload, with the 2:1 part first in each cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup, flow (ps)
+     - Setup, sign-off (ps)
+     - Hold, flow (ps)
+     - Hold, sign-off (ps)
+     - Hold buffers
+     - Power (mW)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - lp1, commit 0d399d3 (the in-place window; own checks failed chain hops, 42.61 and 34.29 um)
+     - GDS
+     - +121.3, +115.4
+     - +122.0, +115.5
+     - +15.7, +14.8
+     - +15.8, +17.0
+     - 1,024, 1,020
+     - 28.50, 28.34
+     - 1 M6 edge over its adjusted capacity on the 2:1 part, 0
+     - 0 router markers, deck 0 on 65 windows
+     - 5,581.8, 5,582.5
+   * - lp2, commit 2c6d618 (stitching on legalized flops; the 2:1 BIST load drew 31.5 mW)
+     - GDS
+     - +115.8, +89.3
+     - +115.8, +89.3
+     - +16.8, +13.0
+     - +17.1, +15.4
+     - 946, 1,095
+     - 28.41, 28.41
+     - 0, 0
+     - 0 router markers, deck 0 on 65 windows
+     - 5,561.6, 5,564.5
+   * - lp3, commit b008dea (window data through the AND; square placement failed chain hops at 46.17 um)
+     - placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - not kept
+   * - lp4, commit a9845b3 (a synchronizer's first stage beside its second), recorded (SIGNOFF PASS on both parts, BIST load goals met, own checks pass)
+     - GDS
+     - +79.0, +60.1
+     - +79.1, +60.3
+     - +17.0, +16.9
+     - +17.1, +15.6
+     - 962, 993
+     - 27.77, 27.67
+     - 0, 0
+     - 0 router markers, deck 0 on 65 windows
+     - 5,593.1, 5,560.0

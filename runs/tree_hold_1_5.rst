@@ -345,10 +345,11 @@ floorplan. The square part also has more buffered hops between two gates
 After (release 1.5 layouts)
 ---------------------------
 
-The revision's layouts are those of run lp2, built by ``make
-signoff-layout`` of commit 2c6d618, whose hand-off DEFs commit 65a1207
-freezes. They were measured in place in ``build/flow`` and
-``build/flow-square``:
+The revision's layouts are those of run lp4, built by ``make
+signoff-layout`` of commit 2b00e1d, whose hand-off DEFs commit a9845b3
+freezes (2:1 part 67392b70494f, square part 956cf8bfa46f). The DEFs in
+``build/flow`` and ``build/flow-square`` hash to those values, and the
+layouts were measured there in place:
 
 .. code-block:: sh
 
@@ -364,8 +365,18 @@ freezes. They were measured in place in ``build/flow`` and
 and the same with ``PART=square`` and ``square`` in the output folders. On
 both parts the bad-input tests caught all 16 broken tree files and all 22
 broken listings, passed the unbroken copies and ended in exit 0. The stage
-counts (111, 108, 727 and 151, 57, 887) gave the same stages as the
-layouts.
+counts (98, 123, 741 and 109, 61, 823) gave the same stages as the
+layouts. Run lp2, the layouts of commit 2c6d618, was measured first with
+the same commands, and its figures were dropped when lp4 replaced its
+layouts after the window's data went through the AND with ``beat_accept``
+and the scan stitcher kept a synchronizer's two stages together.
+
+Apart from the window's leaves and the hops into the window, the figures
+in the tables are the reports'. Those two, and the levels, leaves, feed
+buffers, per-gate changes, groups and hop counts quoted in the text, were
+counted from the tree files, ``gates.tsv``, ``buffers.tsv`` and the ECO
+listings, read with the report scripts' own parsers and the classes of
+their tables.
 
 Clock tree
 ~~~~~~~~~~
@@ -380,127 +391,146 @@ Clock tree
      - Square part, 1.5
    * - Buffers, clock gates
      - 708, 76
-     - 754, 204
+     - 877, 204
      - 804, 76
-     - 807, 204
+     - 779, 204
    * - Register levels
      - 7 to 10
      - 7 to 8
      - 7 to 8
-     - 6 to 7
+     - 8 to 9
    * - Insertion min, mean, max at SS (ps)
      - 272.5, 281.5, 298.2
-     - 259.8, 279.6, 296.4
+     - 259.8, 272.9, 288.1
      - 250.2, 261.1, 278.5
-     - 246.9, 260.6, 272.7
+     - 258.2, 272.1, 288.2
    * - Insertion min, mean, max at FF (ps)
      - 162.9, 172.6, 184.2
-     - 156.8, 169.8, 185.5
+     - 155.0, 165.6, 181.1
      - 144.7, 155.9, 167.0
-     - 136.0, 149.6, 161.9
+     - 150.6, 160.3, 172.6
    * - Skew at SS, FF (ps)
      - 25.7, 21.3
-     - 36.6, 28.7
+     - 28.3, 26.1
      - 28.3, 22.4
-     - 25.8, 25.9
+     - 30.0, 22.1
    * - Ungated part: buffers, registers
      - 206, 2,590
-     - 237, 2,607
+     - 255, 2,608
      - 280, 2,588
-     - 237, 2,607
+     - 218, 2,607
    * - of them driving buffers only
      - 44
-     - 38
+     - 32
      - 59
-     - 50
+     - 49
    * - driving gates (also driving buffers)
      - 23 (16)
-     - 50 (14)
+     - 26 (12)
      - 40 (13)
-     - 39 (11)
+     - 35 (16)
    * - leaves, registers a leaf
      - 139, 20.1
-     - 149, 18.8
+     - 197, 13.9
      - 181, 15.1
-     - 148, 18.9
+     - 134, 21.0
    * - Gated branches: buffers, registers
      - 502, 6,486
-     - 517, 6,487
+     - 622, 6,487
      - 524, 6,489
-     - 570, 6,492
+     - 561, 6,491
    * - leaves, registers a leaf
      - 443, 14.6
-     - 469, 13.8
+     - 552, 11.8
      - 465, 14.0
-     - 516, 12.6
+     - 501, 13.0
    * - leaves with fewer than 8 registers
      - 61
-     - 108
+     - 204
      - 117
-     - 140
+     - 135
    * - Window's gates and their level
      - 1 at 4
-     - 129 at 6
+     - 129 at 5 and 6
      - 1 at 4
-     - 129 at 5
+     - 129 at 6 and 7
    * - Window's buffers (a gate)
      - 125
-     - 129 (1)
+     - 157 (1 to 7)
      - 126
-     - 162 (1 to 7)
+     - 147 (1 to 6)
    * - Window's leaves, registers a leaf
      - 117, 26.5
-     - 129, 24.0
+     - 151, 20.5
      - 118, 26.3
-     - 156, 19.9
+     - 143, 21.7
    * - Window's registers (a gate)
      - 3,096
      - 3,096 (24)
      - 3,099
-     - 3,100 (24 to 25)
+     - 3,100 (24 to 26)
    * - Other 75 gates: buffers (a gate)
      - 377 (1 to 17)
-     - 388 (1 to 15)
+     - 465 (1 to 18)
      - 398 (1 to 13)
-     - 408 (1 to 14)
+     - 414 (1 to 14)
 
-The window's leaves and registers a leaf come from ``gates.tsv`` and the
-tree files, the rest from the reports, whose window lines read:
+The window's leaves and registers a leaf come from ``gates.tsv``, the rest
+from the reports, whose window lines read:
 
 .. code-block:: text
 
-   gates under u_front.u_window.: 129, 129 buffers (1 a gate), 3096 registers (24 a gate)
-   gates under u_front.u_window.: 129, 162 buffers (1 to 7 a gate), 3100 registers (24 to 25 a gate)
+   gates under u_front.u_window.: 129, 157 buffers (1 to 7 a gate), 3096 registers (24 a gate)
+   gates under u_front.u_window.: 129, 147 buffers (1 to 6 a gate), 3100 registers (24 to 26 a gate)
 
 The window's branch no longer hangs from one gate at level 4. On the 2:1
-part the 129 pair gates sit at level 6, fed by 25 buffers of the ungated
-part, and each drives exactly one BUFx16f leaf with its pair's 24 flops, so
-the window's registers stay at level 7. On the square part they sit at
-level 5, fed by 12 buffers. 118 of them drive one leaf and 11 drive 2 to 7
-buffers, so the branch has 162 buffers and 26 of its 156 leaves clock fewer
-than 8 registers. Its registers moved up to level 6 (2,952) and 7 (148).
-The rest of the tree became shallower as well. The 2:1 part's 1,448
-registers at levels 9 and 10 are gone and 590 remain at level 8, and the
-macro clock pins are all at level 4 on the 2:1 part and at 3 to 4 on the
-square part.
+part 123 of the 129 pair gates sit at level 6 and 6 at level 5, all fed by
+12 BUFx12f buffers of the ungated part. Each of the 123 drives exactly one
+BUFx16f leaf with its pair's 24 flops, and the other 6 drive 4 to 7
+buffers, so the window's registers stay at level 7 and 25 of its 151
+leaves clock fewer than 8 registers. On the square part 128 gates sit at
+level 7 and one at level 6, fed by 21 buffers. 125 of them drive one
+BUFx16f leaf and 4 drive 4 to 6 buffers, 16 of the 143 leaves are small,
+and the registers sit at levels 8 (3,024) and 9 (76). The four registers
+over 3,096 are scan lockup latches.
 
-The 2:1 part's tree grew by 46 buffers. The ungated part took 31 of them,
-where 50 buffers now feed gates against 23 and 63 lie above a gate against
-35. The window's branch took 4 and the other 75 gates 11, and those gates'
-branches have 108 small leaves against 61. The square part's tree grew by
-3. Its ungated part lost 43 buffers and 33 leaves, while the window's
-branch took 36 and the other gates 10. The two ungated parts now have 237
-buffers each, so the square tree's 53 buffers over the 2:1 part's all lie
-in the gated branches (33 in the window's, 20 in the other gates').
+Outside the window the two parts went opposite ways. On the 2:1 part the
+1,448 registers at levels 9 and 10 are gone, every ungated register is at
+level 7, 176 gated registers remain at level 8, and the macro clock pins
+are at levels 4 and 5 against 4 to 6. On the square part the ungated
+registers stay at level 8 (4 at 9), while the gated registers sit one
+level deeper, at 8 and 9 against 7 and 8, with the gates at levels 6 and 7
+against 4 to 7.
 
-Mean insertion fell on both parts, by 1.9 ps at SS and 2.8 ps at FF on the
-2:1 part and by 0.5 and 6.3 ps on the square part. The 2:1 part's skew rose
-from 25.7 to 36.6 ps at SS and from 21.3 to 28.7 ps at FF. At SS its
-earliest registers are in the ungated part, a spare flop
-(``spare_07_dffhqnx1_0``, 259.8 ps) and ``u_mbist.mem_ce`` (260.3 ps),
-and its latest are the output's ``entry_fill`` (296.4 ps), while the
-window's registers lie between 272.5 and 283.2 ps. The square part's skew
-fell at SS (28.3 to 25.8 ps) and rose at FF (22.4 to 25.9 ps).
+The 2:1 part's tree grew by 169 buffers. The ungated part took 49 of them.
+It has 197 leaves against 139, at 13.9 registers a leaf against 20.1, and
+26 buffers feed gates against 23. The window's branch took 32 and the
+other 75 gates 88, from -4 (``u_back.u_fwd_sweep.u_beat_gate``, 17 to 13)
+to +7 (the data gate of ``u_back.u_line_buffer.g_macro[3]``, 11 to 18) a
+gate, and the schedule's four open gates went from 1 buffer to 6 or 7.
+Those gates' branches have 179 small leaves against 61. The square part's
+tree lost 25. Its ungated part lost 62 buffers and 47 leaves and now
+clocks 21.0 registers a leaf against 15.1, while the window's branch took
+21 and the other gates 16 (-3 to +5 a gate).
+
+The difference between the parts is therefore reversed. The 2:1 tree has
+98 buffers more than the square tree, 37 of them in the ungated part, 10
+in the window's branch and 51 under the other gates, and it is now the
+square part whose ungated registers sit in the larger clusters (21.0 a
+leaf against 13.9). The lean ungated part moved from one part to the other
+between layouts, so it does not follow either part's floorplan.
+
+Mean insertion fell on the 2:1 part, by 8.6 ps at SS and 7.0 ps at FF, and
+rose on the square part, by 11.0 and 4.4 ps, in its ungated and gated
+registers alike (SS means 269.5 and 273.2 ps against 257.7 and 262.4 ps).
+The 2:1 part's skew rose from 25.7 to 28.3 ps at SS and from 21.3 to
+26.1 ps at FF. At SS its earliest registers are scan lockup latches of the
+ungated part (``scan_lockup_9_393``, 259.8 ps) and its latest are
+``u_back.u_bwd_sweep.g_write[0].entry_record`` (288.1 ps), while the
+window's registers lie between 264.1 and 278.6 ps. At FF the window's
+registers are the earliest (from 155.0 ps) and the line buffer's ungated
+``beat`` register the latest (181.1 ps). The square part's skew rose at SS
+(28.3 to 30.0 ps) and stayed at FF (22.4 to 22.1 ps).
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -515,39 +545,39 @@ Hold buffers
      - Square part, 1.5
    * - Clock tree
      - 114
-     - 111
+     - 98
      - 84
-     - 151
+     - 109
    * - Global route
      - 67
-     - 108
+     - 123
      - 78
-     - 57
+     - 61
    * - ECO
      - 629
-     - 727
+     - 741
      - 675
-     - 887
+     - 823
    * - All
      - 810
-     - 946
+     - 962
      - 837
-     - 1,095
+     - 993
    * - Scan input (``SI``)
      - 633
-     - 792
+     - 817
      - 693
-     - 885
+     - 814
    * - Data input (``D``)
      - 164
-     - 154
+     - 145
      - 142
-     - 208
+     - 179
    * - Macro input, scan enable
      - 10, 3
      - 0, 0
      - 0, 2
-     - 0, 2
+     - 0, 0
 
 .. list-table:: Hold buffers by unit, all stages (ECO in brackets)
    :header-rows: 1
@@ -559,66 +589,66 @@ Hold buffers
      - Square part, 1.5
    * - ``u_front.u_window``
      - 60 (54)
-     - 164 (155)
+     - 167 (149)
      - 59 (54)
-     - 242 (232)
+     - 135 (132)
    * - ``u_back.u_output``
      - 149 (145)
-     - 154 (149)
+     - 186 (170)
      - 195 (184)
-     - 188 (157)
+     - 168 (156)
    * - ``u_front.u_ingress``
      - 118 (25)
-     - 96 (32)
+     - 102 (20)
      - 83 (21)
-     - 113 (46)
+     - 103 (47)
    * - ``u_back.u_bwd_sweep``
      - 100 (88)
-     - 118 (105)
+     - 116 (112)
      - 148 (140)
-     - 170 (142)
+     - 118 (116)
    * - ``u_back.u_run_tables``
      - 86 (75)
-     - 73 (57)
+     - 94 (75)
      - 57 (43)
-     - 59 (48)
+     - 73 (55)
    * - ``u_front.u_check``
      - 85 (73)
-     - 116 (95)
+     - 69 (64)
      - 70 (66)
-     - 99 (91)
+     - 127 (118)
    * - ``u_back.u_line_buffer``
      - 74 (62)
-     - 71 (52)
+     - 77 (51)
      - 84 (63)
-     - 92 (75)
+     - 110 (78)
    * - ``u_back.u_schedule``
      - 35 (34)
-     - 25 (21)
+     - 47 (39)
      - 57 (54)
-     - 41 (38)
+     - 47 (45)
    * - ``u_back.u_fwd_sweep``
      - 32 (28)
-     - 35 (29)
+     - 29 (23)
      - 29 (21)
-     - 15 (11)
+     - 31 (29)
    * - ``u_apb_regs``
      - 23 (3)
-     - 28 (4)
+     - 33 (13)
      - 29 (9)
-     - 41 (21)
+     - 21 (1)
    * - ``u_mbist``
      - 23 (20)
-     - 23 (11)
+     - 20 (10)
      - 10 (5)
-     - 19 (14)
+     - 21 (19)
    * - others
      - 25 (22)
-     - 43 (17)
+     - 22 (15)
      - 16 (15)
-     - 16 (12)
+     - 39 (27)
 
-.. list-table:: Largest endpoint groups, all stages (ECO in brackets)
+.. list-table:: Endpoint groups with 30 or more buffers on any of the four layouts, all stages (ECO in brackets)
    :header-rows: 1
 
    * - Endpoint group
@@ -629,54 +659,49 @@ Hold buffers
    * - ``u_front.u_window`` entries (``g_bank.entries``, then
        ``g_pair.entries``)
      - 60 (54)
-     - 163 (154)
+     - 165 (147)
      - 59 (54)
-     - 239 (229)
+     - 134 (131)
    * - ``u_back.u_output.g_bank.g_entry.entry_fill``
      - 85 (84)
-     - 86 (82)
+     - 126 (122)
      - 113 (112)
-     - 76 (69)
-   * - ``u_back.u_bwd_sweep.g_write.entry_record``
-     - 26 (23)
-     - 41 (36)
-     - 39 (38)
-     - 53 (46)
+     - 84 (84)
    * - ``u_front.u_check.g_lane.g_bank.entry``
      - 50 (44)
-     - 46 (38)
+     - 23 (22)
      - 38 (34)
-     - 45 (40)
-   * - ``u_front.u_ingress.port_left``
-     - 36 (6)
-     - 40 (13)
-     - 34 (5)
-     - 51 (19)
+     - 51 (51)
    * - ``u_front.u_ingress.port_right``
      - 50 (4)
-     - 33 (7)
+     - 44 (5)
      - 28 (0)
-     - 34 (4)
-   * - ``u_back.u_line_buffer.g_macro.u_arbiter.macro_data``
-     - 22 (19)
-     - 27 (21)
-     - 26 (17)
-     - 27 (23)
-   * - ``u_back.u_output.head_fill``
-     - 11 (10)
-     - 20 (20)
-     - 9 (7)
-     - 23 (15)
-   * - ``u_cdc_config.dst_data``
-     - 2 (2)
-     - 22 (5)
-     - 1 (1)
-     - 1 (1)
+     - 43 (18)
+   * - ``u_front.u_ingress.port_left``
+     - 36 (6)
+     - 41 (6)
+     - 34 (5)
+     - 36 (12)
+   * - ``u_back.u_bwd_sweep.g_write.entry_record``
+     - 26 (23)
+     - 26 (25)
+     - 39 (38)
+     - 36 (36)
+   * - ``u_back.u_line_buffer.hold_data``
+     - 13 (13)
+     - 16 (8)
+     - 9 (9)
+     - 37 (33)
    * - ``u_back.u_run_tables.read_data``
      - 36 (32)
-     - 20 (19)
+     - 14 (12)
      - 16 (12)
-     - 14 (7)
+     - 24 (13)
+   * - ``u_back.u_run_tables.g_queue.g_entry.entry_record``
+     - 21 (21)
+     - 33 (27)
+     - 19 (17)
+     - 23 (23)
 
 .. list-table:: Register to register hops and the clocks of their two registers, before and after (hops, with a hold buffer)
    :header-rows: 1
@@ -689,51 +714,50 @@ Hold buffers
      - Mean divergent clock path (ps), 1.4 and 1.5, 2:1 / square
    * - One leaf buffer
      - 8,088, 31 (0.4%)
-     - 6,628, 52 (0.8%)
+     - 6,282, 15 (0.2%)
      - 7,715, 43 (0.6%)
-     - 6,519, 36 (0.6%)
+     - 6,631, 35 (0.5%)
      - 0, 0 / 0, 0
    * - One branch, two leaves
      - 3,629, 121 (3.3%)
-     - 1,490, 128 (8.6%)
+     - 1,832, 94 (5.1%)
      - 3,961, 154 (3.9%)
-     - 1,602, 130 (8.1%)
-     - 53.1, 54.3 / 52.8, 56.9
+     - 1,514, 203 (13.4%)
+     - 53.1, 46.1 / 52.8, 64.3
    * - A gated and an ungated register
      - 706, 198 (28.0%)
-     - 3,819, 154 (4.0%)
+     - 741, 181 (24.4%)
      - 712, 190 (26.7%)
-     - 3,832, 208 (5.4%)
-     - 168.0, 144.0 / 172.8, 154.7
+     - 752, 180 (23.9%)
+     - 168.0, 151.5 / 172.8, 151.1
    * - Two gates
      - 742, 293 (39.5%)
-     - 1,246, 432 (34.7%)
+     - 1,232, 493 (40.0%)
      - 777, 340 (43.8%)
-     - 1,230, 539 (43.8%)
-     - 133.5, 111.1 / 126.3, 143.3
+     - 1,190, 439 (36.9%)
+     - 133.5, 120.8 / 126.3, 133.1
 
 The report lines of the 2:1 part:
 
 .. code-block:: text
 
    endpoint group                                         clock tree global route          ECO          all
-   u_front.u_window.g_pair.entries                                 2            7          154          163
+   u_front.u_window.g_pair.entries                                 3           15          147          165
      clocks of the two registers    hops  buffered  share    ECO  mean divergent (ps)
-     two gates                      1246       432  34.7%    401                111.1
+     two gates                      1232       493  40.0%    456                120.8
 
-The window took 104 of the 2:1 part's 136 more buffers and 183 of the
-square part's 258, nearly all in the ECO, and every buffer of the window
+The window took 107 of the 2:1 part's 152 more buffers and 76 of the
+square part's 156, nearly all in the ECO, and every buffer of the window
 now sits at a scan input. The window's data inputs lost all their buffers
-(19 and 23), because every entry's ``D`` now takes its lane's right
-disparity from the port register (the specification's section Low-power
-revision, Window). Each of the 24 ``u_front.u_ingress.port_right`` flops
-reaches its 129 entries through buffers alone. These hops join an ungated
-and a gated register at a mean divergent clock path of 145.0 ps (2:1) and
-149.3 ps (square), and none of the 3,096 carries a hold buffer. They make
-up most of the 3,113 and 3,120 more hops
-between a gated and an ungated register in the table above. In release 1.4
-the shift register's 3,072 ``D`` hops inside the window carried 1 and 4
-buffered hops, and the 24 hops from the port register 18 and 19.
+(19 and 23). Every entry's ``D`` now takes its lane's right disparity from
+the port register through the AND with ``beat_accept`` (the
+specification's section Low-power revision, Window), and the hop listing
+stops at that AND, so these paths are not in the hop tables. The shift
+register's 3,072 ``D`` hops inside the window are gone as well, which
+leaves 1,116 and 1,122 data hops in the listings against 4,210 and 4,212,
+and the hops between a gated and an ungated register at 741 and 752. In
+release 1.4, 1 and 4 of the shift register's hops carried a buffer, and 18
+and 19 of the 24 hops from the port register.
 
 The scan path takes the flops of one clock net after another, and a hop
 between two gates' branches loses about 8 ps of hold to the derates
@@ -741,8 +765,7 @@ between two gates' branches loses about 8 ps of hold to the derates
 pair gate's leaf, so the hops on which the path changes net became hops
 between two pair gates, whose clocks part above the gates. The hops into
 the window's registers were counted from the hop lines of each ECO listing
-(``eco.tsv``) against its fast corner tree file, with the classes and the
-divergent clock path of the report's hop table:
+(``eco.tsv``) against its fast corner tree file:
 
 .. list-table:: Hops into the window's registers (hops, with a hold buffer)
    :header-rows: 1
@@ -754,29 +777,29 @@ divergent clock path of the report's hop table:
      - Square part, 1.5
    * - Scan, one leaf
      - 2,166, 0
-     - 2,534, 0
+     - 2,514, 0
      - 2,002, 0
-     - 2,511, 0
+     - 2,534, 0
    * - Scan, two leaves of one branch
      - 866, 6
-     - 2, 0
+     - 30, 0
      - 1,023, 0
-     - 41, 2
+     - 22, 0
    * - Scan, two pair gates under one feed buffer
      - none
-     - 279, 31
+     - 335, 54
      - none
-     - 248, 63
+     - 263, 15
    * - Scan, two pair gates under two feed buffers
      - none
-     - 211, 112
+     - 132, 79
      - none
-     - 211, 144
+     - 187, 99
    * - Scan, from another gate or the ungated part
      - 57, 27
-     - 75, 15
+     - 78, 20
      - 65, 35
-     - 83, 30
+     - 82, 19
    * - Data, from the window's own entries
      - 3,072, 1
      - none
@@ -784,43 +807,61 @@ divergent clock path of the report's hop table:
      - none
    * - Data, from the port register
      - 24, 18
-     - 3,096, 0
+     - not listed
      - 24, 19
-     - 3,096, 0
+     - not listed
 
 In release 1.4 the window's scan hops between two leaves had a mean
 divergent clock path of 52.2 ps (2:1) and 51.2 ps (square), and 6 of 866
 and none of 1,023 carried a buffer. Between two pair gates under one feed
-buffer it is 71.9 and 75.7 ps, with a buffer on 11.1 and 25.4% of the hops.
-Under two feed buffers it is 124.1 and 159.3 ps, with a buffer on 53.1 and
-68.2%. The
-buffered scan hops into the window rose from 33 to 158 on the 2:1 part and
-from 35 to 239 on the square part, and the window's ``SI`` buffers from 40
-to 164 and from 36 to 242.
+buffer it is 75.4 and 73.0 ps, with a buffer on 16.1 and 5.7% of the hops.
+Under two feed buffers it is 147.8 and 137.3 ps, with a buffer on 59.8 and
+52.9%. The buffered scan hops into the window rose from 33 to 153 on the
+2:1 part and from 35 to 133 on the square part, and the window's ``SI``
+buffers from 40 to 167 and from 36 to 135.
 
-Outside the window the 2:1 part has 32 more buffers and the square part 75.
-On the 2:1 part ``u_front.u_check`` took 31 (its ``g_bank.entry`` group
-lost all 21 ``D`` buffers and gained 17 at ``SI``), ``u_cdc_config`` 22
-(``dst_data``, 16 of them at global route) and ``u_back.u_bwd_sweep`` 18,
-while ``u_front.u_ingress`` lost 22, ``u_back.u_run_tables`` 13,
-``u_back.u_schedule`` 10, and the ECO put none on the write data of
-``u_sram_lb1_odd`` (10 before). On the square part the clock tree stage
-inserted 151 against 84, of them 24 in ``u_back.u_output`` and 21 in
-``u_back.u_bwd_sweep`` against 1 each. There, 37 data hops between two
-gates outside the window carry a buffer against none, at 196.6 ps of mean
-divergent clock path against 120.8 ps. 12 of them run from the output's
-waiting gate to its fetch gate, and 24 of 140 from ``u_back.u_fwd_sweep``'s
-line gate into the schedule's close gates.
+Outside the window the 2:1 part has 45 more buffers and the square part
+80. On the 2:1 part ``u_back.u_output`` took 37 (its ``entry_fill`` group
+41, all at ``SI``), ``u_back.u_bwd_sweep`` 16, ``u_back.u_schedule`` 12 and
+``u_apb_regs`` 10, while ``u_front.u_ingress`` and ``u_front.u_check`` lost
+16 each. The check's ``g_bank.entry`` group lost all 21 of its ``D``
+buffers and 6 at ``SI``, and the ECO put none on the write data of
+``u_sram_lb1_odd`` (10 before). ``u_front.u_ingress`` took 43 buffers at
+the clock tree stage and 39 at global route, against 82 and 11. On the
+square part ``u_front.u_check`` took 57, ``u_back.u_line_buffer`` 26,
+``u_front.u_classify`` 22, ``u_front.u_ingress`` 20 and
+``u_back.u_run_tables`` 16, while ``u_back.u_bwd_sweep`` lost 30 and
+``u_back.u_output`` 27 (``entry_fill`` 113 to 84). Its data inputs have 37
+more buffers. ``u_back.u_line_buffer.hold_data`` took 23,
+``u_front.u_classify.cls_left`` 16, ``port_right`` 14 and
+``u_back.u_output.line_column`` 10, while the window lost 23. Its clock
+tree stage inserted 15 in ``u_back.u_line_buffer`` and 15 in
+``u_back.u_run_tables``, against 5 and 1.
+
+Two kinds of hop outside the window changed most. On the square part 200
+of the 909 hops between two leaves of the ungated part carry a buffer, at
+88.0 ps of mean divergent clock path, against 147 of 1,041 at 67.4 ps in
+release 1.4. On the 2:1 part the buffered ones among the same hops fell to
+88 of 1,149 at 56.5 ps, from 108 of 929 at 66.0 ps. The data hops between
+two gates, 294 on each part, carried no buffer in release 1.4 and now
+carry one on 9 (2:1) and 34 (square). The 13 hops from the output's start
+gate into its line gate carry 9 and 11, at 202.4 and 218.0 ps of mean
+divergent clock path against 96.2 and 83.5 ps. On the square part 23 of
+the 120 hops from the line buffer's slot gates into its hold gate
+(``hold_data``) carry one, at 173.4 ps against 130.5 ps, while the 2:1
+part's 120 carry none at 196.2 ps.
 
 Neither report times a path, so the hold slack that the ECO saw on any of
-these hops was not measured. Why the port register's 3,096 hops need no
-buffer at a mean of 145 ps of divergent clock path was not traced, nor were
-the changes outside the window (the 2:1 part's skew at SS and its 47 more
-small gated leaves, the square part's clock tree stage, ``u_cdc_config``
-and the check's ``D`` inputs). The tree builder's choice of one leaf a gate
-on the 2:1 part against up to 7 on the square part was not traced either.
+these hops was not measured. The causes of the changes outside the window
+were not traced, in particular the 2:1 part's 88 more buffers and 179
+small leaves under the other gates, the square part's deeper gated
+branches and higher insertion, and the buffers on its hops between
+ungated leaves. Why the 2:1 part's slot-to-hold hops need no buffer at a
+larger divergent clock path than the square part's was not traced either,
+nor was the tree builder's choice of one leaf for most pair gates and 4 to
+7 for a few.
 
-The release 1.5 figures of this section are those of run lp2. The release
+The release 1.5 figures of this section are those of run lp4. The release
 run of release 1.5 rebuilds the same layouts, and the hand-off DEFs are
 held by ``make layout-frozen``.
 
