@@ -497,8 +497,17 @@ The proofs were also run on the low-power revision's RTL (commit
 changes ``dru_front``, where mutant 20 lies, and ``dru_check``, whose
 ``busy`` it reads. Mutant 8 was proved (lemma 27 s, miter 464 s), 20 in
 67 s and 105 in 27 s. The mutants check draws from each expression's own
-text, and the revision's draw (sign-off run lp2 of both parts, record
-Release 1.5: the low-power revision) reaches 27 of 30 and 18 of 20 with
-the locked bench alone. Its survivors are the same three changes, with
-mutant 8's change numbered 9 in that draw, so no other survivor was left
-to prove. ``make mutant-proofs`` takes about 3 minutes with three jobs.
+text, and the revision's draw (sign-off runs lp2 and lp4 of both parts,
+record Release 1.5: the low-power revision) reaches 27 of 30 and 18 of 20
+with the locked bench alone. Its survivors under the release bars are the
+five changes of release 1.4: these three, with mutant 8's change numbered 9
+in that draw, and 15 and 98, release 1.4's 13 and 98, which the protocol
+case at a 0.9 ns core period catches in the test command (section Core
+period of 0.9 ns) and which were not taken to proofs.
+
+Commit b008dea then changed ``dru_front`` again (the window's data through
+an AND with ``beat_accept``), inside the core unit of the proofs of 8 and
+20. ``make mutant-proofs FORMAL_RTL_COMMIT=`` on the RTL of commit bac87fc,
+the release's, proved all three again: mutant 8's lemma in 31 s and its
+miter in 456 s, 20 in 62 s and 105 in 26 s (``MUTANT PROOFS PASS``, three
+jobs, beside a release run). ``make mutant-proofs`` takes about 3 minutes with three jobs.
