@@ -620,3 +620,14 @@ workload, with the 2:1 part first in each cell.
      - 0, 0
      - 0 router markers, deck 0 on 65 windows
      - 5,593.1, 5,560.0
+   * - release 1.5, both parts, ``make signoff SIGNOFF_RELEASE=--release`` from a clean clone of commit bac87fc (SIGNOFF PASS under the release bars, record 21 of 21, BIST load goals met, own checks pass; hand-off DEFs byte-equal to lp4's)
+     - GDS
+     - +79.0, +60.1
+     - +79.1, +60.3
+     - +17.0, +16.9
+     - +17.1, +15.6
+     - 962, 993
+     - 27.77, 27.67
+     - 0, 0
+     - 0 (deck on 65 of 325 and 65 of 324 windows)
+     - 5,593.1, 5,560.0

@@ -449,3 +449,14 @@ are now broadcast to 129 pairs through buffer trees and the AND with
 ``beat_accept``, where each entry used to take its neighbour's output. The
 estimate of the specification's section Low-power revision gave 28.0 and
 28.5 mW. The macros' fixed estimate is 61% of what remains.
+
+Release
+-------
+
+Release 1.5 is commit bac87fc, which adds lp4's record rows to commit
+a9845b3. ``make signoff SIGNOFF_RELEASE=--release`` from a clean clone of it
+rebuilt both layouts byte-equal to lp4's and gave SIGNOFF PASS under the
+release bars for both parts, the goals of both BIST loads (28.30 and
+28.15 mW) and every own check, in 68 min 10 s (record Release 1.5). Both
+parts meet the 30.0 mW goal at the dense-scene workload with 2.2 and 2.3 mW
+to spare. The square part's hold, +15.6 ps, is 0.6 ps over its goal.
