@@ -1,7 +1,6 @@
-# The modes, macros, crossings, allowed structures, inserted scan and power
-# load that the sign-off at the stream load and at the all-macro BIST load
-# share. Each configuration that includes this file names its own layout and
-# load.
+# The modes, crossings, allowed structures and inserted scan that every
+# part's sign-off shares, at the stream load and at the all-macro BIST load.
+# Each configuration names its own macros, layout and load.
 
 [[mode]]
 name = "func"
@@ -22,17 +21,6 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
-
-# views without power groups, made by scripts/strip_macro_power.py
-[[macro]]
-name = "fakeram_256x128"
-lib = { typical = "build/views/fakeram_256x128.lib" }
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-lib = { typical = "build/views/fakeram_256x64.lib" }
-model = ["tb/models/fakeram_256x64.v"]
 
 # resets in the functional modes
 [[crossing]]
@@ -105,13 +93,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# The protocol case with the core at 0.9 ns against pclk's 4.0 ns. At 0.8 ns
-# the core is exactly a fifth of pclk, which hides a status handshake that
-# requests again before the acknowledge falls. The bench keeps the first
-# +period_ns that it is given, and design.json's bench has the twelve runs
-# that the command allows, so this run stands here.
-[[extra_bench]]
-top = "dru_tb"
-files = ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/dru_tb.sv"]
-plusargs = ["+test=protocol +period_ns=0.9"]

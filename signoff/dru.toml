@@ -1,4 +1,4 @@
-include = ["signoff/dru.limits.toml", "signoff/dru.bumps.toml", "signoff/dru.common.toml"]
+include = ["signoff/dru.limits.toml", "signoff/dru.bumps.toml", "signoff/dru.common.toml", "signoff/dru.macros.toml"]
 design = "design.json"
 
 [vars]

@@ -1,6 +1,6 @@
 # The square derivative at the dense-scene stream load, with the goals of
 # the 1.25 GHz part.
-include = ["signoff/dru.limits.toml", "signoff/dru_square.bumps.toml", "signoff/dru.common.toml"]
+include = ["signoff/dru.limits.toml", "signoff/dru_square.bumps.toml", "signoff/dru.common.toml", "signoff/dru.macros.toml"]
 design = "design.json"
 name = "dru-square"
 

@@ -1,7 +1,7 @@
 # The all-macro BIST run as the load of power and static drop, on the layout
 # that signoff/dru_square.toml signs off, held to the drop goal of the
 # stream load.
-include = ["signoff/dru.limits.toml", "signoff/dru_square.bumps.toml", "signoff/dru.common.toml"]
+include = ["signoff/dru.limits.toml", "signoff/dru_square.bumps.toml", "signoff/dru.common.toml", "signoff/dru.macros.toml"]
 design = "design.json"
 name = "dru-square-bist"
 
