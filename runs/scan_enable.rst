@@ -36,12 +36,12 @@ Release 1.1
 
 The release 1.1 layout (``dru_eco.def``, sha256 1a14209eab23) was checked
 with the parasitics of its release sign-off run (``signoff/dru`` of that
-build, SIGNOFF PASS) and the current capture constraints. The build is kept
-in ``/var/cache/dru-release11``:
+build, SIGNOFF PASS) and the current capture constraints. The build is the
+release run's, from a clean clone of commit 8d18840, and ``R`` below stands
+for that clone's build link:
 
 .. code-block:: sh
 
-   R=/var/cache/dru-release11
    make scan-enable SCAN_ENABLE_RUN=$R/signoff/dru SCAN_ENABLE_DEF=$R/flow/dru_eco.def \
      SCAN_ENABLE_MACRO_LIBERTY="$R/views/fakeram_256x128.lib $R/views/fakeram_256x64.lib"
 

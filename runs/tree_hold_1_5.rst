@@ -44,21 +44,23 @@ corner. The derates of the constraints (0.95 early, 1.05 late) act on
 that part of the clock, so it sets how much of the ECO's 17 ps hold target
 the tree takes from a hop that has no logic to spare.
 
-The release 1.4 layouts were measured from their read-only copies, with the
-outputs under ``build/trace-before``:
+The release 1.4 layouts were measured from the build of release 1.4's
+release run (a clean clone of commit e8b88b4), read-only, with the outputs
+under ``build/trace-before``. ``R`` below stands for that clone's build
+link:
 
 .. code-block:: sh
 
-   make clock-tree BUILD=/var/cache/dru-release14/flow \
+   make clock-tree BUILD=$R/flow \
      CLOCK_TREE_OUT=build/trace-before/wide/clock_tree BUILD_THREADS=2
-   make hold-buffers BUILD=/var/cache/dru-release14/flow \
+   make hold-buffers BUILD=$R/flow \
      CLOCK_TREE_OUT=build/trace-before/wide/clock_tree \
      HOLD_BUFFERS_OUT=build/trace-before/wide/hold_buffers THREADS=2
-   make clock-tree-bad hold-buffers-bad BUILD=/var/cache/dru-release14/flow \
+   make clock-tree-bad hold-buffers-bad BUILD=$R/flow \
      CLOCK_TREE_OUT=build/trace-before/wide/clock_tree \
      HOLD_BUFFERS_OUT=build/trace-before/wide/hold_buffers CHECKS=build/trace-before/wide/checks
 
-and the same with ``PART=square``, ``BUILD=/var/cache/dru-release14/flow-square``
+and the same with ``PART=square``, ``BUILD=$R/flow-square``
 and ``square`` in the output folders. Release 1.4 keeps release 1.3's
 2:1 layout, so the 2:1 figures are release 1.3's as well.
 
