@@ -13,3 +13,22 @@ worst-paths:
 # each broken copy of the run's reports must stop the generator
 worst-paths-bad:
 	$(PYTHON) tests/worst_paths_bad.py --run $(WORST_PATHS_RUN) --work $(CHECKS)/worst_paths_bad -- $(WORST_PATHS)
+
+# Every path into one pin: the worst setup path at the slow corner and the
+# shortest path from each start point at the fast corner, with both clocks
+# expanded, on a routed database with a sign-off run's parasitics. The delay
+# of each cell in TRACE_CELLS is given at both corners.
+TRACE_RUN ?= $(SIGNOFF_OUT)
+TRACE_ODB ?= $(ECO_RESULTS)/6_final.odb
+TRACE_SDC ?= constraints/func.sdc
+TRACE_CELLS ?=
+TRACE_REPORT ?= $(CHECKS)/endpoint_trace.rpt
+.PHONY: endpoint-trace
+endpoint-trace:
+	test -n "$(TRACE_PIN)" || { echo "endpoint-trace: TRACE_PIN is not set"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/endpoint_trace.tcl RUN_LOG_NAME_STEM=trace \
+	  STAGE_ODB=$(abspath $(TRACE_ODB)) STAGE_SDC=$(abspath $(TRACE_SDC)) \
+	  TRACE_SPEF_SLOW=$(abspath $(TRACE_RUN))/parasitics/SS.spef TRACE_SPEF_FAST=$(abspath $(TRACE_RUN))/parasitics/FF.spef \
+	  TRACE_PIN='$(TRACE_PIN)' TRACE_CELLS='$(TRACE_CELLS)' TRACE_REPORT=$(abspath $(TRACE_REPORT)) \
+	  > $(basename $(TRACE_REPORT)).log 2>&1 || { tail -5 $(basename $(TRACE_REPORT)).log; exit 1; }
+	grep -c 'slack' $(TRACE_REPORT)
