@@ -2277,3 +2277,513 @@ switching and internal power (about 0.57 mW that is not the clock pin's),
 and about 0.4 mW in the gated branch. Behind the pair gates the flops and
 the branch are clocked at the pairs' duty, so most of both falls as well,
 and the estimate of the saving errs low.
+
+Line-buffer derivative
+======================
+
+The line-buffer derivative is a third part of the block, for a further SoC
+that offers the 256-word by 256-bit macro ``fakeram7_256x256`` and not the
+``fakeram_256x128``. The macro measures 33.25 x 84 um, has every signal pin
+on its west edge on M4, and has typical-only views like the other two. Each
+line buffer is held in one such macro, so the block has eight macros: two
+``fakeram7_256x256`` line buffers and the six ``fakeram_256x64`` table
+macros, which are unchanged. Function, ports, port sides, port budgets,
+modes, latency (``2 * LINE_TIME + 10``), the written-in-place window of
+section Low-power revision and every goal are those of release 1.5's 2:1
+part. The 2:1 part and the square part stay as released, with their
+layouts.
+
+The requirements give the two line buffers four 256x128 macros and the
+three tables six 256x64 macros, and the derivative departs from that list.
+Its line buffers still hold two lines of 4,096 pixels of 15 bits
+(disparity, class and boundary), so nothing seen at the ports changes
+except the ID value and the BIST macro numbers and mask given below. The
+departure is made because the further SoC offers the 256x256 and not the
+256x128.
+
+The 256x256's Liberty view has the 256x128's timing arcs (218 ps clock to
+output, the same setup and hold) and the same clock-pin energy and leakage,
+so sections Macro clock and Timing budgets hold for it unchanged. The kit
+has no layout for it, as for the other two.
+
+Names
+-----
+
+One parameter of ``dru``, ``LINE_WORD_PIXELS``, selects the word of the
+line buffers. It is 8 in the released parts and 16 in the derivative, whose
+design description sets it through the define ``DRU_LINE_WORD_PIXELS``. The
+level, clocks, modes and port groups keep their names, and every output of
+the part lies in folders of its own name, as for the square part.
+
+.. list-table:: Names of the line-buffer derivative
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Name
+   * - Selection
+     - ``PART=lb256``
+   * - Flow settings
+     - ``flow/lb256.mk``, which includes ``flow/config.mk``
+   * - Design description
+     - ``design_lb256.json``, with ``DRU_LINE_WORD_PIXELS`` set to 16
+   * - Line-buffer wrapper
+     - ``dru_sram_256x256``
+   * - Layout, scan chains, hand-off views
+     - ``build/flow-lb256``
+   * - Sign-off at the stream load
+     - ``signoff/dru_lb256.toml`` (``dru-lb256``)
+   * - Sign-off at the all-macro BIST load
+     - ``signoff/dru_lb256_bist.toml`` (``dru-lb256-bist``)
+   * - Limits, included by both
+     - ``signoff/dru_lb256.limits.toml``
+   * - Supply bumps
+     - ``signoff/dru_lb256.bumps.toml``
+   * - ECO timing run, own checks, equivalence, CI
+     - the names of the 2:1 part with ``-lb256``
+
+The derivative's limits are those of the 2:1 part, limits and goals alike,
+except the macro power, which counts the 256x256 (section Power below). The
+sign-off command rejects a macro power entry for a macro that the layout
+lacks, so both configurations of the derivative include its own limits
+file and not ``signoff/dru.limits.toml``.
+
+Line-buffer word
+----------------
+
+A line-buffer word holds sixteen pixels of 15 bits. Pixel ``j`` of the word
+lies in bits ``[15*j +: 15]`` as ``{boundary, class[1:0], disparity[11:0]}``,
+and bits ``[255:240]`` are zero. Word ``w`` of a line (pixels ``16w`` to
+``16w+15``, eight beats at two lanes) lies at address ``w`` of the line's
+buffer macro, so a line of 4,096 pixels fills the 256 words. The macro has
+no write mask, so a word is always written whole.
+
+A line whose length is not a multiple of sixteen pixels ends in a partial
+word. The partial word is not written at once but in the cycle in which its
+full word would have been, up to seven cycles later. The forward writes on
+a macro therefore stay exactly eight cycles apart, and a write that an
+output read has pushed into the holding register never meets the next
+word's write. Release 1.5 times its partial words in the same way, over
+four beats.
+
+Written at once, a partial word can meet the previous word's delayed write.
+At two lanes, let line ``t-2`` have 4,096 pixels and line ``t`` 1,602
+pixels, at a spacing of exactly ``LINE_TIME``. Word 99 of line ``t`` is
+completed by beat 799, and its write meets the output's read of word 100
+of line ``t-2`` on the same macro, so it waits in the holding register and
+is written one cycle later. Word 100 holds only pixels 1,600 and 1,601,
+which arrive in beat 800, and would request its write in that same cycle.
+One of the two writes would be lost, and the output would show line
+``t-2``'s pixels in place of pixels 1,600 and 1,601 of line ``t``. In
+release 1.5 words 99 and 100 lay in different macros.
+
+Timing inequalities with sixteen-pixel words
+--------------------------------------------
+
+The symbols are those of section Timing inequalities. A word now holds
+eight beats at two lanes, and all the words of a line lie in one macro.
+The derivative changes no pipeline stage, so the depths are release 1.5's.
+Counted to the cycle in which a request reaches its macro's arbiter, the
+RTL of release 1.5 has ``D_W = 5``, ``R_B = 6`` and ``D_F = 6``, and
+``D_F + R_T = 12`` gives ``R_T = 6``. Note that ``D_W + R_B`` is 11. The
+14 of section Timing inequalities is the bound for full words,
+``D_W + R_B + 3``, which is the one that release 1.5 meets because its
+partial words wait for their full word's cycle as well.
+
+**Read before rewrite.** The output reads word ``w`` of line ``t-2`` at
+``S_{t-2} + 2T + L + 8w - R_B``, which is at most ``S_t + L + 8w - R_B``.
+Line ``t`` writes word ``w`` at ``S_t + 8w + 7 + D_W`` at the earliest,
+whether or not the word is partial. The output read wins a meeting in one
+cycle, so the read comes first when
+
+    ``L <= D_W + R_B + 7``,
+
+which is 18, eight cycles above ``L = 10``. The bound holds for one output
+read a word. The output reads each word once, at the word's first beat,
+into a 240-bit word register. A second read of the same word four beats
+later, for its last eight pixels, would lower the bound to
+``D_W + R_B + 3 = 14``.
+
+**Writes on one macro.** Line ``t`` requests the write of word ``w`` at
+``S_t + 8w + 7 + D_W``, so its writes are exactly eight cycles apart, the
+last word's included. The output's reads of line ``t-2`` are eight cycles
+apart as well, so a write meets at most one read, waits at most one cycle
+and leaves the holding register seven cycles before the next write. At a
+spacing of exactly ``LINE_TIME`` the write of word ``w`` and the read of
+word ``w+1`` of line ``t-2`` both fall at ``S_t + 8w + 12``, so while line
+``t-2`` is being output every write is made one cycle late. In the case of
+section Line-buffer word, word 99 is requested at ``S_t + 804`` and written
+at ``S_t + 805``, and word 100 is requested at ``S_t + 812``, where it meets
+the read of word 101, and is written at ``S_t + 813``.
+
+A delayed write still goes to its own line's buffer. No full word ends
+after beat 2,047, so the last word of a line is requested by
+``S_t + 2047 + D_W``. The next line's SOL beat changes the buffer selector
+at ``S_{t+1} + D_W`` at the earliest, which is at least
+``S_t + 2048 + D_W``. With ``LINE_TIME`` at 2,048, a line of 2,047 beats
+followed by the next line 2,048 cycles later requests its partial word in
+the last cycle before the change.
+
+**Backward sweep time.** The last record of line ``t`` is written by
+``S_t + n_t + D_F``, as before. The last word is requested by
+``S_t + n_t + 6 + D_W``, when the line ends in the word's first beat and
+the word waits seven cycles, and by ``S_t + n_t + 7 + D_W`` after a
+one-cycle slip. Since ``D_W + 7 > D_F``, the last word sets the earliest
+start of the sweep. The sweep must end before the output reads line ``t``'s
+first record, at ``S_t + 2T + L - R_T``, and before line ``t+2`` writes
+into the same buffer, now at ``S_t + 2T + 7 + D_W`` at the earliest. With
+``n_t <= T`` and ``L >= R_T`` the sweep has at least
+
+    ``T - D_W - 7`` cycles,
+
+which is 2,036 at the shortest ``LINE_TIME`` (release 1.5 states
+``T - D_F``). Up to 512 records still take at most 1,536 accesses, which
+leaves about 500 cycles for the sweep's start, the pipeline's fill and
+arbitration waits. The only waits are for the output's reads of line
+``t-2`` in the same macro, one every eight cycles, which overlap the sweep
+only for about as many cycles as line ``t`` is shorter than line ``t-2``.
+It meets none of line ``t``'s forward writes, which are all made before it
+starts.
+
+**Last word before the sweep.** The sweep's first record read comes two
+cycles after the last record's write request at the earliest, and its first
+line-buffer read four cycles after that. A line that ends in a word's first
+beat can have its last word requested seven cycles after its last beat's
+depth, eight after a slip, so the depths alone would keep the read behind
+the write only if ``D_W <= D_F - 2``, which misses by one cycle.
+The scheduler therefore starts a sweep only when its line's forward writes
+are all made, the wait of a partial word and the holding register included,
+as release 1.5's scheduler does. The sweep's first line-buffer read then
+follows the last word's write request by at least six cycles.
+
+**Table tail.** The tables, their records and the depths ``D_F`` and
+``R_T`` are unchanged, so the output's last record read of line ``t``
+comes before line ``t+3``'s first record write when ``L <= D_F + R_T``,
+which is 12.
+
+**Bound on L.** Together these give
+
+    ``R_T <= L <= min(D_W + R_B + 7, D_F + R_T, 16) = min(18, 12, 16) = 12``,
+
+and ``L`` stays 10. The tables set the bound, with two cycles of margin,
+and the line buffers leave eight. The line buffer's simulation assertions
+(a held write never waits a second cycle, and a held write and a new write
+never meet on one macro) and the table arbiter's assertion stay in every
+run.
+
+Macro bandwidth and arbitration
+-------------------------------
+
+A line has half as many words as in release 1.5, all in one macro, so each
+line-buffer macro sees the accesses that one macro of release 1.5 saw. The
+table counts them in one line time at the shortest ``LINE_TIME`` of 2,048
+cycles, with 4,096-pixel lines and 512 runs a line. The run tables are
+those of section Macro bandwidth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Macro
+     - Accesses
+     - Per macro
+     - Share
+   * - Line buffer being written
+     - 256 writes, 256 output reads
+     - 512
+     - 25%
+   * - Line buffer being swept
+     - up to 512 reads
+     - up to 512
+     - up to 25%
+
+Each line-buffer macro keeps the fixed-priority arbiter of section
+Arbitration:
+
+1. output read
+2. forward write, which waits one cycle in a one-word holding register when
+   it loses
+3. backward-sweep read, which waits for a grant
+
+A macro sees at most one output read and one forward write in any eight
+cycles, so a write waits at most one cycle and the backward sweep is never
+held for more than two. A write that waited is made once, from the holding
+register, so every word of a line is written exactly once.
+
+These units change with the word:
+
+* ``dru_line_buffer`` packs sixteen pixels a word in eight slot registers
+  of two pixels, holds a partial word until its full word's cycle, and
+  arbitrates two macros.
+* ``dru_output`` reads each word once into its 240-bit word register and
+  picks each lane's pixel from sixteen.
+* ``dru_bwd_sweep`` reads pixel ``e+1`` of a run from word ``(e+1) >> 4``.
+* ``dru_mbist`` compares 256-bit words on macros 0 and 2 and leaves the
+  numbers 1 and 3 out (section BIST and registers below).
+* ``dru_apb_regs`` returns the derivative's ID value.
+* ``dru`` instantiates two ``dru_sram_256x256`` line buffers with their
+  BIST multiplexers in place of the four ``dru_sram_256x128``.
+
+With ``LINE_WORD_PIXELS`` at 8 the RTL must elaborate exactly as release
+1.5's, so that the released parts' synthesized netlist stays
+byte-identical.
+
+Area
+----
+
+The die is derived by the outline script from the derivative's own
+synthesized cells, 2:1 at 54% utilization with the 12% reserve, as in
+release 1.0 (sections Floorplan and Area). A 2:1 core of ``R`` rows is
+``0.27 R`` um tall and ``0.54 R`` um wide, so one more row adds
+``0.29 R`` um² of core, about 130 um² near 448 rows. At 54% that holds
+about 70 um² of cells, taps and macros, and after the 12% reserve about
+62 to 63 um² of synthesized cells. The goal of 30,944 um² on the die allows
+450 rows (246.996 x 125.28 um, 30,943.7 um²), and 452 rows would give
+31,212.9 um².
+
+The derivative's macros cover 9,799.4 um² (two of 33.25 x 84 um and six of
+16.72 x 42 um), 31.9 um² less than the 2:1 part's, which is worth 28.5 um²
+of synthesized cells. With release 1.5's synthesized cells (4,380.3 um²,
+9,192 flops, from the outline line of the release 1.5 run) and the
+derivative's macros, the derivation gives 447.0 rows. The synthesized
+cells can then grow by 316.6 um² before the derived height reaches 452
+rows.
+
+The wider word adds flops. The write assembly register grows from 120 to
+240 bits, the output's word register from 120 to 240 bits and the holding
+register's word from 128 to 256 bits, 368 flops in all. All three are gated
+registers that load whole words, so they add no multiplexers. At 0.292 um²
+a flop they are 107.3 um² of synthesized cells, and the scan swap adds
+0.073 um² to each, 26.8 um² more.
+
+.. list-table:: Outline with the planned count
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 2:1 part, release 1.5
+     - Line-buffer derivative, plan
+   * - Synthesized cells
+     - 4,380.3 um², 9,192 flops
+     - 4,487.6 um², 9,560 flops
+   * - Scan swap
+     - +670.1 um²
+     - +696.9 um²
+   * - Macros
+     - 9,831.4 um²
+     - 9,799.4 um²
+   * - Derived height
+     - 447.4 rows
+     - 449.1 rows
+   * - Core
+     - 240.84 x 120.42 um, 446 rows
+     - 241.92 x 120.96 um, 448 rows
+   * - Die
+     - 244.836 x 124.2 um, 30,408.6 um²
+     - 245.916 x 124.74 um, 30,675.6 um²
+   * - Synthesized cells that keep the row count
+     - -88.8 to +36.3 um²
+     - -69.3 to +56.3 um²
+
+The pixel selects of the output and the backward sweep widen from eight
+fields to sixteen, which adds an estimated 30 um², and the two line-buffer
+arbiters that replace four give back 16 address flops. The derived height
+then stays at 448 rows, and the plan keeps about 150 um² of synthesized
+cells in hand below 452 rows (182.5 um² with the flops alone). The first
+synthesis of the derivative gives the real count, and this section then
+states it.
+
+BIST and registers
+------------------
+
+March C- runs on all eight macros at once, 256 addresses each, so a run
+takes 2,560 core cycles as before. Every bit of a 256-bit word is tested,
+bits ``[255:240]`` included, and a run with the full mask is the all-macro
+load of the drop analysis. The macro numbers of release 1.5 are kept
+wherever a macro remains, so software that reads a result needs no new
+table.
+
+.. list-table:: Macro numbers of the line-buffer derivative
+   :header-rows: 1
+   :widths: 14 42 44
+
+   * - Number
+     - Macro
+     - Wrapper instance
+   * - 0
+     - line buffer 0
+     - ``u_sram_lb0``
+   * - 1
+     - not fitted
+     -
+   * - 2
+     - line buffer 1
+     - ``u_sram_lb1``
+   * - 3
+     - not fitted
+     -
+   * - 4 to 9
+     - tables 0 to 2, even and odd runs
+     - as in section BIST
+
+TEST_SETUP stays a 10-bit mask that resets to all ones and reads back as
+written, bit ``i`` for macro ``i``. Its bits 1 and 3 select nothing. A mask
+with only bits 1 and 3 set therefore selects no macro, and its run ends as
+an all-zero mask's does, after the full march and without a failure.
+BIST_STATUS never names macro 1 or 3, and FAIL_COUNT sums the failing word
+reads of the fitted macros. A failing line-buffer word is named by its
+macro number and address, as before, and the address is the word number
+``w`` of the line.
+
+The register map and the TAP are release 1.5's, except the APB ID register,
+which holds the derivative's own value, so that software and test can tell
+which macro geometry a BIST result refers to. The TAP's IDCODE stays an
+integration parameter with release 1.5's default.
+
+.. list-table:: Identification and BIST
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Register or field
+     - Released parts
+     - Line-buffer derivative
+   * - ID (APB, offset 0x000)
+     - 0x4452_5502
+     - 0x4452_5512
+   * - IDCODE (TAP), default
+     - 0x1D4A_7001
+     - 0x1D4A_7001
+   * - TEST_SETUP after ``trst_n``
+     - 0x3FF, every macro
+     - 0x3FF, macros 0, 2 and 4 to 9
+   * - BIST_STATUS.MACRO
+     - 0 to 9
+     - 0, 2 and 4 to 9
+
+The project's simulation model of the 256x256 writes the word as given and
+takes injected faults, as its models of the other two macros do.
+
+Floorplan
+---------
+
+The floorplan keeps the zones of section Floorplan: the west zone of the
+full height, about 55 um wide, the macro row flush with the north edge, the
+corridor of about 37 um under it that carries the stream east, and the east
+zone with the output stage. The seven macro columns become five, two
+line-buffer columns 33.25 um wide and the three table stacks, 116.7 um of
+macro width against 117.0 um in the 2:1 part. Orientations stay R0 and MY,
+columns stand back to back in pairs, and every pin edge faces the west zone
+or a channel. The north pins stand over the west and east zones, and the
+output pins at the corridor's height.
+
+A 256x256 has 523 signal pins on its edge, 0.144 um apart (every third M4
+track), against 267 pins 0.288 um apart on a 256x128. One line-buffer edge
+therefore carries about as many nets as the 14 um channel between two
+facing 256x128 edges carries in the 2:1 part (534 pins), and no channel
+faces two line-buffer edges. A channel is as wide as the pins that face it
+need at the density of the 2:1 part's table channel (556 pins in 14 um),
+and never under 14 um. A channel between a line-buffer edge and a table
+stack (801 pins) is then 20.2 um wide, and one between two table stacks
+14 um.
+
+.. list-table:: Candidate arrangements, columns from west to east
+   :header-rows: 1
+   :widths: 16 36 16 32
+
+   * - Arrangement
+     - Columns (orientation)
+     - Pins facing the west zone
+     - Channels
+   * - A
+     - line buffer 0 (R0), line buffer 1 (MY), table 0 (R0), table 1 (MY),
+       table 2 (R0)
+     - line buffer 0, 523
+     - line buffer 1 and table 0 (20.2 um), tables 1 and 2 (14 um)
+   * - B
+     - table 0 (R0), line buffer 0 (MY), table 1 (R0), table 2 (MY),
+       line buffer 1 (R0)
+     - table 0, 278
+     - line buffer 0 and table 1 (20.2 um), table 2 and line buffer 1
+       (20.2 um)
+   * - C
+     - line buffer 0 (R0), table 0 (MY), table 1 (R0), table 2 (MY),
+       line buffer 1 (R0)
+     - line buffer 0, 523
+     - tables 0 and 1 (14 um), table 2 and line buffer 1 (20.2 um)
+
+Arrangement A keeps the 2:1 part's order and puts the line buffers nearest
+the packer in the west zone, but a line buffer's 523 pins then face the
+west zone, which also holds the window and its select trees. Arrangement B
+keeps both line-buffer edges in channels and leaves only a table stack's
+278 pins against the west zone, at the cost of 6.2 um of the east zone
+(about 30 um against 36 um at 448 rows). Arrangement C has A's channel
+widths but puts one line buffer at each end of the row, so that the
+interface logic of one stands by the packer and that of the other by the
+output stage.
+
+The arrangements are compared at global routing on the derivative's own
+netlist, by these criteria:
+
+* placed timing, the worst setup slack in every mode, with the macro read
+  paths and the output stage's paths
+* the congestion map and the overflow of global routing, in the channels
+  and in the west zone
+* pin access at the line-buffer edges, whose pins take every third M4
+  track
+* the reach of the spare clusters over the channels and the east zone
+
+The arrangement that the comparison chooses, its figures and the reason
+are given here once the comparison has been run.
+
+Power
+-----
+
+The macros count at 4.46 mW per ``fakeram7_256x256`` and 1.34 mW per
+``fakeram_256x64``, 2 x 4.46 + 6 x 1.34 = 16.96 mW, the same as the 2:1
+part's ten. The 256x256's figure is twice the 256x128's 2.23 mW, because
+its word is twice as wide and is accessed half as often per pixel. It is an
+estimate, since the requirements give no figure for this macro and its
+views are typical-only. Its Liberty view charges 1.345 pJ on each clock
+edge and 128.9 uW of leakage like the other two, about 3.4 mW a macro at
+1.25 GHz on top of the count, so sign-off reads a copy of its Liberty with
+the power groups removed and the timing unchanged, made at build time like
+the other two.
+
+The wider registers load half as often, once a word of eight beats, so the
+clocking of the line buffers and the output is estimated at about the 2:1
+part's. The goals are the 2:1 part's: at most 30.0 mW at the dense-scene
+workload and at the all-macro BIST load, and a static drop of at most 2.2%
+at both loads, under the 2.4% limit of section Power grid and IR drop. A
+256x256 draws the current of two 256x128 macros through the supply bars of
+one, so the drop by the line-buffer columns is read at both loads.
+
+Verification
+------------
+
+The derivative's function equals release 1.5's at every port except the
+ID value and BIST's macro numbers and mask. Its whole block is therefore
+run beside release 1.5's 2:1 RTL in a lockstep that compares every port in
+every cycle, except the read data of an APB read of the ID register, over
+random traffic: gaps, short and full lines, line spacings of ``LINE_TIME``
+to ``LINE_TIME + 7``, flushes, resets and BIST runs on fault-free macros.
+
+Directed cases cover:
+
+* read before rewrite, with a line ending in each beat of a word after a
+  longer line
+* an output read and a forward write meeting on one macro in one cycle at
+  each phase of the word's eight cycles
+* a line ending in a word's first beat while the previous word waits in
+  the holding register (line ``t`` of 1,602 pixels after line ``t-2`` of
+  4,096, at every spacing modulo 8)
+* a line of 2,047 beats followed by the next line 2,048 cycles later, with
+  ``LINE_TIME`` at 2,048
+* a stuck-at in each of the eight macros, named by number and address, and
+  BIST runs with masks of bits 1 and 3 alone and of all ones
+* the ID value and TEST_SETUP's reset value and read-back
+
+The bench selects each part's wrappers, ID value and macro models, and its
+register, TAP and BIST fault runs are run on all three configurations. The
+released parts' RTL configurations must be proved equal to release 1.5's
+RTL by the equivalence checker, and their synthesized netlist and both
+released layouts must stay byte-equal to release 1.5's.
