@@ -899,3 +899,59 @@ their own M5 pair.
 The 16 chains hold the same 9,156 flops with 16 lockup latches, 572 to 573
 flops a chain, and the longest hop is 22.79 um. The spare cells are the
 same 64 clusters and four groups, placed for the square part's registers.
+
+Line-buffer derivative
+======================
+
+The line-buffer derivative is a third part, for an SoC that offers the
+``fakeram7_256x256`` macro and not the ``fakeram_256x128``
+(specification, section Line-buffer derivative). It holds each line buffer
+in one 256x256 macro and keeps the six ``fakeram_256x64`` table macros, so
+it has eight macros. Its ports, port sides, signal layers, port budgets,
+register map, TAP, reset and clock behaviour are those of the 2:1 part,
+and every section above holds for it except the figures of its own
+layout, the ID value and the BIST macro numbers. It has not yet been laid
+out, so the figures that its layout gives are marked as not yet measured
+below.
+
+.. list-table:: Line-buffer derivative
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Value
+   * - Macros
+     - two ``fakeram7_256x256`` (33.25 x 84 um, pins on one side edge on
+       M4) as the line buffers, BIST macros 0 and 2, and six
+       ``fakeram_256x64``, BIST macros 4 to 9
+   * - Die and core
+     - derived 2:1 at 54% utilization from the part's own synthesized
+       cells, at most 30,944 um² of die. Not yet measured (the
+       specification's planned count gives 245.916 x 124.74 um)
+   * - Pins
+     - the ports, edges and layers of the 2:1 part. Positions not yet
+       measured
+   * - Clock insertion, skew and port-register means
+     - not yet measured
+   * - Scan
+     - 16 chains within four flops of each other, no hop over 25 um, with
+       lockup latches between the ``clk`` and ``pclk`` trees. Flop and
+       latch counts not yet measured
+   * - ID register (APB, offset 0x000)
+     - 0x4452_5512
+   * - IDCODE parameter, default
+     - ``32'h1D4A_7001``, as for the 2:1 part
+   * - TEST_SETUP
+     - ten bits, all ones after reset, bit ``i`` for macro ``i``. Bits 1 and
+       3 are read back but select nothing
+   * - Macro power
+     - 16.96 mW counted (4.46 mW per 256x256, 1.34 mW per 256x64), an
+       estimate
+   * - Total power and static drop
+     - not yet measured, with the goals of 30.0 mW and 2.2% at both loads
+   * - Supply bumps
+     - a 50 um checkerboard over the derived die, positions not yet
+       measured
+
+The kit has no layout for the 256x256 either, so its cells in the GDS are
+empty and its LEF stands for it, as for the other two macros.

@@ -139,6 +139,11 @@ disparity 0, as does any run with none. This is the fill rule of revision 2.
      - 0x4452_5502
      - 0x1D4A_7001
 
+The line-buffer derivative (specification, section Line-buffer derivative)
+has the function of revision 2 and the same IDCODE default, and its ID
+register holds a value of its own, 0x4452_5512, which tells software and
+test that its line buffers are two 256x256 macros.
+
 APB
 ---
 
@@ -401,7 +406,7 @@ Bits above a field's width are ignored on writes and read as 0.
    * - 0x000
      - ID
      - RO
-     - 0x4452_5502
+     - 0x4452_5502, 0x4452_5512 in the line-buffer derivative
      - [31:0] block identifier
    * - 0x004
      - CONTROL
@@ -548,6 +553,14 @@ specification's numbering (0 to 3 line buffers, 4 to 9 run tables). It resets
 to all ones. A run with an all-zero mask accesses no macro and ends without a
 failure.
 
+In the line-buffer derivative each line buffer is one macro, numbered 0 and
+2, and the numbers 1 and 3 are not fitted. The mask keeps its ten bits and
+its reset value, and bits 1 and 3 are written and read back like the
+others, but they select nothing. A mask with only bits 1 and 3 set
+therefore accesses no macro, and its run ends as an all-zero mask's does.
+BIST_STATUS never names macro 1 or 3 there, and a failing 256-bit
+line-buffer word is named by its macro and address as before.
+
 .. list-table:: BIST_STATUS
    :header-rows: 1
    :widths: 12 22 66
@@ -567,7 +580,7 @@ failure.
    * - [6:3]
      - MACRO
      - first failing macro, the lowest number if several failed in that
-       cycle
+       cycle (0, 2 or 4 to 9 in the line-buffer derivative)
    * - [14:7]
      - ADDRESS
      - its address
