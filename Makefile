@@ -1,7 +1,8 @@
 # The part: the 1.3 part (2:1 outline) by default, PART=square for the
-# square derivative. Each part's outputs lie in folders of its own name.
+# square derivative, PART=lb256 for the line-buffer derivative. Each part's
+# outputs lie in folders of its own name.
 PART ?= wide
-PARTS = wide square
+PARTS = wide square lb256
 PART_TAG = $(if $(filter wide,$(PART)),,-$(PART))
 PART_NAME = dru$(subst -,_,$(PART_TAG))
 FLOW_CONFIG = $(if $(filter wide,$(PART)),flow/config.mk,flow/$(PART).mk)
@@ -9,6 +10,8 @@ ifeq ($(wildcard $(FLOW_CONFIG)),)
 $(error no flow settings $(FLOW_CONFIG) for PART=$(PART))
 endif
 SIGNOFF_CONFIG = signoff/$(PART_NAME).toml
+# the square part is the 2:1 part's RTL in another outline
+DESIGN_JSON = $(if $(filter lb256,$(PART)),design_lb256.json,design.json)
 BIST_CONFIG = signoff/$(PART_NAME)_bist.toml
 BUILD ?= build/flow$(PART_TAG)
 BUILD_PATH = $(abspath $(BUILD))
@@ -31,9 +34,13 @@ include mk/lockstep.mk
 include mk/wire_delay.mk
 include mk/formal.mk
 
-SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# the description's defines, as NAME=VALUE, and its macros
+DESIGN_DEFINES := $(shell python3 -c 'import json; defines = json.load(open("$(DESIGN_JSON)")).get("defines") or []; \
+  print(" ".join(f"{name}={value}" for name, value in defines.items()) if isinstance(defines, dict) else " ".join(defines))')
+DESIGN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
 SDC ?= constraints/func.sdc
-CLOCK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+CLOCK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk"))')
 export SYNTH_PARAMETERS ?=
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -45,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # stage's inputs, changes: each stamp is named by a hash of them.
 content_key = $(shell (echo '$(2)'; cat $(1)) 2>/dev/null | sha256sum | cut -c1-16)
 
-synth_key := $(call content_key,$(SOURCES) $(SDC) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk,$(SOURCES) $(SYNTH_PARAMETERS) $(SYNTH_VT))
+synth_key := $(call content_key,$(SOURCES) $(SDC) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk,$(SOURCES) $(SYNTH_PARAMETERS) $(SYNTH_VT) $(DESIGN_DEFINES) $(DESIGN_MACROS))
 floorplan_key := $(call content_key,$(sort $(FLOW_CONFIG) flow/config.mk) flow/outline.tcl flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pdn.tcl flow/write_def.tcl,$(synth_key))
 place_key := $(call content_key,flow/scan_stitch.tcl flow/spares.tcl flow/spares_hold.tcl flow/report_timing.tcl flow/picture.tcl,$(floorplan_key))
 cts_key := $(call content_key,$(sort $(FLOW_CONFIG) flow/config.mk) flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/modes.tcl,$(place_key))
