@@ -39,6 +39,9 @@ set rtl_options [list -top $::env(SYNTH_TOP)]
 foreach parameter $::env(SYNTH_PARAMETERS) {
   lappend rtl_options -parameter $parameter
 }
+foreach define $::env(SYNTH_DEFINES) {
+  lappend rtl_options -define $define
+}
 read_rtl {*}$rtl_options {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

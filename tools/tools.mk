@@ -14,7 +14,9 @@ export NUM_CORES = $(BUILD_THREADS)
 export SYNTH_THREADS = $(BUILD_THREADS)
 
 export SYNTH_VT ?= LVT RVT SLVT
-export SYNTH_MACROS = fakeram_256x128 fakeram_256x64
+# the macros and defines of the part's design description
+export SYNTH_MACROS = $(DESIGN_MACROS)
+export SYNTH_DEFINES = $(DESIGN_DEFINES)
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*
 export SYNTH_PARAMETERS ?=
 
