@@ -1,6 +1,11 @@
 module dru #(
   parameter int          LANES = 2,
-  parameter logic [31:0] IDCODE = 32'h1D4A_7001
+  parameter logic [31:0] IDCODE = 32'h1D4A_7001,
+`ifdef DRU_LINE_WORD_PIXELS
+  parameter int          LINE_WORD_PIXELS = `DRU_LINE_WORD_PIXELS
+`else
+  parameter int          LINE_WORD_PIXELS = 8
+`endif
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -181,7 +186,8 @@ module dru #(
   );
 
   dru_back #(
-    .LANES (LANES)
+    .LANES            (LANES),
+    .LINE_WORD_PIXELS (LINE_WORD_PIXELS)
   ) u_back (
     .clk              (clk),
     .rst              (rst),
@@ -222,7 +228,9 @@ module dru #(
   );
 
   // registers and their crossings
-  dru_apb_regs u_apb_regs (
+  dru_apb_regs #(
+    .LINE_WORD_PIXELS (LINE_WORD_PIXELS)
+  ) u_apb_regs (
     .pclk            (apb_clk),
     .rst             (apb_rst),
     .rst_async       (apb_rst_async),
@@ -308,7 +316,9 @@ module dru #(
     .core_reset        (rst)
   );
 
-  dru_mbist u_mbist (
+  dru_mbist #(
+    .LINE_WORD_PIXELS (LINE_WORD_PIXELS)
+  ) u_mbist (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -342,7 +352,11 @@ module dru #(
   assign rt_macro_addr = bist_active ? {6{bist_addr}} : rt_addr;
   assign rt_macro_wdata = bist_active ? {384{bist_wdata}} : rt_wdata;
 
-  // line buffer macros
+  // Line buffer macros. The derivative's description defines
+  // DRU_LINE_WORD_PIXELS and gets one 256x256 macro a buffer, in the even
+  // places (macros 0 and 2). The released parts leave it undefined, so their
+  // wrappers stand outside any generate block and keep their names.
+`ifndef DRU_LINE_WORD_PIXELS
   dru_sram_256x128 u_sram_lb0_even (
     .clk   (clk),
     .ce    (lb_macro_ce[0]),
@@ -378,6 +392,32 @@ module dru #(
     .wdata (lb_macro_wdata[3*128 +: 128]),
     .rdata (lb_rdata[3*128 +: 128])
   );
+`else
+  dru_sram_256x256 u_sram_lb0 (
+    .clk   (clk),
+    .ce    (lb_macro_ce[0]),
+    .we    (lb_macro_we[0]),
+    .addr  (lb_macro_addr[0*8 +: 8]),
+    .wdata (lb_macro_wdata[0*256 +: 256]),
+    .rdata (lb_rdata[0*256 +: 256])
+  );
+
+  dru_sram_256x256 u_sram_lb1 (
+    .clk   (clk),
+    .ce    (lb_macro_ce[2]),
+    .we    (lb_macro_we[2]),
+    .addr  (lb_macro_addr[2*8 +: 8]),
+    .wdata (lb_macro_wdata[1*256 +: 256]),
+    .rdata (lb_rdata[1*256 +: 256])
+  );
+
+`ifndef SYNTHESIS
+  initial begin
+    assert (LINE_WORD_PIXELS == 16)
+      else $error("dru: the 256x256 line buffers need LINE_WORD_PIXELS = 16");
+  end
+`endif
+`endif
 
   // run table macros
   dru_sram_256x64 u_sram_rt0_even (

@@ -1,4 +1,6 @@
-module dru_apb_regs (
+module dru_apb_regs #(
+  parameter int LINE_WORD_PIXELS = 8
+) (
   input  logic        pclk,
   input  logic        rst,
   input  logic        rst_async,
@@ -27,7 +29,7 @@ module dru_apb_regs (
   localparam logic [11:0] ADDR_STATUS = 12'h014;
   localparam logic [11:0] ADDR_OVERFLOW_COUNT = 12'h018;
   localparam logic [11:0] ADDR_ACTIVE_LINE_TIME = 12'h01C;
-  localparam logic [31:0] ID_VALUE = 32'h4452_5502;
+  localparam logic [31:0] ID_VALUE = (LINE_WORD_PIXELS == 16) ? 32'h4452_5512 : 32'h4452_5502;
   localparam logic [15:0] LINE_TIME_MIN = 16'd2048;
 
   logic [15:0] line_time;

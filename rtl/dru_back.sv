@@ -1,5 +1,6 @@
 module dru_back #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int LINE_WORD_PIXELS = 8
 ) (
   input  logic clk,
   input  logic rst,
@@ -126,7 +127,8 @@ module dru_back #(
   );
 
   dru_line_buffer #(
-    .LANES (LANES)
+    .LANES            (LANES),
+    .LINE_WORD_PIXELS (LINE_WORD_PIXELS)
   ) u_line_buffer (
     .clk           (clk),
     .rst           (rst),
@@ -188,7 +190,8 @@ module dru_back #(
   );
 
   dru_bwd_sweep #(
-    .LANES (LANES)
+    .LANES            (LANES),
+    .LINE_WORD_PIXELS (LINE_WORD_PIXELS)
   ) u_bwd_sweep (
     .clk             (clk),
     .rst             (rst),
@@ -216,7 +219,8 @@ module dru_back #(
   );
 
   dru_output #(
-    .LANES (LANES)
+    .LANES            (LANES),
+    .LINE_WORD_PIXELS (LINE_WORD_PIXELS)
   ) u_output (
     .clk                (clk),
     .rst                (rst),

@@ -1,5 +1,6 @@
 module dru_bwd_sweep #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int LINE_WORD_PIXELS = 8
 ) (
   input  logic clk,
   input  logic rst,
@@ -31,6 +32,7 @@ module dru_bwd_sweep #(
 
   localparam int QUEUE_DEPTH = 4;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int PIXEL_SELECT_BITS = $clog2(LINE_WORD_PIXELS);
 
   logic clear;
   logic [11:0] last_pixel;
@@ -57,7 +59,7 @@ module dru_bwd_sweep #(
   logic [2:0] neighbour_valid;
   logic [51:0] neighbour_record [3];
   logic [8:0] neighbour_index [3];
-  logic [2:0] neighbour_pixel [3];
+  logic [PIXEL_SELECT_BITS-1:0] neighbour_pixel [3];
   logic [2:0] neighbour_parity;
   logic [2:0] neighbour_needed;
 
@@ -81,7 +83,7 @@ module dru_bwd_sweep #(
   logic head_go;
   logic [2:0] fetch_in_flight;
   logic [2:0] neighbour_in_flight;
-  logic [127:0] neighbour_word;
+  logic [16*LINE_WORD_PIXELS-1:0] neighbour_word;
   logic [14:0] neighbour_field;
   logic right_valid;
   logic [51:0] rewritten;
@@ -224,7 +226,9 @@ module dru_bwd_sweep #(
   assign neighbour = record_entry_neighbour[record_head];
   assign head_needed = record_entry_needed[record_head];
   assign neighbour_in_flight = 3'(neighbour_valid[0]) + 3'(neighbour_valid[1]) + 3'(neighbour_valid[2]);
-  assign line_word = neighbour[11:3];
+  // the number of the neighbour's eight-pixel word, even at sixteen pixels
+  // a word
+  assign line_word = 9'(neighbour[11:PIXEL_SELECT_BITS]) << (PIXEL_SELECT_BITS - 3);
   assign line_request = (record_count != '0) & head_needed & ((POINTER_BITS+1)'(write_count) + (POINTER_BITS+1)'(neighbour_in_flight) < (POINTER_BITS+1)'(QUEUE_DEPTH));
   assign head_go = (record_count != '0) & ((POINTER_BITS+1)'(write_count) + (POINTER_BITS+1)'(neighbour_in_flight) < (POINTER_BITS+1)'(QUEUE_DEPTH)) & (~head_needed | line_grant);
   assign record_pop = head_go;
@@ -240,8 +244,8 @@ module dru_bwd_sweep #(
   always_ff @(posedge clk) begin
     neighbour_record[0] <= head_record;
     neighbour_index[0] <= record_entry_index[record_head];
-    neighbour_pixel[0] <= neighbour[2:0];
-    neighbour_parity[0] <= neighbour[3];
+    neighbour_pixel[0] <= neighbour[PIXEL_SELECT_BITS-1:0];
+    neighbour_parity[0] <= line_word[0];
     neighbour_needed[0] <= head_needed;
     for (int stage = 1; stage < 3; stage++) begin
       neighbour_record[stage] <= neighbour_record[stage-1];
@@ -253,7 +257,7 @@ module dru_bwd_sweep #(
   end
 
   // right candidate
-  assign neighbour_word = line_read_data[128*({line_buffer, neighbour_parity[2]}) +: 128];
+  assign neighbour_word = line_read_data[128*({line_buffer, neighbour_parity[2]}) +: 16*LINE_WORD_PIXELS];
   assign neighbour_field = neighbour_word[15*neighbour_pixel[2] +: 15];
   assign right_valid = neighbour_needed[2] & ~neighbour_field[14];
   assign rewritten = {right_valid, neighbour_needed[2] ? neighbour_field[11:0] : 12'd0, neighbour_record[2][38:0]};

@@ -1,5 +1,6 @@
 module dru_line_buffer #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int LINE_WORD_PIXELS = 8
 ) (
   input  logic clk,
   input  logic rst,
@@ -35,8 +36,14 @@ module dru_line_buffer #(
   input  logic [4*128-1:0] lb_rdata
 );
 
-  localparam int BEATS_PER_WORD = 8 / LANES;
+  localparam int BEATS_PER_WORD = LINE_WORD_PIXELS / LANES;
   localparam int SLOT_BITS = (BEATS_PER_WORD > 1) ? $clog2(BEATS_PER_WORD) : 1;
+  localparam int WORD_BITS = 16 * LINE_WORD_PIXELS;
+
+  // Word numbers count eight pixels at every port. A sixteen-pixel word
+  // therefore has an even number, and its buffer's one macro stands in the
+  // even place of the four.
+  localparam int WORD_STEP = LINE_WORD_PIXELS / 8;
 
   logic clear;
   logic [10:0] beat;
@@ -45,7 +52,7 @@ module dru_line_buffer #(
   logic word_end;
   logic partial;
   logic [SLOT_BITS-1:0] tail_wait;
-  logic [119:0] word;
+  logic [15*LINE_WORD_PIXELS-1:0] word;
 
   logic write_pending;
   logic write_load;
@@ -58,7 +65,7 @@ module dru_line_buffer #(
   logic hold_clk;
   logic [1:0] hold_macro;
   logic [7:0] hold_address;
-  logic [127:0] hold_data;
+  logic [WORD_BITS-1:0] hold_data;
 
   logic [3:0] high_request;
   logic [3:0] mid_request;
@@ -66,8 +73,8 @@ module dru_line_buffer #(
   logic [3:0] mid_grant;
   logic [3:0] low_grant;
   logic [7:0] mid_address [4];
-  logic [127:0] mid_data [4];
-  logic [127:0] new_data;
+  logic [WORD_BITS-1:0] mid_data [4];
+  logic [WORD_BITS-1:0] new_data;
 
   assign clear = rst | dp_flush;
 
@@ -133,13 +140,13 @@ module dru_line_buffer #(
   );
 
   always_ff @(posedge write_clk) begin
-    write_word <= 9'(position / BEATS_PER_WORD);
+    write_word <= 9'(position / BEATS_PER_WORD * WORD_STEP);
   end
 
   // forward write, held one cycle when it meets an output read
   assign write_buffer = line_buffer;
   assign write_macro = {write_buffer, write_word[0]};
-  assign new_data = {8'd0, word};
+  assign new_data = WORD_BITS'(word);
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -182,9 +189,9 @@ module dru_line_buffer #(
   assign write_idle = ~write_pending & ~hold_valid & (tail_wait == '0);
 
   // macro arbiters and read registers
-  for (genvar m = 0; m < 4; m++) begin : g_macro
+  for (genvar m = 0; m < 4; m += WORD_STEP) begin : g_macro
     dru_macro_arbiter #(
-      .DATA_BITS (128)
+      .DATA_BITS (WORD_BITS)
     ) u_arbiter (
       .clk            (clk),
       .rst            (rst),
@@ -204,11 +211,22 @@ module dru_line_buffer #(
       .macro_enable   (lb_ce[m]),
       .macro_we       (lb_we[m]),
       .macro_address  (lb_addr[8*m +: 8]),
-      .macro_data     (lb_wdata[128*m +: 128])
+      .macro_data     (lb_wdata[128*m +: WORD_BITS])
     );
 
     always_ff @(posedge clk) begin
-      read_data[128*m +: 128] <= lb_rdata[128*m +: 128];
+      read_data[128*m +: WORD_BITS] <= lb_rdata[128*m +: WORD_BITS];
+    end
+  end
+
+  // the odd places hold no macro at sixteen pixels a word
+  if (WORD_STEP == 2) begin : g_unfitted
+    for (genvar m = 1; m < 4; m += 2) begin : g_place
+      assign mid_grant[m] = 1'b0;
+      assign low_grant[m] = 1'b0;
+      assign lb_ce[m] = 1'b0;
+      assign lb_we[m] = 1'b0;
+      assign lb_addr[8*m +: 8] = '0;
     end
   end
 
@@ -223,13 +241,45 @@ module dru_line_buffer #(
     end
   end
 
+  // cycles since each macro's last forward write, saturating at eight
+  logic [3:0] since_write [4];
+
+  always @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (clear) begin
+        since_write[m] <= 4'd8;
+      end else if (write_pending && write_macro == m[1:0]) begin
+        since_write[m] <= 4'd0;
+      end else if (since_write[m] != 4'd8) begin
+        since_write[m] <= since_write[m] + 4'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (checks_armed && !clear) begin
       assert (!(hold_valid & ~mid_grant[hold_macro]))
         else $error("line buffer: held write lost its second cycle");
       assert (!(hold_valid & write_pending & (hold_macro == write_macro)))
         else $error("line buffer: held and new write on one macro");
+      assert (!(hold_valid & write_pending))
+        else $error("line buffer: new write while the holding register is full");
+      assert (!(write_pending & (since_write[write_macro] < 4'd7)))
+        else $error("line buffer: two writes on macro %0d less than eight cycles apart", write_macro);
     end
+  end
+
+  // the derivative's macros stand in the even places alone
+  always_ff @(posedge clk) begin
+    if (checks_armed && !clear && WORD_STEP == 2) begin
+      assert (!(write_pending & write_word[0]) && !(output_read & output_word[0]) && !(sweep_read & sweep_word[0]))
+        else $error("line buffer: access to an odd place, which holds no macro");
+    end
+  end
+
+  initial begin
+    assert (LINE_WORD_PIXELS == 8 || LINE_WORD_PIXELS == 16)
+      else $error("line buffer: words of 8 or 16 pixels only");
   end
 `endif
 

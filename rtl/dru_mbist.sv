@@ -1,4 +1,6 @@
-module dru_mbist (
+module dru_mbist #(
+  parameter int LINE_WORD_PIXELS = 8
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -21,6 +23,12 @@ module dru_mbist (
   input  logic [511:0] lb_rdata,
   input  logic [383:0] rt_rdata
 );
+
+  // Line-buffer words are compared whole. At sixteen pixels a word macros
+  // 1 and 3 are not fitted, and their mask bits select nothing.
+  localparam int WORD_STEP = LINE_WORD_PIXELS / 8;
+  localparam int LINE_WORD_BITS = 16 * LINE_WORD_PIXELS;
+  localparam logic [9:0] FITTED = (WORD_STEP == 2) ? 10'h3F5 : 10'h3FF;
 
   logic        req_sync;
   logic        start;
@@ -95,7 +103,7 @@ module dru_mbist (
       mask <= 10'd0;
     end else if (start) begin
       marching <= 1'b1;
-      mask <= start_mask;
+      mask <= start_mask & FITTED;
     end else if (marching) begin
       if (!(two_ops && !second_op) && element_end && element == 3'd5) begin
         marching <= 1'b0;
@@ -178,8 +186,9 @@ module dru_mbist (
 
   // compare
   always_comb begin
-    for (int i = 0; i < 4; i++)
-      word_bad[i] = sample_expect ? !(&lb_rdata[128*i +: 128]) : |lb_rdata[128*i +: 128];
+    word_bad = 10'd0;
+    for (int i = 0; i < 4; i += WORD_STEP)
+      word_bad[i] = sample_expect ? !(&lb_rdata[128*i +: LINE_WORD_BITS]) : |lb_rdata[128*i +: LINE_WORD_BITS];
     for (int j = 0; j < 6; j++)
       word_bad[4+j] = sample_expect ? !(&rt_rdata[64*j +: 64]) : |rt_rdata[64*j +: 64];
   end

@@ -1,5 +1,6 @@
 module dru_output #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int LINE_WORD_PIXELS = 8
 ) (
   input  logic clk,
   input  logic rst,
@@ -42,11 +43,14 @@ module dru_output #(
   output logic idle
 );
 
-  localparam int BEATS_PER_WORD = 8 / LANES;
+  localparam int BEATS_PER_WORD = LINE_WORD_PIXELS / LANES;
   localparam int SLOT_BITS = (BEATS_PER_WORD > 1) ? $clog2(BEATS_PER_WORD) : 1;
   localparam int DEPTH = 8;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int DELAY = 4;
+
+  // word numbers count eight pixels, as at the line buffer's ports
+  localparam int WORD_STEP = LINE_WORD_PIXELS / 8;
 
   typedef struct packed {
     logic [11:0] run_start;
@@ -90,7 +94,7 @@ module dru_output #(
   logic stage_parity [DELAY];
   logic [10:0] stage_beat [DELAY];
 
-  logic [119:0] word;
+  logic [15*LINE_WORD_PIXELS-1:0] word;
   logic line_overflow;
   logic [11:0] line_column;
   logic next_overflow;
@@ -185,7 +189,7 @@ module dru_output #(
 
   // read side, four cycles ahead of the pixels
   assign read_slot = read_beat[SLOT_BITS-1:0];
-  assign read_word = 9'(read_beat / BEATS_PER_WORD);
+  assign read_word = 9'(read_beat / BEATS_PER_WORD * WORD_STEP);
   assign read_issue = read_active & (read_slot == '0);
   assign line_read = read_issue;
   assign line_read_buffer = read_buffer;
@@ -272,7 +276,7 @@ module dru_output #(
   );
 
   always_ff @(posedge word_clk) begin
-    word <= line_read_data[128*({stage_buffer[DELAY-2], stage_parity[DELAY-2]}) +: 120];
+    word <= line_read_data[128*({stage_buffer[DELAY-2], stage_parity[DELAY-2]}) +: 15*LINE_WORD_PIXELS];
   end
 
   dru_clock_gate u_line_gate (

@@ -10,8 +10,23 @@ module dru_tb;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam real RESET_NS = 200.0;
 
-  localparam logic [31:0] ID_VALUE = 32'h4452_5502;
+  // the line-buffer derivative, as the design's description defines it
+`ifdef DRU_LINE_WORD_PIXELS
+  localparam int LINE_WORD_PIXELS = `DRU_LINE_WORD_PIXELS;
+`else
+  localparam int LINE_WORD_PIXELS = 8;
+`endif
+
+  localparam logic [31:0] ID_VALUE = (LINE_WORD_PIXELS == 16) ? 32'h4452_5512 : 32'h4452_5502;
   localparam logic [31:0] IDCODE_VALUE = 32'h1D4A_7001;
+
+  // wrapper of each macro number; the derivative fits no macro 1 or 3
+  localparam string MACRO_WRAPPERS_8 [10] = '{"u_sram_lb0_even", "u_sram_lb0_odd", "u_sram_lb1_even", "u_sram_lb1_odd",
+                                              "u_sram_rt0_even", "u_sram_rt0_odd", "u_sram_rt1_even", "u_sram_rt1_odd",
+                                              "u_sram_rt2_even", "u_sram_rt2_odd"};
+  localparam string MACRO_WRAPPERS_16 [10] = '{"u_sram_lb0", "", "u_sram_lb1", "",
+                                               "u_sram_rt0_even", "u_sram_rt0_odd", "u_sram_rt1_even", "u_sram_rt1_odd",
+                                               "u_sram_rt2_even", "u_sram_rt2_odd"};
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -1577,9 +1592,7 @@ module dru_tb;
   endtask
 
   task automatic test_bist_fault();
-    string names[10] = '{"u_sram_lb0_even", "u_sram_lb0_odd", "u_sram_lb1_even", "u_sram_lb1_odd",
-                         "u_sram_rt0_even", "u_sram_rt0_odd", "u_sram_rt1_even", "u_sram_rt1_odd",
-                         "u_sram_rt2_even", "u_sram_rt2_odd"};
+    string names[10] = (LINE_WORD_PIXELS == 16) ? MACRO_WRAPPERS_16 : MACRO_WRAPPERS_8;
     string instance_name;
     int macro;
     int address;
@@ -1592,7 +1605,7 @@ module dru_tb;
     macro = -1;
     if (!$value$plusargs("sram_fault_inst=%s", instance_name))
       instance_name = "none";
-    foreach (names[i]) if (names[i] == instance_name) macro = i;
+    foreach (names[i]) if (names[i] != "" && names[i] == instance_name) macro = i;
     if (macro < 0 || !$value$plusargs("sram_fault_addr=%d", address)
         || !$value$plusargs("sram_fault_value=%d", stuck_value)) begin
       fail($sformatf("bist_fault needs +sram_fault_inst (a wrapper name), +sram_fault_addr and +sram_fault_value; got %s", instance_name));
