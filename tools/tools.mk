@@ -43,6 +43,14 @@ equiv_command = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) $(CURDIR)/tool
   $(foreach parameter,$(SYNTH_PARAMETERS),--parameter $(parameter)) \
   $(foreach source,$(abspath $(SOURCES)),--source $(source))
 
+# equivalence of two versions of the RTL, both read without optimisation:
+# $(call rtl_equiv_command,WORK,GOLDEN SOURCES,CANDIDATE SOURCES), with the
+# block's settings in the EQUIV_ variables
+rtl_equiv_command = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) $(CURDIR)/tools/rtl_equiv.sh \
+  --work $(1) --top $(EQUIV_TOP) --threads $(THREADS) --wall $(EQUIV_WALL_SECONDS) \
+  $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) $(foreach clock,$(EQUIV_CLOCKS),--clock $(clock)) \
+  $(foreach source,$(2),--golden $(source)) $(foreach source,$(3),--candidate $(source))
+
 # Options of the router's own that the layout settings name by purpose: the
 # clock tree's skew bound (CTS_MAX_SKEW, in ps) and the stage reports' timer
 # settings.
