@@ -48,4 +48,32 @@ equiv-bad: equiv-netlist
 	$(PYTHON) tests/equiv_bad.py --netlist $(EQUIV)/place/dru_check.v --work $(EQUIV)/bad -- \
 	  $(call equiv_command,{work},{netlist})
 
+# The released configuration's RTL against release 1.5's, both read without
+# optimisation and proved register by register. The release's sources are
+# taken from git into the build folder. Each side is flattened on its own,
+# so no module needs another name.
+RTL_EQUIV = build/rtl-equiv
+RTL_EQUIV_RELEASE = bac87fc
+RTL_EQUIV_RELEASE_SOURCES = $(shell git show $(RTL_EQUIV_RELEASE):design.json | \
+  $(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+RTL_EQUIV_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: rtl-equiv-release rtl-equiv rtl-equiv-bad
+
+rtl-equiv-release:
+	rm -rf $(RTL_EQUIV)/release && mkdir -p $(RTL_EQUIV)/release
+	test -n "$(RTL_EQUIV_RELEASE_SOURCES)"
+	for source in $(RTL_EQUIV_RELEASE_SOURCES); do \
+	  mkdir -p $(RTL_EQUIV)/release/$$(dirname $$source) && \
+	  git show $(RTL_EQUIV_RELEASE):$$source > $(RTL_EQUIV)/release/$$source || exit 1; \
+	done
+
+rtl-equiv: rtl-equiv-release
+	$(call rtl_equiv_command,$(RTL_EQUIV)/check,$(addprefix $(RTL_EQUIV)/release/,$(RTL_EQUIV_RELEASE_SOURCES)),$(RTL_EQUIV_SOURCES))
+
+# a copy of the sources with one bit of a constant changed must fail
+rtl-equiv-bad: rtl-equiv-release
+	$(PYTHON) tests/rtl_equiv_bad.py --work $(RTL_EQUIV)/bad $(foreach source,$(RTL_EQUIV_SOURCES),--source $(source)) -- \
+	  $(call rtl_equiv_command,{work},$(addprefix $(RTL_EQUIV)/release/,$(RTL_EQUIV_RELEASE_SOURCES)),$(addprefix {tree}/,$(RTL_EQUIV_SOURCES)))
+
 .DEFAULT_GOAL := $(equiv_default_goal)
