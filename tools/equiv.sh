@@ -6,7 +6,7 @@ EQUIV_EXE=${EQUIV_EXE:-eqcheck}
 template=$(cd "$(dirname "$0")" && pwd)/equiv_job.yaml.in
 
 work= netlist= stages= top= threads=4 wall=600
-libs=() clocks=() constants=() removed=() parameters=() sources=()
+libs=() clocks=() constants=() removed=() parameters=() defines=() sources=()
 while [ $# -gt 0 ]; do
   case $1 in
     --work) work=$2; shift 2 ;;
@@ -18,6 +18,7 @@ while [ $# -gt 0 ]; do
     --constant) constants+=("$2"); shift 2 ;;
     --remove-port) removed+=("$2"); shift 2 ;;
     --parameter) parameters+=("$2"); shift 2 ;;
+    --define) defines+=("$2"); shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --wall) wall=$2; shift 2 ;;
     --source) sources+=("$2"); shift 2 ;;
@@ -65,6 +66,7 @@ ref_options=(--top "$top" -o in/ref.v --findings in/ref.findings --threads "$thr
 for lib in "${libs[@]}"; do ref_options+=(--lib "$lib"); done
 for port in "${removed[@]}"; do ref_options+=(--remove-port "$port"); done
 for parameter in "${parameters[@]}"; do ref_options+=(-G "$parameter"); done
+for define in "${defines[@]}"; do ref_options+=(-D "$define"); done
 if ! "$SYNTH_EXE" ref "${ref_options[@]}" "${sources[@]}" > ref.log 2>&1; then
   tail -20 ref.log >&2
   echo "equiv: the reference was not written" >&2

@@ -41,6 +41,7 @@ equiv_command = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) $(CURDIR)/tool
   $(foreach clock,$(EQUIV_CLOCKS),--clock $(clock)) $(foreach constant,$(EQUIV_CONSTANTS),--constant $(constant)) \
   $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
   $(foreach parameter,$(SYNTH_PARAMETERS),--parameter $(parameter)) \
+  $(foreach define,$(SYNTH_DEFINES),--define $(define)) \
   $(foreach source,$(abspath $(SOURCES)),--source $(source))
 
 # equivalence of two versions of the RTL, both read without optimisation:
