@@ -23,11 +23,11 @@ EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBERTY = $(foreach vt,LVT RVT SLVT,\
   $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
   $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
-  $(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)/fakeram_256x64.lib
+  $(foreach macro,$(DESIGN_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
 EQUIV_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 EQUIV_LEF = $(EQUIV_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(EQUIV_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(EQUIV_LEF_DIR)/fakeram_256x128.lef $(EQUIV_LEF_DIR)/fakeram_256x64.lef
+  $(foreach macro,$(DESIGN_MACROS),$(EQUIV_LEF_DIR)/$(macro).lef)
 
 .PHONY: equiv equiv-netlist equiv-bad
 
@@ -57,8 +57,12 @@ RTL_EQUIV_RELEASE = bac87fc
 RTL_EQUIV_RELEASE_SOURCES = $(shell git show $(RTL_EQUIV_RELEASE):design.json | \
   $(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 RTL_EQUIV_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_EQUIV_MACROS = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 
 .PHONY: rtl-equiv-release rtl-equiv rtl-equiv-bad
+
+# the released configuration's macros, whatever the part
+rtl-equiv rtl-equiv-bad: DESIGN_MACROS = $(RTL_EQUIV_MACROS)
 
 rtl-equiv-release:
 	rm -rf $(RTL_EQUIV)/release && mkdir -p $(RTL_EQUIV)/release
