@@ -410,13 +410,6 @@ module dru #(
     .wdata (lb_macro_wdata[1*256 +: 256]),
     .rdata (lb_rdata[1*256 +: 256])
   );
-
-`ifndef SYNTHESIS
-  initial begin
-    assert (LINE_WORD_PIXELS == 16)
-      else $error("dru: the 256x256 line buffers need LINE_WORD_PIXELS = 16");
-  end
-`endif
 `endif
 
   // run table macros
@@ -473,5 +466,18 @@ module dru #(
     .wdata (rt_macro_wdata[5*64 +: 64]),
     .rdata (rt_rdata[5*64 +: 64])
   );
+
+`ifndef SYNTHESIS
+  // the define chooses the line buffer macros and the parameter the logic
+  initial begin
+`ifdef DRU_LINE_WORD_PIXELS
+    assert (LINE_WORD_PIXELS == 16)
+      else $error("dru: the 256x256 line buffers need LINE_WORD_PIXELS = 16");
+`else
+    assert (LINE_WORD_PIXELS == 8)
+      else $error("dru: the 256x128 line buffers need LINE_WORD_PIXELS = 8");
+`endif
+  end
+`endif
 
 endmodule
