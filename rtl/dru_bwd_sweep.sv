@@ -34,6 +34,10 @@ module dru_bwd_sweep #(
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int PIXEL_SELECT_BITS = $clog2(LINE_WORD_PIXELS);
 
+  // at sixteen pixels a word no word number is odd, and the parity is masked
+  // so that no power-up state selects past the read data
+  localparam logic ODD_WORDS = LINE_WORD_PIXELS == 8;
+
   logic clear;
   logic [11:0] last_pixel;
   logic [9:0] remaining;
@@ -257,7 +261,7 @@ module dru_bwd_sweep #(
   end
 
   // right candidate
-  assign neighbour_word = line_read_data[128*({line_buffer, neighbour_parity[2]}) +: 16*LINE_WORD_PIXELS];
+  assign neighbour_word = line_read_data[128*({line_buffer, neighbour_parity[2] & ODD_WORDS}) +: 16*LINE_WORD_PIXELS];
   assign neighbour_field = neighbour_word[15*neighbour_pixel[2] +: 15];
   assign right_valid = neighbour_needed[2] & ~neighbour_field[14];
   assign rewritten = {right_valid, neighbour_needed[2] ? neighbour_field[11:0] : 12'd0, neighbour_record[2][38:0]};

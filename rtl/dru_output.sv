@@ -49,8 +49,11 @@ module dru_output #(
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int DELAY = 4;
 
-  // word numbers count eight pixels, as at the line buffer's ports
+  // Word numbers count eight pixels, as at the line buffer's ports. At
+  // sixteen pixels a word none is odd, and the parity is masked so that no
+  // power-up state selects past the read data.
   localparam int WORD_STEP = LINE_WORD_PIXELS / 8;
+  localparam logic ODD_WORDS = WORD_STEP == 1;
 
   typedef struct packed {
     logic [11:0] run_start;
@@ -276,7 +279,7 @@ module dru_output #(
   );
 
   always_ff @(posedge word_clk) begin
-    word <= line_read_data[128*({stage_buffer[DELAY-2], stage_parity[DELAY-2]}) +: 15*LINE_WORD_PIXELS];
+    word <= line_read_data[128*({stage_buffer[DELAY-2], stage_parity[DELAY-2] & ODD_WORDS}) +: 15*LINE_WORD_PIXELS];
   end
 
   dru_clock_gate u_line_gate (
