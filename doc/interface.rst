@@ -141,8 +141,10 @@ disparity 0, as does any run with none. This is the fill rule of revision 2.
 
 The line-buffer derivative (specification, section Line-buffer derivative)
 has the function of revision 2 and the same IDCODE default, and its ID
-register holds a value of its own, 0x4452_5512, which tells software and
-test that its line buffers are two 256x256 macros.
+register holds a value of its own, 0x4452_5512, which tells software that
+its line buffers are two 256x256 macros. A tester that reads BIST results
+through the TAP alone sees the same IDCODE on every part unless the SoC
+sets its own.
 
 APB
 ---
@@ -407,7 +409,8 @@ Bits above a field's width are ignored on writes and read as 0.
      - ID
      - RO
      - 0x4452_5502, 0x4452_5512 in the line-buffer derivative
-     - [31:0] block identifier
+     - [31:8] 0x445255, [7:4] line-buffer organization (0: four 256x128,
+       1: two 256x256), [3:0] revision
    * - 0x004
      - CONTROL
      - RW

@@ -242,8 +242,9 @@ lies in bits ``[15*j +: 15]`` as ``{boundary, class[1:0], disparity[11:0]}``,
 and bits ``[127:120]`` are zero. The stored class is 0 for a passed pixel, 1
 for a failed occlusion and 2 for a failed mismatch. Word ``w`` of a line
 (pixels ``8w`` to ``8w+7``) lies in macro ``w & 1`` of the line's buffer at
-address ``w >> 1``. A line whose length is not a multiple of eight pixels has
-its partial last word written at its end.
+address ``w >> 1``. A line whose length is not a multiple of eight pixels
+ends in a partial word, which is written in the cycle in which its full word
+would have been.
 
 Pipeline
 ========
@@ -388,11 +389,11 @@ A word holds four beats at two lanes.
 **Read before rewrite.** The output reads word ``w`` of line ``t-2`` at
 ``S_{t-2} + 2T + L + 4w - R_B``, which is at most ``S_t + L + 4w - R_B`` for
 every spacing of at least ``T``. Line ``t`` writes word ``w`` at
-``S_t + 4w + 3 + D_W`` at the earliest, or ``S_t + 4w + D_W`` when the line
-ends in the word's first beat and the partial word is written at once. The
-output read wins a meeting in one cycle, so the read comes first when
+``S_t + 4w + 3 + D_W`` at the earliest. A partial last word is written in
+the cycle in which its full word would have been, so the same holds for it.
+The output read wins a meeting in one cycle, so the read comes first when
 
-    ``L <= D_W + R_B``.
+    ``L <= D_W + R_B + 3``.
 
 **Backward sweep time.** The last record of line ``t`` is written by
 ``S_t + n_t + D_F``, one cycle later than its closing beat's depth if it is
@@ -413,8 +414,11 @@ about as many cycles as line ``t`` is shorter than line ``t-2``, and a shorter
 line gives the sweep the same number of extra cycles.
 
 **Last word before the sweep.** The sweep's first line-buffer read follows
-its first record read, so it comes after the line's last word write, even
-with a one-cycle slip, when ``D_W <= D_F + 1``.
+its first record read. A partial last word can be requested up to three
+cycles after its line's last beat, so the depths alone do not order the two.
+The scheduler starts a sweep only when its line's forward writes are all
+made, the wait of a partial word and the holding register included, and the
+sweep's first line-buffer read then follows the last word's write.
 
 **Table tail.** Table ``t mod 3`` is next written by line ``t+3``. The output
 reads line ``t``'s last record no later than
@@ -429,10 +433,11 @@ A simulation assertion in the table arbiter checks that an output read and a
 forward write never meet on one macro in one cycle.
 
 **Bound on L.** Together these give
-``R_T <= L <= min(D_W + R_B, D_F + R_T, 16)``, with ``D_W <= D_F + 1``.
+``R_T <= L <= min(D_W + R_B + 3, D_F + R_T, 16)``.
 ``L`` is fixed at 10. In the RTL the classified beat leaves the front four
-edges after the port registers, which makes ``D_W + R_B = 14`` and
-``D_F + R_T = 12``, so ``L`` has four cycles of margin against the line
+edges after the port registers. Counted to the cycle in which a request
+reaches its macro's arbiter, ``D_W = 5`` and ``R_B = 6``, which makes
+``D_W + R_B + 3 = 14``, and ``D_F + R_T = 12``, so ``L`` has four cycles of margin against the line
 buffers and two against the tables. The back end's own unit simulation,
 with line spacings of ``LINE_TIME`` to ``LINE_TIME + 7``, saw read-to-write
 gaps of at least four cycles on the line buffers and five on the tables, and
@@ -2385,10 +2390,7 @@ eight beats at two lanes, and all the words of a line lie in one macro.
 The derivative changes no pipeline stage, so the depths are release 1.5's.
 Counted to the cycle in which a request reaches its macro's arbiter, the
 RTL of release 1.5 has ``D_W = 5``, ``R_B = 6`` and ``D_F = 6``, and
-``D_F + R_T = 12`` gives ``R_T = 6``. Note that ``D_W + R_B`` is 11. The
-14 of section Timing inequalities is the bound for full words,
-``D_W + R_B + 3``, which is the one that release 1.5 meets because its
-partial words wait for their full word's cycle as well.
+``D_F + R_T = 12`` gives ``R_T = 6``.
 
 **Read before rewrite.** The output reads word ``w`` of line ``t-2`` at
 ``S_{t-2} + 2T + L + 8w - R_B``, which is at most ``S_t + L + 8w - R_B``.
@@ -2550,11 +2552,12 @@ cells can then grow by 316.6 um² before the derived height reaches 452
 rows.
 
 The wider word adds flops. The write assembly register grows from 120 to
-240 bits, the output's word register from 120 to 240 bits and the holding
-register's word from 128 to 256 bits, 368 flops in all. All three are gated
-registers that load whole words, so they add no multiplexers. At 0.292 um²
-a flop they are 107.3 um² of synthesized cells, and the scan swap adds
-0.073 um² to each, 26.8 um² more.
+240 bits, the output's word register from 96 to 192 bits (synthesis keeps
+the 12 disparity bits of each pixel there) and the holding register's word
+from 128 to 256 bits, 344 flops in all. All three are gated registers that
+load whole words, so they add no multiplexers. At 0.292 um² a flop they are
+100.4 um² of synthesized cells, and the scan swap adds 0.073 um² to each,
+25.1 um² more. The plan's count below keeps the rounder 368 flops.
 
 .. list-table:: Outline with the planned count
    :header-rows: 1
@@ -2636,9 +2639,13 @@ macro number and address, as before, and the address is the word number
 ``w`` of the line.
 
 The register map and the TAP are release 1.5's, except the APB ID register,
-which holds the derivative's own value, so that software and test can tell
-which macro geometry a BIST result refers to. The TAP's IDCODE stays an
-integration parameter with release 1.5's default.
+which holds the derivative's own value, so that software can tell which
+macro geometry a BIST result refers to. Bits ``[7:4]`` of the ID give the
+line-buffer organization (0 for four 256x128 macros, 1 for two 256x256) and
+bits ``[3:0]`` the revision, 2 in every part. The TAP's IDCODE stays an
+integration parameter with release 1.5's default, so a tester that reads
+BIST results through the TAP alone tells the parts apart only if the SoC
+sets a value of its own there.
 
 .. list-table:: Identification and BIST
    :header-rows: 1
@@ -2754,8 +2761,11 @@ clocking of the line buffers and the output is estimated at about the 2:1
 part's. The goals are the 2:1 part's: at most 30.0 mW at the dense-scene
 workload and at the all-macro BIST load, and a static drop of at most 2.2%
 at both loads, under the 2.4% limit of section Power grid and IR drop. A
-256x256 draws the current of two 256x128 macros through the supply bars of
-one, so the drop by the line-buffer columns is read at both loads.
+256x256 has the 256x128's 110 VDD and 111 VSS bars on M4, each twice as
+long, and about the same power per area (1.60 against 1.59 uW/um²), so the
+macro straps at the same pitch cross each bar twice as often and the drop
+per strap is unchanged. The drop by the line-buffer columns is read at both
+loads all the same.
 
 Verification
 ------------
@@ -2771,8 +2781,9 @@ Directed cases cover:
 
 * read before rewrite, with a line ending in each beat of a word after a
   longer line
-* an output read and a forward write meeting on one macro in one cycle at
-  each phase of the word's eight cycles
+* a forward write at each of the eight cycles after an output read on its
+  macro. The two meet in one cycle only at spacings of ``LINE_TIME + 8k``,
+  and the other spacings put the write one to seven cycles after the read
 * a line ending in a word's first beat while the previous word waits in
   the holding register (line ``t`` of 1,602 pixels after line ``t-2`` of
   4,096, at every spacing modulo 8)
