@@ -1495,6 +1495,7 @@ module dru_tb;
   task automatic test_case_run(input string name);
     run_case(name);
     if (name == "line_ends") run_case("one_sided");
+    if (name == "line_ends") run_case("word_ends");
   endtask
 
   // bist

@@ -819,6 +819,50 @@ def drain_end_of(case):
     return core.drain_log[-1]
 
 
+def word_line(width, number):
+    # every pixel valid but the first few, and no value shared with the
+    # lines around it, so that a word left unwritten shows
+    base = 160 + (97 * number) % 640
+    left = [base + (5 * x) % 11 for x in range(width)]
+    return left, matching_right(left), [0] * width
+
+
+def case_word_ends():
+    case = Case("word_ends", Config(2048, 0x010, 4))
+    word = 16
+
+    # A line ending in each beat of a 16-pixel word, every line shorter than
+    # the line before it in its buffer and all at the shortest spacing.
+    lengths = [MAX_PIXELS, MAX_PIXELS]
+    for number in range(8):
+        lengths.append(word * (200 - 12 * number) + LANES * (number + 1))
+        lengths.append(word * (194 - 12 * number) + LANES * ((number + 4) % 8 + 1))
+    extra = [0] * len(lengths)
+
+    # Lines of 1,602 pixels, ending in a word's first beat, after full lines
+    # in their buffer. Their spacing from the full line takes every value
+    # modulo 8, so that in one of them the word before the last loses its
+    # cycle to an output read and waits in the holding register.
+    first = len(lengths)
+    lengths += [MAX_PIXELS, MAX_PIXELS, 1602, 1602] * 4
+    extra += [2, 5, 1, 3, 1, 4, 4, 7, 0, 2, 2, 3, 5, 6, 3, 0]
+    for number in range(first, len(lengths)):
+        assert lengths[number] < lengths[number - 2] or lengths[number] == MAX_PIXELS
+    ends = sorted((lengths[number] // LANES - 1) % (word // LANES) for number in range(2, first))
+    assert ends == sorted(list(range(word // LANES)) * 2)
+    spacings = sorted((extra[number - 2] + extra[number - 1]) % 8
+                      for number in range(first, len(lengths)) if lengths[number] == 1602)
+    assert spacings == list(range(8))
+
+    start = FIRST_CYCLE
+    for number, width in enumerate(lengths):
+        left, right, boundary = word_line(width, number)
+        case.add_line(start, left, right, boundary, sof=number in (0, first),
+                      eof=number in (first - 1, len(lengths) - 1))
+        start += 2048 + extra[number]
+    return case
+
+
 def case_short(name, seed):
     rng = Random(seed)
     case = Case(name, Config(2048, 0x010, 4))
@@ -834,7 +878,7 @@ def case_short(name, seed):
 def all_cases():
     return [case_workload(), case_spacing(), case_line_ends(), case_limits(),
             case_protocol(), case_lt_change(), case_short("short_a", 0x5EED000A),
-            case_short("short_b", 0x5EED000B), case_one_sided()]
+            case_short("short_b", 0x5EED000B), case_one_sided(), case_word_ends()]
 
 
 # rules every case keeps
