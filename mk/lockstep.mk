@@ -14,6 +14,10 @@ LOCKSTEP_TABLES_COMMIT = ebeec0d
 # the shifting window and its check as release 1.4 built them
 LOCKSTEP_WINDOW_COMMIT = e8b88b4
 
+# the whole block as release 1.5 built it, beside the line-buffer derivative
+LOCKSTEP_BLOCK_COMMIT = bac87fc
+LOCKSTEP_BLOCK_REFERENCE = tests/lockstep/dru_release15.sv
+
 LOCKSTEP_KIT = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v)
 LOCKSTEP_OUTPUT_FILES = tests/lockstep/lockstep_output_tb.sv tests/lockstep/dru_output_reference.sv \
   rtl/dru_output.sv rtl/dru_clock_gate.sv
@@ -22,11 +26,15 @@ LOCKSTEP_TABLES_FILES = tests/lockstep/lockstep_tables_tb.sv tests/lockstep/dru_
 LOCKSTEP_WINDOW_FILES = rtl/dru_pkg.sv tests/lockstep/lockstep_window_tb.sv \
   tests/lockstep/dru_window_reference.sv tests/lockstep/dru_check_reference.sv \
   rtl/dru_window.sv rtl/dru_check.sv rtl/dru_clock_gate.sv
+LOCKSTEP_BLOCK_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/fakeram7_256x256.v
+LOCKSTEP_BLOCK_FILES = $(shell $(PYTHON) -c 'import json; design = json.load(open("design_lb256.json")); \
+  print(" ".join(["+define+%s=%s" % item for item in (design.get("defines") or {}).items()] + design["files"]))') \
+  $(LOCKSTEP_BLOCK_MODELS) $(LOCKSTEP_BLOCK_REFERENCE) tests/lockstep/lockstep_block_tb.sv
 LOCKSTEP_RUN = $(call sim_4state_command,{list},{top},$(LOCKSTEP_SEED)) +cycles=$(LOCKSTEP_CYCLES)
 
-.PHONY: lockstep lockstep-output lockstep-tables lockstep-window lockstep-bad lockstep-lists lockstep-references head-cover head-cover-bad head-cover-list
+.PHONY: lockstep lockstep-output lockstep-tables lockstep-window lockstep-block lockstep-bad lockstep-lists lockstep-references head-cover head-cover-bad head-cover-list
 
-lockstep lockstep-output lockstep-tables lockstep-window lockstep-bad head-cover head-cover-bad: THREADS = $(LOCKSTEP_THREADS)
+lockstep lockstep-output lockstep-tables lockstep-window lockstep-block lockstep-bad head-cover head-cover-bad: THREADS = $(LOCKSTEP_THREADS)
 
 lockstep-references:
 	(echo '// rtl/dru_output.sv at the parent of commit $(LOCKSTEP_OUTPUT_COMMIT), module renamed; written by make lockstep-references'; \
@@ -45,6 +53,13 @@ lockstep-references:
 	grep -q '^module dru_run_tables_reference #' tests/lockstep/dru_run_tables_reference.sv
 	grep -q '^module dru_window_reference$$' tests/lockstep/dru_window_reference.sv
 	grep -q '^module dru_check_reference$$' tests/lockstep/dru_check_reference.sv
+	files=$$(git show $(LOCKSTEP_BLOCK_COMMIT):design.json | $(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); \
+	  names=$$(for file in $$files; do git show $(LOCKSTEP_BLOCK_COMMIT):$$file; done | sed -n 's/^\(module\|package\) \([a-z0-9_]*\).*/\2/p'); \
+	  rename=$$(for name in $$names; do printf 's/\\<%s\\>/%s_release15/g;' $$name $$name; done); \
+	  (echo '// the RTL of release 1.5 (commit $(LOCKSTEP_BLOCK_COMMIT)), every module and package renamed; written by make lockstep-references'; \
+	  for file in $$files; do git show $(LOCKSTEP_BLOCK_COMMIT):$$file | sed "$$rename"; done) > $(LOCKSTEP_BLOCK_REFERENCE)
+	grep -q '^module dru_release15 #' $(LOCKSTEP_BLOCK_REFERENCE)
+	! grep -E '^(module|package) ' $(LOCKSTEP_BLOCK_REFERENCE) | grep -vE '^(module|package) [a-z0-9_]+_release15( |;|$$)'
 
 # file lists, with the kit's cell models as a library
 lockstep-lists:
@@ -56,13 +71,16 @@ lockstep-lists:
 	  > $(LOCKSTEP)/tables.f
 	(for file in $(LOCKSTEP_WINDOW_FILES); do echo $$file; done; for file in $(LOCKSTEP_KIT); do echo "-v $$file"; done) \
 	  > $(LOCKSTEP)/window.f
+	(for file in $(LOCKSTEP_BLOCK_FILES); do echo $$file; done; for file in $(LOCKSTEP_KIT); do echo "-v $$file"; done) \
+	  > $(LOCKSTEP)/block.f
 
-# the stage and the tables before and after the grade's changes, and the
-# window and its check before and after the low-power revision, each pair
-# side by side from one random stimulus
-lockstep: lockstep-output lockstep-tables lockstep-window
+# the stage and the tables before and after the grade's changes, the
+# window and its check before and after the low-power revision, and the
+# line-buffer derivative's whole block beside release 1.5's, each pair side
+# by side from one random stimulus
+lockstep: lockstep-output lockstep-tables lockstep-window lockstep-block
 
-lockstep-output lockstep-tables lockstep-window: lockstep-%: lockstep-lists
+lockstep-output lockstep-tables lockstep-window lockstep-block: lockstep-%: lockstep-lists
 	$(subst {top},lockstep_$*_tb,$(subst {list},$(LOCKSTEP)/$*.f,$(LOCKSTEP_RUN))) > $(LOCKSTEP)/$*.log 2>&1 \
 	  || { tail -20 $(LOCKSTEP)/$*.log; exit 1; }
 	grep -E '^(lockstep|cover) ' $(LOCKSTEP)/$*.log
@@ -72,7 +90,7 @@ lockstep-output lockstep-tables lockstep-window: lockstep-%: lockstep-lists
 lockstep-bad: lockstep-lists
 	$(PYTHON) tests/lockstep_bad.py --work $(LOCKSTEP)/bad \
 	  --list lockstep_output_tb=$(LOCKSTEP)/output.f --list lockstep_tables_tb=$(LOCKSTEP)/tables.f \
-	  --list lockstep_window_tb=$(LOCKSTEP)/window.f \
+	  --list lockstep_window_tb=$(LOCKSTEP)/window.f --list lockstep_block_tb=$(LOCKSTEP)/block.f \
 	  -- $(LOCKSTEP_RUN) -D SYNTHESIS
 
 # The bench's run that reaches one record left, a pop and a landing record

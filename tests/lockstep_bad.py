@@ -7,8 +7,9 @@ import subprocess
 import sys
 
 # name, source, text, replacement, top: each copy breaks one change of the
-# grade or of the low-power revision where only the side-by-side comparison
-# can see it, since the copies run without the RTL's own assertions
+# grade, of the low-power revision or of the line-buffer derivative where
+# only the side-by-side comparison can see it, since the copies run without
+# the RTL's own assertions
 MUTANTS = [
     ("head_refill_one_left", "rtl/dru_output.sv",
      "head_refill[bank] = (bank_count[bank] == '0) | ((bank_count[bank] == (POINTER_BITS+1)'(1)) & bank_pop[bank]);",
@@ -48,6 +49,18 @@ MUTANTS = [
      "assign wrapped = head + (REACH_BITS+1)'(ENTRIES)",
      "assign wrapped = head + (REACH_BITS+1)'(ENTRIES - 1)",
      "lockstep_window_tb"),
+    ("partial_word_at_once", "rtl/dru_line_buffer.sv",
+     "write_pending <= (cls_valid & word_end & ~partial) | (tail_wait == SLOT_BITS'(1));",
+     "write_pending <= cls_valid & word_end;",
+     "lockstep_block_tb"),
+    ("word_pixels_reversed", "rtl/dru_line_buffer.sv",
+     "assign new_data = WORD_BITS'(word);",
+     "assign new_data = WORD_BITS'({<<15{word}});",
+     "lockstep_block_tb"),
+    ("held_word_dropped", "rtl/dru_line_buffer.sv",
+     "hold_valid <= write_pending & ~mid_grant[write_macro];",
+     "hold_valid <= 1'b0;",
+     "lockstep_block_tb"),
 ]
 
 
