@@ -23,9 +23,11 @@ ci-parts: macro-views
 	cat $(CI_LOGS)/wide.log $(CI_LOGS)/square.log; \
 	exit $$status
 
-# the side-by-side simulations, the bench's head-copy count and the wire
-# delay table, each with the broken inputs that it must fail
-ci-claims: lockstep lockstep-bad head-cover head-cover-bad window-cover window-cover-bad wire-delay wire-delay-bad
+# the side-by-side simulations, the bench's head-copy, window and
+# line-buffer word counts and the wire delay table, each with the broken
+# inputs that it must fail
+ci-claims: lockstep lockstep-bad head-cover head-cover-bad window-cover window-cover-bad word-cover word-cover-bad \
+  wire-delay wire-delay-bad
 
 # the bench, and the checks that need only the sources
 ci-function: macro-views

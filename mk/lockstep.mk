@@ -149,4 +149,46 @@ window-cover-bad: window-cover-list
 	  --top dru_tb --list dru_tb=$(LOCKSTEP)/window_bench.f --expect 'MISMATCH case line_ends' \
 	  -- $(call window_cover_run,{list})
 
+# The line-buffer derivative's line_ends run with its forward writes
+# counted by how many cycles they follow the output's read on the same
+# macro, and the lines that end in a word's first beat as the word before
+# loses its cycle to an output read. The workload run, whose lines are all
+# full and exactly LINE_TIME apart, reaches neither and must fail the count.
+# A copy of the line buffer that writes a partial word at once must fail
+# the word_ends case of the same run.
+WORD_COVER_RUN ?= +test=line_ends
+WORD_COVER_BAD_RUN ?= +test=workload
+WORD_COVER_FILES = $(shell $(PYTHON) -c 'import json; design = json.load(open("design_lb256.json")); \
+  defines = dict(design.get("defines") or {}, **(design["bench"].get("defines") or {})); \
+  print(" ".join(["+define+%s=%s" % item for item in defines.items()] + design["bench"]["files"] + design["files"]))') \
+  tests/lockstep/word_cover.sv
+word_cover_command = $(call sim_4state_command,$(1),dru_tb,1) $(2) +period_ns=$(CLOCK_PERIOD_NS)
+word_cover = $(call word_cover_command,$(LOCKSTEP)/word_bench.f,$(1)) > $(LOCKSTEP)/$(2).log 2>&1 \
+  || { tail -20 $(LOCKSTEP)/$(2).log; exit 1; }; \
+  grep -q '^BENCH PASS' $(LOCKSTEP)/$(2).log && grep '^cover bench word: [fl]' $(LOCKSTEP)/$(2).log
+WORD_COVER_PHASES = '^cover bench word: forward writes 0 to 7 cycles after .*:( [1-9][0-9]*){8}$$'
+WORD_COVER_HELD = '^cover bench word: lines ending in .* holding register [1-9]'
+
+.PHONY: word-cover word-cover-bad word-cover-list
+
+word-cover word-cover-bad: THREADS = $(LOCKSTEP_THREADS)
+
+word-cover-list: lockstep-lists
+	(for file in $(WORD_COVER_FILES); do echo $$file; done; for file in $(LOCKSTEP_KIT); do echo "-v $$file"; done) \
+	  > $(LOCKSTEP)/word_bench.f
+
+word-cover: word-cover-list
+	$(call word_cover,$(WORD_COVER_RUN),word_cover)
+	grep -qE $(WORD_COVER_PHASES) $(LOCKSTEP)/word_cover.log
+	grep -qE $(WORD_COVER_HELD) $(LOCKSTEP)/word_cover.log
+
+word-cover-bad: word-cover-list
+	$(call word_cover,$(WORD_COVER_BAD_RUN),word_cover_bad)
+	! grep -qE $(WORD_COVER_PHASES) $(LOCKSTEP)/word_cover_bad.log
+	! grep -qE $(WORD_COVER_HELD) $(LOCKSTEP)/word_cover_bad.log
+	@echo "word-cover-bad: the $(WORD_COVER_BAD_RUN) run fails both counts as it must"
+	$(PYTHON) tests/lockstep_bad.py --work $(LOCKSTEP)/word_cover_bad --names partial_word_at_once \
+	  --top dru_tb --list dru_tb=$(LOCKSTEP)/word_bench.f --expect 'MISMATCH case word_ends' \
+	  -- $(call word_cover_command,{list},$(WORD_COVER_RUN)) -D SYNTHESIS
+
 .DEFAULT_GOAL := $(lockstep_default_goal)
