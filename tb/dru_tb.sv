@@ -1592,45 +1592,98 @@ module dru_tb;
     bist_in_traffic();
   endtask
 
+  // true if text occurs in name
+  function automatic bit holds_text(input string name, input string text);
+    if (text.len() == 0) return 1'b0;
+    for (int i = 0; i + text.len() <= name.len(); i++)
+      if (name.substr(i, i + text.len() - 1) == text) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The fault text picks every fitted macro whose wrapper name holds it and
+  // whose word holds the bit, as the models pick themselves from their own
+  // paths, so one text can fault several macros at one address. Each fitted
+  // macro is then run alone and must be named by its number where it is
+  // faulty and pass where it is not.
   task automatic test_bist_fault();
     string names[10] = (LINE_WORD_PIXELS == 16) ? MACRO_WRAPPERS_16 : MACRO_WRAPPERS_8;
     string instance_name;
-    int macro;
+    int first;
+    int faulty_count;
     int address;
+    int fault_bit;
     int stuck_value;
+    int total;
+    logic [9:0] faulty;
     logic [2:0] element;
     logic [11:0] count;
     logic [9:0] mask;
     bist_status_t status;
+    bist_status_t idle_status;
 
-    macro = -1;
     if (!$value$plusargs("sram_fault_inst=%s", instance_name))
       instance_name = "none";
-    foreach (names[i]) if (names[i] != "" && names[i] == instance_name) macro = i;
-    if (macro < 0 || !$value$plusargs("sram_fault_addr=%d", address)
+    if (!$value$plusargs("sram_fault_bit=%d", fault_bit))
+      fault_bit = 0;
+    faulty = '0;
+    first = -1;
+    faulty_count = 0;
+    foreach (names[i]) begin
+      if (names[i] != "" && holds_text(names[i], instance_name) && fault_bit < (i < 4 ? 16 * LINE_WORD_PIXELS : 64)) begin
+        faulty[i] = 1'b1;
+        faulty_count++;
+        if (first < 0) first = i;
+      end
+    end
+    if (first < 0 || !$value$plusargs("sram_fault_addr=%d", address)
         || !$value$plusargs("sram_fault_value=%d", stuck_value)) begin
-      fail($sformatf("bist_fault needs +sram_fault_inst (a wrapper name), +sram_fault_addr and +sram_fault_value; got %s", instance_name));
+      fail($sformatf("bist_fault needs +sram_fault_inst (text of a wrapper name), +sram_fault_addr and +sram_fault_value; got %s", instance_name));
       return;
     end
     // march c-: a bit stuck at 1 fails the r0 of elements 1, 3 and 5; stuck at 0 the r1 of 2 and 4
     element = stuck_value ? 3'd1 : 3'd2;
     count = stuck_value ? 12'd3 : 12'd2;
+    total = int'(count) * faulty_count;
+    $display("bist_fault: %s faults macros 0x%03h at address %0d, bit %0d stuck at %0d", instance_name, faulty,
+             address, fault_bit, stuck_value);
 
     tap_read_idcode("IDCODE from the first tck edge after trst_n");
 
-    test_setup_scan(~(10'd1 << macro), mask);
+    test_setup_scan(~faulty, mask);
     expect_equal("TEST_SETUP reset value", mask, 10'h3FF);
-    bist_expect_pass($sformatf("BIST with macro %0d masked", macro));
+    bist_expect_pass($sformatf("BIST with macros 0x%03h masked", faulty));
 
-    test_setup_scan(10'd1 << macro, mask);
-    bist_run($sformatf("BIST of macro %0d alone", macro), status);
-    expect_equal("BIST of the faulty macro alone", status,
-                 {count, element, address[7:0], macro[3:0], 1'b1, 1'b1, 1'b0});
+    foreach (names[i]) begin
+      if (names[i] == "") continue;
+      test_setup_scan(10'd1 << i, mask);
+      if (faulty[i]) begin
+        bist_run($sformatf("BIST of faulty macro %0d alone", i), status);
+        expect_equal($sformatf("BIST of faulty macro %0d alone", i), status,
+                     {count, element, address[7:0], 4'(i), 1'b1, 1'b1, 1'b0});
+      end else begin
+        bist_expect_pass($sformatf("BIST of sound macro %0d alone", i));
+      end
+    end
 
     test_setup_scan(10'h3FF, mask);
-    bist_run("BIST of every macro with one fault", status);
-    expect_equal("BIST of every macro with one fault", status,
-                 {count, element, address[7:0], macro[3:0], 1'b1, 1'b1, 1'b0});
+    bist_run("BIST of every macro", status);
+    expect_equal("BIST of every macro", status,
+                 {total > 12'hFFF ? 12'hFFF : 12'(total), element, address[7:0], 4'(first), 1'b1, 1'b1, 1'b0});
+
+    // bits 1 and 3 select no macro of the derivative, so a mask of them
+    // alone ends as an all-zero mask does, whichever macros are faulty
+    if (LINE_WORD_PIXELS == 16) begin
+      test_setup_scan(10'h000, mask);
+      expect_equal("TEST_SETUP read back", mask, 10'h3FF);
+      bist_run("BIST with mask 0", idle_status);
+      expect_equal("BIST with mask 0", idle_status, 30'h2);
+      test_setup_scan(10'h00A, mask);
+      expect_equal("TEST_SETUP read back", mask, 10'h000);
+      bist_run("BIST with mask 0x00A", status);
+      expect_equal("BIST with mask 0x00A against mask 0", status, idle_status);
+      test_setup_scan(10'h3FF, mask);
+      expect_equal("TEST_SETUP read back", mask, 10'h00A);
+    end
   endtask
 
   // resets
