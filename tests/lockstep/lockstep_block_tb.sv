@@ -397,8 +397,11 @@ module lockstep_block_tb;
     end
   end
 
+  longint flushes = 0;
+
   always @(posedge clk) begin
     if (u_reference.u_mbist.start) bist_runs++;
+    if (u_reference.dp_flush === 1'b1) flushes++;
   end
 
   // resets: core, APB and TAP, each at least its minimum length
@@ -515,11 +518,12 @@ module lockstep_block_tb;
              spacings[0], spacings[1], spacings[2], spacings[3], spacings[4], spacings[5], spacings[6], spacings[7]);
     $display("lockstep block: %0d gaps in mid-line, %0d stray beats, %0d control writes, %0d BIST starts scanned, %0d BIST runs",
              gaps, stray_beats, commits, bist_starts, bist_runs);
-    $display("lockstep block: resets core %0d, APB %0d, TAP %0d", core_resets, apb_resets, tap_resets);
+    $display("lockstep block: resets core %0d, APB %0d, TAP %0d, datapath flushes %0d", core_resets, apb_resets, tap_resets,
+             flushes);
     $display("cover block: cycles with a word in the derivative's holding register %0d, lines ending in a word's first beat as the word before is held %0d",
              held_writes, held_at_end);
     reached = full_lines > 0 && short_after_long > 0 && gaps > 0 && stray_beats > 0 && bist_runs > 0
-              && core_resets > 0 && apb_resets > 0 && tap_resets > 0 && id_reads > 0 && held_writes > 0
+              && core_resets > 0 && apb_resets > 0 && tap_resets > 0 && flushes > 0 && id_reads > 0 && held_writes > 0
               && held_at_end > 0;
     foreach (ends[i]) reached &= ends[i] > 0;
     foreach (spacings[i]) reached &= spacings[i] > 0;
