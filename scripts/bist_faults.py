@@ -11,21 +11,22 @@ import time
 
 from xcheck import CannotRun, instantiated_cells, kit_library, read_text, write_cells
 
-# BIST macro numbers, as in the specification's table of macro numbers
+# BIST macro numbers, as in the specification's table of macro numbers; a
+# part that fits no macro at a number gives "-" there (--wrappers)
 MACROS = [
     "u_sram_lb0_even", "u_sram_lb0_odd", "u_sram_lb1_even", "u_sram_lb1_odd",
     "u_sram_rt0_even", "u_sram_rt0_odd", "u_sram_rt1_even", "u_sram_rt1_odd",
     "u_sram_rt2_even", "u_sram_rt2_odd",
 ]
 
-PLANTED = re.compile(r"(fakeram_\w+) (\S+): bit (\d+) of address (\d+) stuck at (\d+)")
+PLANTED = re.compile(r"(fakeram\w+) (\S+): bit (\d+) of address (\d+) stuck at (\d+)")
 STATUS = re.compile(r"bist monitor: status after start (\d+): fail (\S+) macro (\S+) address (\S+) element (\S+) count (\S+)")
 SUMMARY = re.compile(r"bist monitor: (\d+) starts, (\d+) status reads after an end, finished at ([\d.]+) ns")
 
 
 def parse_fault(text):
     fields = text.split(":")
-    if len(fields) != 4 or fields[0] not in MACROS:
+    if len(fields) != 4 or fields[0] not in MACROS or fields[0] == "-":
         raise argparse.ArgumentTypeError(f"not a fault INSTANCE:ADDRESS:BIT:VALUE with a wrapper name: {text}")
     instance, address, bit, value = fields[0], *map(int, fields[1:])
     if not 0 <= address < 256 or value not in (0, 1) or bit < 0:
@@ -35,7 +36,7 @@ def parse_fault(text):
 
 def parse_claim(text):
     fields = text.split(":")
-    if len(fields) != 2 or fields[0] not in MACROS:
+    if len(fields) != 2 or fields[0] not in MACROS or fields[0] == "-":
         raise argparse.ArgumentTypeError(f"not a claim INSTANCE:ADDRESS: {text}")
     return fields[0], int(fields[1])
 
@@ -43,14 +44,17 @@ def parse_claim(text):
 def write_files_list(arguments):
     work = os.path.dirname(os.path.abspath(arguments.files_list))
     os.makedirs(work, exist_ok=True)
+    with open(arguments.design) as handle:
+        description = json.load(handle)
     if arguments.netlist:
         design = [arguments.netlist]
     else:
-        with open(arguments.design) as handle:
-            design = json.load(handle)["files"]
+        design = description["files"]
         if arguments.rtl_dir:
             design = [os.path.join(arguments.rtl_dir, os.path.basename(path)) for path in design]
     design = [os.path.abspath(path) for path in design]
+    # the part's defines, which the bench reads as well as the RTL
+    defines = dict(description.get("defines") or {}, **(description["bench"].get("defines") or {}))
     macros = [os.path.abspath(path) for pattern in arguments.macro_model for path in sorted(glob.glob(pattern))]
     if len(macros) != 2:
         raise CannotRun(f"expected the two macro models, found {len(macros)}")
@@ -60,6 +64,8 @@ def write_files_list(arguments):
     write_cells(cell_file, instantiated_cells(design), modules, primitives)
 
     with open(arguments.files_list, "w") as handle:
+        for name, value in defines.items():
+            handle.write(f"+define+{name}={value}\n")
         for path in [*design, *macros, os.path.abspath(arguments.bench), os.path.abspath(arguments.harness), cell_file]:
             read_text(path)
             handle.write(path + "\n")
@@ -196,10 +202,20 @@ def main():
     parser.add_argument("--macro-model", nargs="+", required=True)
     parser.add_argument("--kit-models", required=True)
     parser.add_argument("--pass-run", action="store_true")
-    parser.add_argument("--fault", type=parse_fault, nargs="*", default=[])
-    parser.add_argument("--expect", type=parse_claim)
+    parser.add_argument("--wrappers", help="the wrapper of each macro number, with commas between them")
+    parser.add_argument("--fault", nargs="*", default=[])
+    parser.add_argument("--expect")
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
+    if arguments.wrappers:
+        MACROS[:] = arguments.wrappers.split(",")
+        if len(MACROS) != 10:
+            parser.error(f"--wrappers names {len(MACROS)} macro numbers, not 10")
+    try:
+        arguments.fault = [parse_fault(text) for text in arguments.fault]
+        arguments.expect = parse_claim(arguments.expect) if arguments.expect else None
+    except argparse.ArgumentTypeError as error:
+        parser.error(str(error))
 
     # 1 when a report is wrong, 2 when the check could not run
     try:

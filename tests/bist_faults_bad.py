@@ -7,16 +7,26 @@ import shutil
 import subprocess
 import sys
 
-MODELS = ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"]
+MODELS = {
+    "wide": ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"],
+    "lb256": ["tb/fakeram7_256x256.v", "tb/models/fakeram_256x64.v"],
+}
+
+# each model's comparison of the fault's address with the accessed one
+ADDRESS_TESTS = [(r"fault_addr == \{", "(fault_addr ^ 128) == {"),
+                 (r"faulty_address == address", "(faulty_address ^ 128) == address")]
 
 
 # the model plants the fault at the address with bit 7 inverted
 def model_address_bit7(folder, arguments):
     models = []
-    for path in MODELS:
+    for path in MODELS[arguments.part]:
         with open(path) as handle:
             text = handle.read()
-        text, count = re.subn(r"fault_addr == \{", "(fault_addr ^ 128) == {", text)
+        count = 0
+        for pattern, replacement in ADDRESS_TESTS:
+            text, found = re.subn(pattern, replacement, text)
+            count += found
         if count != 1:
             return None
         models.append(os.path.join(folder, os.path.basename(path)))
@@ -64,6 +74,18 @@ def netlist_renamed_macro(folder, arguments):
     return edit_netlist(folder, arguments, {r"\u_sram_lb1_even.u_macro ": "line_buffer_macro_2 "})
 
 
+# the derivative's two line-buffer macros trade instance names
+def netlist_swapped_line_buffers(folder, arguments):
+    return edit_netlist(folder, arguments, {
+        r"\u_sram_lb0.u_macro ": r"\u_sram_lb1.u_macro ",
+        r"\u_sram_lb1.u_macro ": r"\u_sram_lb0.u_macro ",
+    })
+
+
+def netlist_renamed_line_buffer(folder, arguments):
+    return edit_netlist(folder, arguments, {r"\u_sram_lb1.u_macro ": "line_buffer_macro_2 "})
+
+
 def edit_netlist(folder, arguments, names):
     if not arguments.netlist or not os.path.isfile(arguments.netlist):
         return None
@@ -88,6 +110,14 @@ def claim_wrong_macro(folder, arguments):
     return ["--expect", "u_sram_lb1_odd:129"]
 
 
+def claim_wrong_line_buffer_address(folder, arguments):
+    return ["--expect", "u_sram_lb1:1"]
+
+
+def claim_wrong_line_buffer(folder, arguments):
+    return ["--expect", "u_sram_lb0:129"]
+
+
 # name, edit, fault, the finding it must give, whether the bench must fail too
 CASES = [
     ("model_address_bit7", model_address_bit7, "u_sram_lb1_odd:164:127:0", "reported macro 3 address 36,", True),
@@ -99,12 +129,24 @@ CASES = [
     ("claim_wrong_macro", claim_wrong_macro, "u_sram_lb0_odd:129:127:1", "expected macro 3 address 129", False),
 ]
 
+# the same for the line-buffer derivative, whose line buffers are macros 0 and 2
+CASES_LB256 = [
+    ("model_address_bit7", model_address_bit7, "u_sram_lb1:164:255:0", "reported macro 2 address 36,", True),
+    ("mbist_address_bit7", mbist_address_bit7, "u_sram_rt1_even:224:63:0", "reported macro 6 address 96,", True),
+    ("mbist_address_bit7_set", mbist_address_bit7_set, "u_sram_lb0:106:128:1", "reported macro 0 address 234,", True),
+    ("netlist_swapped_macros", netlist_swapped_line_buffers, "u_sram_lb0:152:0:0", "reported macro 2 address 152,", True),
+    ("netlist_renamed_macro", netlist_renamed_line_buffer, "u_sram_lb1:194:0:1", "planted 0 faults", True),
+    ("claim_wrong_address", claim_wrong_line_buffer_address, "u_sram_lb1:129:255:1", "expected macro 2 address 1", False),
+    ("claim_wrong_macro", claim_wrong_line_buffer, "u_sram_lb1:129:255:1", "expected macro 0 address 129", False),
+]
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--netlist")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--part", choices=sorted(MODELS), default="wide")
     parser.add_argument("--command", required=True)
     parser.add_argument("check", nargs=argparse.REMAINDER)
     arguments = parser.parse_args()
@@ -114,7 +156,7 @@ def main():
 
     files_list = os.path.join(arguments.work, "files.f")
     misses = []
-    for name, edit, fault, finding, bench_fails in CASES:
+    for name, edit, fault, finding, bench_fails in (CASES_LB256 if arguments.part == "lb256" else CASES):
         folder = os.path.join(arguments.work, name)
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
