@@ -220,7 +220,7 @@ module lockstep_block_tb;
       ends[(line_beats - 1) % WORD_BEATS]++;
       lengths[0] = lengths[1];
       lengths[1] = line_beats;
-      gap_at = chance(20) ? pick(1, line_beats) : -1;
+      gap_at = chance(40) ? pick(1, line_beats) : -1;
       base = pick(0, 1400);
       if (frame_left == 0) frame_left = pick(1, 8);
       spacing = int'(cycle + 1 - last_sol) - int'(line_time());
@@ -412,7 +412,7 @@ module lockstep_block_tb;
     presetn = 1'b1;
     trst_n = 1'b1;
     forever begin
-      #(1.0 * pick(20000, 60000));
+      #(1.0 * pick(15000, 40000));
       which = pick(0, 2);
       case (which)
         0: begin
