@@ -25,11 +25,17 @@ release 1.3's results and records. The low-power revision's plan was
 reviewed before its RTL (P1 to P3), and its section of the specification by
 a reviewer who had no part in it, given the requirements and the section,
 with the RTL to read (L1 to L5). R19 came from the revision's first
-complete layout. Only faults shown with a failing case
+complete layout. The line-buffer derivative's plan was reviewed before its
+RTL (M1 to M4), and its section of the specification by a reviewer who had
+no part in it, given the requirements, the plan and the section, with
+release 1.5's RTL to read (N1 to N5). R20 to R23 came from reading release
+1.5's results and records, and R24 and R25 from deriving the derivative's
+inequalities again. Only faults shown with a failing case
 are listed. No requirement was eased; S1 records where the derivative's
 outline departs from the requirements' at the order of the part, and P3
 where the revision's window departs from the requirements' shift-register
-file.
+file. M3 records where the derivative departs from the requirements'
+macro list.
 
 The last column names the testbench run (``workload``, ``bist_pass``,
 ``bist_fault``, ``resets``, ``spacing``, ``line_ends``, ``limits``,
@@ -711,3 +717,144 @@ check that covers the finding.
        beat.
      - goals of ``dru-bist`` and ``dru-square-bist``; ``make lockstep``
        (the harness wires the AND)
+   * - M1
+     - The derivative's macro power came from the wrong limits file. The
+       2:1 part's limits count ``fakeram_256x128`` and not
+       ``fakeram7_256x256``, the sign-off command rejects a macro power
+       entry for a macro that the layout lacks, and the 256x256's Liberty
+       charges 1.345 pJ an edge, about 3.4 mW a macro at 1.25 GHz, so the
+       macro class would read 14.8 mW, or 23.7 mW with both counts.
+     - high
+     - Both configurations of the derivative include its own locked limits
+       (``signoff/dru_lb256.limits.toml``), which count 4.46 mW a 256x256.
+       Sign-off reads a copy of the 256x256's Liberty without its power
+       groups, as for the other two macros.
+     - power and drop of ``dru-lb256`` and ``dru-lb256-bist``, macro class
+       16.96 mW
+   * - M2
+     - A partial last word written at once can meet the previous word's
+       held write on the one macro. Two lanes, line ``t-2`` of 4,096 pixels,
+       line ``t`` of 1,602: word 99 loses its cycle to an output read and
+       leaves the holding register one cycle later, when word 100, partial,
+       requests on the same macro. Pixels 1,600 and 1,601 of line ``t`` are
+       never written.
+     - high
+     - A partial last word is written in the cycle of its full word, so
+       writes on one macro stay eight cycles apart, and the inequalities
+       are derived again (specification, section Line-buffer derivative).
+       An assertion holds the eight cycles.
+     - ``line_ends`` (``word_ends`` case); ``make word-cover``;
+       ``make lockstep`` (block pair and its broken copy that writes the
+       partial word at once)
+   * - M3
+     - New ID values and a mask without bits 1 and 3 would fail the bench
+       as locked, which fixes the ID and IDCODE, expects TEST_SETUP to read
+       back 0x3FF and names the ten wrappers of release 1.5. The derivative
+       also departs from the requirements' macro list (four 256x128 and six
+       256x64).
+     - medium
+     - TEST_SETUP stays a 10-bit mask that resets to all ones and reads
+       back as written, and its bits 1 and 3 select nothing. The APB ID
+       holds the derivative's own value and the IDCODE default is kept. The
+       bench selects each part's wrappers, ID and models. The departure and
+       its reason stand in the specification and the README.
+     - ``apb``, ``bist_pass`` and ``bist_fault`` on all three
+       configurations; ``make bist-faults PART=lb256``
+   * - M4
+     - The plan gave a row of a 2:1 core about 31 um² of synthesized cells.
+       The core grows in both directions, so a row holds about 62 um², and
+       the room below 452 rows is about 250 to 300 um², not half of it.
+     - low
+     - The plan keeps full-word registers, and the output reads a word
+       once.
+     - the outline line of the derivative's synthesis; the
+       ``die_area_um2`` goal
+   * - N1
+     - The section said the outline script derives the derivative's die,
+       but the script builds the core from the part's slot and the outline
+       check holds the die to it. With no slot of its own the derivative
+       would be laid out on the 2:1 part's 446 rows and pass.
+     - medium
+     - The first synthesis of the derivative derives its outline, and
+       ``flow/lb256.mk`` holds that die as the part's slot, which the
+       outline check then holds, as for the released parts.
+     - ``make outline PART=lb256`` and ``outline-bad``
+   * - N2
+     - An output read and a forward write meet in one cycle only when the
+       line spacing is ``LINE_TIME`` plus a multiple of eight, so a meeting
+       at each of the eight phases cannot be built.
+     - low
+     - The case is a forward write at each of the eight cycles after an
+       output read on its macro.
+     - ``make word-cover``
+   * - N3
+     - The ID was said to let test tell the macro geometry. A tester that
+       reads BIST through the TAP alone sees IDCODE 0x1D4A_7001 on every
+       part, and macro 0, address 0x41 is a different word on each.
+     - low
+     - The claim is limited to software, the ID's fields are defined, and
+       the interface states that the SoC sets its own IDCODE where a
+       TAP-only tester must tell the parts apart.
+     - ``apb`` (ID value per part)
+   * - N4
+     - The section said a 256x256 draws two macros' current through one
+       macro's supply bars. It has as many bars, each twice as long, and
+       about the same power per area.
+     - low
+     - Corrected.
+     - drop of ``dru-lb256`` at both loads
+   * - N5
+     - The area plan counted the output's word register as 120 flops.
+       Synthesis keeps 96 of them (the disparity bits).
+     - low
+     - Corrected, 344 flops in place of 368.
+     - the outline line of the derivative's synthesis
+   * - R20
+     - The square part's worst setup path ends in a 51.7 ps hold buffer on
+       the D pin of ``cls_occl[1]``, whose capture clock arrives 32 ps
+       before the launch clock.
+     - low
+     - The buffer answers a one-gate path from ``step_limit[12]``, whose
+       clock leads the capture clock by 33 ps at FF. On that branch alone
+       it would leave the long path about 50 ps better. Not changed, since
+       the square layout stays byte-equal.
+     - ``runs/square_setup_1_5.rst``
+   * - R21
+     - About 120 of the 2:1 part's 152 new hold buffers in release 1.5 had
+       no traced cause, and no hop's hold slack was measured before the ECO.
+     - low
+     - The derivative's buffered hops are timed before the ECO.
+     - the derivative's tree and hold record
+   * - R22
+     - The tree builder gives most pair gates one leaf and a few four to
+       seven, and the square part's registers sit one level deeper, with no
+       cause traced.
+     - low
+     - The derivative's tree is reported for each gate.
+     - the derivative's tree and hold record
+   * - R23
+     - Records gave commands with absolute folders of the machine that ran
+       them.
+     - low
+     - Records name a build by its commit and the build link.
+     - ``runs/``
+   * - R24
+     - Section Timing inequalities gave the read-before-rewrite bound as
+       ``D_W + R_B`` and its value as 14. Counted to the arbiter's request,
+       ``D_W + R_B`` is 11, and the 14 is the full-word bound
+       ``D_W + R_B + 3``.
+     - low
+     - Corrected. The RTL already defers partial words, so the margin of
+       four cycles stands.
+     - the back end's unit simulation (read-to-write gaps of at least four
+       cycles)
+   * - R25
+     - Section Records and line-buffer formats and section Timing
+       inequalities described partial words as written at once, where the
+       RTL writes them in their full word's cycle, and the last word before
+       the sweep then depends on the scheduler's interlock, not on the
+       depths alone.
+     - low
+     - Both sections state the deferred write and the interlock (the sweep
+       waits for the line's forward writes).
+     - ``line_ends``; ``make lockstep``
