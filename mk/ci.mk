@@ -4,11 +4,12 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-parts ci-flow ci-claims place-checks early macro-views
 
-# sign-off views of the macros without their power groups
-MACRO_VIEWS = build/views/fakeram_256x128.lib build/views/fakeram_256x64.lib
+# sign-off views of every part's macros without their power groups
+VIEW_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x256
+MACRO_VIEWS = $(foreach macro,$(VIEW_MACROS),build/views/$(macro).lib)
 macro-views: $(MACRO_VIEWS)
-$(MACRO_VIEWS): scripts/strip_macro_power.py
-	$(PYTHON) scripts/strip_macro_power.py --out build/views fakeram_256x128 fakeram_256x64
+$(MACRO_VIEWS) &: scripts/strip_macro_power.py
+	$(PYTHON) scripts/strip_macro_power.py --out build/views $(VIEW_MACROS)
 
 ci: ci-function ci-parts ci-claims
 

@@ -13,7 +13,7 @@ import sys
 
 POWER_GROUPS = {"internal_power", "leakage_power", "power_lut_template"}
 POWER_ATTRIBUTES = {"cell_leakage_power"}
-MACROS = ["fakeram_256x128", "fakeram_256x64"]
+MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x256"]
 
 
 def kit_folder():
