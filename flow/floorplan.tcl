@@ -31,6 +31,21 @@ set columns {
   {MY {u_sram_rt1_even u_sram_rt1_odd}}
   {R0 {u_sram_rt2_even u_sram_rt2_odd}}
 }
+set channels [list 0 $::env(CHANNEL_UM) 0 $::env(CHANNEL_UM) 0 $::env(CHANNEL_UM)]
+
+# A part may give its own columns (ORIENT:WRAPPER,WRAPPER from west to east)
+# and the channel after each column but the last, 0 for back to back.
+if { [info exists ::env(MACRO_COLUMNS)] } {
+  set columns {}
+  foreach entry $::env(MACRO_COLUMNS) {
+    lassign [split $entry :] orientation wrappers
+    lappend columns [list $orientation [split $wrappers ,]]
+  }
+  set channels $::env(MACRO_CHANNELS_UM)
+  if { [llength $channels] != [llength $columns] - 1 } {
+    error "floorplan: [llength $columns] macro columns need [expr {[llength $columns] - 1}] channel widths, not [llength $channels]"
+  }
+}
 # The macros' pins lie on M4 at whole pitches from their foot, so each foot
 # is put on the M4 track pitch above its row: off the tracks the router finds
 # no access to the pins.
@@ -42,7 +57,7 @@ set back_to_back 0.072
 
 # The band starts MACRO_BAND_WEST_UM into the core, or ends at the core's
 # east edge and leaves the core's west end to the first column's pins.
-proc band_end { columns start core_lx site_width back_to_back } {
+proc band_end { columns channels start core_lx site_width back_to_back } {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set x $start
   set column 0
@@ -51,9 +66,10 @@ proc band_end { columns start core_lx site_width back_to_back } {
     set width [expr {double([[[find_macro [lindex $entry 1 0]] getMaster] getWidth]) / $dbu}]
     set end [expr {$x + $width}]
     set x [expr {$end + $back_to_back}]
+    set channel [lindex $channels $column]
     incr column
-    if { $column % 2 == 0 } {
-      set x [expr {$x + $::env(CHANNEL_UM)}]
+    if { $channel ne "" && $channel > 0 } {
+      set x [expr {$x + $channel}]
     }
   }
   return $end
@@ -61,15 +77,15 @@ proc band_end { columns start core_lx site_width back_to_back } {
 
 if { $::env(MACRO_BAND_ALIGN) == "east" } {
   set x $core_lx
-  set over [expr {[band_end $columns $x $core_lx $site_width $back_to_back] - $core_ux}]
+  set over [expr {[band_end $columns $channels $x $core_lx $site_width $back_to_back] - $core_ux}]
   set x [expr {$core_lx - $site_width * ceil($over / $site_width - 1e-6)}]
-  while { [band_end $columns $x $core_lx $site_width $back_to_back] > $core_ux + 1e-6 } {
+  while { [band_end $columns $channels $x $core_lx $site_width $back_to_back] > $core_ux + 1e-6 } {
     set x [expr {$x - $site_width}]
   }
 } else {
   set x [expr {$core_lx + $::env(MACRO_BAND_WEST_UM)}]
 }
-puts [format "floorplan: macro band from x = %.3f to %.3f um" $x [band_end $columns $x $core_lx $site_width $back_to_back]]
+puts [format "floorplan: macro band from x = %.3f to %.3f um" $x [band_end $columns $channels $x $core_lx $site_width $back_to_back]]
 set column 0
 set macro_bottom $core_uy
 foreach entry $columns {
@@ -89,9 +105,10 @@ foreach entry $columns {
     set macro_bottom [expr {min($macro_bottom, $y)}]
   }
   set x [expr {$x + $width + $back_to_back}]
+  set channel [lindex $channels $column]
   incr column
-  if { $column % 2 == 0 } {
-    set x [expr {$x + $::env(CHANNEL_UM)}]
+  if { $channel ne "" && $channel > 0 } {
+    set x [expr {$x + $channel}]
   }
 }
 set macro_east $x
