@@ -56,8 +56,9 @@ foreach inst [$block getInsts] {
     lappend failures "macro $name lies outside the core"
   }
 }
-if {[llength $macros] != 10} {
-  lappend failures "[llength $macros] macros found, 10 expected"
+set expected [expr {[info exists ::env(MACRO_COUNT)] ? $::env(MACRO_COUNT) : 10}]
+if {[llength $macros] != $expected} {
+  lappend failures "[llength $macros] macros found, $expected expected"
 }
 foreach first $macros {
   foreach second $macros {

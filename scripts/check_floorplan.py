@@ -302,7 +302,8 @@ def check_macros(design, masters, settings, core, report):
     channel = setting(settings, "CHANNEL_UM")
     macros = {name: box(design, masters, name) for name, c in design["components"].items()
               if masters[c["master"]]["class"].startswith("BLOCK")}
-    report("macro count", len(macros) == 10, f"{len(macros)} macros")
+    expected = int(settings.get("MACRO_COUNT", 10))
+    report("macro count", len(macros) == expected, f"{len(macros)} macros, {expected} expected")
 
     orientations = {name: design["components"][name]["orient"] for name in macros}
     bad = [f"{n} {o}" for n, o in orientations.items() if o not in ("N", "FN")]
@@ -334,6 +335,8 @@ def check_macros(design, masters, settings, core, report):
                 facing.append(f"{name} faces {other} at {gap:.2f} um")
     report("pin channels", not facing, f"every pin edge has {channel} um or more" if not facing else "; ".join(facing))
 
+    check_line_buffer_channels(design, masters, settings, macros, orientations, report)
+
     intruders = []
     for name, component in design["components"].items():
         if name in macros:
@@ -345,6 +348,52 @@ def check_macros(design, masters, settings, core, report):
     report("keep-outs", not intruders,
            f"no cell within {halo_x} x {halo_y} um of a macro" if not intruders else "; ".join(intruders[:5]))
     return macros
+
+
+def check_line_buffer_channels(design, masters, settings, macros, orientations, report):
+    """Each line-buffer pin edge faces a channel whose far side is no other
+    line buffer's pin edge, and each channel's nets per um are reported."""
+    line_buffer = settings.get("LINE_BUFFER_MACRO")
+    if not line_buffer:
+        return
+    master_of = {name: design["components"][name]["master"] for name in macros}
+    nets = {name: sum(1 for pin in masters[master_of[name]]["pins"] if pin not in ("VDD", "VSS")) for name in macros}
+    pin_west = {name: orientations[name] in ("N", "FS") for name in macros}
+
+    def across(name):
+        b = macros[name]
+        found = []
+        for other, o in macros.items():
+            if other == name or o[3] <= b[1] or o[1] >= b[3]:
+                continue
+            if pin_west[name] and o[2] <= b[0] + 1e-6:
+                found.append((b[0] - o[2], other))
+            elif not pin_west[name] and o[0] >= b[2] - 1e-6:
+                found.append((o[0] - b[2], other))
+        return min(found) if found else None
+
+    channels = {}
+    for name in macros:
+        facing = across(name)
+        if facing is None or facing[0] < 1.0:
+            continue
+        gap = facing[0]
+        centre = macros[name][0] - gap / 2 if pin_west[name] else macros[name][2] + gap / 2
+        channel = channels.setdefault(round(centre, 2), {"width": gap, "edges": set()})
+        channel["edges"].add(name)
+
+    faults = []
+    loads = []
+    for key, channel in sorted(channels.items()):
+        edges = sorted(channel["edges"])
+        count = sum(nets[name] for name in edges)
+        buffers = [name for name in edges if master_of[name] == line_buffer]
+        loads.append(f"{channel['width']:.2f} um at x {key:.1f} with {count} nets ({count / channel['width']:.1f} per um)")
+        if len(buffers) > 1:
+            faults.append(f"channel at x {key:.1f} faces {' and '.join(buffers)}")
+    report("line-buffer channels", not faults,
+           ("no channel faces two line-buffer pin edges" if not faults else "; ".join(faults)) +
+           "; channels: " + ", ".join(loads))
 
 
 def check_pins(design, macros, report):
@@ -753,7 +802,8 @@ def main():
     try:
         settings = read_config(arguments.config)
         lefs = sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
-        lefs += [os.path.join(arguments.platform, "lef", f"{m}.lef") for m in ("fakeram_256x128", "fakeram_256x64")]
+        lefs += [os.path.join(arguments.platform, "lef", f"{m}.lef")
+                 for m in ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x256")]
         if len(lefs) < 3:
             raise CheckError(f"no cell LEF under {arguments.platform}")
         masters = read_lefs(lefs)

@@ -21,7 +21,7 @@ def move_pin(text, name, to_edge):
 
 
 def turn_macro(text, pattern, orient):
-    regex = re.compile(r"(- \S*" + pattern + r"\S* fakeram_\S+ \+ FIXED \( \d+ \d+ \) )(\w+)")
+    regex = re.compile(r"(- \S*" + pattern + r"\S* fakeram\S+ \+ FIXED \( \d+ \d+ \) )(\w+)")
     match = regex.search(text)
     if not match:
         raise SystemExit(f"no macro {pattern}")
@@ -39,7 +39,7 @@ def move_component(text, name_pattern, dx, dy):
 
 
 def into_keep_out(text, macro_pattern):
-    macro = re.search(r"- \S*" + macro_pattern + r"\S* fakeram_\S+ \+ FIXED \( (\d+) (\d+) \)", text)
+    macro = re.search(r"- \S*" + macro_pattern + r"\S* fakeram\S+ \+ FIXED \( (\d+) (\d+) \)", text)
     cell = re.search(r"(- (\S+) (INVx\S+|BUFx\S+) \+ PLACED \( )(\d+) (\d+)( \))", text)
     if not macro or not cell:
         raise SystemExit("no macro or cell for the keep-out case")
@@ -311,9 +311,28 @@ def die_grown(text):
     return text.replace(match.group(0), f"DIEAREA ( {x0} {y0} ) ( {x1 + 2160} {y1 + 540} )", 1)
 
 
+def line_buffers_face(text, master):
+    # the two line buffers turned to face each other across a 14 um channel
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    regex = re.compile(r"(- (\S+) " + re.escape(master) + r" \+ FIXED \( )(\d+) (\d+)( \) )(\w+)")
+    found = sorted(regex.finditer(text), key=lambda match: int(match.group(3)))
+    if len(found) != 2:
+        raise SystemExit(f"{len(found)} macros {master}, two expected")
+    width = int(float(re.search(r"MACRO " + re.escape(master) + r".*?SIZE (\S+) BY", open(os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef", master + ".lef")).read(),
+        re.S).group(1)) * dbu)
+    first, second = found
+    x = int(first.group(3)) + width + 14 * dbu
+    replacements = [(first, first.group(3), "FN"), (second, str(x), "N")]
+    for match, position, orient in sorted(replacements, key=lambda item: -item[0].start()):
+        text = (text[:match.start()] + f"{match.group(1)}{position} {match.group(4)}{match.group(5)}{orient}" +
+                text[match.end():])
+    return text
+
+
 CASES = {
     "pin_on_wrong_edge": lambda text, limit: move_pin(text, "in_valid", "east"),
-    "macro_mirrored_in_x": lambda text, limit: turn_macro(text, "u_sram_lb1_even", "FS"),
+    "macro_mirrored_in_x": lambda text, limit: turn_macro(text, "u_sram_lb1", "FS"),
     "scan_flop_moved_far": lambda text, limit: move_component(text, r"u_back\.u_output\.", 0, -60000),
     "cell_in_keep_out": lambda text, limit: into_keep_out(text, "u_sram_rt1_even"),
     "spare_input_on_logic_net": lambda text, limit: spare_input_on_logic_net(text),
@@ -335,7 +354,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
     arguments = parser.parse_args()
-    limit = read_config(arguments.config).get("SPARE_REACH_UM")
+    settings = read_config(arguments.config)
+    limit = settings.get("SPARE_REACH_UM")
+    if settings.get("LINE_BUFFER_MACRO"):
+        CASES["line_buffers_face"] = lambda text, limit: line_buffers_face(text, settings["LINE_BUFFER_MACRO"])
     if not limit:
         raise SystemExit(f"no SPARE_REACH_UM in {arguments.config}")
     with open(arguments.def_file) as handle:
