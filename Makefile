@@ -33,6 +33,7 @@ include mk/hold_buffers.mk
 include mk/lockstep.mk
 include mk/wire_delay.mk
 include mk/formal.mk
+include mk/congestion.mk
 
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 # the description's defines, as NAME=VALUE, and its macros
