@@ -16,7 +16,8 @@ KIT_LIBERTY = $(foreach vt,LVT RVT SLVT,\
   $(KIT_LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
   $(KIT_LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
   $(KIT_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
-MACRO_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+# the part's macros: locked models under tb/models, the 256x256's beside the bench
+MACRO_MODELS = $(foreach macro,$(DESIGN_MACROS),$(firstword $(wildcard tb/models/$(macro).v tb/$(macro).v) tb/models/$(macro).v))
 
 .PHONY: scan-shift scan-shift-bad xcheck xcheck-bad parasitics-bad checks-bad
 
@@ -26,7 +27,7 @@ OPENROAD ?= openroad
 KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(KIT_LEF_DIR)/fakeram_256x128.lef $(KIT_LEF_DIR)/fakeram_256x64.lef
+  $(foreach macro,$(DESIGN_MACROS),$(KIT_LEF_DIR)/$(macro).lef)
 SCAN_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(BUILD_PATH)/dru_place.def)
 NETLIST ?= $(CHECKS)/scan_netlist/dru.v
 CHAINS ?= $(BUILD_PATH)/scan/chains.txt

@@ -7,7 +7,7 @@ SCAN_ENABLE_RUN ?= $(SIGNOFF_OUT)
 SCAN_ENABLE_LABEL ?= $(SCAN_ENABLE_RUN)
 SCAN_ENABLE_DEF ?= $(FINAL_DEF)
 SCAN_ENABLE_SDC ?= constraints/capture.sdc
-SCAN_ENABLE_MACRO_LIBERTY ?= build/views/fakeram_256x128.lib build/views/fakeram_256x64.lib
+SCAN_ENABLE_MACRO_LIBERTY ?= $(foreach macro,$(DESIGN_MACROS),build/views/$(macro).lib)
 SCAN_ENABLE_WORK ?= $(CHECKS)/scan_enable
 corner_liberty = $(foreach vt,RVT LVT SLVT,\
   $(KIT_LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \

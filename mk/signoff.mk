@@ -142,7 +142,7 @@ signoff-drc-seeds: macro-views
 
 drc-windows:
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),$(DRC_RUNS)/seed$(seed)) \
-	  --def $(DRC_DEF) --lef $(KIT_LEF_DIR)/fakeram_256x128.lef --lef $(KIT_LEF_DIR)/fakeram_256x64.lef \
+	  --def $(DRC_DEF) $(foreach macro,$(DESIGN_MACROS),--lef $(KIT_LEF_DIR)/$(macro).lef) \
 	  > $(DRC_RUNS)/windows.txt; status=$$?; cat $(DRC_RUNS)/windows.txt; exit $$status
 
 drc-windows-bad:

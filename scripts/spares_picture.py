@@ -216,7 +216,8 @@ def main():
 
     try:
         lefs = sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
-        lefs += [os.path.join(arguments.platform, "lef", f"{m}.lef") for m in ("fakeram_256x128", "fakeram_256x64")]
+        lefs += [os.path.join(arguments.platform, "lef", f"{m}.lef")
+                 for m in ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x256")]
         if len(lefs) < 3:
             raise CheckError(f"no cell LEF under {arguments.platform}")
         masters = read_lefs(lefs)
