@@ -1,6 +1,6 @@
 # The line-buffer derivative at the dense-scene stream load, with the goals
 # of its locked limits.
-include = ["signoff/dru_lb256.limits.toml", "signoff/dru.common.toml", "signoff/dru_lb256.macros.toml"]
+include = ["signoff/dru_lb256.limits.toml", "signoff/dru_lb256.bumps.toml", "signoff/dru.common.toml", "signoff/dru_lb256.macros.toml"]
 design = "design_lb256.json"
 name = "dru-lb256"
 

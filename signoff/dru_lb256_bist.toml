@@ -1,7 +1,7 @@
 # The all-macro BIST run as the load of power and static drop, on the layout
 # that signoff/dru_lb256.toml signs off, held to the goals of its locked
 # limits.
-include = ["signoff/dru_lb256.limits.toml", "signoff/dru.common.toml", "signoff/dru_lb256.macros.toml"]
+include = ["signoff/dru_lb256.limits.toml", "signoff/dru_lb256.bumps.toml", "signoff/dru.common.toml", "signoff/dru_lb256.macros.toml"]
 design = "design_lb256.json"
 name = "dru-lb256-bist"
 
