@@ -631,3 +631,57 @@ workload, with the 2:1 part first in each cell.
      - 0, 0
      - 0 (deck on 65 of 325 and 65 of 324 windows)
      - 5,593.1, 5,560.0
+
+Release 1.6 runs
+----------------
+
+The line-buffer derivative, built with ``PART=lb256`` (record Release 1.6:
+floorplan of the line-buffer derivative). lb1 to lb3 are the three
+arrangements of its macro columns, each in a build folder of its own; lb4
+is the part's own flow with the chosen arrangement. The flow's columns are
+the placed timing before the tree (slow corner) and the stage report after
+global routing (every mode, slow and fast corners).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup, placed (ps)
+     - Setup, global route (ps)
+     - Hold, global route (ps)
+     - Hold buffers
+     - Overflow
+     - Cell area (um2)
+   * - lb1, arrangement a, line buffer 1 facing the first table stack across 20.2 um (``build/flow-lb256-a``)
+     - global route
+     - -18.4
+     - +57.3
+     - +4.8
+     - 215
+     - 3 tracks on M6
+     - 5,725.0
+   * - lb2, arrangement b, line buffer 1 facing line buffer 0's back, the last stack facing the east zone (``build/flow-lb256-b``)
+     - global route
+     - -7.0
+     - +78.8
+     - +3.3
+     - 177
+     - 0
+     - 5,742.2
+   * - lb3, arrangement c, line buffer 1 at the east end facing the east zone (``build/flow-lb256-c``)
+     - global route
+     - -21.0
+     - +47.7
+     - +2.4
+     - 234
+     - 26 tracks (16 on M6, 9 on M4, 1 on M2)
+     - 5,803.7
+   * - lb4, arrangement b as the part's flow (``build/flow-lb256``; placed DEF and global route byte-equal to lb2's; place checks, floorplan check, mutants and outline checks pass; early sign-off SIGNOFF PARTIAL with 5 checks passed)
+     - global route
+     - -7.0
+     - +78.8
+     - +3.3
+     - 177
+     - 0
+     - 5,742.2
