@@ -103,6 +103,10 @@ line buffer's pin edge, with M4, the pins' layer, in brackets.
      - +62.2
      - +60.5
      - -9.2
+   * - Placed hold, fast corner (ps)
+     - -10.3
+     - -8.8
+     - -1.3
    * - Setup after global routing (ps)
      - +57.3 (all slow modes)
      - +78.8 (tap), +90.9 (func)
@@ -140,10 +144,13 @@ line buffer's pin edge, with M4, the pins' layer, in brackets.
      - 56.1 % (M4 67 %)
      - 61.1 % (M4 59 %)
 
-The placed misses are the scan outputs' port budgets before the tree, from
-window registers in the west zone to ``scan_out`` on the north edge, as in
-release 1.5's 2:1 part (-15.1 ps at the same stage). The tree's mean arrival
-moves those budgets, and no arrangement misses after global routing.
+Placed hold is read before the tree, which clocks each macro ahead of its
+registers, so its misses (all into table macros' inputs, -2.6 ps on
+release 1.5's 2:1 part) say little. The placed setup misses are the scan
+outputs' port budgets before the tree, from window registers in the west
+zone to ``scan_out`` on the north edge, as in release 1.5's 2:1 part
+(-15.1 ps at the same stage). The tree's mean arrival moves those budgets,
+and no arrangement misses after global routing.
 
 Release 1.5's 2:1 part, for scale, routes globally with 374,231 um of wire,
 no overflow and +68.5 ps of setup.
@@ -218,6 +225,19 @@ Run lb4 (``make route-congestion PART=lb256``, ``build/flow-lb256``) is the
 part's own flow with the default; its placed DEF and its global-routing
 database are byte-equal to those of b.
 
+Power grid and bumps
+--------------------
+
+The grid script needs no change for the wider macro. Its macro grid puts
+M5 pairs at 2.7 um over every macro, so each 256x256 gets 12 or 13 pairs
+across its M4 supply bars, joined to the M8 mesh as over the table
+macros. The macro row's foot lies at 39.168 um as on the 2:1 part, so the
+M8 offset is the same 8.678 um. Six row ends beside the macros get pairs
+of their own. ``make bumps PART=lb256`` writes
+``signoff/dru_lb256.bumps.toml`` from the floorplan's M9 straps: 5 x 3
+bumps at 50 um, 11 VDD and 12 VSS feed points, the same for all three
+arrangements. Both of the derivative's configurations include it.
+
 Checks of the chosen floorplan
 ------------------------------
 
@@ -246,8 +266,7 @@ Before the derivative's RTL was ready, the scripts were tried on a stand-in
 netlist (release 1.5's, with each pair of 256x128 macros merged into one
 256x256); its figures are not used here.
 
-The 2:1 part was built through placement from this branch
-(``build/check-wide``): its synthesized netlist (sha256 ca0a7c77), its
-floorplan DEF and its placed DEF are byte-equal to release 1.5's. The
-square part and the routed layouts of both released parts were not built
-again.
+Both released parts were built through placement from this branch
+(``build/check-wide``, ``build/check-square``): their synthesized netlist
+(sha256 ca0a7c77), floorplan DEFs and placed DEFs are byte-equal to
+release 1.5's.
