@@ -13,9 +13,8 @@ export MACRO_COUNT = 8
 export LINE_BUFFER_MACRO = fakeram7_256x256
 
 # The die that the outline script derives from the derivative's own
-# synthesized cells (4,547.8 um2, 450 rows), held as its slot. It is the
-# largest die that the locked area goal allows.
-export DIE_SLOT_UM = 246.996 125.280
+# synthesized cells (4,457.8 um2, 448 rows), held as its slot.
+export DIE_SLOT_UM = 245.916 124.740
 
 # Five columns from west to east, each as ORIENT:WRAPPERS, and the channel
 # after each column but the last (0 for back to back). A channel is as wide
