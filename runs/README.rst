@@ -636,11 +636,13 @@ Release 1.6 runs
 ----------------
 
 The line-buffer derivative, built with ``PART=lb256`` (record Release 1.6:
-floorplan of the line-buffer derivative). lb1 to lb3 are the three
-arrangements of its macro columns, each in a build folder of its own; lb4
-is the part's own flow with the chosen arrangement. The flow's columns are
-the placed timing before the tree (slow corner) and the stage report after
-global routing (every mode, slow and fast corners).
+floorplan of the line-buffer derivative). lb1 to lb6 are the three
+arrangements of its macro columns, first on its first synthesizable RTL
+(commit e3637f3, 450-row die) and again on the RTL of commit a91ca57
+(448-row die), each in a build folder of its own; lb7 is the part's own flow
+with the chosen arrangement. The flow's columns are the placed timing before
+the tree (slow corner) and the stage report after global routing (every
+mode, slow and fast corners).
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +655,7 @@ global routing (every mode, slow and fast corners).
      - Hold buffers
      - Overflow
      - Cell area (um2)
-   * - lb1, arrangement a, line buffer 1 facing the first table stack across 20.2 um (``build/flow-lb256-a``)
+   * - lb1, RTL e3637f3, arrangement a, line buffer 1 facing the first table stack across 20.2 um
      - global route
      - -18.4
      - +57.3
@@ -661,7 +663,7 @@ global routing (every mode, slow and fast corners).
      - 215
      - 3 tracks on M6
      - 5,725.0
-   * - lb2, arrangement b, line buffer 1 facing line buffer 0's back, the last stack facing the east zone (``build/flow-lb256-b``)
+   * - lb2, RTL e3637f3, arrangement b, line buffer 1 facing line buffer 0's back, the last stack facing the east zone
      - global route
      - -7.0
      - +78.8
@@ -669,7 +671,7 @@ global routing (every mode, slow and fast corners).
      - 177
      - 0
      - 5,742.2
-   * - lb3, arrangement c, line buffer 1 at the east end facing the east zone (``build/flow-lb256-c``)
+   * - lb3, RTL e3637f3, arrangement c, line buffer 1 at the east end facing the east zone
      - global route
      - -21.0
      - +47.7
@@ -677,11 +679,35 @@ global routing (every mode, slow and fast corners).
      - 234
      - 26 tracks (16 on M6, 9 on M4, 1 on M2)
      - 5,803.7
-   * - lb4, arrangement b as the part's flow (``build/flow-lb256``; placed DEF and global route byte-equal to lb2's; place checks, floorplan check, mutants and outline checks pass; early sign-off SIGNOFF PARTIAL with 5 checks passed)
+   * - lb4, RTL a91ca57, arrangement a (``build/flow-lb256-a``)
      - global route
-     - -7.0
-     - +78.8
-     - +3.3
-     - 177
+     - -26.7
+     - +67.5
+     - +3.1
+     - 235
      - 0
-     - 5,742.2
+     - 5,639.5
+   * - lb5, RTL a91ca57, arrangement b (``build/flow-lb256-b``)
+     - global route
+     - -18.9
+     - +69.7
+     - +3.6
+     - 236
+     - 0
+     - 5,617.9
+   * - lb6, RTL a91ca57, arrangement c (``build/flow-lb256-c``)
+     - global route
+     - -17.2
+     - +56.1
+     - +2.1
+     - 227
+     - 34 tracks (31 on M6, 2 on M4, 1 on M2)
+     - 5,711.9
+   * - lb7, RTL a91ca57, arrangement b as the part's flow (``build/flow-lb256``; placed DEF and global route byte-equal to lb5's; place checks, floorplan check, mutants and outline checks pass; early sign-off SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passed, the rest not run)
+     - global route
+     - -18.9
+     - +69.7
+     - +3.6
+     - 236
+     - 0
+     - 5,617.9
