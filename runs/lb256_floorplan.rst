@@ -226,7 +226,7 @@ Choice
 Arrangement b is the derivative's (``LB256_ARRANGEMENT = b``, the default in
 ``flow/lb256.mk``). On both netlists it routes globally without overflow,
 with the fewest gcells at 90 % or more, the shortest wire and the best setup
-after global routing. Its lead over a on the current RTL is small in setup
+after global routing. Its margin over a on the current RTL is small in setup
 (2.2 ps) and clear in congestion (17 % fewer full gcells). Its band is the
 narrowest, because no channel has to carry two edges, so the east zone keeps
 41.8 um for the output stage, whose paths bound a. Both line buffers keep
