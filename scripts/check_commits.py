@@ -21,7 +21,9 @@ def main():
     commits = git(arguments.repository, "rev-list", "--reverse", f"{arguments.since}..HEAD").split()
     failures = 0
     for commit in commits:
-        paths = git(arguments.repository, "diff-tree", "--no-commit-id", "--name-only", "-r", "-m", commit).split()
+        # A merge counts by what it changes against every parent, so that a
+        # branch's own commits, checked one by one, are not counted twice.
+        paths = git(arguments.repository, "diff-tree", "--no-commit-id", "--name-only", "-r", "--cc", commit).split()
         tools = [path for path in paths if path.startswith("tools/")]
         others = [path for path in paths if not path.startswith("tools/")]
         subject = git(arguments.repository, "log", "-1", "--format=%s", commit).strip()
