@@ -284,7 +284,6 @@ netlist (release 1.5's, with each pair of 256x128 macros merged into one
 Both released parts were built through placement from this branch
 (``build/check-wide``, ``build/check-square``): their synthesized netlist
 (sha256 ca0a7c77), floorplan DEFs and placed DEFs are byte-equal to
-release 1.5's. The 2:1 part was also taken through routing, a sign-off
-timing run for the ECO's parasitics and the ECO, and ``make layout-frozen``
-passes on its hand-off DEF (sha256 67392b70494f). The square part's routed
-and hand-off layouts were not built again.
+release 1.5's. Both were also taken through routing, a sign-off timing
+run for the ECO's parasitics and the ECO, and ``make layout-frozen`` passes
+on both hand-off DEFs (sha256 67392b70494f and 956cf8bfa46f).
