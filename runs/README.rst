@@ -711,3 +711,9 @@ mode, slow and fast corners).
      - 236
      - 0
      - 5,617.9
+
+lb7 was then taken on by ``make signoff-layout PART=lb256``: detailed routing
+and the ECO with 0 router markers, sign-off timing of the routed layout
++96.3 ps setup and +1.7 ps hold before the ECO, the flow's +85.2 ps and
++14.2 ps after it with 1,099 hold buffers, and hand-off views that pass
+``make views-check``. It has no sign-off run yet.

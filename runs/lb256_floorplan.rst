@@ -277,6 +277,19 @@ On lb7's placed design:
   exceptions, constrained and sdc passed (49 of 49 sdc items) and the
   other checks not run.
 
+Routing and hand-off views
+--------------------------
+
+``make signoff-layout PART=lb256 SIGNOFF_JOBS=4`` took lb7 on through
+detailed routing (0 router markers), a sign-off timing run on the routed
+layout for the ECO's parasitics (105 of 105 slack items, setup +96.3 ps,
+hold +1.7 ps), the ECO (0 router markers; the flow's report reads +85.2 ps
+of setup, +14.2 ps of hold and 1,099 hold buffers) and the hand-off views.
+``make views-check PART=lb256`` passes: the views read back against the
+layout, the 16 chains (593 to 594 flops, 12 lockup latches) agree, and 755
+port slacks of the timing models lie within 2.0 ps of flat timing at both
+corners. No sign-off run has judged this layout yet.
+
 Before the derivative's RTL was ready, the scripts were tried on a stand-in
 netlist (release 1.5's, with each pair of 256x128 macros merged into one
 256x256); its figures are not used here.
