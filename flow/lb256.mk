@@ -24,8 +24,8 @@ export DIE_SLOT_UM = 245.916 124.740
 # buffer faces the first table stack across 20.2 um (801 nets), in b it faces
 # the first line buffer's back across 14 um and the last table stack faces
 # the east zone, and in c it stands at the east end facing the east zone.
-# b is the part's, since it alone routes without overflow and keeps the most
-# setup slack.
+# b is the part's, since it routes without overflow, with the fewest full
+# gcells and the most setup slack of the three.
 LB256_ARRANGEMENT ?= b
 MACRO_COLUMNS_a = R0:u_sram_lb0 MY:u_sram_lb1 \
   R0:u_sram_rt0_even,u_sram_rt0_odd MY:u_sram_rt1_even,u_sram_rt1_odd R0:u_sram_rt2_even,u_sram_rt2_odd
