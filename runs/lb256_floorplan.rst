@@ -31,13 +31,13 @@ area. The derivation gives 448.6 rows, floored to 448: a core of
 rows up), a die of 245.916 x 124.740 um (30,675.6 um², under the locked
 30,944 um²). ``flow/lb256.mk`` holds that die as the derivative's slot
 (``DIE_SLOT_UM``). The derived rows hold for 35.8 um² less and 89.9 um² more
-synthesized cells; 90 um² more would derive 450 rows, the last that the area
+synthesized cells. 90 um² more would derive 450 rows, the last that the area
 goal allows.
 
 The first synthesizable RTL (commit e3637f3) had 4,547.8 um² and 9,588
 flops, and derived 450.1 rows (246.996 x 125.280 um, 30,943.7 um²). The
-word parity mask of commit a91ca57 took 90 um² and 80 flops off, and the
-slot was derived again. The first comparison below ran on that RTL and
+RTL changes up to commit a91ca57 took 90 um² and 80 flops off, and the slot
+was derived again. The first comparison below ran on that RTL and
 die.
 
 The placed design of lb7 fills 52.46 % of the core (5,439.1 um² of cells
@@ -82,10 +82,10 @@ and a table stack's edge 278.
        and line buffer 1's back (278 nets)
      - 145.1 um, 41.8 um
 
-The figures below are the flow's own: placed timing before the clock tree
-(slow corner for setup, fast for hold, ideal clocks), and the stage report
-after global routing (every mode at the slow and fast corners,
-global-routing parasitics). The gcell figures come from ``make
+The figures below are the flow's own. Placed timing is read before the
+clock tree (slow corner for setup, fast for hold, ideal clocks), and the
+stage report after global routing times every mode at the slow and fast
+corners on global-routing parasitics. The gcell figures come from ``make
 route-congestion``, which reads the usage and capacity that global routing
 leaves on each gcell (``flow/congestion_grid.tcl``) and counts a gcell at
 the larger of its horizontal and vertical usage over capacity, leaving out
@@ -187,10 +187,10 @@ Placed layouts (``flow/picture.tcl``, after placement) of a, b and c:
 .. image:: lb256_place_c.png
    :width: 32%
 
-Congestion maps after global routing of a, b and c (``make
-route-congestion``, drawn by ``scripts/congestion_map.py``; white to
-yellow at half, orange at 80 %, red at 100 %, macro outlines in grey, edges
-over capacity as red squares):
+Congestion maps after global routing of a, b and c, drawn by
+``scripts/congestion_map.py`` in ``make route-congestion``. The shade runs
+from white through yellow at half and orange at 80 % to red at 100 %, macro
+outlines are grey and edges over capacity are red squares.
 
 .. image:: lb256_congestion_a.png
    :width: 32%
@@ -230,8 +230,8 @@ after global routing. Its margin over a on the current RTL is small in setup
 (2.2 ps) and clear in congestion (17 % fewer full gcells). Its band is the
 narrowest, because no channel has to carry two edges, so the east zone keeps
 41.8 um for the output stage, whose paths bound a. Both line buffers keep
-their pins toward the west zone, which writes them, and the channel between
-them carries one edge of 523 nets. Their pin edges are as full as in a (60.9
+their pins toward the west zone, where the stream that they hold comes in,
+and the channel between them carries one edge of 523 nets. Their pin edges are as full as in a (60.9
 and 56.7 % of all tracks, M4 at 67 to 69 %). c spreads the line buffers over
 the band and costs 19 % more wire, 34 tracks of overflow and the worst
 setup.
@@ -283,8 +283,9 @@ Routing and hand-off views
 ``make signoff-layout PART=lb256 SIGNOFF_JOBS=4`` took lb7 on through
 detailed routing (0 router markers), a sign-off timing run on the routed
 layout for the ECO's parasitics (105 of 105 slack items, setup +96.3 ps,
-hold +1.7 ps), the ECO (0 router markers; the flow's report reads +85.2 ps
-of setup, +14.2 ps of hold and 1,099 hold buffers) and the hand-off views.
+hold +1.7 ps), the ECO (0 router markers, and +85.2 ps of setup, +14.2 ps
+of hold and 1,099 hold buffers in the flow's report) and the hand-off
+views.
 ``make views-check PART=lb256`` passes: the views read back against the
 layout, the 16 chains (593 to 594 flops, 12 lockup latches) agree, and 755
 port slacks of the timing models lie within 2.0 ps of flat timing at both
@@ -292,7 +293,7 @@ corners. No sign-off run has judged this layout yet.
 
 Before the derivative's RTL was ready, the scripts were tried on a stand-in
 netlist (release 1.5's, with each pair of 256x128 macros merged into one
-256x256); its figures are not used here.
+256x256). Its figures are not used here.
 
 Both released parts were built through placement from this branch
 (``build/check-wide``, ``build/check-square``): their synthesized netlist
