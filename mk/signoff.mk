@@ -7,10 +7,10 @@ CHECK_TARGETS = $(PYTHON) scripts/check_targets.py $(foreach lef,$(TARGET_LEF),-
 
 .PHONY: bumps layout-frozen layout-frozen-bad signoff signoff-part signoff-checks signoff-layout signoff-run signoff-bist-load bist-window-bad signoff-own targets targets-bad check-commits check-commits-bad
 
-# Every result from the sources for both parts, then the sign-off command
-# and the project's own checks on each. The two layouts are built side by
-# side. The sign-off runs that renew the record go one after the other, and
-# the first part's BIST load and own checks run beside the second part's
+# Every result from the sources for the three parts, then the sign-off
+# command and the project's own checks on each. The three layouts are built
+# side by side. The sign-off runs that renew the record go one after the
+# other, and each part's BIST load and own checks run beside the next part's
 # sign-off run. Each step runs even when an earlier verdict is not a pass,
 # and the target fails at the end if any of them failed.
 SIGNOFF_LOGS = build/signoff-logs
@@ -18,19 +18,24 @@ signoff: macro-views
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-layout PART=square > $(SIGNOFF_LOGS)/square_layout.log 2>&1 & square=$$!; \
+	$(MAKE) --no-print-directory signoff-layout PART=lb256 > $(SIGNOFF_LOGS)/lb256_layout.log 2>&1 & lb256=$$!; \
 	$(MAKE) --no-print-directory signoff-layout PART=wide || status=1; \
 	wait $$square || status=1; \
-	cat $(SIGNOFF_LOGS)/square_layout.log; \
+	wait $$lb256 || status=1; \
+	cat $(SIGNOFF_LOGS)/square_layout.log $(SIGNOFF_LOGS)/lb256_layout.log; \
 	$(MAKE) --no-print-directory signoff-run PART=wide || status=1; \
 	$(MAKE) --no-print-directory signoff-checks PART=wide > $(SIGNOFF_LOGS)/wide_checks.log 2>&1 & wide=$$!; \
 	$(MAKE) --no-print-directory signoff-run PART=square || status=1; \
-	$(MAKE) --no-print-directory signoff-checks PART=square || status=1; \
+	$(MAKE) --no-print-directory signoff-checks PART=square > $(SIGNOFF_LOGS)/square_checks.log 2>&1 & square=$$!; \
+	$(MAKE) --no-print-directory signoff-run PART=lb256 || status=1; \
+	$(MAKE) --no-print-directory signoff-checks PART=lb256 || status=1; \
 	wait $$wide || status=1; \
-	cat $(SIGNOFF_LOGS)/wide_checks.log; \
+	wait $$square || status=1; \
+	cat $(SIGNOFF_LOGS)/wide_checks.log $(SIGNOFF_LOGS)/square_checks.log; \
 	$(MAKE) --no-print-directory check-commits || status=1; \
 	exit $$status
 
-# one part alone, PART=wide or PART=square
+# one part alone, PART=wide, square or lb256
 signoff-part: signoff-layout
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
