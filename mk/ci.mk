@@ -13,28 +13,35 @@ $(MACRO_VIEWS) &: scripts/strip_macro_power.py
 
 ci: ci-function ci-parts ci-claims
 
-# both parts' flows side by side, each log shown when both are done
+# the three parts' flows side by side, each log shown when all are done
 CI_LOGS = build/ci-logs
 ci-parts: macro-views
 	mkdir -p $(CI_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory ci-flow PART=square > $(CI_LOGS)/square.log 2>&1 & square=$$!; \
+	$(MAKE) --no-print-directory ci-flow PART=lb256 > $(CI_LOGS)/lb256.log 2>&1 & lb256=$$!; \
 	$(MAKE) --no-print-directory ci-flow PART=wide > $(CI_LOGS)/wide.log 2>&1 || status=1; \
 	wait $$square || status=1; \
-	cat $(CI_LOGS)/wide.log $(CI_LOGS)/square.log; \
+	wait $$lb256 || status=1; \
+	cat $(CI_LOGS)/wide.log $(CI_LOGS)/square.log $(CI_LOGS)/lb256.log; \
 	exit $$status
 
 # the side-by-side simulations, the bench's head-copy, window and
 # line-buffer word counts and the wire delay table, each with the broken
 # inputs that it must fail
 ci-claims: lockstep lockstep-bad head-cover head-cover-bad window-cover window-cover-bad word-cover word-cover-bad \
-  wire-delay wire-delay-bad
+  wire-delay wire-delay-bad rtl-equiv rtl-equiv-bad
 
-# the bench, and the checks that need only the sources
+# the bench, and the checks that need only the sources, on the released
+# parts' design description, and the derivative's bench on its own (its
+# coverage and mutants run in make signoff)
+CI_FUNCTION_CHECKS_LB256 ?= design,bench
 ci-function: macro-views
 	mkdir -p $(CI_OUT)
 	$(SIGNOFF) run signoff/dru.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function -j $(THREADS) | tee $(CI_OUT)/function.log
 	tail -1 $(CI_OUT)/function.log | grep -q 'SIGNOFF PARTIAL'
+	$(SIGNOFF) run signoff/dru_lb256.toml --only $(CI_FUNCTION_CHECKS_LB256) --out $(CI_OUT)/function-lb256 -j $(THREADS) | tee $(CI_OUT)/function-lb256.log
+	tail -1 $(CI_OUT)/function-lb256.log | grep -q 'SIGNOFF PARTIAL'
 
 # the flow through placement, with its die and utilization held to the
 # part's slot and limit, then held to its constraints, floorplan and scan
