@@ -47,7 +47,8 @@ scan-shift-bad: $(NETLIST) $(CHAINS)
 	$(PYTHON) tests/scan_shift_bad.py --netlist $(NETLIST) --chains $(CHAINS) --work $(CHECKS)/scan_shift_bad -- $(SCAN_SHIFT)
 
 # no unknown control output after reset, RTL and optionally a netlist
-XCHECK = $(PYTHON) scripts/xcheck.py --kit-models $(KIT_MODELS) --macro-model $(MACRO_MODELS)
+XCHECK = $(PYTHON) scripts/xcheck.py --kit-models $(KIT_MODELS) --macro-model $(MACRO_MODELS) \
+  --design $(DESIGN_JSON) $(foreach define,$(DESIGN_DEFINES),--define $(define))
 
 xcheck:
 	$(XCHECK) --files-list $(CHECKS)/xcheck/rtl/files.f \

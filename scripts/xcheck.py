@@ -88,6 +88,9 @@ def check(arguments):
     write_cells(cell_file, cells, modules, primitives)
 
     with open(arguments.files_list, "w") as handle:
+        if not arguments.netlist:
+            for define in arguments.define:
+                handle.write(f"+define+{define}\n")
         for path in [harness, *design, *macros, cell_file]:
             read_text(path)
             handle.write(path + "\n")
@@ -119,6 +122,7 @@ def main():
     parser.add_argument("--command", required=True)
     parser.add_argument("--files-list", required=True)
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the RTL")
     parser.add_argument("--rtl-dir")
     parser.add_argument("--netlist")
     parser.add_argument("--harness", default="tests/xcheck_tb.sv")
