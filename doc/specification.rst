@@ -2320,6 +2320,21 @@ design description sets it through the define ``DRU_LINE_WORD_PIXELS``. The
 level, clocks, modes and port groups keep their names, and every output of
 the part lies in folders of its own name, as for the square part.
 
+The define also chooses the line-buffer wrappers in ``dru``: the four
+``dru_sram_256x128`` instances of release 1.5 without it, and
+``u_sram_lb0`` and ``u_sram_lb1`` with it. A generate block cannot do this
+without adding its own scope to the instance names, which would change the
+released parts' netlist. A simulation check stops at time 0 when the
+parameter and the define disagree, since a parameter override alone would
+pair the wrong macros with the logic.
+
+Word numbers at the line buffer's ports still count eight-pixel words. A
+sixteen-pixel word therefore has an even number, and the two macros stand
+in the even places of the four, which are BIST macros 0 and 2. The
+arbiters, the holding register and the partial-word rule keep their
+structure, and with ``LINE_WORD_PIXELS`` at 8 the RTL elaborates exactly as
+release 1.5's.
+
 .. list-table:: Names of the line-buffer derivative
    :header-rows: 1
    :widths: 36 64
@@ -2592,9 +2607,24 @@ The pixel selects of the output and the backward sweep widen from eight
 fields to sixteen, which adds an estimated 30 um², and the two line-buffer
 arbiters that replace four give back 16 address flops. The derived height
 then stays at 448 rows, and the plan keeps about 150 um² of synthesized
-cells in hand below 452 rows (182.5 um² with the flops alone). The first
-synthesis of the derivative gives the real count, and this section then
-states it.
+cells in hand below 452 rows (182.5 um² with the flops alone).
+
+The derivative's synthesis at RTL freeze gives 4,457.8 um² of synthesized
+cells and 9,508 flops, 77.5 um² and 316 flops more than release 1.5's, and
+the outline script derives 448.6 rows from them:
+
+.. code-block:: text
+
+   outline: cells 4457.8 um2 (9508 flops, scan +693.1), reserve 12%, macros 9799.4 um2
+   outline: derived core 241.920 x 120.960 um (448 rows of 448.6), die 245.916 x 124.740 um
+   outline: the derived rows hold for -35.8 to +89.9 um2 of synthesized cells
+
+The die of 245.916 x 124.74 um (30,675.6 um², under the 30,944 um² goal)
+is the derivative's slot from then on. ``flow/lb256.mk`` holds it, and the
+outline check holds the placed die to it and the placed utilization to at
+most 54%, as for the released parts. An earlier synthesis, before the
+output and the sweep masked their word parity, had 90 um² more and derived
+450 rows.
 
 BIST and registers
 ------------------
@@ -2679,9 +2709,9 @@ corridor of about 37 um under it that carries the stream east, and the east
 zone with the output stage. The seven macro columns become five, two
 line-buffer columns 33.25 um wide and the three table stacks, 116.7 um of
 macro width against 117.0 um in the 2:1 part. Orientations stay R0 and MY,
-columns stand back to back in pairs, and every pin edge faces the west zone
-or a channel. The north pins stand over the west and east zones, and the
-output pins at the corridor's height.
+and every pin edge faces the west zone, a channel or the east zone. The
+north pins stand over the west and east zones, and the output pins at the
+corridor's height.
 
 A 256x256 has 523 signal pins on its edge, 0.144 um apart (every third M4
 track), against 267 pins 0.288 um apart on a 256x128. One line-buffer edge
@@ -2690,43 +2720,39 @@ facing 256x128 edges carries in the 2:1 part (534 pins), and no channel
 faces two line-buffer edges. A channel is as wide as the pins that face it
 need at the density of the 2:1 part's table channel (556 pins in 14 um),
 and never under 14 um. A channel between a line-buffer edge and a table
-stack (801 pins) is then 20.2 um wide, and one between two table stacks
-14 um.
+stack (801 pins) is then 20.2 um wide, and one between two table stacks,
+or between a line-buffer edge and a macro's back, 14 um.
 
 .. list-table:: Candidate arrangements, columns from west to east
    :header-rows: 1
-   :widths: 16 36 16 32
+   :widths: 12 44 44
 
    * - Arrangement
-     - Columns (orientation)
-     - Pins facing the west zone
+     - Columns, and the side that each pin edge faces
      - Channels
    * - A
-     - line buffer 0 (R0), line buffer 1 (MY), table 0 (R0), table 1 (MY),
-       table 2 (R0)
-     - line buffer 0, 523
-     - line buffer 1 and table 0 (20.2 um), tables 1 and 2 (14 um)
+     - line buffer 0 (west zone), line buffer 1 (east), table stacks 0
+       (west), 1 (east) and 2 (west)
+     - 20.3 um between line buffer 1 and stack 0 (801 nets), 14.1 um
+       between stacks 1 and 2 (556 nets)
    * - B
-     - table 0 (R0), line buffer 0 (MY), table 1 (R0), table 2 (MY),
-       line buffer 1 (R0)
-     - table 0, 278
-     - line buffer 0 and table 1 (20.2 um), table 2 and line buffer 1
-       (20.2 um)
+     - line buffer 0 (west zone), line buffer 1 (west), table stacks 0
+       (east), 1 (west) and 2 (east zone)
+     - 14.1 um between line buffer 0's back and line buffer 1's pins (523
+       nets), 14.1 um between stacks 0 and 1 (556 nets)
    * - C
-     - line buffer 0 (R0), table 0 (MY), table 1 (R0), table 2 (MY),
-       line buffer 1 (R0)
-     - line buffer 0, 523
-     - tables 0 and 1 (14 um), table 2 and line buffer 1 (20.2 um)
+     - line buffer 0 (west zone), table stacks 0 (east), 1 (west) and 2
+       (east), line buffer 1 (east zone)
+     - 14.1 um between stacks 0 and 1 (556 nets), 14.1 um between stack 2
+       and line buffer 1's back (278 nets)
 
-Arrangement A keeps the 2:1 part's order and puts the line buffers nearest
-the packer in the west zone, but a line buffer's 523 pins then face the
-west zone, which also holds the window and its select trees. Arrangement B
-keeps both line-buffer edges in channels and leaves only a table stack's
-278 pins against the west zone, at the cost of 6.2 um of the east zone
-(about 30 um against 36 um at 448 rows). Arrangement C has A's channel
-widths but puts one line buffer at each end of the row, so that the
-interface logic of one stands by the packer and that of the other by the
-output stage.
+In every arrangement line buffer 0's pins face the west zone, as the first
+column's do in the 2:1 part, and no channel faces two line-buffer edges. A
+keeps the 2:1 part's order with one wide channel. B puts line buffer 1
+back to back with line buffer 0 and the last table stack against the east
+zone, which shortens the band by 6.2 um. C puts line buffer 1 at the east
+end of the row, facing the east zone, so that its interface logic stands by
+the output stage.
 
 The arrangements are compared at global routing on the derivative's own
 netlist, by these criteria:
@@ -2739,8 +2765,39 @@ netlist, by these criteria:
   track
 * the reach of the spare clusters over the channels and the east zone
 
-The arrangement that the comparison chooses, its figures and the reason
-are given here once the comparison has been run.
+The comparison ran on the derivative's netlist at its 448-row die, and
+before on an earlier netlist at 450 rows, with the same ranking.
+
+.. list-table:: Arrangements after global routing, 448 rows
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - A
+     - B
+     - C
+   * - Setup slack, worst mode (ps)
+     - +67.5
+     - +69.7
+     - +56.1
+   * - Overflow (tracks)
+     - 0
+     - 0
+     - 34
+   * - Gcells at 90% or more
+     - 1,809
+     - 1,504
+     - 6,012
+   * - Wire length (um)
+     - 390,185
+     - 385,961
+     - 458,778
+
+The derivative takes arrangement B. It is best on both netlists in setup slack,
+full gcells and wire length, and its narrower band leaves the output
+stage an east zone of 41.8 um. Its lead over A in setup is small (2.2 ps), and its lead in
+congestion is 17% fewer full gcells (record Release 1.6: floorplan of the
+line-buffer derivative).
 
 Power
 -----
@@ -2773,9 +2830,15 @@ Verification
 The derivative's function equals release 1.5's at every port except the
 ID value and BIST's macro numbers and mask. Its whole block is therefore
 run beside release 1.5's 2:1 RTL in a lockstep that compares every port in
-every cycle, except the read data of an APB read of the ID register, over
+every cycle, except the read data of an APB read of the ID register and
+``out_disp`` and ``out_class`` while ``out_valid`` is 0, over
 random traffic: gaps, short and full lines, line spacings of ``LINE_TIME``
 to ``LINE_TIME + 7``, flushes, resets and BIST runs on fault-free macros.
+While ``out_valid`` is 0 the output registers hold pixels of whatever word
+the macros returned last, which differs with the word's size, so the two
+blocks differ there in most invalid cycles. The interface gives those
+outputs no meaning while ``out_valid`` is 0, and the lockstep counts the
+differences and compares them only while it is 1.
 
 Directed cases cover:
 
