@@ -50,3 +50,14 @@ module fakeram_256x64 (
   input         ce_in
 );
 endmodule
+
+(* blackbox *)
+module fakeram7_256x256 (
+  output [255:0] rd_out,
+  input  [7:0]   addr_in,
+  input          we_in,
+  input  [255:0] wd_in,
+  input          clk,
+  input          ce_in
+);
+endmodule

@@ -285,17 +285,29 @@ def write_wrapper(path, module, unit, groups, drives, probes, lemma, step):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append",
+                        help="units and mutants; given more than once, the files are read together")
     parser.add_argument("--units", required=True, help="folder of the units' netlists, unit_NAME.json")
     parser.add_argument("--mutant", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
     arguments = parser.parse_args()
 
-    config = tomllib.loads(pathlib.Path(arguments.config).read_text())
-    mutants = {str(entry["number"]): entry for entry in config["mutant"]}
+    config = {"unit": {}, "mutant": []}
+    for path in arguments.config:
+        part = tomllib.loads(pathlib.Path(path).read_text())
+        for name, unit in part.get("unit", {}).items():
+            if name in config["unit"]:
+                fail(f"unit {name} given twice")
+            config["unit"][name] = unit
+        config["mutant"] += part.get("mutant", [])
+    mutants = {}
+    for entry in config["mutant"]:
+        if str(entry["number"]) in mutants:
+            fail(f"mutant {entry['number']} given twice")
+        mutants[str(entry["number"])] = entry
     if arguments.mutant not in mutants:
-        fail(f"no mutant {arguments.mutant} in {arguments.config}")
+        fail(f"no mutant {arguments.mutant} in {', '.join(arguments.config)}")
     mutant = mutants[arguments.mutant]
     unit = config["unit"][mutant["unit"]]
     method = mutant.get("method", "miter")

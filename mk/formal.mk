@@ -1,17 +1,43 @@
 # keep the including Makefile's default goal
 formal_default_goal := $(.DEFAULT_GOAL)
 
-FORMAL = build/formal
 PYTHON ?= python3
 YOSYS_EXE ?= yosys
 SBY_EXE ?= sby
 
-# The survivors were drawn on release 1.4's RTL, which the proofs read from
-# its commit. FORMAL_RTL_COMMIT= (empty) reads the working tree instead.
-FORMAL_RTL_COMMIT ?= e8b88b4
-FORMAL_UNITS = core sweep
+# The survivors of each part's draw on the working tree's RTL, read with the
+# defines of the part's design description. FORMAL_RELEASE=1.5 runs release
+# 1.5's proofs instead: release 1.4's survivors on the release's RTL, read
+# from its commit (FORMAL_RTL_COMMIT=e8b88b4 gives release 1.4's RTL).
+FORMAL_RELEASE ?=
+ifeq ($(FORMAL_RELEASE),1.5)
+ifneq ($(PART),wide)
+$(error release 1.5's proofs are those of the 2:1 part)
+endif
+FORMAL = build/formal-release15
+FORMAL_RTL_COMMIT ?= bac87fc
+FORMAL_CONFIG = formal/release15.toml
 FORMAL_MUTANTS = 8 20 105
 FORMAL_BAD_MUTANTS = 105-busy 105-scan 20-short-line 8-first-cycle
+FORMAL_DEFINES =
+else ifneq ($(FORMAL_RELEASE),)
+$(error no proofs of release $(FORMAL_RELEASE))
+else ifeq ($(PART),lb256)
+FORMAL = build/formal-lb256
+FORMAL_RTL_COMMIT ?=
+FORMAL_CONFIG = formal/proofs_lb256.toml
+FORMAL_MUTANTS = 10 21 105
+FORMAL_BAD_MUTANTS = 105-busy 105-scan 21-short-line 10-first-cycle
+FORMAL_DEFINES = $(DESIGN_DEFINES)
+else
+FORMAL = build/formal$(PART_TAG)
+FORMAL_RTL_COMMIT ?=
+FORMAL_CONFIG = formal/proofs.toml
+FORMAL_MUTANTS = 9 20 105
+FORMAL_BAD_MUTANTS = 105-busy 105-scan 20-short-line 9-first-cycle
+FORMAL_DEFINES = $(DESIGN_DEFINES)
+endif
+FORMAL_UNITS = core sweep
 FORMAL_JOBS ?= 3
 FORMAL_TIMEOUT ?= 1200
 
@@ -24,7 +50,8 @@ formal-units:
 	  if [ -n "$(FORMAL_RTL_COMMIT)" ]; then git show $(FORMAL_RTL_COMMIT):$$file > $(FORMAL)/$$file || exit 1; \
 	  else cp $$file $(FORMAL)/$$file || exit 1; fi; \
 	done
-	for file in $(SOURCES); do echo $$file; done > $(FORMAL)/rtl.f
+	(for define in $(FORMAL_DEFINES); do echo "-D $$define"; done; \
+	 for file in $(SOURCES); do echo $$file; done) > $(FORMAL)/rtl.f
 	for unit in $(FORMAL_UNITS); do \
 	  (cd $(FORMAL) && $(YOSYS_EXE) -q -l unit_$$unit.log -p "read_verilog $(CURDIR)/formal/cells.v; \
 	    script $(CURDIR)/formal/unit_$$unit.ys; write_json unit_$$unit.json" > /dev/null 2>&1) \
@@ -35,7 +62,7 @@ formal-units:
 # error or a missing status is no pass.
 $(FORMAL)/mutant-%.result:
 	rm -rf $(FORMAL)/mutant-$* $@
-	$(PYTHON) formal/miter.py --config formal/proofs.toml --units $(FORMAL) --mutant $* \
+	$(PYTHON) formal/miter.py --config formal/units.toml --config $(FORMAL_CONFIG) --units $(FORMAL) --mutant $* \
 	  --out $(FORMAL)/mutant-$* --timeout $(FORMAL_TIMEOUT) > $(FORMAL)/mutant-$*.log 2>&1 \
 	  || { cat $(FORMAL)/mutant-$*.log; exit 1; }
 	cd $(FORMAL)/mutant-$* && timeout $$((3 * $(FORMAL_TIMEOUT))) $(SBY_EXE) -j 1 -f proof.sby \
