@@ -26,9 +26,49 @@ def width_of(cell, parameter):
 
 
 def net_bits(module, name):
+    index = None
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    if name not in module["netnames"] and match:
+        name, index = match.group(1), int(match.group(2))
     if name not in module["netnames"]:
         fail(f"no net {name} in the unit")
-    return module["netnames"][name]["bits"]
+    bits = module["netnames"][name]["bits"]
+    return bits if index is None else [bits[index]]
+
+
+def state_input(module, name):
+    """The next-state bits of the register that holds net name."""
+    bits = net_bits(module, name)
+    for cell in module["cells"].values():
+        if cell["type"] == "$anyinit" and cell["connections"]["Q"] == bits:
+            return cell["connections"]["D"]
+    fail(f"no register holds {name}")
+
+
+def reaches(module, start, name):
+    """Whether bits start reach the net name through logic, or the next state of its register."""
+    targets = set(net_bits(module, name)) | set(state_input(module, name))
+    readers = {}
+    for cell in module["cells"].values():
+        if cell["type"] == "$anyinit":
+            continue
+        outputs = [bit for pin, direction in cell["port_directions"].items() if direction == "output"
+                   for bit in cell["connections"][pin]]
+        for pin, direction in cell["port_directions"].items():
+            if direction == "input":
+                for bit in cell["connections"][pin]:
+                    readers.setdefault(bit, []).extend(outputs)
+    seen = set()
+    frontier = [bit for bit in start if isinstance(bit, int)]
+    while frontier:
+        bit = frontier.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        if bit in targets:
+            return True
+        frontier += readers.get(bit, [])
+    return False
 
 
 def find_mutation(module, mutant):
@@ -43,6 +83,10 @@ def find_mutation(module, mutant):
             output = net_bits(module, mutant["output"])
             if cell["connections"]["Y"] != output:
                 continue
+        if "state" in mutant and cell["connections"].get("Y") != state_input(module, mutant["state"]):
+            continue
+        if "feeds" in mutant and not reaches(module, cell["connections"].get("Y", []), mutant["feeds"]):
+            continue
         if "pin" in mutant:
             pins = [mutant["pin"]]
         else:
@@ -67,10 +111,12 @@ def macro_groups(module, unit):
         prefixes = sorted({name.rsplit(".", 1)[0] for name in module["ports"]
                            if fnmatch.fnmatchcase(name.rsplit(".", 1)[0], pattern)})
         for prefix in prefixes:
-            groups.append({role: (f"{prefix}.{role}", None) for role in ("ce", "we", "addr", "wdata")})
+            group = {role: (f"{prefix}.{role}", None) for role in ("ce", "we", "addr", "wdata")}
+            group["name"] = prefix
+            groups.append(group)
     for vector in unit.get("macro_vectors", []):
         for index in range(vector["count"]):
-            group = {}
+            group = {"name": f"{vector['wdata']}[{index}]"}
             for role in ("ce", "we", "addr", "wdata"):
                 width = len(module["ports"][vector[role]]["bits"]) // vector["count"]
                 group[role] = (vector[role], (index * width, width))
@@ -81,6 +127,7 @@ def macro_groups(module, unit):
 
 
 def build_product(module, mutant, cell_name, pin, bits, probes, step):
+    """Two copies of the unit, the second with the mutant's change."""
     ports = module["ports"]
     inputs = {name: port for name, port in ports.items() if port["direction"] == "input"}
     outputs = {name: port for name, port in ports.items() if port["direction"] == "output"}
@@ -95,7 +142,14 @@ def build_product(module, mutant, cell_name, pin, bits, probes, step):
            cell["type"].startswith("$mem") or not cell["type"].startswith("$"):
             fail(f"cell {name} of type {cell['type']} is not handled")
 
-    shared = {bit for port in inputs.values() for bit in port["bits"] if isinstance(bit, int)}
+    # An input named in gate_inputs reaches the second copy through a port of
+    # its own, so that the wrapper can give that copy other values.
+    gate_inputs = list(mutant.get("gate_inputs", {}))
+    for name in gate_inputs:
+        if name not in inputs:
+            fail(f"gate input {name} is not an input of the unit")
+    shared = {bit for name, port in inputs.items() if name not in gate_inputs
+              for bit in port["bits"] if isinstance(bit, int)}
     used = [bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int)]
     used += [bit for cell in module["cells"].values() for connection in cell["connections"].values()
              for bit in connection if isinstance(bit, int)]
@@ -124,6 +178,9 @@ def build_product(module, mutant, cell_name, pin, bits, probes, step):
 
     for name, port in inputs.items():
         product["ports"][port_name(name)] = {"direction": "input", "bits": port["bits"]}
+    for name in gate_inputs:
+        product["ports"][f"gate_in_{port_name(name)}"] = {"direction": "input",
+                                                          "bits": mapped(inputs[name]["bits"], 1)}
     product["ports"]["first"] = {"direction": "input", "bits": first}
     for name, port in outputs.items():
         for copy_index, side in enumerate(("gold", "gate")):
@@ -140,7 +197,17 @@ def build_product(module, mutant, cell_name, pin, bits, probes, step):
             cell = copy.deepcopy(cell)
             cell["connections"] = {pin_name: mapped(signal, copy_index)
                                    for pin_name, signal in cell["connections"].items()}
-            if side == "gate" and name == cell_name:
+            if side == "gate" and name == cell_name and mutant.get("invert"):
+                signal = cell["connections"][pin]
+                inverted = new_bits(len(bits))
+                product["cells"][f"gate.{name}.invert"] = {
+                    "hide_name": 1, "type": "$not", "attributes": {},
+                    "parameters": {"A_SIGNED": 0, "A_WIDTH": len(bits), "Y_WIDTH": len(bits)},
+                    "port_directions": {"A": "input", "Y": "output"},
+                    "connections": {"A": [signal[bit] for bit in bits], "Y": inverted}}
+                for bit, new in zip(bits, inverted):
+                    signal[bit] = new
+            elif side == "gate" and name == cell_name:
                 value = str(mutant["value"])
                 signal = cell["connections"][pin]
                 for bit in bits:
@@ -184,18 +251,51 @@ def select(name, part):
     return f"{name}[{low + width - 1}:{low}]"
 
 
-def lemma_text(lemma, module):
-    """The lemma with each {net} as the first copy's probe or the unit's input."""
+def expression(text, module, probes):
+    """The text with each {net} as the first copy's probe or the unit's input."""
     inputs = [name for name, port in module["ports"].items() if port["direction"] == "input"]
-    names = re.findall(r"\{([^{}]+)\}", lemma)
-    probes = [name for name in dict.fromkeys(names) if name not in inputs]
-    for name in names:
-        prefix = "unit_" if name in inputs else "gold_probe_"
-        lemma = lemma.replace("{" + name + "}", prefix + port_name(name))
-    return " ".join(lemma.split()), probes
+    for name in dict.fromkeys(re.findall(r"\{([^{}]+)\}", text)):
+        if name in inputs:
+            prefix = "unit_"
+        else:
+            prefix = "gold_probe_"
+            net_bits(module, name)
+            if name not in probes:
+                probes.append(name)
+        text = text.replace("{" + name + "}", prefix + port_name(name))
+    return " ".join(text.split())
 
 
-def write_wrapper(path, module, unit, groups, drives, probes, lemma, step):
+def field_mask(mask):
+    """The bits given by position in each field of a word."""
+    value = 0
+    for field in range(mask["fields"]):
+        for bit in mask["bits"]:
+            value |= 1 << (field * mask["field_width"] + bit)
+    if value >> mask["width"]:
+        fail(f"a mask of {mask['width']} bits holds no bit {value.bit_length() - 1}")
+    return value
+
+
+def wrapper_terms(mutant, module):
+    """The mutant's wrapper logic, each expression with its nets as probes."""
+    probes = []
+    terms = {
+        "lemma": expression(mutant["lemma"], module, probes) if "lemma" in mutant else "",
+        "masks": {name: (mask["width"], field_mask(mask)) for name, mask in mutant.get("masks", {}).items()},
+        "constants": mutant.get("constants", {}),
+        "registers": {name: expression(value, module, probes)
+                      for name, value in mutant.get("registers", {}).items()},
+        "wires": {name: expression(value, module, probes) for name, value in mutant.get("wires", {}).items()},
+        "gate_inputs": {name: expression(value, module, probes)
+                        for name, value in mutant.get("gate_inputs", {}).items()},
+        "wdata_free": {entry["macro"]: (entry["mask"], expression(entry["when"], module, probes))
+                       for entry in mutant.get("wdata_free", [])},
+    }
+    return terms, probes
+
+
+def write_wrapper(path, module, unit, groups, drives, probes, terms, step):
     ports = module["ports"]
     inputs = [name for name, port in ports.items() if port["direction"] == "input"]
     outputs = [name for name, port in ports.items() if port["direction"] == "output"]
@@ -206,7 +306,7 @@ def write_wrapper(path, module, unit, groups, drives, probes, lemma, step):
     def declaration(width):
         return f"[{width - 1}:0] " if width > 1 else ""
 
-    macro_ports = {group[role][0] for group in groups for role in group}
+    macro_ports = {group[role][0] for group in groups for role in ("ce", "we", "addr", "wdata")}
     lines = ["module miter_top ("]
     lines.append(",\n".join(f"  input {declaration(len(ports[name]['bits']))}{port_name(name)}"
                             for name in inputs))
@@ -225,10 +325,26 @@ def write_wrapper(path, module, unit, groups, drives, probes, lemma, step):
     if step:
         width = sum(width_of(cell, "WIDTH") for cell in module["cells"].values() if cell["type"] == "$anyinit")
         lines.append(f"  wire {declaration(width)}gold_next_state, gate_next_state;")
+    for name, (width, value) in terms["masks"].items():
+        lines.append(f"  localparam [{width - 1}:0] {name} = {width}'h{value:x};")
+    for name, width in terms["constants"].items():
+        lines.append(f"  (* anyconst *) reg {declaration(width)}{name};")
+    for name in terms["registers"]:
+        lines.append(f"  reg {name} = 1'b0;")
+    for name, value in terms["wires"].items():
+        lines.append(f"  wire {name} = {value};")
+    for name, value in terms["gate_inputs"].items():
+        lines.append(f"  wire {declaration(len(ports[name]['bits']))}gate_in_{port_name(name)} = {value};")
     lines.append("")
     lines.append("  // the first edge resets the unit, and the outputs are judged after it")
     lines.append(f"  always @(posedge {port_name(unit['clock'])}) checking <= 1'b1;")
     lines.append("")
+    if terms["registers"]:
+        lines.append(f"  always @(posedge {port_name(unit['clock'])}) begin")
+        for name, value in terms["registers"].items():
+            lines.append(f"    {name} <= {value};")
+        lines.append("  end")
+        lines.append("")
     lines.append("  // inputs as the design's environment drives them")
     for name in inputs:
         drive = drives.get(name)
@@ -241,6 +357,7 @@ def write_wrapper(path, module, unit, groups, drives, probes, lemma, step):
     lines.append("")
     lines.append("  product product (")
     connections = [f"    .{port_name(name)}(unit_{port_name(name)})" for name in inputs]
+    connections += [f"    .gate_in_{port_name(name)}(gate_in_{port_name(name)})" for name in terms["gate_inputs"]]
     connections.append("    .first(first)")
     names = [f"{port_name(name)}" for name in outputs] + [f"probe_{port_name(name)}" for name in probes]
     if step:
@@ -251,6 +368,7 @@ def write_wrapper(path, module, unit, groups, drives, probes, lemma, step):
     lines.append(",\n".join(connections))
     lines.append("  );")
     lines.append("")
+    lemma = terms["lemma"]
     if lemma:
         lines.append("`ifdef LEMMA")
         lines.append(f"  always @* if (checking) assert ({lemma});")
@@ -274,7 +392,13 @@ def write_wrapper(path, module, unit, groups, drives, probes, lemma, step):
         lines.append(f"    assert ({ce[0]} == {ce[1]});")
         lines.append(f"    assert ({we[0]} == {we[1]});")
         lines.append(f"    assert (!{ce[0]} || {addr[0]} == {addr[1]});")
-        lines.append(f"    assert (!({ce[0]} && {we[0]}) || {wdata[0]} == {wdata[1]});")
+        if group["name"] in terms["wdata_free"]:
+            mask, when = terms["wdata_free"][group["name"]]
+            width = group["wdata"][1][1] if group["wdata"][1] else len(ports[group["wdata"][0]]["bits"])
+            lines.append(f"    assert (!({ce[0]} && {we[0]}) || "
+                         f"(({wdata[0]} ^ {wdata[1]}) & ~({mask} & {{{width}{{{when}}}}})) == {width}'d0);")
+        else:
+            lines.append(f"    assert (!({ce[0]} && {we[0]}) || {wdata[0]} == {wdata[1]});")
     lines.append("  end")
     if lemma:
         lines.append("`endif")
@@ -311,7 +435,7 @@ def main():
     mutant = mutants[arguments.mutant]
     unit = config["unit"][mutant["unit"]]
     method = mutant.get("method", "miter")
-    if method not in ("miter", "step"):
+    if method not in ("miter", "step", "property"):
         fail(f"mutant {mutant['number']}: no method {method}")
 
     netlist_path = pathlib.Path(arguments.units) / f"unit_{mutant['unit']}.json"
@@ -322,13 +446,19 @@ def main():
         fail(f"no module {unit['module']} in {netlist_path}")
     module = netlist["modules"][unit["module"]]
 
-    cell_name, pin, bits = find_mutation(module, mutant)
-    cell = module["cells"][cell_name]
     print(f"mutant {mutant['number']}: {mutant.get('change', '')}")
-    print(f"mutant {mutant['number']}: {cell['type']} {cell_name} at {cell['attributes'].get('src', '?')}, "
-          f"pin {pin} bits {bits} of {len(cell['connections'][pin])} set to {mutant['value']}")
+    cell_name, pin, bits = None, None, []
+    if "cell" in mutant:
+        cell_name, pin, bits = find_mutation(module, mutant)
+        cell = module["cells"][cell_name]
+        change = "inverted" if mutant.get("invert") else f"set to {mutant['value']}"
+        print(f"mutant {mutant['number']}: {cell['type']} {cell_name} at {cell['attributes'].get('src', '?')}, "
+              f"pin {pin} bits {bits} of {len(cell['connections'][pin])} {change}")
+    if method == "property" and "lemma" not in mutant:
+        fail(f"mutant {mutant['number']}: a property needs a lemma")
 
-    lemma, probes = lemma_text(mutant["lemma"], module) if "lemma" in mutant else ("", [])
+    terms, probes = wrapper_terms(mutant, module)
+    lemma = terms["lemma"]
     groups = macro_groups(module, unit)
     product = build_product(module, mutant, cell_name, pin, bits, probes, method == "step")
 
@@ -340,11 +470,14 @@ def main():
     drives = dict(unit.get("drive", {}))
     for name in mutant.get("free", []):
         drives.pop(name)
-    write_wrapper(out / "miter_top.sv", module, unit, groups, drives, probes, lemma, method == "step")
+    write_wrapper(out / "miter_top.sv", module, unit, groups, drives, probes, terms, method == "step")
 
-    tasks = ["lemma", "miter"] if lemma else ["miter"]
+    tasks = ["lemma"] if method == "property" else ["lemma", "miter"] if lemma else ["miter"]
     engine = mutant.get("engine", unit.get("engine", "abc pdr"))
-    if lemma:
+    if method == "property":
+        engines = f"{mutant.get('lemma_engine', engine)}\n"
+        reads = "read_verilog -formal -DLEMMA miter_top.sv\n"
+    elif lemma:
         engines = f"lemma: {mutant.get('lemma_engine', 'abc pdr')}\nmiter: {engine}\n"
         reads = "lemma: read_verilog -formal -DLEMMA miter_top.sv\nmiter: read_verilog -formal miter_top.sv\n"
     else:
