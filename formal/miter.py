@@ -472,7 +472,13 @@ def main():
         drives.pop(name)
     write_wrapper(out / "miter_top.sv", module, unit, groups, drives, probes, terms, method == "step")
 
-    tasks = ["lemma"] if method == "property" else ["lemma", "miter"] if lemma else ["miter"]
+    # A broken input whose difference lies deeper than PDR reaches in the
+    # time-out is searched to a depth. Such a search proves nothing, so its
+    # task is named search and only mutant-proofs-bad takes it.
+    search = mutant.get("search_depth")
+    if search and (lemma or method != "miter"):
+        fail(f"mutant {mutant['number']}: a search is made only on a miter without a lemma")
+    tasks = ["search"] if search else ["lemma"] if method == "property" else ["lemma", "miter"] if lemma else ["miter"]
     engine = mutant.get("engine", unit.get("engine", "abc pdr"))
     if method == "property":
         engines = f"{mutant.get('lemma_engine', engine)}\n"
@@ -484,10 +490,12 @@ def main():
         engines = f"{engine}\n"
         reads = "read_verilog -formal miter_top.sv\n"
     (out / "tasks").write_text("".join(f"{task}\n" for task in tasks))
+    if search:
+        engines = f"{mutant.get('engine', 'abc bmc3')}\n"
+    mode = f"mode bmc\ndepth {search}\n" if search else "mode prove\n"
     (out / "proof.sby").write_text(
         "[tasks]\n" + "".join(f"{task}\n" for task in tasks) + "\n"
-        "[options]\n"
-        "mode prove\n"
+        "[options]\n" + mode +
         f"timeout {arguments.timeout}\n"
         "\n"
         "[engines]\n" + engines + "\n"

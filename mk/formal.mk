@@ -81,6 +81,7 @@ mutant-proofs: formal-units
 	  if [ ! -s $$result ]; then echo "mutant $$mutant: no result"; status=1; continue; fi; \
 	  cat $$result; \
 	  grep -vq ' PASS, ' $$result && status=1; \
+	  grep -q '^mutant [^:]*: search ' $$result && { echo "mutant $$mutant: a search is no proof"; status=1; }; \
 	done; \
 	if [ $$status = 0 ]; then echo "MUTANT PROOFS PASS"; else echo "MUTANT PROOFS FAIL"; fi; exit $$status
 
