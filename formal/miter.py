@@ -271,7 +271,7 @@ def field_mask(mask):
     value = 0
     for field in range(mask["fields"]):
         for bit in mask["bits"]:
-            value |= 1 << (field * mask["field_width"] + bit)
+            value |= 1 << (mask.get("offset", 0) + field * mask["field_width"] + bit)
     if value >> mask["width"]:
         fail(f"a mask of {mask['width']} bits holds no bit {value.bit_length() - 1}")
     return value
@@ -291,6 +291,7 @@ def wrapper_terms(mutant, module):
                         for name, value in mutant.get("gate_inputs", {}).items()},
         "wdata_free": {entry["macro"]: (entry["mask"], expression(entry["when"], module, probes))
                        for entry in mutant.get("wdata_free", [])},
+        "unchecked": mutant.get("unchecked", []),
     }
     return terms, probes
 
@@ -379,7 +380,7 @@ def write_wrapper(path, module, unit, groups, drives, probes, terms, step):
     if step:
         lines.append("    assert (gold_next_state == gate_next_state);")
     for name in outputs:
-        if name in macro_ports:
+        if name in macro_ports or name in terms["unchecked"]:
             continue
         lines.append(f"    assert (gold_{port_name(name)} == gate_{port_name(name)});")
     lines.append("")

@@ -28,7 +28,7 @@ FORMAL_RTL_COMMIT ?=
 FORMAL_CONFIG = formal/proofs_lb256.toml
 FORMAL_MUTANTS = 10 21 105 12-write 12-read 12-bist
 FORMAL_BAD_MUTANTS = 105-busy 105-scan 21-short-line 10-first-cycle \
-  12-write-disparity 12-read-disparity 12-read-bist 12-bist-ones
+  12-write-disparity 12-read-disparity 12-read-sweep 12-read-bist 12-bist-ones
 FORMAL_DEFINES = $(DESIGN_DEFINES)
 else
 FORMAL = build/formal$(PART_TAG)
