@@ -511,3 +511,299 @@ an AND with ``beat_accept``), inside the core unit of the proofs of 8 and
 the release's, proved all three again: mutant 8's lemma in 31 s and its
 miter in 456 s, 20 in 62 s and 105 in 26 s (``MUTANT PROOFS PASS``, three
 jobs, beside a release run). ``make mutant-proofs`` takes about 3 minutes with three jobs.
+
+Release 1.6: both configurations
+--------------------------------
+
+The RTL of release 1.6 has the parameter ``LINE_WORD_PIXELS``, 8 in the
+released parts and 16 in the line-buffer derivative, whose design
+description sets it through the define ``DRU_LINE_WORD_PIXELS``. The
+mutants check was run on both configurations at commit ``760e8fc``, with
+its default seed:
+
+.. code-block:: text
+
+   $ signoff run signoff/dru.toml --only mutants --out build/so-wide-mut -j 4
+   PASS  mutants      2 of 2 items passed, 273 s
+   $ signoff run signoff/dru_lb256.toml --only mutants --out build/so-lb256-mut -j 4
+   PASS  mutants      2 of 2 items passed, 262 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Drawn, own bench
+     - Control, own bench
+     - With the extra bench
+     - Survivors under the release bars
+   * - ``dru`` (2:1 part)
+     - 27 of 30 (90.0 %)
+     - 18 of 20 (90.0 %)
+     - 28 of 30 and 19 of 20
+     - 9, 15, 20 and 98, 105
+   * - ``dru-lb256``
+     - 26 of 30 (86.7 %)
+     - 18 of 20 (90.0 %)
+     - 27 of 30 and 19 of 20
+     - 10, 12, 15, 21 and 98, 105
+
+The command proved mutant 25 equivalent in both draws and replaced it. In
+both draws 15 and 98 are release 1.4's status handshake mutants 13 and 98,
+which the protocol run at a 0.9 ns core period catches (section Core period
+of 0.9 ns). The square part reads the 2:1 part's design description and was
+not drawn on its own. The other survivors, from each draw's
+``mutants/mutants.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 2:1 part
+     - Derivative
+     - Place
+     - Change
+   * - 9
+     - 10
+     - ``dru_macro_arbiter.sv:44``
+     - ``~block`` stuck at 1 in ``request & ~block``, the chip enable of
+       the arbiter of run-table macro 1 (release 1.4's 8, release 1.5's 9)
+   * - 20
+     - 21
+     - ``dru_front.sv:74``
+     - ``check_busy`` stuck at 0 in ``check_busy | cls_valid`` (release
+       1.4's and 1.5's 20)
+   * - 105
+     - 105
+     - ``dru_bwd_sweep.sv:107``
+     - bit 4 of ``remaining`` forced to 1 while the sweep is idle (release
+       1.5's 105, six lines lower since ``LINE_WORD_PIXELS`` came in)
+   * -
+     - 12
+     - ``dru_line_buffer.sv:108``
+     - ``cls_occl[0]`` inverted in ``~cls_occl[lane]`` of slot 7, so that
+       class bit 13 of pixel 14 of every line-buffer word is stored as
+       ``fail & occl`` instead of ``fail & ~occl``
+
+Proof sets
+~~~~~~~~~~
+
+``make mutant-proofs`` now proves the survivors of the part's own draw on
+the working tree's RTL, read with the defines of the part's design
+description, and ``make mutant-proofs-bad`` runs the part's broken inputs.
+Both write to the part's own folder. Release 1.5's proofs stay as they were
+recorded above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - RTL and defines
+     - Proofs
+     - Folder
+   * - ``make mutant-proofs``
+     - working tree, ``design.json``
+     - ``formal/proofs.toml``: 9, 20, 105
+     - ``build/formal``
+   * - ``make mutant-proofs PART=lb256``
+     - working tree, ``design_lb256.json``
+       (``DRU_LINE_WORD_PIXELS=16``)
+     - ``formal/proofs_lb256.toml``: 10, 21, 105 and mutant 12's three
+       proofs
+     - ``build/formal-lb256``
+   * - ``make mutant-proofs FORMAL_RELEASE=1.5``
+     - commit ``bac87fc`` (``FORMAL_RTL_COMMIT=e8b88b4`` for release 1.4's)
+     - ``formal/release15.toml``: release 1.4's 8, 20, 105
+     - ``build/formal-release15``
+
+The units, their cuts and their driven inputs are shared by all sets
+(``formal/units.toml``), so every proof rests on the assumptions of the
+table in section Proofs of the release 1.4 survivors: the core reset at the
+first edge, ``scan_en`` at 0 and a loaded LINE_TIME of 2,048 or more. The
+2:1 part's file differs from release 1.5's only in the numbers and in the
+source lines of 105 and 105-busy.
+
+Mutant 12
+~~~~~~~~~
+
+Class bits 12 and 13 of a stored pixel are read by no unit of the datapath.
+The output takes bits 11:0 of its pixel and the backward sweep bits 14 and
+11:0. BIST, however, compares the whole 256-bit word, so the read data's
+class bits do reach the outputs, through ``BIST_STATUS`` and the fail
+registers. Mutant 12 is therefore shown in three proofs on the core unit,
+whose line-buffer macros are cut, and in one step that is argued here and
+not checked by a tool. Let ``C`` be the class bits of the line-buffer word,
+bits ``15*j+12`` and ``15*j+13`` for each pixel ``j`` from 0 to 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Statement
+     - Method
+   * - 12-write
+     - The mutant's pins and outputs equal the design's in every cycle,
+       with the line-buffer read data free and the same in both, except the
+       write data in bits ``C`` of a line-buffer write while BIST is idle.
+       Under BIST the whole word must match.
+     - miter of the design and the mutant
+   * - 12-read
+     - The design's pins and outputs are the same whether the line-buffer
+       read data is free or has bits ``C`` at 0, except in the cycle after a
+       read made while BIST is active, where both copies get the same data.
+     - miter of two copies of the design
+   * - 12-bist
+     - While BIST is active, a read of a line-buffer macro at an address
+       comes after a write of that macro at that address since BIST last
+       became active. The address is a free constant.
+     - property of one copy, with five further terms that make it
+       inductive (BIST writes every address in its first element, ascending,
+       and reads only in later elements)
+
+The macros are the step between the proofs. After a read a macro gives at
+bit ``k`` the data last written at bit ``k`` of the address read, and
+without one it holds its read data, so its read data at bit ``k`` depends
+only on the data written at bit ``k`` and on the enables and addresses.
+Give the design and the mutant the same power-up state, the same macro
+contents and the same inputs, and
+suppose that up to some cycle their macro pins agree except in bits ``C``
+of writes made while BIST is idle. The contents of the two sets of macros
+then differ only in bits ``C`` of words written outside BIST, and the read
+data in the next cycle differs only in bits ``C``. After a read made while
+BIST is active the data is the same in both, because by 12-bist the word
+was written by BIST in the same run, with data that by 12-write is the
+same in both. By 12-write the mutant, fed the mutant's read data, gives the
+design's pins and outputs on that data, and by 12-read the design gives
+the same on the design's read data, except in bits ``C`` of writes outside
+BIST. The supposition therefore holds in the next cycle as well, so the
+outputs of the mutant and the design agree in every cycle.
+
+The proofs use the macro pins after the BIST multiplexer (the cut
+instances' inputs), so a read counts as a BIST read by the core's own
+``bist_active``. A write made by BIST is the whole word, because the
+derivative's macros have no write mask.
+
+Results
+~~~~~~~
+
+``make mutant-proofs`` on the 2:1 part and ``make mutant-proofs
+PART=lb256``, each with three jobs, on the RTL of commit ``760e8fc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Mutant
+     - Method
+     - Result
+   * - 2:1
+     - 9
+     - lemma, then miter
+     - proved: lemma 27 s, miter 430 s
+   * - 2:1
+     - 20
+     - step
+     - proved, 61 s
+   * - 2:1
+     - 105
+     - miter on the sweep unit
+     - proved, 25 s
+   * - derivative
+     - 10
+     - lemma, then miter
+     - proved: lemma 29 s, miter 415 s
+   * - derivative
+     - 21
+     - step
+     - proved, 59 s
+   * - derivative
+     - 105
+     - miter on the sweep unit
+     - proved, 31 s
+   * - derivative
+     - 12
+     - 12-write, 12-read and 12-bist (section Mutant 12)
+     - proved: 408 s, 402 s and 62 s
+
+The 2:1 part's target took 7 minutes, the derivative's 8 minutes.
+``make mutant-proofs FORMAL_RELEASE=1.5`` with one job proved release
+1.5's three again on ``bac87fc``: 8's lemma in 71 s and its miter in
+418 s, 20 in 63 s and 105 in 26 s (``MUTANT PROOFS PASS``, 8 minutes).
+
+``make mutant-proofs-bad`` runs the broken inputs, on each of which its
+proof must fail. The 2:1 part's are release 1.5's four under the new
+numbers. The derivative has the same four and five for mutant 12. The
+figures are those of the last run of each target, with one job on the 2:1
+part and three on the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - 2:1 part
+     - Derivative
+   * - 105-busy: bit 4 of ``remaining`` forced to 1 while the busy sweep
+       waits for a grant
+     - FAIL, 27 s
+     - FAIL, 25 s
+   * - 105-scan: mutant 105 with ``scan_en`` free
+     - FAIL, 15 s
+     - FAIL, 13 s
+   * - 20-short-line and 21-short-line: mutant 20 or 21 with LINE_TIME free
+     - FAIL, 71 s
+     - FAIL, 65 s
+   * - 9-first-cycle and 10-first-cycle: the lemma of mutant 9 or 10
+       without the flush cycle
+     - lemma FAIL, 396 s
+     - lemma FAIL, 451 s
+   * - 12-write-disparity: disparity bit 11 of pixel 14 inverted as slot 7
+       loads it, under the write check of 12-write
+     -
+     - FAIL, 462 s
+   * - 12-read-disparity: disparity bit 11 of every pixel at 0 in the read
+       data, under the exception of 12-read
+     -
+     - TIMEOUT, not caught
+   * - 12-read-sweep: as 12-read-disparity, on the sweep unit, without the
+       read data's pass-through to the cut output stage
+     -
+     - FAIL, 13 s
+   * - 12-read-bist: class bits at 0 in all read data, BIST reads included
+     -
+     - FAIL, 709 s
+   * - 12-bist-ones: the property of 12-bist with a word counted as written
+       only by a write of ones
+     -
+     - lemma FAIL, 74 s
+
+In the first-cycle inputs the miter task, which assumes the broken lemma,
+then passes, as in release 1.5. 12-write-disparity fails on the write data
+of line buffer 0 and 12-read-bist on the BIST result registers (cycle 262,
+after BIST's first element). 12-bist-ones fails in the first element, whose
+writes of zeros it does not count. Under PDR, 12-read-disparity ran into
+the 20-minute time-out at frame 19, because its first difference needs a
+line, its runs and a backward sweep read. It is therefore searched by
+bounded model checking to 120 cycles, which can show a difference and
+cannot prove one absent, so ``make mutant-proofs`` fails on such a task.
+The search got through 12 cycles in the 20 minutes and timed out, so
+``make mutant-proofs-bad PART=lb256`` fails with ``mutant
+12-read-disparity: not caught``. The input stays in the list as a miss. The
+seconds that the result line gives for a time-out (48 s) are the process
+time of the task's preparation alone, and the target took 21 minutes.
+
+12-read-sweep shows the same change on the sweep unit, where the line
+buffer is cut and its read data is an input of the unit. The read data
+passes from there to the cut output stage as well, and that port is left
+out of the comparison, so that only the backward sweep can fail it. It
+fails at cycle 13 on the write data of run-table macro 0, the record that
+the sweep rewrites from the neighbour's disparity. This run was made on its
+own (``make PART=lb256 build/formal-lb256/mutant-12-read-sweep.result``),
+after the target's run, and is in the target's list from then on.
+
+Limits
+~~~~~~
+
+The step from 12-write, 12-read and 12-bist to the outputs of the whole
+design rests on the macros' behaviour and was argued, not run through a
+tool. It takes a macro that returns the word last written, as the project's
+macro models do. The three proofs hold only under the assumptions of the units. Like
+the other survivors, mutant 12 stays a survivor of the mutants check, which
+did not set it aside. Mutants 15 and 98 were not taken to proofs.
