@@ -70,7 +70,7 @@ $(FORMAL)/mutant-%.result:
 	  >> ../mutant-$*.log 2>&1 || true
 	for task in $$(cat $(FORMAL)/mutant-$*/tasks); do \
 	  set -- $$(cat $(FORMAL)/mutant-$*/proof_$$task/status 2>/dev/null) MISSING; \
-	  echo "mutant $*: $$task $$1$${3:+, $$3 s}"; \
+	  case $$1 in PASS|FAIL) echo "mutant $*: $$task $$1, $$3 s";; *) echo "mutant $*: $$task $$1";; esac; \
 	done > $@
 
 mutant-proofs: formal-units

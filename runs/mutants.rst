@@ -786,8 +786,8 @@ cannot prove one absent, so ``make mutant-proofs`` fails on such a task.
 The search got through 12 cycles in the 20 minutes and timed out, so
 ``make mutant-proofs-bad PART=lb256`` fails with ``mutant
 12-read-disparity: not caught``. The input stays in the list as a miss. The
-seconds that the result line gives for a time-out (48 s) are the process
-time of the task's preparation alone, and the target took 21 minutes.
+result line then gave 48 s, the process time of the task's preparation
+alone, and now gives no time for a time-out. The target took 21 minutes.
 
 12-read-sweep shows the same change on the sweep unit, where the line
 buffer is cut and its read data is an input of the unit. The read data
