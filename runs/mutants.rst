@@ -727,6 +727,9 @@ The 2:1 part's target took 7 minutes, the derivative's 8 minutes.
 ``make mutant-proofs FORMAL_RELEASE=1.5`` with one job proved release
 1.5's three again on ``bac87fc``: 8's lemma in 71 s and its miter in
 418 s, 20 in 63 s and 105 in 26 s (``MUTANT PROOFS PASS``, 8 minutes).
+``make mutant-proofs-bad FORMAL_RELEASE=1.5`` with three jobs failed each
+of its four inputs: 105-busy in 23 s, 105-scan in 12 s, 20-short-line in
+52 s and the lemma of 8-first-cycle in 36 s (6 minutes).
 
 ``make mutant-proofs-bad`` runs the broken inputs, on each of which its
 proof must fail. The 2:1 part's are release 1.5's four under the new
