@@ -10,7 +10,9 @@ two layouts from one commit: the base, with 64 spare clusters, and revision
 2, a metal-only ECO of 19 spares on the base, which is the hand-off. Its
 patch, configuration and make targets stay with that commit. Release 1.3
 made the block a 1.25 GHz grade of revision 2, a new full-mask part with
-release 1.2's die. Release 1.4 and later are in the README's targets table.
+release 1.2's die. Release 1.4 added the square derivative and kept release
+1.3's 2:1 layout, and its figures stand in the last table below. Release
+1.5 and later are in the README's targets table.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +47,21 @@ release 1.2's die. Release 1.4 and later are in the README's targets table.
      - the recorded run i2 of commit 0ee1fcd, whose final and hand-off DEFs
        are byte-equal to the release's
      - ``runs/drc_windows_1_3.txt``
+   * - 1.4, 2:1 and square parts
+     - e8b88b4
+     - the same from a clean clone, both parts, 67 min 55 s (record
+       Release 1.4)
+     - the release run itself for the square part, whose layout is
+       byte-equal to run s6's; release 1.3's for the 2:1 part, whose layout
+       it keeps
+     - ``runs/drc_windows_1_3.txt``, ``runs/drc_windows_1_4_square.txt``
+   * - 1.5, 2:1 and square parts
+     - bac87fc
+     - the same from a clean clone, both parts, 68 min 10 s (record
+       Release 1.5)
+     - the recorded runs lp4 of commit a9845b3, whose hand-off DEFs are
+       byte-equal to the release's
+     - one draw of each part in run lp4
 
 Figures are from the release runs unless a row names another. The release
 1.3 build's layouts are byte-equal to those of the recorded run of commit
@@ -244,4 +261,106 @@ layout equal to the release's.
      - none
      - none
      - masks M1 to M6 and V1 to V5 changed, M7 to M9 kept; ``frozen`` passes with no cell added, removed, resized or moved (``runs/rev2_eco.rst``)
+     - none, a new full-mask part
+
+Release 1.4
+-----------
+
+Both columns come from the release run of commit e8b88b4. The 2:1 part's
+figures equal release 1.3's, whose layout it keeps, and the square part's
+equal those of its recorded run s6, whose layout is byte-equal. Their
+window row is ``make window-power`` on those sign-off runs (record Release
+1.5: the low-power revision, section Starting point). The specification's
+figures for each row are those of the README's targets table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.4, 2:1 part (e8b88b4)
+     - Release 1.4, square derivative (e8b88b4)
+   * - Core clock period
+     - 800 ps
+     - 800 ps
+   * - Core clock, SS 0.63 V 100 C
+     - setup +81.5 ps, hold +16.9 ps over all modes and corners
+     - setup +96.2 ps, hold +17.1 ps over all modes and corners
+   * - Modes
+     - 105 of 105 slack items pass
+     - 105 of 105 slack items pass
+   * - Power at the dense-scene workload
+     - 32.81 mW (16.98 mW of it the macros' fixed estimate)
+     - 33.26 mW (16.98 mW of it the macros' fixed estimate)
+   * - Window's power at the dense-scene workload (its flops, gates and the
+       leaf nets behind them)
+     - 6.535 mW (3,096 flops, one gate and 125 branch buffers), 19.9% of the
+       block
+     - 6.531 mW (3,096 flops, one gate, 126 branch buffers and 3 scan lockup
+       latches), 19.6% of the block
+   * - Flow against sign-off
+     - setup +81.5 against +81.5 ps, hold +17.0 against +16.9 ps
+     - setup +95.4 against +96.2 ps, hold +17.0 against +17.1 ps
+   * - Throughput
+     - 2.000 (bench workload run)
+     - 2.000 (bench workload run)
+   * - Output latency beyond 2 x LINE_TIME
+     - 10 for every line (bench workload run)
+     - 10 for every line (bench workload run)
+   * - Instances
+     - 27,070 synthesized cells; 31,735 placed cells with 1,104 spares, besides taps and fill
+     - 27,070 synthesized cells; 31,720 placed cells with 1,104 spares, besides taps and fill
+   * - SLVT share
+     - 1.92% of 31,735 cells
+     - 2.90% of 31,720 cells
+   * - Hold buffers
+     - 810 cells, 0.93% of cell area
+     - 837 cells, 0.95% of cell area
+   * - Utilization, core and die
+     - 53.39%, core 240.84 x 120.42 um, 446 rows; die 244.836 x 124.2 um (30,408.6 um²), release 1.3's
+     - 53.18%, core 170.64 x 170.64 um, 632 rows; die 174.42 x 174.42 um (30,422.3 um²), the square slot
+   * - Scan
+     - 572 to 573 flops, longest hop 20.41 um, 14 lockups, scan shift passes
+     - 572 to 573 flops, longest hop 22.79 um, 16 lockups, scan shift passes
+   * - Static IR drop
+     - 1.98% dense scene (32.8 mW), 1.77% all-macro BIST (27.3 mW), worst on VDD
+     - 1.80% dense scene (33.3 mW, VSS), 1.80% all-macro BIST (27.7 mW, VDD)
+   * - Clock pin slew at TT
+     - 30.2 ps
+     - 29.3 ps
+   * - Clock tree of ``clk``, buffers and levels
+     - 708 buffers and 76 gates, registers 7 to 10 cells from the port,
+       macro clock pins 4 to 6
+     - 804 buffers and 76 gates, registers 7 to 8 cells from the port,
+       macro clock pins 4 to 5
+   * - Clock tree of ``clk``, insertion at the registers (min, mean, max)
+     - 272.5, 281.5 and 298.2 ps at SS, 162.9, 172.6 and 184.2 ps at FF
+     - 250.2, 261.1 and 278.5 ps at SS, 144.7, 155.9 and 167.0 ps at FF
+   * - Clock tree of ``clk``, skew over the registers
+     - 25.7 ps at SS, 21.3 ps at FF
+     - 28.3 ps at SS, 22.4 ps at FF
+   * - Global routing
+     - 0 edges over capacity
+     - 0 edges over capacity
+   * - DRC and LVS
+     - release 1.3's layout: 0 judged markers on 189 of 325 windows over 13
+       draws, LVS passes
+     - 0 judged markers on 205 of 324 windows over 13 draws (165 of the 199
+       without macros), LVS passes (``runs/drc_windows_1_4_square.txt``)
+   * - Coverage
+     - 99.5% lines, 95.8% branches
+     - 99.5% lines, 95.8% branches
+   * - Mutants
+     - 90% (27 of 30, one more proved equivalent), 90% control (18 of 20) under the release bars; 28 of 30 and 19 of 20 with the 0.9 ns extra bench
+     - the same
+   * - BIST through the TAP on the final netlist
+     - the eleven faults named with macro and address on the RTL and the final netlist, and a passing BIST run, at 800 ps
+     - the same on the square part's final netlist
+   * - Hand-off views
+     - read back: LEF pins equal the DEF's, port slacks of each model within 2 ps of flat timing, the ten SDC files read with no helper
+     - the same
+   * - Spare cells
+     - 64 clusters and 4 groups, 1,104 cells, 116.6 um2; farthest register 19.17 um from a complete cluster, 22.73 um with the worst single cluster used; pclk groups 16.52 um, tck groups 15.42 um
+     - 64 clusters and 4 groups, 1,104 cells, 116.6 um2; farthest register 22.49 um from a complete cluster, 25.22 um with the worst single cluster used; pclk groups 20.11 um, tck groups 17.74 um
+   * - Metal-only change
+     - none, release 1.3's layout
      - none, a new full-mask part
