@@ -910,9 +910,10 @@ in one 256x256 macro and keeps the six ``fakeram_256x64`` table macros, so
 it has eight macros. Its ports, port sides, signal layers, port budgets,
 register map, TAP, reset and clock behaviour are those of the 2:1 part,
 and every section above holds for it except the figures of its own
-layout, the ID value and the BIST macro numbers. It has not yet been laid
-out, so the figures that its layout gives are marked as not yet measured
-below.
+layout, the ID value and the BIST macro numbers. Its figures are those of
+run lb-r of the runs table (commit 0ceb3a6), and its pin positions are read
+from that run's final DEF. Run lb-r judged the layout without the release
+bars, and the part is not yet signed off.
 
 .. list-table:: Line-buffer derivative
    :header-rows: 1
@@ -921,22 +922,9 @@ below.
    * - Item
      - Value
    * - Macros
-     - two ``fakeram7_256x256`` (33.25 x 84 um, pins on one side edge on
+     - two ``fakeram7_256x256`` (33.25 x 84 um, pins on the west edge on
        M4) as the line buffers, BIST macros 0 and 2, and six
        ``fakeram_256x64``, BIST macros 4 to 9
-   * - Die and core
-     - derived 2:1 at 54% utilization from the part's own synthesized
-       cells, at most 30,944 um² of die. Not yet measured (the
-       specification's planned count gives 245.916 x 124.74 um)
-   * - Pins
-     - the ports, edges and layers of the 2:1 part. Positions not yet
-       measured
-   * - Clock insertion, skew and port-register means
-     - not yet measured
-   * - Scan
-     - 16 chains within four flops of each other, no hop over 25 um, with
-       lockup latches between the ``clk`` and ``pclk`` trees. Flop and
-       latch counts not yet measured
    * - ID register (APB, offset 0x000)
      - 0x4452_5512
    * - IDCODE parameter, default
@@ -944,14 +932,232 @@ below.
    * - TEST_SETUP
      - ten bits, all ones after reset, bit ``i`` for macro ``i``. Bits 1 and
        3 are read back but select nothing
-   * - Macro power
-     - 16.96 mW counted (4.46 mW per 256x256, 1.34 mW per 256x64), an
-       estimate
-   * - Total power and static drop
-     - not yet measured, with the goals of 30.0 mW and 2.2% at both loads
-   * - Supply bumps
-     - a 50 um checkerboard over the derived die, positions not yet
-       measured
 
 The kit has no layout for the 256x256 either, so its cells in the GDS are
 empty and its LEF stands for it, as for the other two macros.
+
+.. list-table:: Outline of the line-buffer derivative
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die
+     - 245.916 x 124.740 um (30,675.6 um²)
+   * - Core
+     - 241.92 x 120.96 um, its lower left corner at (1.998, 1.890) um
+   * - Utilization of the core
+     - 53.25%, with 9,799.4 um² of macros and 116.6 um² of spare cells
+   * - Macros
+     - eight, in a band against the north edge of the core, from
+       x = 57.024 um to 202.102 um and from y = 38.64 um up
+   * - Macro columns, from the west
+     - line buffer 0 (``u_sram_lb0``) with its pins toward the west zone, a
+       channel of 14.11 um, line buffer 1 (``u_sram_lb1``) with its pins
+       toward that channel and line buffer 0's back, then the three table
+       stacks, the first two with their pins facing each other across a
+       channel of 14.11 um and the third with its pins toward the east zone
+   * - Zones
+     - west zone 55.03 um wide, east zone 41.82 um wide
+   * - Signal routing, signal pins, supply mesh
+     - as for the 2:1 part
+
+.. list-table:: Pins of the line-buffer derivative
+   :header-rows: 1
+   :widths: 11 8 47 20 14
+
+   * - Edge
+     - Layer
+     - Ports, in order along the edge
+     - Span (um)
+     - Pitch (um)
+   * - West
+     - M4
+     - as for the 2:1 part (55 pins)
+     - y 2.988 to 121.740
+     - 2.20
+   * - East
+     - M4
+     - as for the 2:1 part (33 pins)
+     - y 2.460 to 38.076
+     - 1.11
+   * - South
+     - M5
+     - as for the 2:1 part (81 pins)
+     - x 86.940 to 158.940
+     - 0.90
+   * - North, west part
+     - M5
+     - as for the 2:1 part (25 pins)
+     - x 4.956 to 51.996
+     - 1.96
+   * - North, east part
+     - M5
+     - as for the 2:1 part (18 pins)
+     - x 205.212 to 240.876
+     - 2.10
+
+The output pins lie below the macro row (y = 38.64 um), level with the
+corridor under it. The north pins stand over the west and east zones, none
+over a macro.
+
+With the 2:1 part's constraints the worst slack of the hand-off layout
+over every mode and corner is +85.2 ps in setup (at SS) and +17.0 ps in
+hold (at FF), against the grade's goals of 40 ps and 15 ps. The clock
+tree stage placed the macros' clock advance at 85.2 to 107.1 ps at SS,
+inside the specification's 80 to 120 ps, with no delay cell ahead of any
+macro.
+
+.. list-table:: Clock figures of the line-buffer derivative (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion, mean over the registers, ``func``
+       (``make clock-tree``)
+     - 277.0
+     - not measured
+     - 170.0
+   * - ``clk`` skew over the registers (``make clock-tree``)
+     - 28.1
+     - not measured
+     - 23.5
+   * - ``clk`` mean over the registers, ``func`` and ``tap`` (sign-off
+       clocks check)
+     - 267.2
+     - 201.3
+     - 165.0
+   * - ``clk`` mean over the registers, ``bist`` (sign-off clocks check)
+     - 269.2
+     - 203.7
+     - 167.7
+   * - ``clk`` mean over the registers, ``shift`` and ``capture``
+       (sign-off clocks check)
+     - 267.2
+     - 201.3
+     - 165.1
+   * - ``pclk`` mean over the registers (sign-off clocks check)
+     - 162.4
+     - 119.1
+     - 95.4
+   * - ``tck`` mean over the registers (sign-off clocks check)
+     - 119.7
+     - 88.8
+     - 71.5
+   * - Clock pin slew, worst
+     - not read
+     - 30.2
+     - not read
+
+The sign-off means are taken over the registers of each clock that the
+mode clocks, with the macros' clock pins left out, as for the 2:1 part's
+insertion delay. The port budgets are counted from them, so the SoC's own
+budgets are unchanged and only the insertion that it balances against
+differs. In sign-off the earliest and latest register of one clock lie at
+most 24.0 ps apart over every clock, mode and corner. No register on a port
+path lies more than 13.8 ps from its clock's mean in the ``capture`` mode,
+or more than 9.5 ps in the other modes.
+
+.. list-table:: Power of the line-buffer derivative (typical corner)
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Figure
+     - Stream workload
+     - All-macro BIST
+   * - Total power (estimate)
+     - 27.58 mW
+     - 28.15 mW
+   * - Macros (estimate)
+     - 17.00 mW
+     - 16.96 mW
+   * - Clock network
+     - 3.41 mW
+     - 3.16 mW
+   * - Registers
+     - 5.53 mW
+     - 4.85 mW
+   * - Combinational logic
+     - 1.64 mW
+     - 3.17 mW
+   * - Static drop, VDD (estimate)
+     - 1.76% (12.3 mV)
+     - 1.83% (12.8 mV)
+   * - Static drop, VSS (estimate)
+     - 1.42% (9.9 mV)
+     - 1.47% (10.3 mV)
+
+Both loads use the testbench runs and windows of the 2:1 part, the BIST
+figures from the derivative's all-macro BIST load
+(``signoff/dru_lb256_bist.toml``). The macros count at the specification's
+4.46 mW per ``fakeram7_256x256`` and 1.34 mW per ``fakeram_256x64``,
+16.96 mW in all, and their row adds what the macro views give under each
+load (0.04 mW under the stream). Sign-off reads a copy of the 256x256's
+Liberty view with its power groups removed. The 256x256's views are typical
+only like the others, so the macros' power, the totals, the static drop and
+the slack of every path through a macro are estimates (see Estimates). Both
+loads meet the goals of 30.0 mW and 2.2%. Under both the worst VDD drop
+lies at the table macro ``u_sram_rt0_even.u_macro`` at (146.11, 101.90) um,
+and the worst VSS drop in the corridor under line buffer 1, at
+``clkbuf_leaf_85_clk`` (113.02, 34.83) um under the stream and
+``clkbuf_leaf_54_clk`` (117.34, 17.55) um under BIST.
+
+The derivative assumes 5 x 3 bumps at a 50 um pitch with 16 um pads, VDD
+and VSS alternating in a checkerboard and centred on the die, with VDD at
+the lower left bump, as the 2:1 part does. The bump centres lie at
+x = 22.958, 72.958, 122.958, 172.958 and 222.958 um and at y = 12.37, 62.37
+and 112.37 um. They give 13 feed points on VDD and 12 on VSS, and VDD has
+eight bumps against seven for VSS. The SoC's bumps must match this pattern,
+or the drop must be analysed again.
+
+The mesh has the 2:1 part's straps and pitches, and its first M9 strap is
+centred 2.0 um from the core's west edge. The first M8 strap is centred
+8.150 um from the core's south edge, so that the macro row's south edge
+(y = 38.64 um) falls in the middle of the 6.0 um gap between two pairs.
+Each 256x256 gets 12 or 13 pairs of M5 straps at the 2.7 um pitch, joined
+to its M4 supply bars. The supply pins are 22 M9 straps for VDD (centres
+from x = 7.198 um) and 23 for VSS (from x = 3.998 um), each 1.6 um wide and
+running from y = 1.881 to 122.859 um. Six row ends get their own M5 pair.
+
+.. list-table:: Chains of the line-buffer derivative
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Chains
+     - Flops
+     - Lockup latches
+     - Inverting
+   * - 0, 2 to 4, 6 to 8, 11, 12, 14, 15
+     - 593 each
+     - 0
+     - yes
+   * - 1, 5, 13
+     - 594 each
+     - 0
+     - no
+   * - 9
+     - 594
+     - 10
+     - no
+   * - 10
+     - 593
+     - 2
+     - yes
+
+The 16 chains hold 9,492 flops and 12 lockup latches, and 153 of the flops
+belong to the ``pclk`` domain. Every chain starts and ends on a ``clk``
+flop, and a full load takes 594 shift cycles. The longest hop between
+neighbours on a chain is 20.68 um. The spare cells are the same 64 clusters
+and four groups, 1,104 cells and 116.6 um², placed for the derivative's
+registers. Every register is within 19.39 um of a complete cluster, and
+within 23.22 um with the worst single cluster (cluster 01) used. Every APB
+register is within 19.60 um of each ``pclk`` group and every TAP register
+within 15.82 um of each ``tck`` group.
+
+``make views PART=lb256`` builds the derivative's hand-off views into
+``build/flow-lb256/views``. On run lb-r's layout ``make views-check
+PART=lb256`` passes, with 755 port slacks of each Liberty view within
+2.0 ps of flat timing.
