@@ -33,3 +33,59 @@ hold-buffers-bad:
 	$(PYTHON) tests/hold_buffers_bad.py $(foreach stage,cts route eco,--$(stage) $(HOLD_BUFFERS_OUT)/$(stage).tsv) \
 	  --tree $(HOLD_BUFFERS_TREE) \
 	  --work $(CHECKS)/hold_buffers_bad -- $(HOLD_BUFFERS)
+
+# Hold slack of every end of the hold buffers on the layout that each repair
+# saw, so that a buffer shows whether it answers a violation, the repair's
+# margin or neither. The ECO saw the routed layout with the parasitics of
+# its slack run. The earlier repairs are seen on their own stage's layout
+# with their buffers taken out again, and with the estimates of their stage,
+# so the global route stage's layout is routed again.
+HOLD_BEFORE_OUT ?= $(BUILD_PATH)/reports/hold_before
+HOLD_BEFORE_SPEF_DIR ?= $(ECO_SPEF_DIR)
+HOLD_BEFORE_LAYOUT_cts ?= $(RESULTS)/4_cts.odb
+HOLD_BEFORE_LAYOUT_route ?= $(RESULTS)/5_1_grt.odb
+HOLD_BEFORE_LAYOUT_eco ?= $(RESULTS)/6_final.odb
+HOLD_BEFORE_PARASITICS_cts = placement
+HOLD_BEFORE_PARASITICS_route = global_routing
+HOLD_BEFORE_PARASITICS_eco = spef
+HOLD_BEFORE_LISTINGS = $(foreach stage,cts route eco,--$(stage) $(HOLD_BUFFERS_OUT)/$(stage).tsv)
+HOLD_BEFORE = $(PYTHON) scripts/hold_before.py
+
+.PHONY: hold-before hold-before-bad
+
+hold-before:
+	rm -rf $(HOLD_BEFORE_OUT) && mkdir -p $(HOLD_BEFORE_OUT)
+	$(HOLD_BEFORE) ends $(HOLD_BEFORE_LISTINGS) --folder $(HOLD_BEFORE_OUT)
+	test -d $(HOLD_BEFORE_SPEF_DIR) || { echo "hold-before: no parasitics folder $(HOLD_BEFORE_SPEF_DIR)"; exit 1; }
+	$(foreach stage,cts route eco,\
+	  ($(ORFS) WORK_HOME=$(abspath $(HOLD_BEFORE_OUT))/work run \
+	    RUN_SCRIPT=$(CURDIR)/flow/hold_before.tcl RUN_LOG_NAME_STEM=hold_before_$(stage) \
+	    HOLD_BEFORE_ODB=$(abspath $(HOLD_BEFORE_LAYOUT_$(stage))) HOLD_BEFORE_PARASITICS=$(HOLD_BEFORE_PARASITICS_$(stage)) \
+	    HOLD_BEFORE_SPEF_DIR=$(abspath $(HOLD_BEFORE_SPEF_DIR)) HOLD_BEFORE_ENDS=$(abspath $(HOLD_BEFORE_OUT))/$(stage).ends \
+	    HOLD_BEFORE_REMOVE=$(if $(filter-out eco,$(stage)),$(abspath $(HOLD_BEFORE_OUT))/$(stage).remove) \
+	    HOLD_BEFORE_FILE=$(abspath $(HOLD_BEFORE_OUT))/$(stage).tsv > $(HOLD_BEFORE_OUT)/$(stage).log 2>&1 \
+	    || (tail -5 $(HOLD_BEFORE_OUT)/$(stage).log; false)) &&) true
+	$(HOLD_BEFORE) report $(HOLD_BEFORE_LISTINGS) --folder $(HOLD_BEFORE_OUT) --out $(HOLD_BEFORE_OUT)/report.txt
+
+# each broken copy of the listings and timing files must fail the report
+hold-before-bad:
+	$(PYTHON) tests/hold_before_bad.py $(HOLD_BEFORE_LISTINGS) --folder $(HOLD_BEFORE_OUT) \
+	  --work $(CHECKS)/hold_before_bad -- $(HOLD_BEFORE)
+
+# Worst setup path through each hold buffer of the hand-off layout at the
+# slow corner, with a sign-off run's parasitics: a buffer on a D pin that a
+# long path shares costs that path its delay.
+HOLD_SETUP_RUN ?= $(SIGNOFF_OUT)
+HOLD_SETUP_ODB ?= $(ECO_RESULTS)/6_final.odb
+HOLD_SETUP_LIMIT_PS ?= 100
+
+.PHONY: hold-setup
+hold-setup:
+	mkdir -p $(HOLD_BEFORE_OUT)
+	($(ORFS) WORK_HOME=$(abspath $(HOLD_BEFORE_OUT))/work run \
+	  RUN_SCRIPT=$(CURDIR)/flow/hold_setup.tcl RUN_LOG_NAME_STEM=hold_setup \
+	  HOLD_SETUP_ODB=$(abspath $(HOLD_SETUP_ODB)) HOLD_SETUP_SPEF_SLOW=$(abspath $(HOLD_SETUP_RUN))/parasitics/SS.spef \
+	  HOLD_SETUP_FILE=$(abspath $(HOLD_BEFORE_OUT))/setup.tsv > $(HOLD_BEFORE_OUT)/setup.log 2>&1 \
+	  || (tail -5 $(HOLD_BEFORE_OUT)/setup.log; false))
+	$(HOLD_BEFORE) setup $(HOLD_BEFORE_LISTINGS) --folder $(HOLD_BEFORE_OUT) --limit $(HOLD_SETUP_LIMIT_PS) \
+	  --out $(HOLD_BEFORE_OUT)/setup.txt
