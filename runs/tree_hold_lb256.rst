@@ -422,7 +422,11 @@ path under 100 ps, both from the ECO:
         92.0 ps hold4321  ECO          u_back.u_output.runs_left[9]$_SDFF_PP0_/D from u_back.u_output.stage_beat[3][5]$_DFF_P_/QN
 
 No ``SI`` buffer shares a path under 100 ps. Under 150 ps there are 4 on
-``D`` pins and 5 on ``SI`` pins, and under 200 ps 89 and 15.
+``D`` pins and 5 on ``SI`` pins, and under 200 ps 89 and 15. On the 2:1
+part of release 1.5 (+78.8 ps in the same session, +79.1 ps at sign-off)
+one buffer does, ``hold3738`` of the global route stage on
+``u_back.u_output.runs_left[8]/D`` at 99.6 ps, and its worst setup path
+passes no hold buffer.
 
 The derivative's worst setup path ends in a hold buffer, as the square
 part's does (R20). ``make endpoint-trace`` on
