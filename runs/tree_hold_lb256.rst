@@ -1,5 +1,5 @@
 Clock tree and hold buffers of the line-buffer derivative
-========================================================
+=========================================================
 
 The derivative is release 1.5's 2:1 part with two 256x256 line-buffer
 macros, 316 more registers and its own floorplan. Its hand-off layout is
@@ -114,8 +114,9 @@ Clock tree
 
 The derivative's tree has 130 buffers fewer than the 2:1 part's, for 316
 more registers. The ungated part clocks 19.4 registers a leaf against 13.9
-and has 4 small leaves against 16. The gated registers rose by 326, which
-the line buffer's wider registers account for. Its hold gate
+and has 4 small leaves against 16. The gated registers rose by 326, 232
+of them behind the line buffer's gates and 96 behind the output's, which
+hold the wider word and holding registers. The line buffer's hold gate
 (``u_back.u_line_buffer.u_hold_gate``) now clocks 266 registers through 21
 buffers, and the data gates of the two line-buffer macros 256 each through
 17 and 14. The window's branch lost 28 buffers. Every register sits at
@@ -134,8 +135,9 @@ drives one BUFx16f leaf with its pair's 24 flops, so every window register
 is at level 7. The gates hang from 18 BUFx12f feed buffers, all at level 5,
 whose inputs see the edge at 167.6 to 180.1 ps at SS and which carry 3 to
 9 gates each. The gates' clock pins see it at 199.2 to 210.4 ps, and their
-registers at 269.5 to 279.8 ps (mean 273.2 ps at SS and 164.5 ps at FF). The per-gate
-table is ``gates.tsv`` of the report, and the report's line reads:
+registers at 269.5 to 279.8 ps (mean 273.2 ps at SS and 164.5 ps at FF).
+The per-gate table is ``gates.tsv`` of the report, and the report's line
+reads:
 
 .. code-block:: text
 
@@ -148,8 +150,9 @@ level 4 leaf of the trunk whose input sees the edge at 130.3 ps at SS,
 where the other 11 feed buffers sit at level 5 and see it at 152.3 to
 166.0 ps. Below each of the six the tree builder put one buffer and then
 3 to 6 leaves (4 to 7 buffers), so their registers reach level 7 like the
-rest, at 264.1 to 267.7 ps against the one-leaf gates' mean of 271.7 ps. Every gate clocks 24
-registers, so the register count does not set the split. The spread does
+rest, at 264.1 to 267.7 ps against the one-leaf gates' mean of 271.7 ps.
+Every gate clocks 24 registers, so the register count does not set the
+split. The spread does
 not set it either. The half perimeter of a pair's 24 flops is 23.8 to
 34.7 um under the six gates and 10.6 to 29.1 um under the others, but
 ``g_pair[49]`` at 29.1 um has one leaf, and on the derivative
@@ -323,10 +326,9 @@ others lie at 0.06 to 0.41 ps.
 
 The global route stage's 60 others lie on ends at 0.3 to 6.5 ps before the
 repair, 48 of them worst in the bist mode and 51 at scan inputs. The
-repair's log has its worst end move from ``u_front.u_ingress.port_eof``
-(-14.2 ps) to a window scan input (-7.6 ps) between its passes, so ends
-that met at the start fell under -1 ps as it went on. Which buffer pushed
-which end down was not traced.
+repair's log counts 20 ends under its margin at the start and 92 buffers
+at the end. Whether these 60 lie on ends that fell under the margin while
+the repair went on, or were set for other ends, was not traced.
 
 .. list-table:: Classes by endpoint group, all stages
    :header-rows: 1
@@ -399,8 +401,8 @@ The worst ends, all before the clock tree stage's repair:
 
 So the derivative's hold buffers are set by the ECO's 17 ps target, not by
 violations. Of its 863 ECO buffers, 862 sit on ends that met hold before
-the ECO, and the line buffer's 169 among them answer ends of its wider
-registers that came to the ECO a few picoseconds short of the target. The
+the ECO. The line buffer's 169 answer the margin but one, on ends that
+came to the ECO at 12.6 ps on average. The
 2:1 part of release 1.5 is the same. None of its 741 ECO buffers answers
 a violation, and its ends lay at 0 to 5 ps (4), 5 to 10 ps (128), 10 to
 15 ps (366) and 15 to 17 ps (236), a median of 13.5 ps, worst in the bist
@@ -429,12 +431,18 @@ one buffer does, ``hold3738`` of the global route stage on
 passes no hold buffer.
 
 The derivative's worst setup path ends in a hold buffer, as the square
-part's does (R20). ``make endpoint-trace`` on
-``select_high[11]/D`` with ``TRACE_CELLS=hold3856``, with the sign-off
-run's parasitics, gives the carry chain from ``index_left[13]`` through
-ten full adders and a majority gate to the sum output of ``_40962_``, then
-``hold3856``
-(HB1xp67, 40.4 ps at SS), at +85.2 ps. The buffer answers
+part's does (R20). It was traced with the sign-off run's parasitics:
+
+.. code-block:: sh
+
+   make endpoint-trace PART=lb256 BUILD=build/trace/r20 TRACE_RUN=$R/signoff/dru-lb256 \
+     TRACE_ODB=$R/flow-lb256/results/asap7/dru/eco/6_final.odb \
+     'TRACE_PIN=u_front.u_check.g_lane?1?.select_high?11?*/D' TRACE_CELLS=hold3856 \
+     TRACE_REPORT=build/trace/r20/trace.rpt
+
+The long path is the carry chain from ``index_left[13]`` through ten full
+adders and a majority gate to the sum output of ``_40962_``, then
+``hold3856`` (HB1xp67, 40.4 ps at SS), at +85.2 ps. The buffer answers
 ``u_front.u_ingress.active_tolerance[11]``, which enters that last adder
 directly. Its clock comes through the ingress gate ``u_active_gate`` and
 parts from the capture clock at ``clkbuf_1_0__f_clk``:
@@ -451,8 +459,8 @@ parts from the capture clock at ``clkbuf_1_0__f_clk``:
      - 182.7
      - +28.4
    * - before the ECO, worst mode (``make hold-before``)
-     - 
-     - 
+     -
+     -
      - +16.8
 
 The buffer therefore answers the margin, 0.2 ps short of the target, and
