@@ -160,6 +160,9 @@ not set it either. The half perimeter of a pair's 24 flops is 23.8 to
 following the gate's level, one level of buffers more below a gate that
 hangs one level higher. Why the builder hung six gates on a level 4 leaf of
 the 2:1 part's trunk was not traced, and the derivative has no such gate.
+The feed buffers, levels, arrivals and leaves of this section were counted
+from the tree files and ``gates.tsv`` with the report's own parser, and the
+flops' places from each part's hand-off DEF.
 
 The square part's registers at levels 8 and 9 were not measured again here.
 
