@@ -823,15 +823,22 @@ check that covers the finding.
      - About 120 of the 2:1 part's 152 new hold buffers in release 1.5 had
        no traced cause, and no hop's hold slack was measured before the ECO.
      - low
-     - The derivative's buffered hops are timed before the ECO.
-     - the derivative's tree and hold record
+     - The derivative's buffered hops are timed before each repair. Of its
+       863 ECO buffers one answers a violation and 847 the ECO's 17 ps
+       margin, and none of the 2:1 part's 741 ECO buffers of release 1.5
+       answers a violation. The margin, not misses, sets the count.
+     - ``make hold-before``; ``runs/tree_hold_lb256.rst``
    * - R22
      - The tree builder gives most pair gates one leaf and a few four to
        seven, and the square part's registers sit one level deeper, with no
        cause traced.
      - low
-     - The derivative's tree is reported for each gate.
-     - the derivative's tree and hold record
+     - The derivative's tree is reported for each gate: all 129 gates get
+       one leaf of 24 flops. The 2:1 part's six gates with four to seven
+       leaves are exactly its six gates at level 5, all under one level-4
+       trunk leaf, and the builder adds a level under them. Why it hangs
+       them there is not traced.
+     - ``make clock-tree``; ``runs/tree_hold_lb256.rst``
    * - R23
      - Records gave commands with absolute folders of the machine that ran
        them.

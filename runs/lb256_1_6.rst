@@ -8,8 +8,7 @@ word, beside release 1.5's six table macros. This record gives the RTL
 change, the tests, the layout and the sign-off of the recorded run lb-r,
 and what is still open. The floorplan's comparison is in record Release
 1.6: floorplan of the line-buffer derivative, the tree and hold traces in
-record Release 1.6: clock tree and hold buffers of the line-buffer
-derivative, and the mutants in record Mutants of the frozen RTL.
+record Clock tree and hold buffers of the line-buffer derivative, and the mutants in record Mutants of the frozen RTL.
 
 Starting point
 --------------
@@ -195,5 +194,10 @@ Not run or open
 * The derivative's mutants stand exactly at the release bar, and one
   broken input of mutant 12's proofs runs into the time-out instead of
   failing.
-* The flow reads 2.8 ps less hold than sign-off at the worst end; the
-  record of the tree and hold buffers looks at the buffered hops.
+* The flow reads 2.8 ps less hold than sign-off at the worst end.
+* The part's worst setup path (+85.2 ps into ``select_high[11]``) ends in
+  an ECO hold buffer that costs it 40.4 ps at SS and answers a 0.2 ps
+  shortfall against the ECO's margin on a path from ``active_tolerance[11]``
+  (record Clock tree and hold buffers of the line-buffer derivative). The
+  ECO took the worst setup slack from +96.3 to +85.2 ps. It was left, as
+  the goals hold with 45 ps to spare.
