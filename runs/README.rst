@@ -716,4 +716,33 @@ lb7 was then taken on by ``make signoff-layout PART=lb256``: detailed routing
 and the ECO with 0 router markers, sign-off timing of the routed layout
 +96.3 ps setup and +1.7 ps hold before the ECO, the flow's +85.2 ps and
 +14.2 ps after it with 1,099 hold buffers, and hand-off views that pass
-``make views-check``. It has no sign-off run yet.
+``make views-check``. A whole sign-off of that layout, without the
+record, passed every check but the record.
+
+Run lb-r is the derivative's recorded run: ``make signoff-part
+PART=lb256`` from a clean clone of commit 0ceb3a6, whose final and hand-off
+DEFs are byte-equal to lb7's (record Release 1.6: the line-buffer
+derivative). Its sign-off figures are over every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Power, dense scene and BIST (mW)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - lb-r, commit 0ceb3a6, arrangement b, whole sign-off with the record,
+       BIST load and own checks
+     - sign-off
+     - +85.2
+     - 0
+     - +17.0
+     - 27.58, 28.15
+     - 0
+     - 0 (deck on 65 of 325 windows)
+     - 5,668.6

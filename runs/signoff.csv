@@ -18,6 +18,25 @@ dru,setup_slack_ns,0.07912
 dru,synth_cells,25471
 dru,timed_endpoints,101217
 dru,wire_length_um,303777
+dru-lb256,bench_bist_end_ns,3397.7
+dru-lb256,bench_bist_start_ns,1397.7
+dru-lb256,bench_latency_extra_cycles,10
+dru-lb256,bench_pixels_per_cycle,2
+dru-lb256,bench_workload_end_ns,20478.7
+dru-lb256,bench_workload_start_ns,592.3
+dru-lb256,cell_area_um2,5668.63
+dru-lb256,core_area_um2,29262.6
+dru-lb256,die_area_um2,30675.6
+dru-lb256,excepted_endpoints,1550
+dru-lb256,exceptions,28
+dru-lb256,hold_slack_ns,0.017008
+dru-lb256,max_delays_ns,14.8
+dru-lb256,period_ns,0.8
+dru-lb256,power_mw,27.5816
+dru-lb256,setup_slack_ns,0.085155
+dru-lb256,synth_cells,25671
+dru-lb256,timed_endpoints,104535
+dru-lb256,wire_length_um,313866
 dru-rev2,bench_bist_end_ns,3397.7
 dru-rev2,bench_bist_start_ns,1397.7
 dru-rev2,bench_latency_extra_cycles,10
