@@ -123,7 +123,8 @@ from which the outline script derives 448 rows, a die of 245.916 x
 signoff-part PART=lb256`` from a clean clone of commit 0ceb3a6 with an
 empty build link: the flow to the routed layout, a sign-off timing run on
 it, the scripted ECO and the hand-off views, then the whole sign-off with
-``--record``, the BIST load and the own checks. A build of the same inputs
+``--record``, the BIST load and the own checks. It took 58 min 58 s and
+ended with exit 0 (``runs/signoff_lb256.txt``). A build of the same inputs
 before it gave the same final and hand-off DEFs (sha256 2232ad2ad1bb and
 44d5d0807f4f).
 
@@ -174,7 +175,7 @@ Sign-off
      - 3.55% of 30,672 cells, 1,099 buffers (1.22%)
      -
 
-The whole sign-off passed every check, with the layout deck on 65 of 325
+The whole sign-off gave SIGNOFF PASS, 28 passed, and passed every check, with the layout deck on 65 of 325
 windows in one draw (0 judged markers), LVS, equivalence, crossings, the
 bench on the RTL and on both netlists, coverage and mutants. Its record
 rows are in ``runs/signoff.csv``. The BIST load's goals passed 8 of 8 and
