@@ -746,3 +746,13 @@ derivative). Its sign-off figures are over every mode and corner.
      - 0
      - 0 (deck on 65 of 325 windows)
      - 5,668.6
+   * - release 1.6, commit 1ea1182, the three parts from a clean clone with
+       ``make signoff SIGNOFF_RELEASE=--release`` (2:1, square, derivative)
+     - sign-off, release bars
+     - +79.1, +60.3, +85.2
+     - 0, 0, 0
+     - +17.1, +15.6, +17.0
+     - 27.77 and 28.30, 27.67 and 28.15, 27.58 and 28.15
+     - 0, 0, 0
+     - 0 (deck on 65 windows of each die)
+     - 5,593.1, 5,560.0, 5,668.6

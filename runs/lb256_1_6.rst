@@ -186,11 +186,11 @@ single use), scan shift, the four-state check on the RTL and the final
 netlist, the views' readback, BIST faults, power classes, the scan enable
 in capture and the clock tree.
 
-Not run or open
----------------
+Release and open points
+-----------------------
 
-* The release run of release 1.6 (three parts, ``make signoff
-  SIGNOFF_RELEASE=--release``) was not run.
+* Release 1.6's release run rebuilt this layout and signed all three parts
+  off under the release bars (record Release 1.6).
 * The layout deck judged one draw of 65 windows on the derivative.
 * The derivative's mutants stand exactly at the release bar, and one
   broken input of mutant 12's proofs runs into the time-out instead of

@@ -12,7 +12,7 @@ patch, configuration and make targets stay with that commit. Release 1.3
 made the block a 1.25 GHz grade of revision 2, a new full-mask part with
 release 1.2's die. Release 1.4 added the square derivative and kept release
 1.3's 2:1 layout, and its figures stand in the last table below. Release
-1.5 and later are in the README's targets table.
+1.5 and 1.6 are in the README's targets table.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +62,14 @@ release 1.2's die. Release 1.4 added the square derivative and kept release
      - the recorded runs lp4 of commit a9845b3, whose hand-off DEFs are
        byte-equal to the release's
      - one draw of each part in run lp4
+   * - 1.6, 2:1, square and line-buffer parts
+     - 1ea1182
+     - the same from a clean clone, three parts, 86 min 15 s (record
+       Release 1.6)
+     - runs lp4 for the released parts and lb-r (commit 0ceb3a6) for the
+       line-buffer derivative, whose hand-off DEFs are byte-equal to the
+       release's
+     - one draw of each part in the release run
 
 Figures are from the release runs unless a row names another. The release
 1.3 build's layouts are byte-equal to those of the recorded run of commit
