@@ -73,5 +73,6 @@ that runs into its time-out (record Mutants of the frozen RTL, section
 Release 1.6).
 
 CI (``.ci/run``) passed from a clean clone of commit 1ea1182 with an empty
-HOME in 10 min 11 s, beside the end of the release run. Further draws of the layout deck
-were not run, so each part's deck judged the 65 windows of one draw.
+HOME in 10 min 11 s, beside the end of the release run. Further draws of the
+layout deck were not run, so each part's deck judged the 65 windows of one
+draw.
