@@ -31,6 +31,7 @@ module dru_mbist #(
   localparam logic [9:0] FITTED = (WORD_STEP == 2) ? 10'h3F5 : 10'h3FF;
 
   logic        req_sync;
+  logic        req_seen_low;
   logic        start;
   logic        finish;
   logic [9:0]  mask;
@@ -76,7 +77,16 @@ module dru_mbist #(
       start_ack <= req_sync;
   end
 
-  assign start = req_sync && !start_ack && !bist_active;
+  // A request counts only once it has been seen low after the reset, so that
+  // one raised before or during the reset cannot start a run when it ends.
+  always_ff @(posedge clk) begin
+    if (rst)
+      req_seen_low <= 1'b0;
+    else if (!req_sync)
+      req_seen_low <= 1'b1;
+  end
+
+  assign start = req_sync && req_seen_low && !start_ack && !bist_active;
   assign finish = bist_active && !marching && drain == 3'd1;
   assign next_bist_active = start || (bist_active && !finish);
 

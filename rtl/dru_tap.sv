@@ -190,7 +190,8 @@ module dru_tap #(
   end
 
   // bist start handshake
-  assign start_bist = state == UPDATE_DR && select_bist_ctrl && dr_shift[0] && !busy_sync && !bist_req && !(request_waiting && ack_sync);
+  assign start_bist = state == UPDATE_DR && select_bist_ctrl && dr_shift[0] && !busy_sync && !core_reset_sync &&
+                      !bist_req && !(request_waiting && ack_sync);
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
