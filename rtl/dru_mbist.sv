@@ -232,8 +232,11 @@ module dru_mbist #(
 
   assign count_sum = {1'b0, fail_count} + {9'd0, mismatch_total};
 
+  // The result is cleared only at a start, never by the reset, because the
+  // TAP reads it behind a DONE that stays synchronized high for two more tck
+  // edges after the reset clears it.
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (start) begin
       fail <= 1'b0;
       fail_macro <= 4'd0;
       fail_address <= 8'd0;
