@@ -271,11 +271,10 @@ module dru #(
   assign cfg_load = cfg_arrived && cfg_core[33];
   assign status_clear = cfg_arrived && cfg_core[32];
 
-  // The status is resent as soon as each transfer ends. An APB reset alone
-  // keeps the last copy and leaves the transfer in flight to finish, so that
-  // the first read after it sees the core's status.
+  // The status is resent as soon as each transfer ends. The copy is cleared
+  // while either side is in reset.
   assign status_core = {status_sticky, cfg_pending, overflow_count, active_line_time};
-  assign status_copy_clear = apb_rst && core_in_reset;
+  assign status_copy_clear = apb_rst || core_in_reset;
 
   dru_cdc_handshake #(
     .WIDTH (40)
