@@ -272,12 +272,15 @@ module dru #(
   assign status_clear = cfg_arrived && cfg_core[32];
 
   // The status is resent as soon as each transfer ends. The copy is cleared
-  // while either side is in reset.
+  // while either side is in reset, and the transfers that the core sends
+  // during an APB reset are acknowledged and dropped, so that no snapshot
+  // from before a reset is shown after it.
   assign status_core = {status_sticky, cfg_pending, overflow_count, active_line_time};
   assign status_copy_clear = apb_rst || core_in_reset;
 
   dru_cdc_handshake #(
-    .WIDTH (40)
+    .WIDTH        (40),
+    .ACK_IN_RESET (1'b1)
   ) u_cdc_status (
     .src_clk       (clk),
     .src_rst       (rst),

@@ -1,5 +1,6 @@
 module dru_cdc_handshake #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit ACK_IN_RESET = 1'b0
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -71,14 +72,21 @@ module dru_cdc_handshake #(
 
   assign dst_take = req_sync && !ack;
 
+  // With ACK_IN_RESET the destination acknowledges without loading while
+  // its domain is in reset, so that no request from before its reset is
+  // loaded after it.
   always_ff @(posedge dst_clk) begin
-    if (dst_rst) begin
+    if (dst_rst && !ACK_IN_RESET)
       ack <= 1'b0;
-      dst_load <= 1'b0;
-    end else begin
+    else
       ack <= req_sync;
+  end
+
+  always_ff @(posedge dst_clk) begin
+    if (dst_rst)
+      dst_load <= 1'b0;
+    else
       dst_load <= dst_take;
-    end
   end
 
   always_ff @(posedge dst_clk) begin
