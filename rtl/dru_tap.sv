@@ -128,7 +128,9 @@ module dru_tap #(
       ir_shift <= {tdi, ir_shift[3:1]};
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction and the data registers' outputs update at the falling
+  // edge in Update-IR and Update-DR, so that tck may stop there.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       ir <= IR_IDCODE;
     else if (state == TEST_LOGIC_RESET)
@@ -180,7 +182,7 @@ module dru_tap #(
   end
 
   // test setup
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       test_setup <= 10'h3FF;
     else if (state == TEST_LOGIC_RESET)
@@ -193,7 +195,7 @@ module dru_tap #(
   assign start_bist = state == UPDATE_DR && select_bist_ctrl && dr_shift[0] && !busy_sync && !core_reset_sync &&
                       !bist_req && !(request_waiting && ack_sync);
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_req <= 1'b0;
       request_waiting <= 1'b1;
@@ -212,7 +214,7 @@ module dru_tap #(
 
   // The mask has no reset, so that a tap reset cannot change it under a
   // request.
-  always_ff @(posedge tck) begin
+  always_ff @(negedge tck) begin
     if (start_bist)
       bist_mask <= test_setup;
   end
