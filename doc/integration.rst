@@ -122,8 +122,8 @@ Clocks
      - 250 MHz
      - APB clock, not used in the scan modes
    * - ``tck``
-     - 50 MHz
-     - TAP clock
+     - up to 50 MHz
+     - TAP clock, may stop at 0 in any state
 
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Its constraints carry 27 ps of setup and 8 ps of hold
@@ -271,8 +271,10 @@ stay low for at least 200 ns. They may be asserted and released in any order.
 so their release needs no timing against the clock. The domain enters reset
 at the second edge of its clock after the pin falls and leaves it at the
 fourth edge after the pin rises, so its clock must run while the reset is
-held. The 200 ns covers the longest term, in which the TAP sees the core
-reset and drops a BIST start request, within four ``tck`` periods (80 ns).
+held. The 200 ns covers the longest term, in which the APB domain sees the
+core reset and abandons a commit in flight within three ``pclk`` edges
+(12 ns). The TAP adds no term, since the BIST engine ignores a start request
+raised before its reset ended, so ``tck`` may stop during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +381,10 @@ restarts at the next SOF afterwards. A run goes as follows.
    0, 1 in shift order), then shift the 10-bit mask through the data
    register. The mask is taken at Update-DR.
 3. Load the instruction BIST_CTRL (``tdi`` 0, 0, 0, 1) and shift a single 1
-   through the data register. The run starts at Update-DR.
+   through the data register. The run starts at the falling edge of ``tck``
+   in Update-DR, so ``tck`` may stop there. A start made while ``rst_n`` is
+   low or just after it rises is ignored. The interface specification gives
+   that window in its section on requests that meet.
 4. Wait at least 2,560 ``clk`` cycles (2.048 us at 1.25 GHz, about 103
    ``tck`` cycles).
 5. Load the instruction BIST_STATUS (``tdi`` 1, 0, 0, 1) and shift out the

@@ -235,7 +235,7 @@ Clocks, resets, TAP and test
      - 1
      - in
      -
-     - TAP clock, 50 MHz
+     - TAP clock, up to 50 MHz, may stop at 0 in any state
    * - ``tms``
      - 1
      - in
@@ -471,9 +471,10 @@ Status copy
 
 STATUS, OVERFLOW_COUNT and ACTIVE_LINE_TIME read a copy of the core's state
 that the core sends continuously. A change in the core is readable within 32
-``pclk`` cycles. While the core is in reset the copy reads as zeros. After
-``presetn`` alone the copy reads zero until the next snapshot arrives, within
-the same 32 cycles.
+``pclk`` cycles. While either domain is in reset the copy reads as zeros.
+After either reset the copy reads zero until the next snapshot arrives,
+within the same 32 cycles, and no snapshot taken before a reset began is
+shown after it.
 
 Each snapshot is the core's state in one core cycle, and it is never older
 than the snapshot before it. A snapshot is loaded by a complete four-phase
@@ -549,8 +550,10 @@ edge of ``tck``.
      - 1
      - captures 0
 
-BIST_CTRL starts a run with the TEST_SETUP mask in effect at the Update-DR.
-A start is ignored while BIST runs and while the core is in reset. The
+The instruction register, the TEST_SETUP mask and a BIST_CTRL start take
+effect at the falling edge of ``tck`` in Update-IR or Update-DR. BIST_CTRL
+starts a run with the TEST_SETUP mask in effect at the Update-DR. A start is
+ignored while BIST runs and while the core is in reset. The
 TEST_SETUP mask selects the macros to test, bit ``i`` for macro ``i`` in the
 specification's numbering (0 to 3 line buffers, 4 to 9 run tables). It resets
 to all ones. A run with an all-zero mask accesses no macro and ends without a
@@ -595,10 +598,14 @@ line-buffer word is named by its macro and address as before.
      - failing word reads summed over the macros, saturating at 4,095
 
 Bits [29:2] are captured only while the synchronized DONE is 1, and read 0
-otherwise. DONE stays 1 until the next start or ``rst_n``. BIST_STATUS shows
-a start from the fourth rising edge of ``tck`` after the Update-DR that made
-it. Any path through the state diagram that changes the instruction to
-BIST_STATUS takes longer than that.
+otherwise. DONE stays 1 until the next start or ``rst_n``. The fields hold
+until the next start, so a capture reads a whole result or 0. A capture at the
+rising ``tck`` edge that leaves Capture-DR shows a start from the third rising
+edge after the falling edge in Update-DR that made it. Any path through the
+state diagram that changes the instruction to BIST_STATUS takes longer than
+that. After ``rst_n`` falls, a capture reads 0 from the fourth rising edge of
+``tck`` on, and an earlier capture reads either the word from before the
+reset or 0.
 
 Requests that meet
 ==================
@@ -650,16 +657,25 @@ Requests that meet
      - unaffected
    * - Stream, or APB, while only ``trst_n`` is low
      - unaffected
-   * - TAP access while the core is in reset
-     - IDCODE, BYPASS and TEST_SETUP work. BIST_STATUS reads 0 and a BIST
-       start is ignored
+   * - TAP access while the core is in reset, or a BIST start near its
+       release
+     - IDCODE, BYPASS and TEST_SETUP work, and BIST_STATUS reads 0. A BIST
+       start starts no run after the reset if the falling ``tck`` edge in its
+       Update-DR comes while ``rst_n`` is low, before the fourth rising
+       ``clk`` edge after ``rst_n`` rises, or while the TAP still sees the
+       core in reset (up to the second rising ``tck`` edge after the core
+       leaves reset at the fourth or fifth ``clk`` edge). Its handshake then
+       completes without a run, and a start made before it has completed is
+       ignored. Nor does a request made before ``rst_n`` falls start a run
+       after it
    * - ``trst_n`` during a BIST run
      - the run continues. The TAP resets (IDCODE selected, mask all ones) and
        BIST_STATUS shows the run's state when read again
    * - ``trst_n`` while a BIST start is crossing to the core
      - the order is free: the run starts or not, and BIST_STATUS shows which
    * - ``rst_n`` during a BIST run
-     - the run is aborted, and BIST_STATUS reads 0 (BUSY and DONE 0)
+     - the run is aborted and no run follows without a new start.
+       BIST_STATUS reads 0 (BUSY and DONE 0)
    * - BIST start in mid-traffic
      - the engine takes the macros. From the start on, input is dropped
        (DROPPED) and ``out_valid`` is 0, so an output line can end without

@@ -590,7 +590,11 @@ kept. The result is FAIL if any read
 mismatched, with the first failing macro (the lowest number if several fail
 in that cycle), its address and its march element, and a 12-bit saturating
 count of failing word reads summed over the macros. ``rst_n`` aborts a run
-and clears the result.
+and clears DONE. The result fields are cleared only at the next start, so
+they stay static while the TAP's synchronized DONE can still be 1. The
+engine takes a start only from a request that it has seen low since its
+reset ended, so a request raised before or during ``rst_n`` never starts a
+run after it.
 
 The kit's fakeram simulation models OR each write into the old word, so the
 project's simulation models of the two macros write the word as given and
@@ -604,8 +608,12 @@ IDCODE and three private instructions (BIST_CTRL, BIST_STATUS and
 TEST_SETUP), and no boundary-scan register, since the SoC's pads own that.
 ``trst_n`` clears the TAP's flops directly, without a synchronizer, so the
 controller moves on the first rising ``tck`` edge after release. TDO changes
-on the falling edge of ``tck``. A BIST start crosses from ``tck`` to ``clk``
-by a four-phase handshake that carries the macro mask. BUSY and DONE return
+on the falling edge of ``tck``. The instruction register, the TEST_SETUP
+mask and the BIST start request take their new values at the falling edge of
+``tck`` in Update-IR or Update-DR, so ``tck`` may stop at 0 in any state. A
+BIST start crosses from ``tck`` to ``clk`` by a four-phase handshake that
+carries the macro mask. The TAP raises no request while it sees the core in
+reset. BUSY and DONE return
 through synchronizers, and the result fields are captured only while the
 synchronized DONE is 1, when they are static. The codes and registers are in
 the interface specification.
@@ -1049,13 +1057,12 @@ other domain that has to see it:
 
 * the core's pipeline needs two ``clk`` edges to assert (2 ns)
 * the APB domain sees the core reset through a synchronizer and abandons a
-  commit in flight within three ``pclk`` edges (12 ns), and its own pipeline
-  needs two ``pclk`` edges to assert (8 ns)
-* the TAP side sees the core reset through a synchronizer and drops a BIST
-  start request within four ``tck`` periods (80 ns), and the core's request
-  synchronizer then needs two ``clk`` edges to clear.
+  commit in flight and clears the status copy within three ``pclk`` edges
+  (12 ns), and its own pipeline needs two ``pclk`` edges to assert (8 ns).
 
-The ``tck`` term is the largest, and 200 ns covers it 2.5 times over.
+The TAP adds no term, because the BIST engine ignores a start request raised
+before its reset ended, whatever ``tck`` does. The APB term is the largest,
+and 200 ns covers it many times over.
 
 Modes
 =====
