@@ -385,7 +385,7 @@ restarts at the next SOF afterwards. A run goes as follows.
    in Update-DR, so ``tck`` may stop there. A start made while ``rst_n`` is
    low or just after it rises is ignored. The interface specification gives
    that window in its section on requests that meet.
-4. Wait at least 2,560 ``clk`` cycles (2.048 us at 1.25 GHz, about 103
+4. Wait at least 2,564 ``clk`` cycles (2.051 us at 1.25 GHz, about 103
    ``tck`` cycles).
 5. Load the instruction BIST_STATUS (``tdi`` 1, 0, 0, 1) and shift out the
    30 bits of the data register. Repeat the data register scan, which

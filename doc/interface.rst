@@ -215,7 +215,7 @@ Clocks, resets, TAP and test
      - 1
      - in
      -
-     - core clock, 1.125 GHz, and the scan clock at 100 MHz
+     - core clock, 1.25 GHz (800 ps), and the scan clock at 100 MHz
    * - ``rst_n``
      - 1
      - in
@@ -371,8 +371,9 @@ Output
 ------
 
 The first beat of input line ``t`` sampled at edge ``S`` leaves with
-``out_valid`` and ``out_sol`` at edge ``S + 2 * LINE_TIME + 10``, with the
-``LINE_TIME`` that was active for the line. The line's beats follow on
+``out_valid`` and ``out_sol`` at edge ``S + 2 * LINE_TIME + 10``, the edge at
+which the receiver samples it, with the ``LINE_TIME`` that was active for the
+line. The line's beats follow on
 consecutive cycles, as many as were received, and the last one carries
 ``out_eol``. ``out_sof`` stands on the first beat if the input SOL beat
 carried ``in_sof``, and ``out_eof`` on the last beat only if the line ended
@@ -384,8 +385,8 @@ APB registers
 
 The slave follows APB3 with 32-bit data and no byte strobes. Once the APB
 domain is out of reset, ``pready`` is 1 in every access phase, with no wait
-states. While the domain is in reset, ``pready``, ``pslverr`` and ``prdata``
-are 0. An access is refused with ``pslverr`` = 1, read data 0 and no write,
+states. From the fall of ``presetn`` until the domain leaves reset,
+``pready``, ``pslverr`` and ``prdata`` are 0. An access is refused with ``pslverr`` = 1, read data 0 and no write,
 in these cases:
 
 * an address not in the map, including any address that is not a multiple
@@ -470,8 +471,8 @@ Status copy
 -----------
 
 STATUS, OVERFLOW_COUNT and ACTIVE_LINE_TIME read a copy of the core's state
-that the core sends continuously. A change in the core is readable within 32
-``pclk`` cycles. While either domain is in reset the copy reads as zeros.
+that the core sends continuously. A status event is readable within 32
+``pclk`` cycles of the ``clk`` edge that samples the beat that causes it. While either domain is in reset the copy reads as zeros.
 After either reset the copy reads zero until the next snapshot arrives,
 within the same 32 cycles, and no snapshot taken before a reset began is
 shown after it.
@@ -511,13 +512,15 @@ core clock runs, and a core state that lasts a shorter time may never be read.
        ``LINE_TIME``, or during BIST
    * - 6
      - OVERFLOW
-     - a line has 513 runs or more
+     - run 512 of a line starts (513 runs or more), also in a line that
+       BIST later abandons
 
 TAP
 ===
 
 The TAP follows IEEE 1149.1. The instruction register is 4 bits wide and
-captures ``4'b0101``. Test-Logic-Reset selects IDCODE. Every data register
+captures ``4'b0101``. Test-Logic-Reset, by ``trst_n`` or by ``tms``, selects
+IDCODE and sets the TEST_SETUP mask to all ones. Every data register
 shifts bit 0 out first. TDO is driven from a register clocked on the falling
 edge of ``tck``.
 
@@ -586,13 +589,14 @@ line-buffer word is named by its macro and address as before.
    * - [6:3]
      - MACRO
      - first failing macro, the lowest number if several failed in that
-       cycle (0, 2 or 4 to 9 in the line-buffer derivative)
+       cycle (0, 2 or 4 to 9 in the line-buffer derivative), 0 when FAIL
+       is 0
    * - [14:7]
      - ADDRESS
-     - its address
+     - its address, 0 when FAIL is 0
    * - [17:15]
      - ELEMENT
-     - its march element, 1 to 5 (M0 only writes)
+     - its march element, 1 to 5 (M0 only writes), 0 when FAIL is 0
    * - [29:18]
      - FAIL_COUNT
      - failing word reads summed over the macros, saturating at 4,095
@@ -641,9 +645,9 @@ Requests that meet
      - the order is free: the event may survive the clear or not
    * - APB access while the APB domain is in reset, or started in the first
        cycles after ``presetn`` rises
-     - ``pready`` stays 0 until the domain's reset pipeline releases (the
-       fourth or fifth ``pclk`` edge after ``presetn`` rises). The access then
-       completes normally
+     - ``pready`` stays 0 until the edge after the domain's reset pipeline
+       releases (the fifth or sixth ``pclk`` edge after ``presetn`` rises).
+       The access then completes normally
    * - APB access while the core is in reset
      - completes normally. STATUS, OVERFLOW_COUNT and ACTIVE_LINE_TIME read 0
        and CORE_IN_RESET reads 1
@@ -681,7 +685,8 @@ Requests that meet
        (DROPPED) and ``out_valid`` is 0, so an output line can end without
        ``out_eol``. The lines in flight are abandoned. After the run the
        selectors are 0 and the ingress waits for the next SOF
-   * - Commit during a BIST run
+   * - Commit during a BIST run, and a configuration pending or draining
+       when BIST starts
      - applied at once, because the datapath is flushed and waits for a
        frame with no line in flight
    * - TAP access during a BIST run

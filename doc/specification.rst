@@ -117,7 +117,9 @@ A run still open after pixel ``N-1`` is closed with end ``e``. Runs are
 numbered ``k = 0, 1, ...`` in the order of their starts, and run ``k`` is
 recorded if ``k < 512``. If a line has 513 runs or more, the start of run 512
 is the line's overflow column, the sticky OVERFLOW status bit is set, and the
-16-bit overflow line counter is incremented (it saturates at 65,535).
+16-bit overflow line counter is incremented (it saturates at 65,535). OVERFLOW
+is set and the line counted when run 512 starts, also in a line that BIST
+later abandons.
 
 Candidates
 ----------
@@ -552,8 +554,10 @@ all in parallel at the core clock:
 * M5 up (r0)
 
 The data words are all zeros and all ones, and every address 0 to 255 is
-used. Each macro takes ten operations per address, so a run takes at least
-2,560 core cycles (2,048 ns at 800 ps). Every selected macro is accessed in every
+used. Each macro takes ten operations per address, and a run takes 2,564
+core cycles (2,051 ns at 800 ps). The beats sampled at the 2,565 edges from
+its start on are dropped, and the stream is judged again from the next
+edge. Every selected macro is accessed in every
 cycle, so a BIST run with the full mask is also the all-macro load of the IR
 drop analysis.
 
@@ -1698,8 +1702,8 @@ Speed grade
 ===========
 
 The part is a 1.25 GHz grade of the block. It runs ``clk`` at 800 ps in
-the func, bist and tap modes, which makes the March C- test 2,560 cycles or
-2,048 ns long. The scan modes keep ``clk`` at 10 ns, and ``pclk`` (4 ns) and
+the func, bist and tap modes, which makes a BIST run 2,564 cycles or
+2,051 ns long. The scan modes keep ``clk`` at 10 ns, and ``pclk`` (4 ns) and
 ``tck`` (20 ns) are unchanged. The port budgets outside the block are the
 neighbours' own delays, so they keep their nanoseconds: 355 ps at the stream
 input, 445 ps at the stream output and 2.0 ns on APB. The grade is a new
@@ -1790,7 +1794,7 @@ point of 1.2, a macro clock tap and a clock leaf buffer side by side in the
 channel at x = 139.5 um, is therefore removed at its cause, and both loads
 are measured on the 800 ps layout, before closure adds power. The BIST
 load is measured over 1,900 ns of the march, from 100 ns after the start
-command, which keeps the window inside the 2,048 ns test.
+command, which keeps the window inside the 2,048 ns march.
 
 Area
 ----
@@ -2369,6 +2373,10 @@ release 1.5's.
    * - ECO timing run, own checks, equivalence, CI
      - the names of the 2:1 part with ``-lb256``
 
+The line-buffer wrapper has the ports of the other wrappers with 256-bit
+data. A read's word is on ``rdata`` after the edge that samples it and holds
+while ``ce`` is 0. On a write cycle ``rdata`` is free.
+
 The derivative's limits are those of the 2:1 part, limits and goals alike,
 except the macro power, which counts the 256x256 (section Power below). The
 sign-off command rejects a macro power entry for a macro that the layout
@@ -2637,7 +2645,7 @@ BIST and registers
 ------------------
 
 March C- runs on all eight macros at once, 256 addresses each, so a run
-takes 2,560 core cycles as before. Every bit of a 256-bit word is tested,
+takes 2,564 core cycles as before. Every bit of a 256-bit word is tested,
 bits ``[255:240]`` included, and a run with the full mask is the all-macro
 load of the drop analysis. The macro numbers of release 1.5 are kept
 wherever a macro remains, so software that reads a result needs no new
