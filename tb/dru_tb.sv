@@ -1905,6 +1905,86 @@ module dru_tb;
     run_case("short_b");
   endtask
 
+  // The status copy across rst_n: every field is set away from its reset value
+  // before the reset, so that a read of the copy from before it shows. The reads
+  // start lead_cycles pclk cycles before the release; an odd and an even lead
+  // between them sample the copy at every pclk edge.
+  task automatic status_copy_through_core_reset(input logic [11:0] address, input string name,
+                                                input real hold_ns, input int lead_cycles);
+    logic [31:0] reset_value;
+    string allowed;
+    logic [31:0] value_before;
+    logic [31:0] data;
+    longint start;
+    realtime released;
+    realtime since;
+    apb_reply_t reply;
+    bit settled;
+    string point;
+
+    point = $sformatf("%s through a %0.0f ns rst_n, read from %0d pclk cycles before its end", name, hold_ns,
+                      lead_cycles);
+    reset_value = (address == REG_ACTIVE_LINE_TIME) ? 32'h0000_FFFF : 32'd0;
+    allowed = (reset_value == 32'd0) ? "0" : $sformatf("0 or 0x%0h", reset_value);
+    apply_config(16'd2100, 12'h020, 4'd3, point);
+
+    // a line of failing pixels, each its own run, overflows the run table; a stray beat follows
+    @(posedge clk);
+    start = clk_count + 8;
+    for (int i = 0; i < 300; i++)
+      input_queue.push_back('{edge_index: start + i,
+                              word: {20'd0, i == 0, 1'b0, i == 0, i == 299, 6'd0, 2'b11, 24'd0, 24'hFFFFFF}});
+    input_queue.push_back('{edge_index: start + 304, word: 80'd0});
+    wait_input_drained();
+    apb_poll(REG_STATUS, 32'h17F, 32'h050, 5000.0, {point, ": STATUS before the reset"}, data);
+    apb_expect(REG_OVERFLOW_COUNT, 32'd1, {point, ": OVERFLOW_COUNT before the reset"});
+    apb_expect(REG_ACTIVE_LINE_TIME, 32'd2100, {point, ": ACTIVE_LINE_TIME before the reset"});
+    apb_read(address, value_before);
+    #(40.0 * PCLK_PERIOD_NS);
+
+    // the line is cut by the reset before its output starts
+    rst_n = 1'b0;
+    released = $realtime + hold_ns;
+    fork
+      begin
+        #(hold_ns);
+        rst_n = 1'b1;
+      end
+    join_none
+    #(hold_ns - lead_cycles * PCLK_PERIOD_NS);
+    apb_call(APB_WATCH, address, '0, '0, (lead_cycles + 40) * PCLK_PERIOD_NS, "", reply);
+    active_line_time = 16'hFFFF;
+
+    // zeros in reset, then the reset state, never the copy from before
+    settled = 1'b0;
+    foreach (watch_samples[k]) begin
+      since = watch_samples[k].at - released;
+      data = watch_samples[k].value;
+      if (data !== 32'd0 && data !== reset_value)
+        fail($sformatf("%s: read 0x%0h %0.1f ns after rst_n rose (0x%0h before the reset), expected %s",
+                       point, data, since, value_before, allowed));
+      else if (since < 0.0 && data !== 32'd0)
+        fail($sformatf("%s: read 0x%0h %0.1f ns before rst_n rose, expected 0", point, data, -since));
+      else if (settled && data !== reset_value)
+        fail($sformatf("%s: read 0x%0h %0.1f ns after rst_n rose, older than the read before", point, data, since));
+      else if (since >= 32.0 * PCLK_PERIOD_NS && data !== reset_value)
+        fail($sformatf("%s: read 0x%0h %0.1f ns after rst_n rose, expected 0x%0h within 32 pclk cycles",
+                       point, data, since, reset_value));
+      if (data === reset_value && since >= 0.0) settled = 1'b1;
+    end
+    if (watch_samples.size() == 0 || watch_samples[watch_samples.size()-1].at - released < 32.0 * PCLK_PERIOD_NS)
+      fail({point, ": reads ended before 32 pclk cycles after the release"});
+    $display("%s: %0d reads", point, watch_samples.size());
+  endtask
+
+  task automatic status_copy_resets();
+    for (int lead = 9; lead <= 10; lead++) begin
+      status_copy_through_core_reset(REG_STATUS, "STATUS", 200.0, lead);
+      status_copy_through_core_reset(REG_OVERFLOW_COUNT, "OVERFLOW_COUNT", 205.0, lead);
+      status_copy_through_core_reset(REG_ACTIVE_LINE_TIME, "ACTIVE_LINE_TIME", 210.0, lead);
+    end
+  endtask
+
   task automatic test_resets();
     #100.0;
     check_apb_reset_values("after the power-on resets");
@@ -1914,6 +1994,7 @@ module dru_tb;
     reset_apb_in_traffic();
     reset_tap_in_traffic();
     reset_all_in_traffic();
+    status_copy_resets();
     test_mode_excursion();
   endtask
 
