@@ -369,7 +369,7 @@ module dru_tb;
 
   typedef enum int {
     APB_READ, APB_WRITE, APB_WRITE_REFUSED, APB_READ_REFUSED, APB_EXPECT, APB_POLL, APB_COMMIT,
-    APB_PRESETN_ACCESS, APB_WATCH
+    APB_PRESETN_ACCESS, APB_WATCH, APB_WATCH_FROM_RELEASE
   } apb_kind_t;
 
   typedef struct {
@@ -601,6 +601,34 @@ module dru_tb;
         psel <= 1'b0;
         penable <= 1'b0;
       end
+      // back-to-back reads that wait out the reset pipeline after presetn
+      APB_WATCH_FROM_RELEASE: begin
+        limit = $realtime + request.timeout_ns;
+        watch_samples.delete();
+        psel <= 1'b1;
+        pwrite <= 1'b0;
+        paddr <= request.address;
+        forever begin
+          penable <= 1'b0;
+          @(posedge pclk);
+          penable <= 1'b1;
+          waits = 0;
+          forever begin
+            @(posedge pclk);
+            if (pready_sampled === 1'b1 || waits == 16) break;
+            waits++;
+          end
+          if (pready_sampled !== 1'b1 || pslverr_sampled !== 1'b0) begin
+            fail($sformatf("back-to-back read of 0x%03h after presetn: pready=%b pslverr=%b", request.address,
+                           pready_sampled, pslverr_sampled));
+            break;
+          end
+          watch_samples.push_back('{$realtime - 2.0 * PCLK_PERIOD_NS, clk_count, prdata_sampled});
+          if ($realtime >= limit) break;
+        end
+        psel <= 1'b0;
+        penable <= 1'b0;
+      end
       default: fail($sformatf("unknown APB request %0d", request.kind));
     endcase
   endtask
@@ -611,7 +639,8 @@ module dru_tb;
   function automatic bit apb_request_due();
     if (apb_served == apb_issued) return 1'b0;
     if (apb_requests[0].queued_at == $realtime && apb_requests[0].pclk_at_queue !== 1'b0) return 1'b0;
-    if (apb_requests[0].kind == APB_COMMIT || apb_requests[0].kind == APB_PRESETN_ACCESS) return 1'b1;
+    if (apb_requests[0].kind == APB_COMMIT || apb_requests[0].kind == APB_PRESETN_ACCESS
+        || apb_requests[0].kind == APB_WATCH_FROM_RELEASE) return 1'b1;
     return $realtime > apb_ready_at;
   endfunction
 
@@ -1977,12 +2006,80 @@ module dru_tb;
     $display("%s: %0d reads", point, watch_samples.size());
   endtask
 
+  // presetn for about 80 pclk cycles; the core's status changes during it,
+  // by an early SOL beat or by a commit written just before
+  task automatic status_copy_through_apb_reset(input bit commit_before, input logic [31:0] status_before,
+                                               input logic [31:0] status_after);
+    logic [31:0] data;
+    realtime fell;
+    realtime released;
+    realtime since;
+    apb_reply_t reply;
+    bit settled;
+    string point;
+
+    point = commit_before ? "STATUS through presetn after a commit" : "STATUS through presetn with an early SOL";
+    apb_poll(REG_STATUS, 32'h17F, status_before, 32.0 * PCLK_PERIOD_NS, {point, ": STATUS before presetn"}, data);
+    if (commit_before) begin
+      apb_write(REG_LINE_TIME, 32'd2100);
+      apb_write(REG_CONTROL, CONTROL_COMMIT);
+    end
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b0;
+    fell = $realtime;
+    #(10.0 * PCLK_PERIOD_NS);
+    if (!commit_before) begin
+      @(posedge clk);
+      input_queue.push_back('{edge_index: clk_count + 4, word: {20'd0, 4'b0011, 56'd0}});
+    end
+    #(fell + 80.0 * PCLK_PERIOD_NS - $realtime);
+    presetn = 1'b1;
+    released = $realtime;
+    apb_ready_at = released + 10.0 * PCLK_PERIOD_NS;
+    apb_call(APB_WATCH_FROM_RELEASE, REG_STATUS, '0, '0, 40.0 * PCLK_PERIOD_NS, "", reply);
+
+    // zero until the next snapshot, then the core's state
+    settled = 1'b0;
+    foreach (watch_samples[k]) begin
+      since = watch_samples[k].at - released;
+      data = watch_samples[k].value;
+      if (data !== 32'd0 && data !== status_after)
+        fail($sformatf("%s: read 0x%0h %0.1f ns after presetn rose (0x%0h before presetn), expected 0 or 0x%0h",
+                       point, data, since, status_before, status_after));
+      else if (settled && data !== status_after)
+        fail($sformatf("%s: read 0x%0h %0.1f ns after presetn rose, older than the read before", point, data, since));
+      else if (since >= 32.0 * PCLK_PERIOD_NS && data !== status_after)
+        fail($sformatf("%s: read 0x%0h %0.1f ns after presetn rose, expected 0x%0h within 32 pclk cycles",
+                       point, data, since, status_after));
+      if (data === status_after) settled = 1'b1;
+    end
+    if (watch_samples.size() == 0 || watch_samples[watch_samples.size()-1].at - released < 32.0 * PCLK_PERIOD_NS)
+      fail({point, ": reads ended before 32 pclk cycles after the release"});
+    $display("%s: %0d reads, the first %0.1f ns after the release", point, watch_samples.size(),
+             watch_samples.size() > 0 ? watch_samples[0].at - released : 0.0);
+  endtask
+
   task automatic status_copy_resets();
+    longint start;
+
     for (int lead = 9; lead <= 10; lead++) begin
       status_copy_through_core_reset(REG_STATUS, "STATUS", 200.0, lead);
       status_copy_through_core_reset(REG_OVERFLOW_COUNT, "OVERFLOW_COUNT", 205.0, lead);
       status_copy_through_core_reset(REG_ACTIVE_LINE_TIME, "ACTIVE_LINE_TIME", 210.0, lead);
     end
+
+    // an accepted one-beat line, then a stray beat in the same frame
+    apply_config(16'd2048, 12'h020, 4'd3, "status copy through presetn");
+    @(posedge clk);
+    start = clk_count + 8;
+    input_queue.push_back('{edge_index: start, word: {20'd0, 4'b1111, 56'd0}});
+    input_queue.push_back('{edge_index: start + 4, word: 80'd0});
+    expect_queue.push_back('{edge_index: start + 2 * 2048 + 10, word: {20'd0, 4'b1111, 40'd0}});
+    wait_input_drained();
+    status_copy_through_apb_reset(1'b0, 32'h010, 32'h011);
+    status_copy_through_apb_reset(1'b1, 32'h011, 32'h111);
+    while (expect_queue.size() != 0) @(posedge clk);
   endtask
 
   task automatic test_resets();
