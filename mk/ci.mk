@@ -30,7 +30,7 @@ ci-parts: macro-views
 # line-buffer word counts and the wire delay table, each with the broken
 # inputs that it must fail
 ci-claims: lockstep lockstep-bad head-cover head-cover-bad window-cover window-cover-bad word-cover word-cover-bad \
-  wire-delay wire-delay-bad rtl-equiv rtl-equiv-bad
+  wire-delay wire-delay-bad
 
 # the bench, and the checks that need only the sources, on the released
 # parts' design description, and the derivative's bench on its own (its

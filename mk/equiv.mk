@@ -51,7 +51,10 @@ equiv-bad: equiv-netlist
 # The released configuration's RTL against release 1.5's, both read without
 # optimisation and proved register by register. The release's sources are
 # taken from git into the build folder. Each side is flattened on its own,
-# so no module needs another name.
+# so no module needs another name. The proof passes at commit f5dfb20. The
+# BIST start, its result, the status copy and the TAP's update edge have
+# since been changed on purpose, so it no longer holds and is not part of
+# make ci.
 RTL_EQUIV = build/rtl-equiv
 RTL_EQUIV_RELEASE = bac87fc
 RTL_EQUIV_RELEASE_SOURCES = $(shell git show $(RTL_EQUIV_RELEASE):design.json | \

@@ -32,9 +32,9 @@ LOCKSTEP_BLOCK_FILES = $(shell $(PYTHON) -c 'import json; design = json.load(ope
   $(LOCKSTEP_BLOCK_MODELS) $(LOCKSTEP_BLOCK_REFERENCE) tests/lockstep/lockstep_block_tb.sv
 LOCKSTEP_RUN = $(call sim_4state_command,{list},{top},$(LOCKSTEP_SEED)) +cycles=$(LOCKSTEP_CYCLES)
 
-.PHONY: lockstep lockstep-output lockstep-tables lockstep-window lockstep-block lockstep-bad lockstep-lists lockstep-references head-cover head-cover-bad head-cover-list
+.PHONY: lockstep lockstep-output lockstep-tables lockstep-window lockstep-block lockstep-bad lockstep-block-bad lockstep-lists lockstep-references head-cover head-cover-bad head-cover-list
 
-lockstep lockstep-output lockstep-tables lockstep-window lockstep-block lockstep-bad head-cover head-cover-bad: THREADS = $(LOCKSTEP_THREADS)
+lockstep lockstep-output lockstep-tables lockstep-window lockstep-block lockstep-bad lockstep-block-bad head-cover head-cover-bad: THREADS = $(LOCKSTEP_THREADS)
 
 lockstep-references:
 	(echo '// rtl/dru_output.sv at the parent of commit $(LOCKSTEP_OUTPUT_COMMIT), module renamed; written by make lockstep-references'; \
@@ -78,7 +78,11 @@ lockstep-lists:
 # window and its check before and after the low-power revision, and the
 # line-buffer derivative's whole block beside release 1.5's, each pair side
 # by side from one random stimulus
-lockstep: lockstep-output lockstep-tables lockstep-window lockstep-block
+# The block pair compares with release 1.5's RTL, which the TAP now leads by
+# half a tck period at every BIST start, since it updates at the falling edge
+# in Update-DR. The pair and its broken copies therefore pass only at commit
+# f5dfb20 and are not part of lockstep or lockstep-bad.
+lockstep: lockstep-output lockstep-tables lockstep-window
 
 lockstep-output lockstep-tables lockstep-window lockstep-block: lockstep-%: lockstep-lists
 	$(subst {top},lockstep_$*_tb,$(subst {list},$(LOCKSTEP)/$*.f,$(LOCKSTEP_RUN))) > $(LOCKSTEP)/$*.log 2>&1 \
@@ -87,11 +91,17 @@ lockstep-output lockstep-tables lockstep-window lockstep-block: lockstep-%: lock
 	grep -q '^LOCKSTEP PASS $*' $(LOCKSTEP)/$*.log
 
 # each broken copy of the current RTL must differ from the earlier one
+LOCKSTEP_BLOCK_BAD = partial_word_at_once,word_pixels_reversed,held_word_dropped
+LOCKSTEP_PAIR_BAD = head_refill_one_left,out_valid_next_bist,ring_tail_at_head,head_after_advance,head_last_written,lanes_reversed,pointer_wrap_130,pointer_wrap_128,select_wrap_257
+lockstep_bad_command = $(PYTHON) tests/lockstep_bad.py --work $(LOCKSTEP)/bad --names $(1) \
+  --list lockstep_output_tb=$(LOCKSTEP)/output.f --list lockstep_tables_tb=$(LOCKSTEP)/tables.f \
+  --list lockstep_window_tb=$(LOCKSTEP)/window.f --list lockstep_block_tb=$(LOCKSTEP)/block.f \
+  -- $(LOCKSTEP_RUN) -D SYNTHESIS
 lockstep-bad: lockstep-lists
-	$(PYTHON) tests/lockstep_bad.py --work $(LOCKSTEP)/bad \
-	  --list lockstep_output_tb=$(LOCKSTEP)/output.f --list lockstep_tables_tb=$(LOCKSTEP)/tables.f \
-	  --list lockstep_window_tb=$(LOCKSTEP)/window.f --list lockstep_block_tb=$(LOCKSTEP)/block.f \
-	  -- $(LOCKSTEP_RUN) -D SYNTHESIS
+	$(call lockstep_bad_command,$(LOCKSTEP_PAIR_BAD))
+
+lockstep-block-bad: lockstep-lists
+	$(call lockstep_bad_command,$(LOCKSTEP_BLOCK_BAD))
 
 # The bench's run that reaches one record left, a pop and a landing record
 # in the output's head copies, counted in each bank by a bound monitor; the
