@@ -153,10 +153,16 @@ module dru_tb;
     end
   end
 
+  // tck can stop at 0, and a slower tck keeps the high phase and leaves out rising edges
+  bit tck_hold = 1'b0;
+  int tck_divider = 1;
+  longint tck_slot = 0;
+
   initial begin
     #7.7;
     forever begin
-      tck = 1'b1;
+      if (!tck_hold && tck_slot % tck_divider == 0) tck = 1'b1;
+      tck_slot++;
       #(TCK_PERIOD_NS / 2.0);
       tck = 1'b0;
       #(TCK_PERIOD_NS / 2.0);
@@ -715,7 +721,7 @@ module dru_tb;
     end
   endtask
 
-  typedef enum int {TAP_IR, TAP_DR, TAP_QUIET_STEP} tap_kind_t;
+  typedef enum int {TAP_IR, TAP_DR, TAP_QUIET_STEP, TAP_STEP} tap_kind_t;
 
   typedef struct {
     tap_kind_t kind;
@@ -757,6 +763,12 @@ module dru_tb;
   task automatic tap_quiet_step(input logic tms_value);
     logic [63:0] reply;
     tap_call(TAP_QUIET_STEP, 1, {63'd0, tms_value}, reply);
+  endtask
+
+  // one state step with tdi driven, starting where the last step ended
+  task automatic tap_single_step(input logic tms_value, input logic tdi_value);
+    logic [63:0] reply;
+    tap_call(TAP_STEP, 1, {62'd0, tdi_value, tms_value}, reply);
   endtask
 
   // bus side of the tap driver
@@ -832,6 +844,7 @@ module dru_tb;
   always begin : tap_service
     tap_request_t request;
     logic [63:0] reply;
+    logic value;
     tck_before = tck;
     @(tck or tap_requested);
     tck_fell = tck_before === 1'b1 && tck === 1'b0;
@@ -843,6 +856,10 @@ module dru_tb;
         TAP_IR: tap_ir_scan(request.data[3:0]);
         TAP_DR: tap_dr_scan(request.length, request.data, reply);
         TAP_QUIET_STEP: tap_checked_step(request.data[0]);
+        TAP_STEP: begin
+          tap_step(request.data[0], request.data[1], value);
+          reply = {63'd0, value};
+        end
         default: fail($sformatf("unknown TAP request %0d", request.kind));
       endcase
       tap_replies[tap_served] = reply;
@@ -1715,6 +1732,16 @@ module dru_tb;
     end
   endtask
 
+  // BIST_CTRL scan of a 1 that ends at the falling edge in Update-DR
+  task automatic bist_ctrl_scan_to_update_dr();
+    tap_ir(IR_BIST_CTRL);
+    tap_single_step(1'b1, 1'b0);
+    tap_single_step(1'b0, 1'b0);
+    tap_single_step(1'b0, 1'b0);
+    tap_single_step(1'b1, 1'b1);
+    tap_single_step(1'b1, 1'b0);
+  endtask
+
   // resets
   task automatic reset_core_in_traffic();
     longint start;
@@ -2082,6 +2109,125 @@ module dru_tb;
     while (expect_queue.size() != 0) @(posedge clk);
   endtask
 
+  // bist starts that meet rst_n
+  task automatic expect_bist_idle(input string what);
+    bist_status_t status;
+    bist_read_status(status);
+    if (status !== '0) begin
+      fail($sformatf("%s: BIST_STATUS expected 0, got 0x%08h", what, status));
+      if (status.busy === 1'b1) bist_wait_done(what, status);
+    end
+  endtask
+
+  // A reset in the run must abort it, and the request left high behind the
+  // stopped tck must not start another. The last point also sends a frame
+  // after the release, which must come out whole.
+  task automatic bist_start_tck_stopped();
+    int cycles [3] = '{500, 233, 50};
+    real low_ns [3] = '{260.0, 231.0, 200.0};
+    logic [63:0] data;
+    logic [31:0] control;
+    foreach (cycles[i]) begin
+      string point;
+      point = $sformatf("rst_n low %0.0f ns from %0d core cycles after a BIST start, tck stopped in Run-Test/Idle",
+                        low_ns[i], cycles[i]);
+      arm_watchdog(50000.0);
+      tap_ir(IR_BIST_CTRL);
+      tap_dr(1, 64'd1, data);
+      tck_hold = 1'b1;
+      wait_cycles(cycles[i]);
+      rst_n = 1'b0;
+      #(low_ns[i]);
+      rst_n = 1'b1;
+      active_line_time = 16'hFFFF;
+      if (i == 2) begin
+        apb_poll(REG_CONTROL, CONTROL_CORE_IN_RESET, 32'd0, 1000.0, {point, ": CONTROL.CORE_IN_RESET"}, control);
+        run_case("short_b");
+      end else begin
+        #500.0;
+      end
+      tck_hold = 1'b0;
+      expect_bist_idle(point);
+    end
+  endtask
+
+  task automatic bist_start_in_core_reset_tck_stopped();
+    logic [63:0] data;
+    arm_watchdog(50000.0);
+    rst_n = 1'b0;
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 64'd1, data);
+    tck_hold = 1'b1;
+    #100.0;
+    rst_n = 1'b1;
+    #500.0;
+    tck_hold = 1'b0;
+    expect_bist_idle("BIST start with rst_n low, tck stopped one edge after the Update-DR");
+
+    // the same with tck stopped in Update-DR
+    rst_n = 1'b0;
+    bist_ctrl_scan_to_update_dr();
+    tck_hold = 1'b1;
+    #100.0;
+    rst_n = 1'b1;
+    #500.0;
+    tck_hold = 1'b0;
+    tap_quiet_step(1'b0);
+    expect_bist_idle("BIST start with rst_n low, tck stopped in Update-DR");
+  endtask
+
+  // the delays keep the rst_n edges off the tck edges
+  task automatic bist_start_slow_tck();
+    int dividers [4] = '{5, 5, 10, 10};
+    real delays [4] = '{3.0, 45.0, 3.0, 155.0};
+    real period;
+    logic [63:0] data;
+    foreach (dividers[i]) begin
+      string point;
+      period = dividers[i] * TCK_PERIOD_NS;
+      point = $sformatf("tck at %0.0f ns, rst_n %0.1f ns after the edge leaving Update-DR of a BIST start",
+                        period, delays[i]);
+      arm_watchdog(50000.0);
+      tck_divider = dividers[i];
+      tap_ir(IR_BIST_CTRL);
+      pulse_reset(0, 6.0 * period - TCK_PERIOD_NS / 2.0 + delays[i]);
+      tap_dr(1, 64'd1, data);
+      wait_reset_pulse(0);
+      #(3.0 * period);
+      tck_divider = 1;
+      expect_bist_idle(point);
+    end
+  endtask
+
+  task automatic bist_start_end_of_core_reset();
+    real release_ns;
+    logic [63:0] data;
+    for (int tenths = 0; tenths <= 9; tenths++) begin
+      string point;
+      arm_watchdog(50000.0);
+      release_ns = tenths * TCK_PERIOD_NS / 10.0;
+      point = $sformatf("rst_n low 300 ns, released %0.1f ns after the edge leaving Update-DR of a BIST start",
+                        release_ns);
+      tap_ir(IR_BIST_CTRL);
+
+      // the scan starts ten tck periods on, inside the reset
+      fork
+        begin
+          #(10.0 * TCK_PERIOD_NS + tap_dr_update_delay(1) + TCK_PERIOD_NS + release_ns - 300.0);
+          rst_n = 1'b0;
+          #300.0;
+          rst_n = 1'b1;
+        end
+      join_none
+      repeat (10) @(negedge tck);
+      tap_aligned_at = $realtime;
+      tap_dr(1, 64'd1, data);
+      wait (rst_n === 1'b1);
+      #100.0;
+      expect_bist_idle(point);
+    end
+  endtask
+
   task automatic test_resets();
     #100.0;
     check_apb_reset_values("after the power-on resets");
@@ -2093,6 +2239,10 @@ module dru_tb;
     reset_all_in_traffic();
     status_copy_resets();
     test_mode_excursion();
+    bist_start_in_core_reset_tck_stopped();
+    bist_start_slow_tck();
+    bist_start_end_of_core_reset();
+    bist_start_tck_stopped();
   endtask
 
   // resets across the clock-crossing handshakes
