@@ -1666,6 +1666,7 @@ module dru_tb;
     logic [9:0] mask;
     bist_status_t status;
     bist_status_t idle_status;
+    bist_status_t every_macro;
 
     if (!$value$plusargs("sram_fault_inst=%s", instance_name))
       instance_name = "none";
@@ -1713,8 +1714,8 @@ module dru_tb;
 
     test_setup_scan(10'h3FF, mask);
     bist_run("BIST of every macro", status);
-    expect_equal("BIST of every macro", status,
-                 {total > 12'hFFF ? 12'hFFF : 12'(total), element, address[7:0], 4'(first), 1'b1, 1'b1, 1'b0});
+    every_macro = {total > 12'hFFF ? 12'hFFF : 12'(total), element, address[7:0], 4'(first), 1'b1, 1'b1, 1'b0};
+    expect_equal("BIST of every macro", status, every_macro);
 
     // bits 1 and 3 select no macro of the derivative, so a mask of them
     // alone ends as an all-zero mask does, whichever macros are faulty
@@ -1730,6 +1731,32 @@ module dru_tb;
       test_setup_scan(10'h3FF, mask);
       expect_equal("TEST_SETUP read back", mask, 10'h00A);
     end
+
+    bist_result_across_core_reset(every_macro);
+  endtask
+
+  // A capture that meets rst_n may read the last result or 0, never DONE
+  // with the result cleared.
+  task automatic bist_result_across_core_reset(input bist_status_t result);
+    real before_ns [11] = '{0.0, 1.5, 3.0, 5.0, 10.0, 15.0, 20.0, 25.0, 30.0, 35.0, 40.0};
+    bist_status_t status;
+    logic [63:0] data;
+    arm_watchdog(100000.0);
+    foreach (before_ns[i]) begin
+      string point;
+      point = $sformatf("rst_n %0.1f ns before the BIST_STATUS capture edge", before_ns[i]);
+      bist_run(point, status);
+      expect_equal({point, ": result before the reset"}, status, result);
+      tap_align();
+      pulse_reset(0, 2.5 * TCK_PERIOD_NS - before_ns[i]);
+      tap_dr(BIST_STATUS_BITS, 64'd0, data);
+      if (data[BIST_STATUS_BITS-1:0] !== result && data[BIST_STATUS_BITS-1:0] !== 30'd0)
+        fail($sformatf("%s: BIST_STATUS expected 0x%08h or 0, got 0x%08h", point, result,
+                       data[BIST_STATUS_BITS-1:0]));
+      wait (rst_n === 1'b1);
+    end
+    bist_read_status(status);
+    expect_equal("BIST_STATUS after rst_n", status, 30'd0);
   endtask
 
   // BIST_CTRL scan of a 1 that ends at the falling edge in Update-DR
