@@ -1733,6 +1733,7 @@ module dru_tb;
     end
 
     bist_result_across_core_reset(every_macro);
+    bist_start_in_update_dr(every_macro);
   endtask
 
   // A capture that meets rst_n may read the last result or 0, never DONE
@@ -1767,6 +1768,31 @@ module dru_tb;
     tap_single_step(1'b0, 1'b0);
     tap_single_step(1'b1, 1'b1);
     tap_single_step(1'b1, 1'b0);
+  endtask
+
+  // The run must start at the falling edge in Update-DR, with tck stopped
+  // after it. A frame start sent then must be dropped.
+  task automatic bist_start_in_update_dr(input bist_status_t result);
+    bist_status_t status;
+    logic [31:0] data;
+    realtime updated;
+    arm_watchdog(50000.0);
+    bist_ctrl_scan_to_update_dr();
+    tck_hold = 1'b1;
+    updated = $realtime;
+    #300.0;
+    drive_frame_start();
+    apb_poll(REG_STATUS, {25'd0, STATUS_DROPPED}, {25'd0, STATUS_DROPPED}, 32.0 * PCLK_PERIOD_NS,
+             "frame start with tck stopped in Update-DR of a BIST start", data);
+
+    // the run ends while tck is stopped, so the next read shows DONE alone
+    #(updated + 4000.0 - $realtime);
+    tck_hold = 1'b0;
+    tap_quiet_step(1'b0);
+    bist_read_status(status);
+    expect_equal("BIST_STATUS after a start with tck stopped in Update-DR", status, result);
+    apb_write(REG_CONTROL, CONTROL_CLEAR);
+    wait_not_busy("clear after the start in Update-DR");
   endtask
 
   // resets
