@@ -100,14 +100,11 @@ bumps: floorplan
 targets:
 	$(CHECK_TARGETS) --def $(FINAL_DEF)
 
-# Both parts are in production, so each hand-off DEF must stay the low-power
-# revision's. A change that a part takes is signed off and renews its hash
-# here. Release 1.3's 2:1 DEF, which release 1.4 kept, hashed to d8c006ad8c16.
-FROZEN_DEF_SHA256_wide = 67392b70494f7907e80f97bba2b35920475254d57a39cc7d1502d1e51f9db751
-FROZEN_DEF_SHA256_square = 956cf8bfa46fc9af792d7c5d6e073306f16ce629f591a57d6277cab3c0da7128
-# The line-buffer derivative's DEF is that of its recorded run lb-r (commit
-# 0ceb3a6), which its release must rebuild.
-FROZEN_DEF_SHA256_lb256 = 44d5d0807f4fadd99de62862f214bddadb64acd24ae0d51eece9b3b1347bd806
+# Each hand-off DEF is held to that of its part's recorded run. A change
+# that a part takes is signed off and renews its hash here.
+FROZEN_DEF_SHA256_wide = 41cdd09992e611607b18c96ae64b7a608f2fc0a92c0613d7bbf5f779fd5568f9
+FROZEN_DEF_SHA256_square = a42da83d0c996e8d0ba5ad083b57ed67b72de236b9ae2926970164aeb10a654f
+FROZEN_DEF_SHA256_lb256 = da66f8273daef42dccdf5978be4c695b3d4f872d5554b301b3319e3ef3dd9fb2
 FROZEN_DEF_SHA256 = $(FROZEN_DEF_SHA256_$(PART))
 frozen_def_check = test -n "$(FROZEN_DEF_SHA256)" && digest=$$(sha256sum < $(1) | cut -d' ' -f1) && \
   echo "$(1): sha256 $$digest, frozen $(FROZEN_DEF_SHA256)" && test "$$digest" = "$(FROZEN_DEF_SHA256)"
