@@ -26,16 +26,16 @@ else ifeq ($(PART),lb256)
 FORMAL = build/formal-lb256
 FORMAL_RTL_COMMIT ?=
 FORMAL_CONFIG = formal/proofs_lb256.toml
-FORMAL_MUTANTS = 10 21 105 12-write 12-read 12-bist
-FORMAL_BAD_MUTANTS = 105-busy 105-scan 21-short-line 10-first-cycle \
-  12-write-disparity 12-read-disparity 12-read-sweep 12-read-bist 12-bist-ones
+FORMAL_MUTANTS = 11 21 105 13-write 13-read 13-bist
+FORMAL_BAD_MUTANTS = 105-busy 105-scan 21-short-line 11-first-cycle \
+  13-write-disparity 13-read-disparity 13-read-sweep 13-read-bist 13-bist-ones
 FORMAL_DEFINES = $(DESIGN_DEFINES)
 else
 FORMAL = build/formal$(PART_TAG)
 FORMAL_RTL_COMMIT ?=
 FORMAL_CONFIG = formal/proofs.toml
-FORMAL_MUTANTS = 9 20 105
-FORMAL_BAD_MUTANTS = 105-busy 105-scan 20-short-line 9-first-cycle
+FORMAL_MUTANTS = 10 20 105
+FORMAL_BAD_MUTANTS = 105-busy 105-scan 20-short-line 10-first-cycle
 FORMAL_DEFINES = $(DESIGN_DEFINES)
 endif
 FORMAL_UNITS = core sweep
