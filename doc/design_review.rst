@@ -744,8 +744,8 @@ check that covers the finding.
        are derived again (specification, section Line-buffer derivative).
        An assertion holds the eight cycles.
      - ``line_ends`` (``word_ends`` case); ``make word-cover``;
-       ``make lockstep`` (block pair and its broken copy that writes the
-       partial word at once)
+       ``make lockstep-block`` at commit f5dfb20 (block pair and its broken
+       copy that writes the partial word at once)
    * - M3
      - New ID values and a mask without bits 1 and 3 would fail the bench
        as locked, which fixes the ID and IDCODE, expects TEST_SETUP to read

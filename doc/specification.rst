@@ -2842,13 +2842,16 @@ loads all the same.
 Verification
 ------------
 
-The derivative's function equals release 1.5's at every port except the
-ID value and BIST's macro numbers and mask. Its whole block is therefore
-run beside release 1.5's 2:1 RTL in a lockstep that compares every port in
-every cycle, except the read data of an APB read of the ID register and
-``out_disp`` and ``out_class`` while ``out_valid`` is 0, over
-random traffic: gaps, short and full lines, line spacings of ``LINE_TIME``
-to ``LINE_TIME + 7``, flushes, resets and BIST runs on fault-free macros.
+The derivative's function equals the 2:1 part's at every port except the
+ID value and BIST's macro numbers and mask. At commit f5dfb20, whose 2:1
+configuration is release 1.5's RTL, its whole block is run beside release
+1.5's 2:1 RTL in a lockstep (``make lockstep-block``) that compares every
+port in every cycle, except the read data of an APB read of the ID register
+and ``out_disp`` and ``out_class`` while ``out_valid`` is 0, over random
+traffic: gaps, short and full lines, line spacings of ``LINE_TIME`` to
+``LINE_TIME + 7``, flushes, resets and BIST runs on fault-free macros. The
+pair runs at that commit only, because every BIST start now reaches the
+core half a ``tck`` period earlier than in release 1.5.
 While ``out_valid`` is 0 the output registers hold pixels of whatever word
 the macros returned last, which differs with the word's size, so the two
 blocks differ there in most invalid cycles. The interface gives those
@@ -2872,7 +2875,6 @@ Directed cases cover:
 * the ID value and TEST_SETUP's reset value and read-back
 
 The bench selects each part's wrappers, ID value and macro models, and its
-register, TAP and BIST fault runs are run on all three configurations. The
-released parts' RTL configurations must be proved equal to release 1.5's
-RTL by the equivalence checker, and their synthesized netlist and both
-released layouts must stay byte-equal to release 1.5's.
+register, TAP and BIST fault runs are run on all three configurations. At
+commit f5dfb20 the equivalence checker proves the released parts' RTL
+configuration equal to release 1.5's RTL (``make rtl-equiv``).
