@@ -170,7 +170,7 @@ for { set strip 0 } { $strip < [llength $strip_edges] } { incr strip } {
 # hops. Each end of a long hop is moved beside a flop within reach where that
 # lowers the number of long hops, preferring its own clock domain; two long
 # hops whose ends lie close are then swapped by reversing the path between.
-global px py pd instance before after bucket first reach
+global px py pd instance before after bucket first reach drawn
 set reach $::env(SCAN_HOP_UM)
 set count [llength $path]
 for { set i 0 } { $i < $count } { incr i } {
@@ -386,20 +386,25 @@ proc spread { i j } {
   return 2
 }
 
-set ::scan_macros $macros
-set drawn 0
-for { set i $first } { $i >= 0 } { set i $after($i) } {
-  set j $after($i)
-  if { $j >= 0 && [long $i $j] } {
-    incr drawn [draw_closer $j $i $after($j)]
-    if { [long $i $j] } {
-      incr drawn [draw_closer $i $j $before($i)]
-    }
-    if { [long $i $j] } {
-      incr drawn [spread $i $j]
+proc draw_long_hops {} {
+  global first after before drawn
+  for { set i $first } { $i >= 0 } { set i $after($i) } {
+    set j $after($i)
+    if { $j >= 0 && [long $i $j] } {
+      incr drawn [draw_closer $j $i $after($j)]
+      if { [long $i $j] } {
+        incr drawn [draw_closer $i $j $before($i)]
+      }
+      if { [long $i $j] } {
+        incr drawn [spread $i $j]
+      }
     }
   }
 }
+
+set ::scan_macros $macros
+set drawn 0
+draw_long_hops
 
 set path {}
 for { set i $first } { $i >= 0 } { set i $after($i) } {
@@ -438,6 +443,21 @@ foreach name [dict keys $index] {
     set path [linsert $path [expr {$at + ($from < $at ? 0 : 1)}] $entry]
   }
   incr paired
+}
+
+# Pairing takes a stage out of its place in the path, which can join two
+# flops far apart, so the long hops that it leaves are drawn closer again.
+set count [llength $path]
+for { set i 0 } { $i < $count } { incr i } {
+  lassign [lindex $path $i] instance($i) px($i) py($i) pd($i)
+  set before($i) [expr {$i - 1}]
+  set after($i) [expr {$i + 1 < $count ? $i + 1 : -1}]
+}
+set first 0
+draw_long_hops
+set path {}
+for { set i $first } { $i >= 0 } { set i $after($i) } {
+  lappend path [list $instance($i) $px($i) $py($i) $pd($i)]
 }
 
 set long_hops 0
