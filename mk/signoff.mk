@@ -103,7 +103,7 @@ targets:
 # Each hand-off DEF is held to that of its part's recorded run. A change
 # that a part takes is signed off and renews its hash here.
 FROZEN_DEF_SHA256_wide = 41cdd09992e611607b18c96ae64b7a608f2fc0a92c0613d7bbf5f779fd5568f9
-FROZEN_DEF_SHA256_square = a42da83d0c996e8d0ba5ad083b57ed67b72de236b9ae2926970164aeb10a654f
+FROZEN_DEF_SHA256_square = a7e72bf2d729173e2332b1d85df15b42b9356b7b10637f5f3222ae3d4e05b582
 FROZEN_DEF_SHA256_lb256 = da66f8273daef42dccdf5978be4c695b3d4f872d5554b301b3319e3ef3dd9fb2
 FROZEN_DEF_SHA256 = $(FROZEN_DEF_SHA256_$(PART))
 frozen_def_check = test -n "$(FROZEN_DEF_SHA256)" && digest=$$(sha256sum < $(1) | cut -d' ' -f1) && \
