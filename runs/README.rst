@@ -756,3 +756,36 @@ derivative). Its sign-off figures are over every mode and corner.
      - 0, 0, 0
      - 0 (deck on 65 windows of each die)
      - 5,593.1, 5,560.0, 5,668.6
+   * - m1, RTL c419253 with the five BIST, status copy and TAP mends,
+       ``make signoff-layout`` of the three parts side by side (2:1,
+       square, derivative), flow timing after the ECO
+     - ECO
+     - +80.4, +83.6, +77.6
+     - 0, 0, 0
+     - +17.0, +17.1, +16.5
+     - not run
+     - 0, 0, one edge by one track
+     - 0, 0, 0
+     - 5,565.6, 5,595.3, 5,726.1
+   * - m2, square part with the stitch change of 338b40f (m1's failed the
+       chain hop check at 25.27 um), flow timing after the ECO
+     - ECO
+     - +87.6
+     - 0
+     - +17.0
+     - not run
+     - one edge by one track
+     - 0
+     - 5,591.5
+   * - r17, recorded sign-off of m1's 2:1 and derivative layouts
+       (``make signoff`` at d0781bc) and of m2 (``make signoff-part
+       PART=square`` in a clone of 0c90ecf), with the record, BIST loads
+       and own checks (2:1, square, derivative)
+     - sign-off
+     - +80.5, +87.7, +77.7
+     - 0, 0, 0
+     - +16.9, +17.0, +16.7
+     - 27.81 and 28.34, 27.82 and 28.37, 28.30 and 28.94
+     - 0, one edge by one track, one edge by one track
+     - 0 (deck on 65 windows of each die)
+     - 5,565.6, 5,591.5, 5,726.1
