@@ -12,13 +12,12 @@ full-mask part built from its own RTL, which carries the function of
 revision 2. It keeps release 1.2's die, so it takes the same place in the
 SoC floorplan. The grade is a property of the part. The ID register and the
 IDCODE hold revision 2's values and do not give the grade, which the SoC's
-own part number must carry. Release 1.4 keeps this layout byte for byte
-and adds a square derivative for a square slot, described in section Square
-derivative. Unless a figure names another run, it was measured by the
-release 1.3 run (``make signoff`` from commit 4eca243), or by the recorded
-run of commit 0ee1fcd (run i2 of the runs table), whose layout is
-byte-equal, and the pin and scan figures are read from that layout's final
-DEF.
+own part number must carry. The square derivative for a square slot and
+the line-buffer derivative are described in sections of their own. Unless a
+figure names another run, it was measured on the 2:1 part's hand-off layout
+of release 1.7 by its recorded sign-off run (run r17 of the runs table) and
+that run's own checks, and the pin and scan figures are read from that
+layout's final DEF.
 
 Outline and layers
 ==================
@@ -34,7 +33,7 @@ Outline and layers
    * - Core
      - 240.84 x 120.42 um, its lower left corner at (1.998, 1.890) um
    * - Utilization of the core
-     - 53.39%, with 9,831 um² of macros and 116.6 um² of spare cells
+     - 53.54%, with 9,831 um² of macros and 116.6 um² of spare cells
    * - Macros
      - ten, in a row against the north edge of the core, from
        y = 38.112 um up
@@ -129,18 +128,19 @@ The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Its constraints carry 27 ps of setup and 8 ps of hold
 uncertainty on every clock, which the SoC's jitter must fit within. With
 them the worst slack of the hand-off layout over every mode and corner is
-+81.5 ps in setup (at SS) and +16.9 ps in hold (at FF), against the
++80.5 ps in setup (at SS) and +16.9 ps in hold (at FF), against the
 grade's goals of 40 ps and 15 ps. When ``test_mode`` is 1 the ``pclk``
 domain runs on ``clk``, so ``pclk`` may stop in the scan modes.
 
 The ``clk`` tree ends in BUFx6f leaves. Registers that load only on some
-cycles are clocked through 76 clock gates (the kit's ICGx1), whose banks
-are listed in the specification, section Clock gating. The test enable of
+cycles are clocked through 204 clock gates (the kit's ICGx1), 129 of them
+the window's pair gates, whose banks are listed in the specification,
+sections Clock gating and Low-power revision. The test enable of
 every gate is ``scan_en``. The ten macros are clocked ahead of the registers
 that drive them, from a tap on the part of the tree that no gate can stop.
 The specification bounds this advance to 80 to 120 ps at SS at the macro's
-clock pin. The clock tree stage of the release build placed it at 81.3 to 110.4 ps,
-with no delay cell ahead of any macro. Each macro's clock tap, with its
+clock pin. The clock tree stage placed it at 87.9 to 118.5 ps, with no
+delay cell ahead of any macro. Each macro's clock tap, with its
 buffer and any delay cells, stands over a core VDD strap at least 2.7 um
 along its row from every other clock driver, because clock drivers packed
 side by side in a row had set the worst static drop of release 1.2.
@@ -165,35 +165,35 @@ disparity window in the ``bist`` mode.
      - FF
    * - ``clk``
      - ``func``, ``tap``
-     - 272.1
-     - 205.0
-     - 168.0
+     - 275.4
+     - 207.3
+     - 170.0
    * - ``clk``
      - ``bist``
-     - 274.7
-     - 207.8
-     - 170.6
+     - 275.3
+     - 207.6
+     - 170.5
    * - ``clk``
      - ``shift``, ``capture``
-     - 272.1
-     - 205.1
-     - 168.1
+     - 275.2
+     - 207.2
+     - 169.9
    * - ``pclk``
      - ``func``, ``bist``, ``tap``
-     - 172.1
-     - 131.6
-     - 109.2
+     - 158.6
+     - 120.8
+     - 99.8
    * - ``tck``
      - every mode
-     - 125.9
-     - 93.4
-     - 75.3
+     - 148.4
+     - 110.0
+     - 89.0
 
 Over every clock, mode and corner, the earliest and latest register of one
 clock lie at most 27.0 ps apart. No register on a port path lies more than
-16.4 ps from its clock's mean in the ``capture`` mode, where ``scan_en``
-makes every scan flop a port register, or more than 15.1 ps in the
-other modes. The worst clock pin slew at the typical corner is 30.2 ps.
+13.5 ps from its clock's mean in the ``capture`` mode, where ``scan_en``
+makes every scan flop a port register, or more than 13.4 ps in the
+other modes. The worst clock pin slew at the typical corner is 29.7 ps.
 
 Port budgets
 ------------
@@ -442,27 +442,27 @@ enable.
      - Flops
      - Lockup latches
      - Inverting
-   * - 0, 2 to 4, 6, 7, 11, 12, 14, 15
-     - 572 each
-     - 0
-     - no
-   * - 1, 5, 13
+   * - 0, 2, 4, 6, 11, 13, 15
      - 573 each
      - 0
      - yes
-   * - 8, 10
-     - 572 each
-     - 2 each
+   * - 1, 3, 5, 7, 10, 12, 14
+     - 574 each
+     - 0
      - no
+   * - 8
+     - 573
+     - 2
+     - yes
    * - 9
      - 573
-     - 10
+     - 12
      - yes
 
-In all, 9,156 flops and 14 lockup latches are on chains, and 153 of the
+In all, 9,175 flops and 14 lockup latches are on chains, and 153 of the
 flops belong to the ``pclk`` domain. Every chain starts and ends on a
-``clk`` flop. A full load takes 573 shift cycles. The longest hop between
-neighbours on a chain is 20.41 um. The spare cells are on no chain.
+``clk`` flop. A full load takes 574 shift cycles. The longest hop between
+neighbours on a chain is 19.87 um. The spare cells are on no chain.
 
 The build of the hand-off views traces the chains in the final database
 and writes the scan definitions in two forms: a DEF file with a SCANCHAINS
@@ -482,9 +482,9 @@ under the macro row, 19 in the channels between the macro columns and 6 in
 the east zone. Each cluster lies within a box of at most 4.16 x 1.62 um. The
 plan is that of the grade (specification, section Spare cells), which holds
 every register within 30 um (Manhattan) of a complete cluster with any one
-cluster used. On the hand-off layout every register is within 19.17 um of
-a complete cluster, and within 22.73 um with the worst single cluster
-(cluster 47) used. The cells are fixed and named ``spare_NN_<cell>_<i>`` (for
+cluster used. On the hand-off layout every register is within 20.41 um of
+a complete cluster, and within 24.79 um with the worst single cluster
+(cluster 35) used. The cells are fixed and named ``spare_NN_<cell>_<i>`` (for
 example ``spare_32_invx1_1``), with the tie cells ``spare_NN_tielo`` and
 ``spare_NN_tiehi``, where ``NN`` is the cluster from 00 to 63. The picture
 below shows the clusters on the hand-off layout.
@@ -520,8 +520,8 @@ for a new control bit of the APB registers or a new state bit of the TAP on
 its own clock. Two groups (``spare_pclk0_*``, ``spare_pclk1_*``) stand at the
 APB registers, with their flops on the ``pclk`` net after the test-mode
 multiplexer, and two (``spare_tck0_*``, ``spare_tck1_*``) at the TAP
-registers on ``tck``. Every APB register is within 16.52 um of each
-``pclk`` group and every TAP register within 15.42 um of each ``tck``
+registers on ``tck``. Every APB register is within 16.09 um of each
+``pclk`` group and every TAP register within 15.71 um of each ``tck``
 group. The group flops are on no chain either.
 
 No spare is in use. Release 1.2's revision 2 made its change of function on
@@ -539,7 +539,7 @@ Power
 The block has one supply pair, VDD and VSS, and no power domains. Power was
 analysed at the typical corner from the activity of two testbench runs at
 800 ps, the dense-scene stream workload and a BIST run with every macro
-selected. Both come from the release run, the BIST figures from its all-macro BIST
+selected. Both come from run r17, the BIST figures from its all-macro BIST
 load (``signoff/dru_bist.toml``). The BIST window starts 100 ns after the
 start command and lasts 1,900 ns, inside the 2,048 ns of the march, which
 the window check confirms. The macros count at the specification's
@@ -556,34 +556,34 @@ the window check confirms. The macros count at the specification's
      - ``workload``, 592.3 to 20,478.7 ns
      - ``bist_pass``, 1,397.7 to 3,297.7 ns
    * - Total power
-     - 32.81 mW
-     - 27.25 mW
+     - 27.81 mW
+     - 28.34 mW
    * - Macros
      - 16.98 mW
      - 16.96 mW
    * - Clock network
-     - 4.63 mW
-     - 2.87 mW
+     - 3.69 mW
+     - 3.43 mW
    * - Registers
-     - 10.01 mW
-     - 4.67 mW
+     - 5.53 mW
+     - 4.81 mW
    * - Combinational logic
-     - 1.18 mW
-     - 2.75 mW
+     - 1.62 mW
+     - 3.14 mW
    * - Internal
-     - 11.22 mW
-     - 6.16 mW
+     - 7.17 mW
+     - 6.63 mW
    * - Switching
-     - 4.61 mW
-     - 4.11 mW
+     - 3.65 mW
+     - 4.72 mW
    * - Leakage
-     - 0.017 mW
-     - 0.019 mW
+     - 0.026 mW
+     - 0.028 mW
    * - Static drop, VDD
-     - 1.98% (13.9 mV)
-     - 1.77% (12.4 mV)
+     - 1.67% (11.7 mV)
+     - 1.76% (12.3 mV)
    * - Static drop, VSS
-     - 1.64% (11.5 mV)
+     - 1.35% (9.5 mV)
      - 1.41% (9.9 mV)
 
 Clock network, registers and combinational logic split the power of the
@@ -593,17 +593,15 @@ macros' fixed 16.96 mW.
 The specification's limit is a static drop of 3% per rail at 1.25 times the
 larger load, which is 2.4% at the measured load, and the grade's goal is
 2.2% at each load (specification, section Speed grade), which sign-off
-judges for both. The worst rail (VDD) uses 83% of the limit under the stream
-and 74% under BIST. Scaled to 1.25 times the load, the block's own drop from
-its bumps to its cells is 2.48% of the supply. The drop in the package and
+judges for both. The worst rail (VDD) uses 70% of the limit under the stream
+and 73% under BIST. Scaled to 1.25 times the load, the block's own drop from
+its bumps to its cells is 2.20% of the supply. The drop in the package and
 in the SoC's supply network ahead of the bumps is not included, and adds to
-the block's, so the limit must be shared out between the levels. Under the
-stream the worst drop lies in the west zone, at the clock leaf buffer
-``clkbuf_leaf_71__10203_`` at (32.13, 72.90) um on VDD and at
-``clkbuf_leaf_61__10203_`` at (35.15, 5.67) um on VSS. Under BIST it lies
-in the channel between the line-buffer and run-table macros, at the clock
-buffer ``clkbuf_4_1__f_clk`` at (142.24, 101.52) um on VDD and at
-``clkbuf_leaf_23_clk`` at (140.02, 101.79) um on VSS.
+the block's, so the limit must be shared out between the levels. Under both
+loads the worst drop on VDD lies at the run-table macro ``u_sram_rt1_even``
+(177.43, 101.38) um. On VSS it lies at ``u_sram_rt1_odd`` (177.43, 58.90) um
+under the stream and at the clock leaf buffer ``clkbuf_leaf_148_clk``
+(193.64, 59.67) um under BIST.
 
 Bumps
 -----
@@ -757,9 +755,9 @@ The square derivative is a second part with the same RTL, ports, port
 budgets, registers, TAP, BIST, reset and clock behaviour as the 2:1 part, so
 every section above holds for it except the outline, the pin positions, the
 clock tree's figures, the supply bumps and mesh, and the scan order
-(specification, section Square derivative). Its figures are those of run s6
-of the runs table (commit c9a0a2f), and its pin positions are read from
-that run's final DEF.
+(specification, section Square derivative). Its figures are those of its
+recorded run in run r17 of the runs table, and its pin positions are read
+from that run's final DEF.
 
 .. list-table:: Outline of the square part
    :header-rows: 1
@@ -772,7 +770,7 @@ that run's final DEF.
    * - Core
      - 170.64 x 170.64 um, its lower left corner at (1.89, 1.89) um
    * - Utilization of the core
-     - 53.18%, with 9,831 um² of macros and 116.6 um² of spare cells
+     - 53.38%, with 9,831 um² of macros and 116.6 um² of spare cells
    * - Macros
      - ten, in a band against the north edge of the core, from
        x = 12.906 um to the core's east edge and from y = 88.32 um up;
@@ -829,28 +827,28 @@ north end of the second channel, under the ``clk`` pin.
      - FF
    * - ``clk`` insertion, mean over the registers, ``func``
        (``make clock-tree``)
-     - 261.1
+     - 274.5
      - not measured
-     - 155.9
+     - 166.0
    * - ``clk`` skew over the registers (``make clock-tree``)
-     - 28.3
+     - 26.5
      - not measured
-     - 22.4
-   * - ``clk`` mean at the port registers (sign-off clocks check)
-     - 251.9
-     - 186.9
-     - not read
-   * - ``pclk`` mean at the port registers (sign-off clocks check)
-     - 160.7
-     - 121.9
-     - not read
-   * - ``tck`` mean at the port registers (sign-off clocks check)
-     - 115.6
-     - 85.4
-     - not read
+     - 19.3
+   * - ``clk`` mean over the registers, ``func`` (sign-off clocks check)
+     - 264.8
+     - 198.2
+     - 161.4
+   * - ``pclk`` mean over the registers (sign-off clocks check)
+     - 158.9
+     - 120.9
+     - 100.0
+   * - ``tck`` mean over the registers (sign-off clocks check)
+     - 112.5
+     - 83.7
+     - 67.9
    * - Clock pin slew, worst
      - not read
-     - 29.3
+     - 24.9
      - not read
 
 The port budgets are counted from these means, as for the 2:1 part, so the
@@ -865,26 +863,26 @@ against differs.
      - Stream workload
      - All-macro BIST
    * - Total power
-     - 33.26 mW
-     - 27.73 mW
+     - 27.82 mW
+     - 28.37 mW
    * - Macros
      - 16.98 mW
      - 16.96 mW
    * - Clock network
-     - 5.11 mW
+     - 3.61 mW
      - 3.37 mW
    * - Registers
-     - 10.03 mW
-     - 4.70 mW
+     - 5.57 mW
+     - 4.84 mW
    * - Combinational logic
-     - 1.13 mW
-     - 2.70 mW
+     - 1.65 mW
+     - 3.20 mW
    * - Static drop, VDD
-     - 1.65% (11.5 mV)
-     - 1.80% (12.6 mV)
-   * - Static drop, VSS
-     - 1.80% (12.6 mV)
      - 1.54% (10.8 mV)
+     - 1.72% (12.0 mV)
+   * - Static drop, VSS
+     - 1.36% (9.5 mV)
+     - 1.53% (10.7 mV)
 
 The square part assumes 4 x 4 bumps at a 50 um pitch with 16 um pads, VDD
 and VSS alternating in a checkerboard and centred on the die, with VDD at
@@ -901,8 +899,8 @@ find their M6 tracks free. The supply pins are 16 M9 straps for VDD (centres
 from x = 7.09 um) and 16 for VSS (from x = 3.89 um). Seven row ends get
 their own M5 pair.
 
-The 16 chains hold the same 9,156 flops with 16 lockup latches, 572 to 573
-flops a chain, and the longest hop is 22.79 um. The spare cells are the
+The 16 chains hold the same 9,175 flops with 24 lockup latches, 573 to 574
+flops a chain, and the longest hop is 19.22 um. The spare cells are the
 same 64 clusters and four groups, placed for the square part's registers.
 
 Line-buffer derivative
@@ -916,9 +914,8 @@ it has eight macros. Its ports, port sides, signal layers, port budgets,
 register map, TAP, reset and clock behaviour are those of the 2:1 part,
 and every section above holds for it except the figures of its own
 layout, the ID value and the BIST macro numbers. Its figures are those of
-run lb-r of the runs table (commit 0ceb3a6), and its pin positions are read
-from that run's final DEF. Run lb-r judged the layout without the release
-bars, and the part is not yet signed off.
+its recorded run in run r17 of the runs table, and its pin positions are
+read from that run's final DEF.
 
 .. list-table:: Line-buffer derivative
    :header-rows: 1
@@ -952,7 +949,7 @@ empty and its LEF stands for it, as for the other two macros.
    * - Core
      - 241.92 x 120.96 um, its lower left corner at (1.998, 1.890) um
    * - Utilization of the core
-     - 53.25%, with 9,799.4 um² of macros and 116.6 um² of spare cells
+     - 53.44%, with 9,799.4 um² of macros and 116.6 um² of spare cells
    * - Macros
      - eight, in a band against the north edge of the core, from
        x = 57.024 um to 202.102 um and from y = 38.64 um up
@@ -1007,9 +1004,9 @@ corridor under it. The north pins stand over the west and east zones, none
 over a macro.
 
 With the 2:1 part's constraints the worst slack of the hand-off layout
-over every mode and corner is +85.2 ps in setup (at SS) and +17.0 ps in
+over every mode and corner is +77.7 ps in setup (at SS) and +16.7 ps in
 hold (at FF), against the grade's goals of 40 ps and 15 ps. The clock
-tree stage placed the macros' clock advance at 85.2 to 107.1 ps at SS,
+tree stage placed the macros' clock advance at 82.9 to 113.8 ps at SS,
 inside the specification's 80 to 120 ps, with no delay cell ahead of any
 macro.
 
@@ -1023,38 +1020,38 @@ macro.
      - FF
    * - ``clk`` insertion, mean over the registers, ``func``
        (``make clock-tree``)
-     - 277.0
+     - 315.0
      - not measured
-     - 170.0
+     - 192.8
    * - ``clk`` skew over the registers (``make clock-tree``)
-     - 28.1
+     - 28.9
      - not measured
-     - 23.5
+     - 21.3
    * - ``clk`` mean over the registers, ``func`` and ``tap`` (sign-off
        clocks check)
-     - 267.2
-     - 201.3
-     - 165.0
+     - 304.8
+     - 229.3
+     - 187.9
    * - ``clk`` mean over the registers, ``bist`` (sign-off clocks check)
-     - 269.2
-     - 203.7
-     - 167.7
+     - 306.0
+     - 230.5
+     - 189.1
    * - ``clk`` mean over the registers, ``shift`` and ``capture``
        (sign-off clocks check)
-     - 267.2
-     - 201.3
-     - 165.1
+     - 304.7
+     - 229.3
+     - 187.9
    * - ``pclk`` mean over the registers (sign-off clocks check)
-     - 162.4
-     - 119.1
-     - 95.4
+     - 155.6
+     - 113.9
+     - 91.4
    * - ``tck`` mean over the registers (sign-off clocks check)
-     - 119.7
-     - 88.8
-     - 71.5
+     - 131.4
+     - 97.6
+     - 78.7
    * - Clock pin slew, worst
      - not read
-     - 30.2
+     - 26.1
      - not read
 
 The sign-off means are taken over the registers of each clock that the
@@ -1062,9 +1059,9 @@ mode clocks, with the macros' clock pins left out, as for the 2:1 part's
 insertion delay. The port budgets are counted from them, so the SoC's own
 budgets are unchanged and only the insertion that it balances against
 differs. In sign-off the earliest and latest register of one clock lie at
-most 24.0 ps apart over every clock, mode and corner. No register on a port
-path lies more than 13.8 ps from its clock's mean in the ``capture`` mode,
-or more than 9.5 ps in the other modes.
+most 22.8 ps apart over every clock, mode and corner. No register on a port
+path lies more than 11.4 ps from its clock's mean in the ``capture`` mode,
+or more than 10.5 ps in the other modes.
 
 .. list-table:: Power of the line-buffer derivative (typical corner)
    :header-rows: 1
@@ -1074,26 +1071,26 @@ or more than 9.5 ps in the other modes.
      - Stream workload
      - All-macro BIST
    * - Total power (estimate)
-     - 27.58 mW
-     - 28.15 mW
+     - 28.30 mW
+     - 28.94 mW
    * - Macros (estimate)
      - 17.00 mW
      - 16.96 mW
    * - Clock network
-     - 3.41 mW
-     - 3.16 mW
+     - 4.07 mW
+     - 3.82 mW
    * - Registers
-     - 5.53 mW
-     - 4.85 mW
+     - 5.56 mW
+     - 4.86 mW
    * - Combinational logic
-     - 1.64 mW
-     - 3.17 mW
+     - 1.67 mW
+     - 3.30 mW
    * - Static drop, VDD (estimate)
-     - 1.76% (12.3 mV)
-     - 1.83% (12.8 mV)
+     - 1.79% (12.5 mV)
+     - 1.86% (13.0 mV)
    * - Static drop, VSS (estimate)
-     - 1.42% (9.9 mV)
-     - 1.47% (10.3 mV)
+     - 1.53% (10.7 mV)
+     - 1.55% (10.9 mV)
 
 Both loads use the testbench runs and windows of the 2:1 part, the BIST
 figures from the derivative's all-macro BIST load
@@ -1106,9 +1103,8 @@ only like the others, so the macros' power, the totals, the static drop and
 the slack of every path through a macro are estimates (see Estimates). Both
 loads meet the goals of 30.0 mW and 2.2%. Under both the worst VDD drop
 lies at the table macro ``u_sram_rt0_even.u_macro`` at (146.11, 101.90) um,
-and the worst VSS drop in the corridor under line buffer 1, at
-``clkbuf_leaf_85_clk`` (113.02, 34.83) um under the stream and
-``clkbuf_leaf_54_clk`` (117.34, 17.55) um under BIST.
+and the worst VSS drop at the clock buffer ``clkbuf_2_0_0_clk``
+(121.34, 37.53) um, at the foot of line buffer 1.
 
 The derivative assumes 5 x 3 bumps at a 50 um pitch with 16 um pads, VDD
 and VSS alternating in a checkerboard and centred on the die, with VDD at
@@ -1135,34 +1131,34 @@ running from y = 1.881 to 122.859 um. Six row ends get their own M5 pair.
      - Flops
      - Lockup latches
      - Inverting
-   * - 0, 2 to 4, 6 to 8, 11, 12, 14, 15
+   * - 0, 2, 3, 5, 6, 8, 12, 13, 15
      - 593 each
      - 0
      - yes
-   * - 1, 5, 13
+   * - 1, 4, 7, 11, 14
      - 594 each
      - 0
      - no
    * - 9
-     - 594
+     - 593
      - 10
-     - no
+     - yes
    * - 10
      - 593
-     - 2
+     - 4
      - yes
 
-The 16 chains hold 9,492 flops and 12 lockup latches, and 153 of the flops
+The 16 chains hold 9,493 flops and 14 lockup latches, and 153 of the flops
 belong to the ``pclk`` domain. Every chain starts and ends on a ``clk``
 flop, and a full load takes 594 shift cycles. The longest hop between
-neighbours on a chain is 20.68 um. The spare cells are the same 64 clusters
+neighbours on a chain is 20.63 um. The spare cells are the same 64 clusters
 and four groups, 1,104 cells and 116.6 um², placed for the derivative's
-registers. Every register is within 19.39 um of a complete cluster, and
-within 23.22 um with the worst single cluster (cluster 01) used. Every APB
-register is within 19.60 um of each ``pclk`` group and every TAP register
-within 15.82 um of each ``tck`` group.
+registers. Every register is within 21.11 um of a complete cluster, and
+within 24.57 um with the worst single cluster (cluster 15) used. Every APB
+register is within 20.12 um of each ``pclk`` group and every TAP register
+within 15.88 um of each ``tck`` group.
 
 ``make views PART=lb256`` builds the derivative's hand-off views into
-``build/flow-lb256/views``. On run lb-r's layout ``make views-check
+``build/flow-lb256/views``. On its hand-off layout ``make views-check
 PART=lb256`` passes, with 755 port slacks of each Liberty view within
 2.0 ps of flat timing.
