@@ -11,8 +11,9 @@ two layouts from one commit: the base, with 64 spare clusters, and revision
 patch, configuration and make targets stay with that commit. Release 1.3
 made the block a 1.25 GHz grade of revision 2, a new full-mask part with
 release 1.2's die. Release 1.4 added the square derivative and kept release
-1.3's 2:1 layout, and its figures stand in the last table below. Release
-1.5 and 1.6 are in the README's targets table.
+1.3's 2:1 layout, and its figures stand in section Release 1.4 below.
+Releases 1.5 and 1.6 stand in a section of their own, and release 1.7 in the
+README's targets table.
 
 .. list-table::
    :header-rows: 1
@@ -371,4 +372,177 @@ figures for each row are those of the README's targets table.
      - 64 clusters and 4 groups, 1,104 cells, 116.6 um2; farthest register 22.49 um from a complete cluster, 25.22 um with the worst single cluster used; pclk groups 20.11 um, tck groups 17.74 um
    * - Metal-only change
      - none, release 1.3's layout
+     - none, a new full-mask part
+
+Releases 1.5 and 1.6
+--------------------
+
+Both release 1.5 columns come from run lp4 of commit a9845b3, the layouts
+that release 1.5's release run of commit bac87fc rebuilt byte for byte
+(``runs/release_1_5.rst``): the sign-off runs of both parts at the
+dense-scene workload and at the all-macro BIST load, their own checks,
+``make window-power`` on the dense-scene runs and the flow's timing report
+after the ECO. The line-buffer derivative's column comes from its recorded
+run lb-r of commit 0ceb3a6 in the same way (record Release 1.6: the
+line-buffer derivative). The clock tree rows are ``make clock-tree`` on the
+hand-off layout in each run's own checks (func, with the sign-off engine's
+parasitics and no derates), where a level counts every cell between the
+port and the pin. The figures of releases 1.0 to 1.4 are in
+``runs/release_history.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.5, 2:1 part (bac87fc)
+     - Release 1.5, square derivative (bac87fc)
+     - Line-buffer derivative, run lb-r (0ceb3a6)
+   * - Core clock period
+     - 800 ps
+     - 800 ps
+     - 800 ps
+     - 800 ps
+   * - Core clock, SS 0.63 V 100 C
+     - 27 ps setup and 8 ps hold uncertainty, 5% OCV, with goals of 40 ps
+       setup and 15 ps hold
+     - setup +79.1 ps, hold +17.1 ps over all modes and corners
+     - setup +60.3 ps, hold +15.6 ps over all modes and corners
+     - setup +85.2 ps, hold +17.0 ps over all modes and corners
+   * - Modes
+     - func, bist, tap, shift, capture closed
+     - 105 of 105 slack items pass
+     - 105 of 105 slack items pass
+     - 105 of 105 slack items pass
+   * - Power at the dense-scene workload
+     - at most 35.6 mW in release 1.4, and 30.0 mW in release 1.5, also at
+       the all-macro BIST load
+     - 27.77 mW (16.98 mW of it the macros' fixed estimate), 28.30 mW at the
+       all-macro BIST load
+     - 27.67 mW (16.98 mW of it the macros' fixed estimate), 28.15 mW at the
+       all-macro BIST load
+     - 27.58 mW (17.00 mW of it the macros' fixed estimate), 28.15 mW at the
+       all-macro BIST load
+   * - Window's power at the dense-scene workload (its flops, gates and the
+       leaf nets behind them)
+     - no target of its own
+     - 0.454 mW (3,104 flops with the pointer's 8, 129 gates and 157 branch
+       buffers), 1.6% of the block
+     - 0.456 mW (3,104 flops with the pointer's 8, 129 gates, 147 branch
+       buffers and 4 scan lockup latches), 1.6% of the block
+     - 0.452 mW (3,104 flops with the pointer's 8, 129 gates and 129 branch
+       buffers), 1.6% of the block
+   * - Flow against sign-off
+     - the flow's last slack within about 25 ps of sign-off's
+     - setup +79.0 against +79.1 ps, hold +17.0 against +17.1 ps
+     - setup +60.1 against +60.3 ps, hold +16.9 against +15.6 ps
+     - setup +85.2 against +85.2 ps, hold +14.2 against +17.0 ps
+   * - Throughput
+     - 2 pixels per cycle
+     - 2.000 (bench workload run)
+     - 2.000 (bench workload run)
+     - 2.000 (bench workload run)
+   * - Output latency beyond 2 x LINE_TIME
+     - 0 to 16 cycles, equal for every pixel
+     - 10 for every line (bench workload run)
+     - 10 for every line (bench workload run)
+     - 10 for every line (bench workload run)
+   * - Instances
+     - about 48,000 first estimated; corrected planned size about 30,000
+       synthesized cells (two lanes, see above), 60,000 at most
+     - 25,471 synthesized cells; 30,466 placed cells with 1,104 spares, besides taps and fill
+     - 25,471 synthesized cells; 30,397 placed cells with 1,104 spares, besides taps and fill
+     - 25,671 synthesized cells; 30,672 placed cells with 1,104 spares, besides taps and fill
+   * - SLVT share
+     - at most 35% of cells
+     - 2.56% of 30,466 cells
+     - 2.87% of 30,397 cells
+     - 3.55% of 30,672 cells
+   * - Hold buffers
+     - under 8% of cell area and at most 1,500
+     - 962 cells, 1.08% of cell area
+     - 993 cells, 1.11% of cell area
+     - 1,099 cells, 1.22% of cell area
+   * - Utilization, core and die
+     - 54%, and at most 54% placed in release 1.5, a die of at most
+       30,944 um² and the slot of each part
+     - 53.64%, core 240.84 x 120.42 um, 446 rows; die 244.836 x 124.2 um (30,408.6 um²), the 2:1 slot
+     - 53.27%, core 170.64 x 170.64 um, 632 rows; die 174.42 x 174.42 um (30,422.3 um²), the square slot
+     - 53.25%, core 241.92 x 120.96 um, 448 rows; die 245.916 x 124.74 um (30,675.6 um²), the derivative's slot
+   * - Scan
+     - 16 chains within 4 flops, hops up to 25 um, lockups at domain changes
+     - 573 to 574 flops, longest hop 20.30 um, 16 lockups, scan shift passes
+     - 573 to 574 flops, longest hop 19.22 um, 22 lockups, scan shift passes
+     - 593 to 594 flops, longest hop 20.68 um, 12 lockups, scan shift passes
+   * - Static IR drop
+     - 2.4% at the measured load (3% at 1.25 times), with a goal of at most
+       2.2% at both loads
+     - 1.68% dense scene (27.8 mW), 1.77% all-macro BIST (28.3 mW), worst on VDD
+     - 1.52% dense scene (27.7 mW), 1.65% all-macro BIST (28.1 mW), worst on VDD
+     - 1.76% dense scene (27.6 mW), 1.83% all-macro BIST (28.1 mW), worst on VDD
+   * - Clock pin slew at TT
+     - at most 60 ps
+     - 27.2 ps
+     - 25.5 ps
+     - 30.2 ps
+   * - Clock tree of ``clk``, buffers and levels
+     - no target
+     - 877 buffers and 204 gates, registers 7 to 8 cells from the port,
+       macro clock pins 4 to 5
+     - 779 buffers and 204 gates, registers 8 to 9 cells from the port,
+       macro clock pins 4 to 5
+     - 747 buffers and 204 gates, registers 7 to 8 cells from the port,
+       macro clock pins 4
+   * - Clock tree of ``clk``, insertion at the registers (min, mean, max)
+     - no target
+     - 259.8, 272.9 and 288.1 ps at SS, 155.0, 165.6 and 181.1 ps at FF
+     - 258.2, 272.1 and 288.2 ps at SS, 150.6, 160.3 and 172.6 ps at FF
+     - 263.9, 277.0 and 291.9 ps at SS, 159.1, 170.0 and 182.6 ps at FF
+   * - Clock tree of ``clk``, skew over the registers
+     - no target (the tree builder's skew bound is 20 ps)
+     - 28.3 ps at SS, 26.1 ps at FF
+     - 30.0 ps at SS, 22.1 ps at FF
+     - 28.1 ps at SS, 23.5 ps at FF
+   * - Global routing
+     - no overflow before detailed routing
+     - 0 edges over capacity
+     - 0 edges over capacity
+     - 0 edges over capacity
+   * - DRC and LVS
+     - no marker beyond a stock block's
+     - 0 judged markers on 65 of 325 windows in one draw, LVS passes
+     - 0 judged markers on 65 of 324 windows in one draw, LVS passes
+     - 0 judged markers on 65 of 325 windows in one draw, LVS passes
+   * - Coverage
+     - 90% of lines and branches
+     - 99.5% lines, 95.9% branches
+     - 99.5% lines, 95.9% branches
+     - 99.5% lines, 95.9% branches
+   * - Mutants
+     - 85% of 30, 70% of 20 in control
+     - 90% (27 of 30, one more proved equivalent), 90% control (18 of 20) by the locked bench alone; 28 of 30 and 19 of 20 with the 0.9 ns extra bench
+     - the same
+     - 86.7% (26 of 30), 90% control (18 of 20) by its own bench; 27 of 30 and 19 of 20 with the 0.9 ns extra bench
+   * - BIST through the TAP on the final netlist
+     - passes, names a failing macro and address
+     - the eleven faults named with macro and address on the RTL and the final netlist, and a passing BIST run, at 800 ps
+     - the same on the square part's final netlist
+     - ten faults in its eight macros named with macro and address on the RTL and the final netlist, and a passing BIST run, at 800 ps
+   * - Hand-off views
+     - LEF, Liberty at two corners, netlist, SPEF, SDC of every mode, scan
+       definitions
+     - read back: LEF pins equal the DEF's, port slacks of each model within 2 ps of flat timing, the ten SDC files read with no helper
+     - the same
+     - the same, on the derivative's views
+   * - Spare cells
+     - about 2% of the standard-cell area, every register within 30 um of a
+       complete cluster, also with any one cluster used, and spare flops on
+       ``pclk`` and ``tck``
+     - 64 clusters and 4 groups, 1,104 cells, 116.6 um2; farthest register 19.98 um from a complete cluster, 22.98 um with the worst single cluster used; pclk groups 14.31 um, tck groups 13.96 um
+     - 64 clusters and 4 groups, 1,104 cells, 116.6 um2; farthest register 19.60 um from a complete cluster, 23.09 um with the worst single cluster used; pclk groups 16.44 um, tck groups 17.50 um
+     - 64 clusters and 4 groups, 1,104 cells, 116.6 um2; farthest register 19.39 um from a complete cluster, 23.22 um with the worst single cluster used; pclk groups 19.60 um, tck groups 15.82 um
+   * - Metal-only change
+     - cells, places, fill, pins, clock tree and the supply layers M8 and M9 kept
+     - none, a new full-mask revision
+     - none, a new full-mask revision
      - none, a new full-mask part
