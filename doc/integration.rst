@@ -6,11 +6,10 @@ The disparity refinement unit is delivered as one flat hard block, ``dru``,
 with its stream input on the west edge, its output on the east edge, the APB
 slave on the south edge, and clocks, resets, TAP and scan on the north edge.
 Its function, ports and registers are defined in the specification and the
-interface specification. The layout delivered in release 1.3 is the
-1.25 GHz grade of revision 2 (specification, section Speed grade), a new
-full-mask part built from its own RTL, which carries the function of
-revision 2. It keeps release 1.2's die, so it takes the same place in the
-SoC floorplan. The grade is a property of the part. The ID register and the
+interface specification. The delivered layout is the 1.25 GHz grade of
+revision 2 (specification, section Speed grade), a full-mask part built
+from its own RTL, which carries the function of revision 2. It keeps
+release 1.2's die, so it takes the same place in the SoC floorplan. The grade is a property of the part. The ID register and the
 IDCODE hold revision 2's values and do not give the grade, which the SoC's
 own part number must carry. The square derivative for a square slot and
 the line-buffer derivative are described in sections of their own. Unless a

@@ -789,3 +789,13 @@ derivative). Its sign-off figures are over every mode and corner.
      - 0, one edge by one track, one edge by one track
      - 0 (deck on 65 windows of each die)
      - 5,565.6, 5,591.5, 5,726.1
+   * - release 1.7, commit f8a401b, the three parts from a clean clone with
+       ``make signoff SIGNOFF_RELEASE=--release`` (2:1, square, derivative)
+     - sign-off, release bars
+     - +80.5, +87.7, +77.7
+     - 0, 0, 0
+     - +16.9, +17.0, +16.7
+     - 27.81 and 28.34, 27.82 and 28.37, 28.30 and 28.94
+     - 0, one edge by one track, one edge by one track
+     - 0 (deck on 65 windows of each die)
+     - 5,565.6, 5,591.5, 5,726.1

@@ -13,7 +13,7 @@ made the block a 1.25 GHz grade of revision 2, a new full-mask part with
 release 1.2's die. Release 1.4 added the square derivative and kept release
 1.3's 2:1 layout, and its figures stand in section Release 1.4 below.
 Releases 1.5 and 1.6 stand in a section of their own, and release 1.7 in the
-README's targets table.
+README's targets table (``runs/release_1_7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +70,13 @@ README's targets table.
      - runs lp4 for the released parts and lb-r (commit 0ceb3a6) for the
        line-buffer derivative, whose hand-off DEFs are byte-equal to the
        release's
+     - one draw of each part in the release run
+   * - 1.7, 2:1, square and line-buffer parts
+     - f8a401b
+     - the same from a clean clone, three parts, 90 min 33 s (record
+       Release 1.7)
+     - run r17 (record Release 1.7: BIST, status copy and TAP mends), whose
+       hand-off DEFs are byte-equal to the release's
      - one draw of each part in the release run
 
 Figures are from the release runs unless a row names another. The release
