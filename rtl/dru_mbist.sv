@@ -31,6 +31,7 @@ module dru_mbist #(
   localparam logic [9:0] FITTED = (WORD_STEP == 2) ? 10'h3F5 : 10'h3FF;
 
   logic        req_sync;
+  logic [1:0]  req_settle;
   logic        req_seen_low;
   logic        start;
   logic        finish;
@@ -77,13 +78,20 @@ module dru_mbist #(
       start_ack <= req_sync;
   end
 
-  // A request counts only once it has been seen low after the reset, so that
-  // one raised before or during the reset cannot start a run when it ends.
+  // A request counts only once it has been seen low in a sample that the
+  // synchronizer took at or after the first edge out of reset, so that one
+  // raised before or during the reset cannot start a run when it ends, even
+  // when the TAP never saw the reset. The synchronized value lags its sample
+  // by two edges, and req_settle by as many.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      req_settle <= 2'b00;
       req_seen_low <= 1'b0;
-    else if (!req_sync)
-      req_seen_low <= 1'b1;
+    end else begin
+      req_settle <= {req_settle[0], 1'b1};
+      if (req_settle[1] && !req_sync)
+        req_seen_low <= 1'b1;
+    end
   end
 
   assign start = req_sync && req_seen_low && !start_ack && !bist_active;
