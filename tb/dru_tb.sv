@@ -2281,6 +2281,76 @@ module dru_tb;
     end
   endtask
 
+  // A BIST_CTRL start whose Update-DR is reached only after rst_n, with tck
+  // stopped in Exit1-DR through the reset, so that the TAP never sees the
+  // core in reset before the update. rst_n rises half a clk period after a
+  // rising clk edge, and the falling tck edge in Update-DR comes between the
+  // given rising clk edge after the rise and the next. Before the fifth edge
+  // the start must start no run, and from the seventh on it must start one.
+  // At the third edge, after 240 ns of reset, LINE_TIME 2,048 is committed
+  // and the short_b frame sent, which must come out whole.
+  task automatic bist_start_near_core_release();
+    int edges [6] = '{1, 2, 3, 4, 7, 8};
+    real fall_at, release_at, first_edge, edge_before;
+    logic [31:0] control;
+    bist_status_t status;
+    foreach (edges[i]) begin
+      string point;
+      arm_watchdog(50000.0);
+      tap_ir(IR_BIST_CTRL);
+
+      // Run-Test/Idle to Exit1-DR with a 1 shifted in, then tck stopped at 0
+      // from the falling edge in Exit1-DR on
+      tap_single_step(1'b1, 1'b0);
+      tap_single_step(1'b0, 1'b0);
+      tap_single_step(1'b0, 1'b0);
+      tap_single_step(1'b1, 1'b1);
+      tck_hold = 1'b1;
+
+      // tck's rising slots lie half a period after each falling edge; the
+      // update's falling edge is 15 periods on
+      fall_at = $realtime + 15.0 * TCK_PERIOD_NS;
+      @(posedge clk);
+      first_edge = $realtime;
+      edge_before = first_edge + $floor((fall_at - first_edge) / clk_period_ns) * clk_period_ns;
+      if (fall_at - edge_before < 0.1 * clk_period_ns || fall_at - edge_before > 0.9 * clk_period_ns)
+        fail($sformatf("bench: the falling tck edge at %0.3f ns is too near a clk edge", fall_at));
+      release_at = edge_before - (edges[i] - 0.5) * clk_period_ns;
+      point = $sformatf("BIST start with tck stopped in Exit1-DR through 240 ns of rst_n, the falling edge in Update-DR %0.2f ns after rst_n rises, after rising clk edge %0d",
+                        fall_at - release_at, edges[i]);
+
+      #(release_at - 240.0 - $realtime);
+      rst_n = 1'b0;
+      #(fall_at - TCK_PERIOD_NS - $realtime);
+      tck_hold = 1'b0;
+      #(release_at - $realtime);
+      rst_n = 1'b1;
+      if (tck !== 1'b1) fail($sformatf("%s: bench: tck has not resumed into Update-DR", point));
+
+      // tms 0 from here, so the TAP goes on from Update-DR into Run-Test/Idle
+      tap_quiet_step(1'b0);
+      active_line_time = 16'hFFFF;
+      if (edges[i] < 5) begin
+        if (edges[i] == 3) begin
+          wait_cycles(20);
+          apb_poll(REG_CONTROL, CONTROL_CORE_IN_RESET, 32'd0, 1000.0, {point, ": CONTROL.CORE_IN_RESET"}, control);
+          run_case("short_b");
+        end else begin
+          #500.0;
+        end
+        expect_bist_idle(point);
+      end else begin
+        bist_read_status(status);
+        if (status.busy !== 1'b1 && status.done !== 1'b1)
+          fail($sformatf("%s: BIST_STATUS expected a run, got 0x%08h", point, status));
+        else if (status.busy === 1'b1)
+          bist_wait_done(point, status);
+        if (status !== bist_status_t'(2))
+          fail($sformatf("%s: BIST_STATUS expected DONE without FAIL, got 0x%08h", point, status));
+      end
+    end
+  endtask
+
   task automatic test_resets();
     #100.0;
     check_apb_reset_values("after the power-on resets");
@@ -2296,6 +2366,7 @@ module dru_tb;
     bist_start_slow_tck();
     bist_start_end_of_core_reset();
     bist_start_tck_stopped();
+    bist_start_near_core_release();
   endtask
 
   // resets across the clock-crossing handshakes
