@@ -665,13 +665,16 @@ Requests that meet
        release
      - IDCODE, BYPASS and TEST_SETUP work, and BIST_STATUS reads 0. A BIST
        start starts no run after the reset if the falling ``tck`` edge in its
-       Update-DR comes while ``rst_n`` is low, before the fourth rising
-       ``clk`` edge after ``rst_n`` rises, or while the TAP still sees the
-       core in reset (up to the second rising ``tck`` edge after the core
-       leaves reset at the fourth or fifth ``clk`` edge). Its handshake then
+       Update-DR comes while ``rst_n`` is low or before the fifth rising
+       ``clk`` edge after ``rst_n`` rises, whatever ``tck`` did during the
+       reset (stopped or slow included), or while the TAP still sees the core
+       in reset (up to the second rising ``tck`` edge after the core leaves
+       reset at the fourth or fifth ``clk`` edge). Its handshake then
        completes without a run, and a start made before it has completed is
        ignored. Nor does a request made before ``rst_n`` falls start a run
-       after it
+       after it. A start whose falling edge comes after the seventh rising
+       ``clk`` edge, while the TAP does not see the core in reset, starts a
+       run; one between the fifth and the seventh edge may start one or not
    * - ``trst_n`` during a BIST run
      - the run continues. The TAP resets (IDCODE selected, mask all ones) and
        BIST_STATUS shows the run's state when read again

@@ -596,9 +596,10 @@ in that cycle), its address and its march element, and a 12-bit saturating
 count of failing word reads summed over the macros. ``rst_n`` aborts a run
 and clears DONE. The result fields are cleared only at the next start, so
 they stay static while the TAP's synchronized DONE can still be 1. The
-engine takes a start only from a request that it has seen low since its
-reset ended, so a request raised before or during ``rst_n`` never starts a
-run after it.
+engine takes a start only from a request that it has seen low in a sample
+taken at or after its first ``clk`` edge out of reset, so a request raised
+before that edge never starts a run after the reset, even when the TAP has
+not seen the reset (``tck`` stopped or slow).
 
 The kit's fakeram simulation models OR each write into the old word, so the
 project's simulation models of the two macros write the word as given and
