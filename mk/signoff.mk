@@ -102,9 +102,9 @@ targets:
 
 # Each hand-off DEF is held to that of its part's recorded run. A change
 # that a part takes is signed off and renews its hash here.
-FROZEN_DEF_SHA256_wide = 41cdd09992e611607b18c96ae64b7a608f2fc0a92c0613d7bbf5f779fd5568f9
-FROZEN_DEF_SHA256_square = a7e72bf2d729173e2332b1d85df15b42b9356b7b10637f5f3222ae3d4e05b582
-FROZEN_DEF_SHA256_lb256 = da66f8273daef42dccdf5978be4c695b3d4f872d5554b301b3319e3ef3dd9fb2
+FROZEN_DEF_SHA256_wide = 66f238694d697e1ddef8cec96bd748621a272bfc6ca0fdb102e5718188b725b2
+FROZEN_DEF_SHA256_square = 7d9793ca49073645269c038f7a5b37bccb17b598f44d8ee4a8db0169dbe4d6e5
+FROZEN_DEF_SHA256_lb256 = 7007d1441e69a53809c73950868e263360731f3deca7d82666375c179dbad7b9
 FROZEN_DEF_SHA256 = $(FROZEN_DEF_SHA256_$(PART))
 frozen_def_check = test -n "$(FROZEN_DEF_SHA256)" && digest=$$(sha256sum < $(1) | cut -d' ' -f1) && \
   echo "$(1): sha256 $$digest, frozen $(FROZEN_DEF_SHA256)" && test "$$digest" = "$(FROZEN_DEF_SHA256)"
