@@ -26,16 +26,16 @@ else ifeq ($(PART),lb256)
 FORMAL = build/formal-lb256
 FORMAL_RTL_COMMIT ?=
 FORMAL_CONFIG = formal/proofs_lb256.toml
-FORMAL_MUTANTS = 11 21 105 13-write 13-read 13-bist
-FORMAL_BAD_MUTANTS = 105-busy 105-scan 21-short-line 11-first-cycle \
+FORMAL_MUTANTS = 11 21 106 13-write 13-read 13-bist
+FORMAL_BAD_MUTANTS = 106-busy 106-scan 21-short-line 11-first-cycle \
   13-write-disparity 13-read-disparity 13-read-sweep 13-read-bist 13-bist-ones
 FORMAL_DEFINES = $(DESIGN_DEFINES)
 else
 FORMAL = build/formal$(PART_TAG)
 FORMAL_RTL_COMMIT ?=
 FORMAL_CONFIG = formal/proofs.toml
-FORMAL_MUTANTS = 10 20 105
-FORMAL_BAD_MUTANTS = 105-busy 105-scan 20-short-line 10-first-cycle
+FORMAL_MUTANTS = 10 20 106
+FORMAL_BAD_MUTANTS = 106-busy 106-scan 20-short-line 10-first-cycle
 FORMAL_DEFINES = $(DESIGN_DEFINES)
 endif
 FORMAL_UNITS = core sweep
