@@ -16,6 +16,16 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
+module AND2x2_ASAP7_75t_R (
+  output Y,
+  input  A,
+  input  B
+);
+
+  assign Y = A & B;
+
+endmodule
+
 // cells and macros that only the cut instances use
 (* blackbox *)
 module INVx1_ASAP7_75t_R (output Y, input A);

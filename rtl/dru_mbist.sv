@@ -95,6 +95,20 @@ module dru_mbist #(
   end
 
   assign start = req_sync && req_seen_low && !start_ack && !bist_active;
+
+  // The TAP's mask is held from before the request rises until the
+  // acknowledge returns, and must reach the mask register only through the
+  // start. Kit cells by instance, so that synthesis cannot fold the mask into
+  // the register's hold term, where it would arrive without that gate.
+  logic [9:0] start_mask_gated;
+
+  for (genvar mask_bit = 0; mask_bit < 10; mask_bit++) begin : g_mask_gate
+    AND2x2_ASAP7_75t_R u_gate (
+      .A (start),
+      .B (start_mask[mask_bit]),
+      .Y (start_mask_gated[mask_bit])
+    );
+  end
   assign finish = bist_active && !marching && drain == 3'd1;
   assign next_bist_active = start || (bist_active && !finish);
 
@@ -121,7 +135,7 @@ module dru_mbist #(
       mask <= 10'd0;
     end else if (start) begin
       marching <= 1'b1;
-      mask <= start_mask & FITTED;
+      mask <= start_mask_gated & FITTED;
     end else if (marching) begin
       if (!(two_ops && !second_op) && element_end && element == 3'd5) begin
         marching <= 1'b0;
