@@ -646,7 +646,10 @@ Clocks
 The three clocks are asynchronous to each other. Every crossing is one of
 these: a two-flop synchronizer (``dru_sync``) on a single level, a four-phase
 handshake whose payload is held stable while its request is high, or a field
-that is static while the signal that qualifies it is synchronized.
+that is static while the signal that qualifies it is synchronized. Each bit
+of the BIST macro mask reaches the engine through an instantiated kit AND
+gate whose other input is the start, so that synthesis cannot move the mask
+past its qualifier.
 
 .. list-table:: Crossings
    :header-rows: 1
