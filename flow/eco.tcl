@@ -35,6 +35,22 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -allow_setup_violations
+
+# A port budget counts from the register nearest the clock's mean arrival,
+# which this session finds over several scenes and sign-off within one. In
+# the test modes that put paths from the inputs about 3 ps lower at
+# sign-off, so paths from the ports get a margin of their own.
+set modes {func bist tap shift capture}
+foreach mode $modes {
+  set_mode $mode
+  set_false_path -hold -from [all_registers -clock_pins]
+}
+repair_timing -hold -hold_margin $::env(ECO_PORT_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -allow_setup_violations
+foreach mode $modes {
+  set_mode $mode
+  unset_path_exceptions -hold -from [all_registers -clock_pins]
+}
+set_mode func
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # only new and resized cells move
