@@ -49,8 +49,9 @@ VIEW_RESETS = rst_n clk presetn pclk trst_n tck
 VIEW_READBACK = $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_readback.tcl READBACK_RESETS="$(VIEW_RESETS)"
 
 # functional constraints of the hand-off for the flat session, without the
-# port drivers and with each budget counted from the clock edge at the port
-edge_constraints = test -f $(1) && sed -e '/^ *set_driving_cell/d' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $(1) > $(2)
+# port drivers and with each budget counted from the clock edge at the port;
+# a reference pin's name is braced only where it needs to be
+edge_constraints = test -f $(1) && sed -e '/^ *set_driving_cell/d' -e 's/ -reference_pin \[get_pins \({[^}]*}\|[^] ]*\)\]//' $(1) > $(2)
 
 views-check:
 	rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)
