@@ -389,7 +389,10 @@ foreach group $groups {
 
 # A plan of the second traversal takes the free spot nearest each centre
 # over all the row shifts, so that a centre by a macro keeps its side.
+# Further copies of a group start from the spot of its first copy, so that a
+# centre on a macro does not send the copies to opposite sides of it.
 set taken {}
+set first_spots {}
 set spare_count 0
 foreach entry $plan {
   lassign $entry prefix masters centre_x centre_y spare_clock
@@ -404,6 +407,10 @@ foreach entry $plan {
   set left [expr {[$core xMin] + (($left - [$core xMin]) / $site_width) * $site_width}]
   set base [expr {[$core yMin] + (($centre_y - [$core yMin]) / $row_height) * $row_height}]
   set base [expr {min($base, [$core yMax] - 2 * $row_height)}]
+  set centre_key "$centre_x $centre_y"
+  if { [dict exists $first_spots $centre_key] } {
+    lassign [dict get $first_spots $centre_key] left base
+  }
 
   set best ""
   foreach shift {0 2 -2 4 -4 6 -6 8 -8} {
@@ -448,6 +455,9 @@ foreach entry $plan {
   set bottom $best_bottom
   set top [expr {$bottom + 2 * $row_height}]
   lappend taken [list $left $bottom [expr {$left + $span}] $top]
+  if { ![dict exists $first_spots $centre_key] } {
+    dict set first_spots $centre_key [list $left $bottom]
+  }
 
   set low_net [odb::dbNet_create $block ${prefix}_low]
   $low_net setSigType SIGNAL
