@@ -156,10 +156,10 @@ ECO_RESULTS = $(BUILD_PATH)/results/asap7/dru/eco
 ECO_TIMING_RUN ?= build/signoff-slack$(PART_TAG)
 ECO_SPEF_DIR = $(ECO_TIMING_RUN)/parasitics
 ECO_READY = $(PYTHON) scripts/parasitics_ready.py --run $(ECO_TIMING_RUN) --layout $(BUILD_PATH)/dru_final.def
-# The ECO mends the ends under 17 ps of hold, 2 ps over the target for what
+# The ECO mends the ends under 18 ps of hold, 3 ps over the target for what
 # its own routing changes, and keeps 50 ps of setup in hand. Paths from the
 # ports get 3 ps more, for their budgets' reference register.
-ECO_MARGINS = ECO_SETUP_MARGIN=50 ECO_HOLD_MARGIN=17 ECO_PORT_HOLD_MARGIN=20
+ECO_MARGINS = ECO_SETUP_MARGIN=50 ECO_HOLD_MARGIN=18 ECO_PORT_HOLD_MARGIN=21
 eco_key := $(call content_key,flow/eco.tcl flow/modes.tcl $(wildcard constraints/*) $(wildcard $(ECO_TIMING_RUN)/report.json),$(final_key) $(ECO_MARGINS))
 
 eco: $(STAMPS)/eco.$(eco_key)

@@ -91,8 +91,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)spares_hold.tcl
 # Setup repair keeps the setup target in hand on the estimates. Hold repair
 # mends only the ends that miss (HOLD_REPAIR_ARGS), with the delay cells
 # too: to 0 after the tree and to -1 ps after global routing, which the
-# repair then takes as no padding. The ECO restores 17 ps on the extracted
-# layout, 2 ps over the target.
+# repair then takes as no padding. The ECO restores 18 ps on the extracted
+# layout, 3 ps over the target.
 export SETUP_SLACK_MARGIN = 45
 export HOLD_SLACK_MARGIN = -1
 export CTS_HOLD_SLACK_MARGIN = 0
