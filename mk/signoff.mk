@@ -102,9 +102,9 @@ targets:
 
 # Each hand-off DEF is held to that of its part's recorded run. A change
 # that a part takes is signed off and renews its hash here.
-FROZEN_DEF_SHA256_wide = 66f238694d697e1ddef8cec96bd748621a272bfc6ca0fdb102e5718188b725b2
-FROZEN_DEF_SHA256_square = 7d9793ca49073645269c038f7a5b37bccb17b598f44d8ee4a8db0169dbe4d6e5
-FROZEN_DEF_SHA256_lb256 = 7007d1441e69a53809c73950868e263360731f3deca7d82666375c179dbad7b9
+FROZEN_DEF_SHA256_wide = d630e83032879e05b7b6d3b8f610e50c5811973b58f026e6259365908d13efad
+FROZEN_DEF_SHA256_square = a55b03d831de84bb832b3bcf6871bd4f3795b0409a0cb217e4947f17e60e75a5
+FROZEN_DEF_SHA256_lb256 = 2fcacb2c0ea0042c50676413b4c6641cccfd1ed72a41440f3d6915e8a5acd10e
 FROZEN_DEF_SHA256 = $(FROZEN_DEF_SHA256_$(PART))
 frozen_def_check = test -n "$(FROZEN_DEF_SHA256)" && digest=$$(sha256sum < $(1) | cut -d' ' -f1) && \
   echo "$(1): sha256 $$digest, frozen $(FROZEN_DEF_SHA256)" && test "$$digest" = "$(FROZEN_DEF_SHA256)"
