@@ -799,3 +799,56 @@ derivative). Its sign-off figures are over every mode and corner.
      - 0, one edge by one track, one edge by one track
      - 0 (deck on 65 windows of each die)
      - 5,565.6, 5,591.5, 5,726.1
+   * - n1, RTL 5ea4100 with the BIST start mend, ``make signoff-layout`` of
+       the three parts side by side (2:1, square, derivative), flow timing
+       after the ECO
+     - ECO
+     - +73.2, +81.9, +97.8
+     - 0, 0, 0
+     - +17.0, +16.6, +16.6
+     - not run
+     - 0, 0, one edge by one track
+     - 0, 0, 0
+     - 5,573.6, 5,568.8, 5,704.5
+   * - r18, recorded sign-off of n1's layouts (``make signoff``), with the
+       record, BIST loads and own checks (2:1, square, derivative)
+     - sign-off, stopped in the derivative's own checks
+     - +73.8, +81.8, +97.8
+     - 0, 0, 0
+     - +17.0, +13.8, +16.6
+     - 28.08 and 28.48, 27.78 and failed goals, 28.12 and not run
+     - 0, 0, one edge by one track
+     - 0 (deck on 65 windows of each die); square failed its hold goal,
+       the derivative its crossing check (see ``runs/mends_1_8.rst``)
+     - 5,573.6, 5,568.8, 5,704.5
+   * - n2, mask gates and port hold margin, ``make signoff-layout`` of the
+       three parts, flow timing after the ECO
+     - ECO
+     - +70.1, +63.1, +81.2
+     - 0, 0, 0
+     - +17.0, +16.7, +15.7
+     - not run
+     - 0, 0, one edge by one track
+     - 0, 0, 0
+     - not measured
+   * - n3, group copies stacked and hold margins 18 and 21 ps, ``make
+       signoff-layout`` of the three parts, flow timing after the ECO
+     - ECO
+     - +80.1, +59.7, +83.3
+     - 0, 0, 0
+     - +18.0, +18.0, +16.1
+     - not run
+     - 0, 0, one edge by one track
+     - 0, 0, 0
+     - 5,580.6, 5,597.1, 5,755.8
+   * - r19, recorded sign-off of n3's layouts (``make signoff`` at 7a5b17d),
+       with the record, BIST loads and own checks (2:1, square, derivative)
+     - sign-off
+     - +80.1, +59.7, +83.3
+     - 0, 0, 0
+     - +18.0, +18.0, +17.7
+     - 27.88 and 28.38, 27.86 and 28.37, 27.93 and 28.47
+     - 0, 0, one edge by one track
+     - 0 (deck on 65 windows of each die); the 2:1 part's floorplan check
+       fails (``tck`` group reach 31.59 um)
+     - 5,580.6, 5,597.1, 5,755.8

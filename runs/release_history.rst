@@ -12,8 +12,8 @@ patch, configuration and make targets stay with that commit. Release 1.3
 made the block a 1.25 GHz grade of revision 2, a new full-mask part with
 release 1.2's die. Release 1.4 added the square derivative and kept release
 1.3's 2:1 layout, and its figures stand in section Release 1.4 below.
-Releases 1.5 and 1.6 stand in a section of their own, and release 1.7 in the
-README's targets table (``runs/release_1_7.rst``).
+Releases 1.5 and 1.6 stand in a section of their own, and release 1.7 in
+another, whose figures the README's targets table also gives.
 
 .. list-table::
    :header-rows: 1
@@ -553,3 +553,176 @@ port and the pin. The figures of releases 1.0 to 1.4 are in
      - none, a new full-mask revision
      - none, a new full-mask revision
      - none, a new full-mask part
+
+Release 1.7
+-----------
+
+All three release 1.7 columns come from run r17 (record Release 1.7: BIST,
+status copy and TAP mends), whose layouts the release run of commit f8a401b
+rebuilt byte for byte (``runs/release_1_7.rst``): the sign-off runs of each
+part at the dense-scene workload and at the all-macro BIST load, their own
+checks, ``make window-power`` on the dense-scene runs and the flow's timing
+report after the ECO. The clock tree rows are ``make clock-tree`` on the
+hand-off layout in each run's own checks (func, with the sign-off engine's
+parasitics and no derates), where a level counts every cell between the port
+and the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.7, 2:1 part (f8a401b)
+     - Release 1.7, square derivative (f8a401b)
+     - Release 1.7, line-buffer derivative (f8a401b)
+   * - Core clock period
+     - 800 ps
+     - 800 ps
+     - 800 ps
+     - 800 ps
+   * - Core clock, SS 0.63 V 100 C
+     - 27 ps setup and 8 ps hold uncertainty, 5% OCV, with goals of 40 ps
+       setup and 15 ps hold
+     - setup +80.5 ps, hold +16.9 ps over all modes and corners
+     - setup +87.7 ps, hold +17.0 ps over all modes and corners
+     - setup +77.7 ps, hold +16.7 ps over all modes and corners
+   * - Modes
+     - func, bist, tap, shift, capture closed
+     - 105 of 105 slack items pass
+     - 105 of 105 slack items pass
+     - 105 of 105 slack items pass
+   * - Power at the dense-scene workload
+     - at most 35.6 mW in release 1.4, and 30.0 mW in release 1.5, also at
+       the all-macro BIST load
+     - 27.81 mW (16.98 mW of it the macros' fixed estimate), 28.34 mW at the
+       all-macro BIST load
+     - 27.82 mW (16.98 mW of it the macros' fixed estimate), 28.37 mW at the
+       all-macro BIST load
+     - 28.30 mW (17.00 mW of it the macros' fixed estimate), 28.94 mW at the
+       all-macro BIST load
+   * - Window's power at the dense-scene workload (its flops, gates and the
+       leaf nets behind them)
+     - no target of its own
+     - 0.454 mW (3,104 flops with the pointer's 8, 129 gates and 129 branch
+       buffers), 1.6% of the block
+     - 0.458 mW (3,104 flops with the pointer's 8, 129 gates, 155 branch
+       buffers and 5 other flops and latches behind the gates), 1.6% of the
+       block
+     - 0.458 mW (3,104 flops with the pointer's 8, 129 gates and 129 branch
+       buffers), 1.6% of the block
+   * - Flow against sign-off
+     - the flow's last slack within about 25 ps of sign-off's
+     - setup +80.4 against +80.5 ps, hold +17.0 against +16.9 ps
+     - setup +87.6 against +87.7 ps, hold +17.0 against +17.0 ps
+     - setup +77.6 against +77.7 ps, hold +16.5 against +16.7 ps
+   * - Throughput
+     - 2 pixels per cycle
+     - 2.000 (bench workload run)
+     - 2.000 (bench workload run)
+     - 2.000 (bench workload run)
+   * - Output latency beyond 2 x LINE_TIME
+     - 0 to 16 cycles, equal for every pixel
+     - 10 for every line (bench workload run)
+     - 10 for every line (bench workload run)
+     - 10 for every line (bench workload run)
+   * - Instances
+     - about 48,000 first estimated; corrected planned size about 30,000
+       synthesized cells (two lanes, see above), 60,000 at most
+     - 25,354 synthesized cells; 30,350 placed cells with 1,104 spares, besides taps and fill
+     - 25,354 synthesized cells; 30,501 placed cells with 1,104 spares, besides taps and fill
+     - 25,669 synthesized cells; 30,878 placed cells with 1,104 spares, besides taps and fill
+   * - SLVT share
+     - at most 35% of cells
+     - 4.02% of 30,350 cells
+     - 4.13% of 30,501 cells
+     - 5.30% of 30,878 cells
+   * - Hold buffers
+     - under 8% of cell area and at most 1,500
+     - 989 cells, 1.14% of cell area
+     - 1,024 cells, 1.14% of cell area
+     - 1,107 cells, 1.21% of cell area
+   * - Utilization, core and die
+     - 54%, and at most 54% placed in release 1.5, a die of at most
+       30,944 um² and the slot of each part
+     - 53.54%, core 240.84 x 120.42 um, 446 rows; die 244.836 x 124.2 um (30,408.6 um²), the 2:1 slot
+     - 53.38%, core 170.64 x 170.64 um, 632 rows; die 174.42 x 174.42 um (30,422.3 um²), the square slot
+     - 53.44%, core 241.92 x 120.96 um, 448 rows; die 245.916 x 124.74 um (30,675.6 um²), the derivative's slot
+   * - Scan
+     - 16 chains within 4 flops, hops up to 25 um, lockups at domain changes
+     - 573 to 574 flops, longest hop 19.87 um, 14 lockups, scan shift passes
+     - 573 to 574 flops, longest hop 19.22 um, 24 lockups, scan shift passes
+     - 593 to 594 flops, longest hop 20.63 um, 14 lockups, scan shift passes
+   * - Static IR drop
+     - 2.4% at the measured load (3% at 1.25 times), with a goal of at most
+       2.2% at both loads
+     - 1.67% dense scene (27.8 mW), 1.76% all-macro BIST (28.3 mW), worst on VDD
+     - 1.54% dense scene (27.8 mW), 1.72% all-macro BIST (28.4 mW), worst on VDD
+     - 1.79% dense scene (28.3 mW), 1.86% all-macro BIST (28.9 mW), worst on VDD
+   * - Clock pin slew at TT
+     - at most 60 ps
+     - 29.7 ps
+     - 24.9 ps
+     - 26.1 ps
+   * - Clock tree of ``clk``, buffers and levels
+     - no target
+     - 748 buffers and 204 gates, registers 7 to 8 cells from the port,
+       macro clock pins 4 to 5
+     - 794 buffers and 204 gates, registers 7 to 9 cells from the port,
+       macro clock pins 4 to 5
+     - 856 buffers and 204 gates, registers 8 to 11 cells from the port,
+       macro clock pins 5 to 6
+   * - Clock tree of ``clk``, insertion at the registers (min, mean, max)
+     - no target
+     - 272.8, 285.6 and 299.7 ps at SS, 164.8, 174.8 and 184.3 ps at FF
+     - 261.5, 274.5 and 288.0 ps at SS, 159.5, 166.0 and 178.8 ps at FF
+     - 296.9, 315.0 and 325.8 ps at SS, 182.7, 192.8 and 203.9 ps at FF
+   * - Clock tree of ``clk``, skew over the registers
+     - no target (the tree builder's skew bound is 20 ps)
+     - 26.9 ps at SS, 19.5 ps at FF
+     - 26.5 ps at SS, 19.3 ps at FF
+     - 28.9 ps at SS, 21.3 ps at FF
+   * - Global routing
+     - no overflow before detailed routing
+     - 0 edges over capacity
+     - one gcell edge over its adjusted capacity by one track, with free
+       tracks on it; 0 router markers
+     - one gcell edge over its adjusted capacity by one track, with free
+       tracks on it; 0 router markers
+   * - DRC and LVS
+     - no marker beyond a stock block's
+     - 0 judged markers on 65 of 325 windows in one draw, LVS passes
+     - 0 judged markers on 65 of 324 windows in one draw, LVS passes
+     - 0 judged markers on 65 of 325 windows in one draw, LVS passes
+   * - Coverage
+     - 90% of lines and branches
+     - 99.5% lines, 96.0% branches
+     - 99.5% lines, 96.0% branches
+     - 99.5% lines, 96.0% branches
+   * - Mutants
+     - 85% of 30, 70% of 20 in control
+     - 90% (27 of 30, survivors 10 and 20 proved equivalent), 90% control (18 of 20, survivor 105 proved) by the locked bench alone; 28 of 30 and 19 of 20 with the 0.9 ns extra bench
+     - the same
+     - 86.7% (26 of 30), 90% control (18 of 20) by its own bench; 27 of 30 and 19 of 20 with the 0.9 ns extra bench
+   * - BIST through the TAP on the final netlist
+     - passes, names a failing macro and address
+     - the eleven faults named with macro and address on the RTL and the final netlist, and a passing BIST run, at 800 ps
+     - the same on the square part's final netlist
+     - ten faults in its eight macros named with macro and address on the RTL and the final netlist, and a passing BIST run, at 800 ps
+   * - Hand-off views
+     - LEF, Liberty at two corners, netlist, SPEF, SDC of every mode, scan
+       definitions
+     - read back: LEF pins equal the DEF's, port slacks of each model within 2 ps of flat timing, the ten SDC files read with no helper
+     - the same
+     - the same, on the derivative's views
+   * - Spare cells
+     - about 2% of the standard-cell area, every register within 30 um of a
+       complete cluster, also with any one cluster used, and spare flops on
+       ``pclk`` and ``tck``
+     - 64 clusters and 4 groups, 1,104 cells, 116.6 um2; farthest register 20.41 um from a complete cluster, 24.79 um with the worst single cluster used; pclk groups 16.09 um, tck groups 15.71 um
+     - 64 clusters and 4 groups, 1,104 cells, 116.6 um2; farthest register 20.82 um from a complete cluster, 23.19 um with the worst single cluster used; pclk groups 20.93 um, tck groups 14.17 um
+     - 64 clusters and 4 groups, 1,104 cells, 116.6 um2; farthest register 21.11 um from a complete cluster, 24.57 um with the worst single cluster used; pclk groups 20.12 um, tck groups 15.88 um
+   * - Metal-only change
+     - cells, places, fill, pins, clock tree and the supply layers M8 and M9 kept
+     - none, a new full-mask revision
+     - none, a new full-mask revision
+     - none, a new full-mask revision

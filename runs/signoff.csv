@@ -5,38 +5,38 @@ dru,bench_latency_extra_cycles,10
 dru,bench_pixels_per_cycle,2
 dru,bench_workload_end_ns,20478.7
 dru,bench_workload_start_ns,592.3
-dru,cell_area_um2,5565.59
+dru,cell_area_um2,5580.61
 dru,core_area_um2,29002
 dru,die_area_um2,30408.6
-dru,excepted_endpoints,1578
+dru,excepted_endpoints,1590
 dru,exceptions,28
-dru,hold_slack_ns,0.01694
+dru,hold_slack_ns,0.018041
 dru,max_delays_ns,14.8
 dru,period_ns,0.8
-dru,power_mw,27.8119
-dru,setup_slack_ns,0.080453
-dru,synth_cells,25354
-dru,timed_endpoints,101228
-dru,wire_length_um,303916
+dru,power_mw,27.8768
+dru,setup_slack_ns,0.08012
+dru,synth_cells,25388
+dru,timed_endpoints,101259
+dru,wire_length_um,302854
 dru-lb256,bench_bist_end_ns,3397.7
 dru-lb256,bench_bist_start_ns,1397.7
 dru-lb256,bench_latency_extra_cycles,10
 dru-lb256,bench_pixels_per_cycle,2
 dru-lb256,bench_workload_end_ns,20478.7
 dru-lb256,bench_workload_start_ns,592.3
-dru-lb256,cell_area_um2,5726.08
+dru-lb256,cell_area_um2,5755.79
 dru-lb256,core_area_um2,29262.6
 dru-lb256,die_area_um2,30675.6
-dru-lb256,excepted_endpoints,1562
+dru-lb256,excepted_endpoints,1586
 dru-lb256,exceptions,28
-dru-lb256,hold_slack_ns,0.01668
+dru-lb256,hold_slack_ns,0.017663
 dru-lb256,max_delays_ns,14.8
 dru-lb256,period_ns,0.8
-dru-lb256,power_mw,28.3006
-dru-lb256,setup_slack_ns,0.077673
-dru-lb256,synth_cells,25669
-dru-lb256,timed_endpoints,104559
-dru-lb256,wire_length_um,317300
+dru-lb256,power_mw,27.9337
+dru-lb256,setup_slack_ns,0.083284
+dru-lb256,synth_cells,26285
+dru-lb256,timed_endpoints,104592
+dru-lb256,wire_length_um,314012
 dru-rev2,bench_bist_end_ns,3397.7
 dru-rev2,bench_bist_start_ns,1397.7
 dru-rev2,bench_latency_extra_cycles,10
@@ -62,16 +62,16 @@ dru-square,bench_latency_extra_cycles,10
 dru-square,bench_pixels_per_cycle,2
 dru-square,bench_workload_end_ns,20478.7
 dru-square,bench_workload_start_ns,592.3
-dru-square,cell_area_um2,5591.47
+dru-square,cell_area_um2,5597.12
 dru-square,core_area_um2,29118
 dru-square,die_area_um2,30422.3
-dru-square,excepted_endpoints,1622
+dru-square,excepted_endpoints,1586
 dru-square,exceptions,28
-dru-square,hold_slack_ns,0.017037
+dru-square,hold_slack_ns,0.018046
 dru-square,max_delays_ns,14.8
 dru-square,period_ns,0.8
-dru-square,power_mw,27.8176
-dru-square,setup_slack_ns,0.087705
-dru-square,synth_cells,25354
-dru-square,timed_endpoints,101264
-dru-square,wire_length_um,297586
+dru-square,power_mw,27.864
+dru-square,setup_slack_ns,0.059706
+dru-square,synth_cells,25388
+dru-square,timed_endpoints,101249
+dru-square,wire_length_um,299373
