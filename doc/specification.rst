@@ -1405,7 +1405,15 @@ legalization moves them.
 The two groups of a block stand one above the other at the point nearest
 the farthest of the block's registers. The first stages of its
 synchronizers are left out, because they stand by the domain that they
-sample. The group flops take the clock net of most of the block's
+sample. Their second stages belong to the block, but global placement
+pulls them toward the first stages and may leave them across a macro from
+it. Before the groups are set, a second stage that lies farther than the
+plan's reach (25 um) from the median place of the block's other registers
+moves to that place, and the detailed placement legalizes it there. On the
+2:1 part this brings the TAP's three second stages (acknowledge, busy and
+core reset) from the west side of a run-table macro to the TAP, which
+stands east of it; on the square part and the derivative no second stage
+lies that far. The group flops take the clock net of most of the block's
 registers, which is the ``pclk`` net after the test-mode multiplexer
 (``dru_clock_mux``) for the APB registers and ``tck`` for the TAP.
 

@@ -30,6 +30,62 @@ if { $count == 0 } {
   error "spare cells: no registers placed"
 }
 
+# A synchronizer's second stage belongs to the block that reads it, but
+# global placement pulls it toward its first stage, which stands by the
+# domain that it samples, and may leave it across a macro from its block.
+# In each block of SPARE_CLOCK_GROUPS, a second stage farther than
+# SPARE_PLAN_REACH_UM from the median place of the block's other registers
+# moves to that place, which detailed placement then legalizes.
+set plan_reach [expr {round($::env(SPARE_PLAN_REACH_UM) * $dbu)}]
+foreach entry $::env(SPARE_CLOCK_GROUPS) {
+  set module [lindex [split $entry :] 1]
+  set prefixes {}
+  foreach inst $register_insts {
+    set name [$inst getName]
+    if { [string match $module.* $name] && [regexp {^(.*)\.first_stage} $name -> prefix] } {
+      lappend prefixes $prefix
+    }
+  }
+  set xs {}
+  set ys {}
+  set second {}
+  foreach inst $register_insts point $registers index [lsearch -all $register_insts *] {
+    set name [$inst getName]
+    if { ![string match $module.* $name] || [string match *.first_stage* $name] } {
+      continue
+    }
+    set stage 0
+    foreach prefix $prefixes {
+      if { [string match $prefix.q* $name] } {
+        set stage 1
+      }
+    }
+    if { $stage } {
+      lappend second $index
+    } else {
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    }
+  }
+  if { [llength $xs] == 0 } {
+    continue
+  }
+  set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  foreach index $second {
+    set inst [lindex $register_insts $index]
+    lassign [lindex $registers $index] x y
+    set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
+    if { $distance > $plan_reach } {
+      $inst setLocation $median_x $median_y
+      lset registers $index [list $median_x $median_y]
+      puts [format "spare cells: %s moved %.2f um to the median place of %s (%.2f, %.2f)" \
+        [$inst getName] [expr {double($distance) / $dbu}] $module \
+        [expr {double($median_x) / $dbu}] [expr {double($median_y) / $dbu}]]
+    }
+  }
+}
+
 # Centres by farthest-first traversal, which keeps the largest distance from
 # a register to its nearest centre within twice the best that the count can
 # give. The first centre is the register nearest the registers' centroid.
