@@ -102,7 +102,7 @@ targets:
 
 # Each hand-off DEF is held to that of its part's recorded run. A change
 # that a part takes is signed off and renews its hash here.
-FROZEN_DEF_SHA256_wide = d630e83032879e05b7b6d3b8f610e50c5811973b58f026e6259365908d13efad
+FROZEN_DEF_SHA256_wide = 56aa6d86aef409195d5b2a4c5f501c5cc89f405fbe65a9aaa93f4729d3a05d79
 FROZEN_DEF_SHA256_square = a55b03d831de84bb832b3bcf6871bd4f3795b0409a0cb217e4947f17e60e75a5
 FROZEN_DEF_SHA256_lb256 = 2fcacb2c0ea0042c50676413b4c6641cccfd1ed72a41440f3d6915e8a5acd10e
 FROZEN_DEF_SHA256 = $(FROZEN_DEF_SHA256_$(PART))
