@@ -852,3 +852,26 @@ derivative). Its sign-off figures are over every mode and corner.
      - 0 (deck on 65 windows of each die); the 2:1 part's floorplan check
        fails (``tck`` group reach 31.59 um)
      - 5,580.6, 5,597.1, 5,755.8
+   * - n4, synchronizer second stages moved to their block before the
+       spare groups (adb81f4), ``make signoff-layout`` of the three parts,
+       flow timing after the ECO; the square and derivative DEFs are those
+       of n3 byte for byte
+     - ECO
+     - +77.9, +59.7, +83.3
+     - 0, 0, 0
+     - +18.0, +18.0, +16.1
+     - not run
+     - 0, 0, one edge by one track
+     - 0, 0, 0
+     - 5,583.0, 5,597.1, 5,755.8
+   * - r20, recorded sign-off of n4's 2:1 layout (``make signoff-part
+       PART=wide`` at dce5cee), with the record, BIST load and own checks
+     - sign-off
+     - +78.0
+     - 0
+     - +18.0
+     - 27.68 and 28.19
+     - 0
+     - 0 (deck on 65 windows); every own check passes (``tck`` group
+       reach 12.74 um)
+     - 5,583.0

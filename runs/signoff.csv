@@ -5,19 +5,19 @@ dru,bench_latency_extra_cycles,10
 dru,bench_pixels_per_cycle,2
 dru,bench_workload_end_ns,20478.7
 dru,bench_workload_start_ns,592.3
-dru,cell_area_um2,5580.61
+dru,cell_area_um2,5583
 dru,core_area_um2,29002
 dru,die_area_um2,30408.6
 dru,excepted_endpoints,1590
 dru,exceptions,28
-dru,hold_slack_ns,0.018041
+dru,hold_slack_ns,0.018023
 dru,max_delays_ns,14.8
 dru,period_ns,0.8
-dru,power_mw,27.8768
-dru,setup_slack_ns,0.08012
+dru,power_mw,27.6791
+dru,setup_slack_ns,0.077975
 dru,synth_cells,25388
 dru,timed_endpoints,101259
-dru,wire_length_um,302854
+dru,wire_length_um,302661
 dru-lb256,bench_bist_end_ns,3397.7
 dru-lb256,bench_bist_start_ns,1397.7
 dru-lb256,bench_latency_extra_cycles,10
