@@ -14,7 +14,7 @@ IDCODE hold revision 2's values and do not give the grade, which the SoC's
 own part number must carry. The square derivative for a square slot and
 the line-buffer derivative are described in sections of their own. Unless a
 figure names another run, it was measured on the 2:1 part's hand-off layout
-of release 1.7 by its recorded sign-off run (run r17 of the runs table) and
+of release 1.8 by its recorded sign-off run (run r20 of the runs table) and
 that run's own checks, and the pin and scan figures are read from that
 layout's final DEF.
 
@@ -32,7 +32,7 @@ Outline and layers
    * - Core
      - 240.84 x 120.42 um, its lower left corner at (1.998, 1.890) um
    * - Utilization of the core
-     - 53.54%, with 9,831 um² of macros and 116.6 um² of spare cells
+     - 53.60%, with 9,831 um² of macros and 116.6 um² of spare cells
    * - Macros
      - ten, in a row against the north edge of the core, from
        y = 38.112 um up
@@ -127,7 +127,7 @@ The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Its constraints carry 27 ps of setup and 8 ps of hold
 uncertainty on every clock, which the SoC's jitter must fit within. With
 them the worst slack of the hand-off layout over every mode and corner is
-+80.5 ps in setup (at SS) and +16.9 ps in hold (at FF), against the
++78.0 ps in setup (at SS) and +18.0 ps in hold (at FF), against the
 grade's goals of 40 ps and 15 ps. When ``test_mode`` is 1 the ``pclk``
 domain runs on ``clk``, so ``pclk`` may stop in the scan modes.
 
@@ -138,9 +138,9 @@ sections Clock gating and Low-power revision. The test enable of
 every gate is ``scan_en``. The ten macros are clocked ahead of the registers
 that drive them, from a tap on the part of the tree that no gate can stop.
 The specification bounds this advance to 80 to 120 ps at SS at the macro's
-clock pin. The clock tree stage placed it at 87.9 to 118.5 ps, with no
-delay cell ahead of any macro. Each macro's clock tap, with its
-buffer and any delay cells, stands over a core VDD strap at least 2.7 um
+clock pin. The clock tree stage placed it at 83.4 to 113.7 ps, with a
+delay cell ahead of ``u_sram_rt2_even`` alone. Each macro's clock tap, with
+its buffer and any delay cells, stands over a core VDD strap at least 2.7 um
 along its row from every other clock driver, because clock drivers packed
 side by side in a row had set the worst static drop of release 1.2.
 
@@ -164,35 +164,35 @@ disparity window in the ``bist`` mode.
      - FF
    * - ``clk``
      - ``func``, ``tap``
-     - 275.4
-     - 207.3
-     - 170.0
+     - 306.1
+     - 227.0
+     - 183.6
    * - ``clk``
      - ``bist``
-     - 275.3
-     - 207.6
-     - 170.5
+     - 306.9
+     - 228.7
+     - 185.7
    * - ``clk``
      - ``shift``, ``capture``
-     - 275.2
-     - 207.2
-     - 169.9
+     - 305.9
+     - 227.0
+     - 183.7
    * - ``pclk``
      - ``func``, ``bist``, ``tap``
-     - 158.6
-     - 120.8
-     - 99.8
+     - 174.7
+     - 130.9
+     - 107.1
    * - ``tck``
      - every mode
-     - 148.4
-     - 110.0
-     - 89.0
+     - 144.4
+     - 108.3
+     - 88.3
 
 Over every clock, mode and corner, the earliest and latest register of one
-clock lie at most 27.0 ps apart. No register on a port path lies more than
-13.5 ps from its clock's mean in the ``capture`` mode, where ``scan_en``
-makes every scan flop a port register, or more than 13.4 ps in the
-other modes. The worst clock pin slew at the typical corner is 29.7 ps.
+clock lie at most 30.6 ps apart. No register on a port path lies more than
+11.6 ps from its clock's mean in the ``capture`` mode, where ``scan_en``
+makes every scan flop a port register, or more than 11.5 ps in the
+other modes. The worst clock pin slew at the typical corner is 27.4 ps.
 
 Port budgets
 ------------
@@ -441,27 +441,31 @@ enable.
      - Flops
      - Lockup latches
      - Inverting
-   * - 0, 2, 4, 6, 11, 13, 15
-     - 573 each
-     - 0
-     - yes
-   * - 1, 3, 5, 7, 10, 12, 14
+   * - 0, 2, 4, 6, 7, 11, 13, 15
      - 574 each
      - 0
      - no
+   * - 1, 3, 5, 12, 14
+     - 573 each
+     - 0
+     - yes
    * - 8
+     - 573
+     - 4
+     - yes
+   * - 9
+     - 574
+     - 10
+     - no
+   * - 10
      - 573
      - 2
      - yes
-   * - 9
-     - 573
-     - 12
-     - yes
 
-In all, 9,175 flops and 14 lockup latches are on chains, and 153 of the
+In all, 9,177 flops and 16 lockup latches are on chains, and 153 of the
 flops belong to the ``pclk`` domain. Every chain starts and ends on a
 ``clk`` flop. A full load takes 574 shift cycles. The longest hop between
-neighbours on a chain is 19.87 um. The spare cells are on no chain.
+neighbours on a chain is 18.74 um. The spare cells are on no chain.
 
 The build of the hand-off views traces the chains in the final database
 and writes the scan definitions in two forms: a DEF file with a SCANCHAINS
@@ -476,14 +480,14 @@ Spare cells
 The layout holds 64 clusters of 17 spare cells each and four groups of four,
 1,104 cells and 116.6 um² in all, so that a later change of function needs
 only metal and via masks. The layout flow places the clusters among the
-registers after global placement: 21 in the west zone, 18 in the corridor
-under the macro row, 19 in the channels between the macro columns and 6 in
-the east zone. Each cluster lies within a box of at most 4.16 x 1.62 um. The
+registers after global placement: 19 in the west zone, 22 in the corridor
+under the macro row, 16 in the channels between the macro columns and 7 in
+the east zone. Each cluster lies within a box of at most 4.48 x 1.62 um. The
 plan is that of the grade (specification, section Spare cells), which holds
 every register within 30 um (Manhattan) of a complete cluster with any one
-cluster used. On the hand-off layout every register is within 20.41 um of
-a complete cluster, and within 24.79 um with the worst single cluster
-(cluster 35) used. The cells are fixed and named ``spare_NN_<cell>_<i>`` (for
+cluster used. On the hand-off layout every register is within 19.66 um of
+a complete cluster, and within 23.17 um with the worst single cluster
+(cluster 28) used. The cells are fixed and named ``spare_NN_<cell>_<i>`` (for
 example ``spare_32_invx1_1``), with the tie cells ``spare_NN_tielo`` and
 ``spare_NN_tiehi``, where ``NN`` is the cluster from 00 to 63. The picture
 below shows the clusters on the hand-off layout.
@@ -519,8 +523,8 @@ for a new control bit of the APB registers or a new state bit of the TAP on
 its own clock. Two groups (``spare_pclk0_*``, ``spare_pclk1_*``) stand at the
 APB registers, with their flops on the ``pclk`` net after the test-mode
 multiplexer, and two (``spare_tck0_*``, ``spare_tck1_*``) at the TAP
-registers on ``tck``. Every APB register is within 16.09 um of each
-``pclk`` group and every TAP register within 15.71 um of each ``tck``
+registers on ``tck``. Every APB register is within 25.00 um of each
+``pclk`` group and every TAP register within 12.74 um of each ``tck``
 group. The group flops are on no chain either.
 
 No spare is in use. Release 1.2's revision 2 made its change of function on
@@ -538,7 +542,7 @@ Power
 The block has one supply pair, VDD and VSS, and no power domains. Power was
 analysed at the typical corner from the activity of two testbench runs at
 800 ps, the dense-scene stream workload and a BIST run with every macro
-selected. Both come from run r17, the BIST figures from its all-macro BIST
+selected. Both come from run r20, the BIST figures from its all-macro BIST
 load (``signoff/dru_bist.toml``). The BIST window starts 100 ns after the
 start command and lasts 1,900 ns, inside the 2,048 ns of the march, which
 the window check confirms. The macros count at the specification's
@@ -555,35 +559,35 @@ the window check confirms. The macros count at the specification's
      - ``workload``, 592.3 to 20,478.7 ns
      - ``bist_pass``, 1,397.7 to 3,297.7 ns
    * - Total power
-     - 27.81 mW
-     - 28.34 mW
+     - 27.68 mW
+     - 28.19 mW
    * - Macros
      - 16.98 mW
      - 16.96 mW
    * - Clock network
-     - 3.69 mW
-     - 3.43 mW
+     - 3.55 mW
+     - 3.31 mW
    * - Registers
-     - 5.53 mW
+     - 5.51 mW
      - 4.81 mW
    * - Combinational logic
-     - 1.62 mW
-     - 3.14 mW
+     - 1.63 mW
+     - 3.11 mW
    * - Internal
-     - 7.17 mW
-     - 6.63 mW
+     - 7.09 mW
+     - 6.56 mW
    * - Switching
-     - 3.65 mW
-     - 4.72 mW
+     - 3.61 mW
+     - 4.65 mW
    * - Leakage
-     - 0.026 mW
-     - 0.028 mW
+     - 0.023 mW
+     - 0.025 mW
    * - Static drop, VDD
-     - 1.67% (11.7 mV)
-     - 1.76% (12.3 mV)
+     - 1.69% (11.8 mV)
+     - 1.85% (13.0 mV)
    * - Static drop, VSS
-     - 1.35% (9.5 mV)
-     - 1.41% (9.9 mV)
+     - 1.35% (9.4 mV)
+     - 1.38% (9.7 mV)
 
 Clock network, registers and combinational logic split the power of the
 standard cells. Internal, switching and leakage power split all but the
@@ -593,14 +597,15 @@ The specification's limit is a static drop of 3% per rail at 1.25 times the
 larger load, which is 2.4% at the measured load, and the grade's goal is
 2.2% at each load (specification, section Speed grade), which sign-off
 judges for both. The worst rail (VDD) uses 70% of the limit under the stream
-and 73% under BIST. Scaled to 1.25 times the load, the block's own drop from
-its bumps to its cells is 2.20% of the supply. The drop in the package and
+and 77% under BIST. Scaled to 1.25 times the load, the block's own drop from
+its bumps to its cells is 2.32% of the supply. The drop in the package and
 in the SoC's supply network ahead of the bumps is not included, and adds to
-the block's, so the limit must be shared out between the levels. Under both
-loads the worst drop on VDD lies at the run-table macro ``u_sram_rt1_even``
-(177.43, 101.38) um. On VSS it lies at ``u_sram_rt1_odd`` (177.43, 58.90) um
-under the stream and at the clock leaf buffer ``clkbuf_leaf_148_clk``
-(193.64, 59.67) um under BIST.
+the block's, so the limit must be shared out between the levels. Under the
+stream the worst drop on VDD lies at the run-table macro ``u_sram_rt1_even``
+(177.43, 101.38) um. Under BIST it lies at the inverter ``_26513_``
+(193.13, 108.54) um, in the channel between the run-table columns
+``u_sram_rt1_*`` and ``u_sram_rt2_*``. On VSS it lies at ``u_sram_rt1_odd``
+(177.43, 58.90) um under both loads.
 
 Bumps
 -----
@@ -755,7 +760,7 @@ budgets, registers, TAP, BIST, reset and clock behaviour as the 2:1 part, so
 every section above holds for it except the outline, the pin positions, the
 clock tree's figures, the supply bumps and mesh, and the scan order
 (specification, section Square derivative). Its figures are those of its
-recorded run in run r17 of the runs table, and its pin positions are read
+recorded run in run r19 of the runs table, and its pin positions are read
 from that run's final DEF.
 
 .. list-table:: Outline of the square part
@@ -769,7 +774,7 @@ from that run's final DEF.
    * - Core
      - 170.64 x 170.64 um, its lower left corner at (1.89, 1.89) um
    * - Utilization of the core
-     - 53.38%, with 9,831 um² of macros and 116.6 um² of spare cells
+     - 53.40%, with 9,831 um² of macros and 116.6 um² of spare cells
    * - Macros
      - ten, in a band against the north edge of the core, from
        x = 12.906 um to the core's east edge and from y = 88.32 um up;
@@ -813,8 +818,9 @@ from that run's final DEF.
      - x 3.420 to 154.284
      - 1.06 within a group
 
-No north pin stands over a macro. The clock's root buffer stands at the
-north end of the second channel, under the ``clk`` pin.
+No north pin stands over a macro. The clock's root buffer
+(``clkbuf_0_clk``) stands in the second channel at (103.79, 113.94) um, about
+60 um south of the ``clk`` pin.
 
 .. list-table:: Clock figures of the square part (ps)
    :header-rows: 1
@@ -826,28 +832,28 @@ north end of the second channel, under the ``clk`` pin.
      - FF
    * - ``clk`` insertion, mean over the registers, ``func``
        (``make clock-tree``)
-     - 274.5
+     - 250.5
      - not measured
-     - 166.0
+     - 146.0
    * - ``clk`` skew over the registers (``make clock-tree``)
-     - 26.5
+     - 27.8
      - not measured
-     - 19.3
+     - 25.6
    * - ``clk`` mean over the registers, ``func`` (sign-off clocks check)
-     - 264.8
-     - 198.2
-     - 161.4
+     - 241.3
+     - 176.5
+     - 141.6
    * - ``pclk`` mean over the registers (sign-off clocks check)
-     - 158.9
-     - 120.9
-     - 100.0
+     - 165.7
+     - 126.3
+     - 104.2
    * - ``tck`` mean over the registers (sign-off clocks check)
-     - 112.5
-     - 83.7
-     - 67.9
+     - 110.0
+     - 84.2
+     - 69.8
    * - Clock pin slew, worst
      - not read
-     - 24.9
+     - 27.0
      - not read
 
 The port budgets are counted from these means, as for the 2:1 part, so the
@@ -862,23 +868,23 @@ against differs.
      - Stream workload
      - All-macro BIST
    * - Total power
-     - 27.82 mW
+     - 27.86 mW
      - 28.37 mW
    * - Macros
      - 16.98 mW
      - 16.96 mW
    * - Clock network
-     - 3.61 mW
-     - 3.37 mW
+     - 3.72 mW
+     - 3.46 mW
    * - Registers
-     - 5.57 mW
-     - 4.84 mW
+     - 5.54 mW
+     - 4.80 mW
    * - Combinational logic
-     - 1.65 mW
-     - 3.20 mW
+     - 1.63 mW
+     - 3.14 mW
    * - Static drop, VDD
-     - 1.54% (10.8 mV)
-     - 1.72% (12.0 mV)
+     - 1.52% (10.6 mV)
+     - 1.69% (11.8 mV)
    * - Static drop, VSS
      - 1.36% (9.5 mV)
      - 1.53% (10.7 mV)
@@ -898,8 +904,8 @@ find their M6 tracks free. The supply pins are 16 M9 straps for VDD (centres
 from x = 7.09 um) and 16 for VSS (from x = 3.89 um). Seven row ends get
 their own M5 pair.
 
-The 16 chains hold the same 9,175 flops with 24 lockup latches, 573 to 574
-flops a chain, and the longest hop is 19.22 um. The spare cells are the
+The 16 chains hold the same 9,177 flops with 18 lockup latches, 573 to 574
+flops a chain, and the longest hop is 19.49 um. The spare cells are the
 same 64 clusters and four groups, placed for the square part's registers.
 
 Line-buffer derivative
@@ -913,7 +919,7 @@ it has eight macros. Its ports, port sides, signal layers, port budgets,
 register map, TAP, reset and clock behaviour are those of the 2:1 part,
 and every section above holds for it except the figures of its own
 layout, the ID value and the BIST macro numbers. Its figures are those of
-its recorded run in run r17 of the runs table, and its pin positions are
+its recorded run in run r19 of the runs table, and its pin positions are
 read from that run's final DEF.
 
 .. list-table:: Line-buffer derivative
@@ -948,7 +954,7 @@ empty and its LEF stands for it, as for the other two macros.
    * - Core
      - 241.92 x 120.96 um, its lower left corner at (1.998, 1.890) um
    * - Utilization of the core
-     - 53.44%, with 9,799.4 um² of macros and 116.6 um² of spare cells
+     - 53.54%, with 9,799.4 um² of macros and 116.6 um² of spare cells
    * - Macros
      - eight, in a band against the north edge of the core, from
        x = 57.024 um to 202.102 um and from y = 38.64 um up
@@ -1003,11 +1009,11 @@ corridor under it. The north pins stand over the west and east zones, none
 over a macro.
 
 With the 2:1 part's constraints the worst slack of the hand-off layout
-over every mode and corner is +77.7 ps in setup (at SS) and +16.7 ps in
+over every mode and corner is +83.3 ps in setup (at SS) and +17.7 ps in
 hold (at FF), against the grade's goals of 40 ps and 15 ps. The clock
-tree stage placed the macros' clock advance at 82.9 to 113.8 ps at SS,
-inside the specification's 80 to 120 ps, with no delay cell ahead of any
-macro.
+tree stage placed the macros' clock advance at 81.0 to 110.1 ps at SS,
+inside the specification's 80 to 120 ps, with a delay cell ahead of line
+buffer 1 (``u_sram_lb1``) alone.
 
 .. list-table:: Clock figures of the line-buffer derivative (ps)
    :header-rows: 1
@@ -1019,38 +1025,38 @@ macro.
      - FF
    * - ``clk`` insertion, mean over the registers, ``func``
        (``make clock-tree``)
-     - 315.0
+     - 284.1
      - not measured
-     - 192.8
+     - 173.4
    * - ``clk`` skew over the registers (``make clock-tree``)
-     - 28.9
+     - 24.2
      - not measured
-     - 21.3
+     - 20.1
    * - ``clk`` mean over the registers, ``func`` and ``tap`` (sign-off
        clocks check)
-     - 304.8
-     - 229.3
-     - 187.9
+     - 274.2
+     - 206.2
+     - 168.6
    * - ``clk`` mean over the registers, ``bist`` (sign-off clocks check)
-     - 306.0
-     - 230.5
-     - 189.1
+     - 274.3
+     - 206.4
+     - 168.7
    * - ``clk`` mean over the registers, ``shift`` and ``capture``
        (sign-off clocks check)
-     - 304.7
-     - 229.3
-     - 187.9
+     - 274.1
+     - 206.1
+     - 168.5
    * - ``pclk`` mean over the registers (sign-off clocks check)
-     - 155.6
-     - 113.9
-     - 91.4
+     - 158.7
+     - 115.9
+     - 92.8
    * - ``tck`` mean over the registers (sign-off clocks check)
-     - 131.4
-     - 97.6
-     - 78.7
+     - 130.9
+     - 97.3
+     - 78.5
    * - Clock pin slew, worst
      - not read
-     - 26.1
+     - 24.5
      - not read
 
 The sign-off means are taken over the registers of each clock that the
@@ -1058,9 +1064,9 @@ mode clocks, with the macros' clock pins left out, as for the 2:1 part's
 insertion delay. The port budgets are counted from them, so the SoC's own
 budgets are unchanged and only the insertion that it balances against
 differs. In sign-off the earliest and latest register of one clock lie at
-most 22.8 ps apart over every clock, mode and corner. No register on a port
-path lies more than 11.4 ps from its clock's mean in the ``capture`` mode,
-or more than 10.5 ps in the other modes.
+most 21.6 ps apart over every clock, mode and corner. No register on a port
+path lies more than 12.1 ps from its clock's mean in the ``capture`` mode,
+or more than 9.0 ps in the other modes.
 
 .. list-table:: Power of the line-buffer derivative (typical corner)
    :header-rows: 1
@@ -1070,40 +1076,44 @@ or more than 10.5 ps in the other modes.
      - Stream workload
      - All-macro BIST
    * - Total power (estimate)
-     - 28.30 mW
-     - 28.94 mW
+     - 27.93 mW
+     - 28.47 mW
    * - Macros (estimate)
-     - 17.00 mW
+     - 17.01 mW
      - 16.96 mW
    * - Clock network
-     - 4.07 mW
-     - 3.82 mW
+     - 3.70 mW
+     - 3.44 mW
    * - Registers
-     - 5.56 mW
-     - 4.86 mW
+     - 5.53 mW
+     - 4.83 mW
    * - Combinational logic
-     - 1.67 mW
-     - 3.30 mW
+     - 1.70 mW
+     - 3.24 mW
    * - Static drop, VDD (estimate)
-     - 1.79% (12.5 mV)
-     - 1.86% (13.0 mV)
+     - 1.77% (12.4 mV)
+     - 1.85% (12.9 mV)
    * - Static drop, VSS (estimate)
-     - 1.53% (10.7 mV)
-     - 1.55% (10.9 mV)
+     - 1.43% (10.0 mV)
+     - 1.46% (10.2 mV)
 
 Both loads use the testbench runs and windows of the 2:1 part, the BIST
 figures from the derivative's all-macro BIST load
 (``signoff/dru_lb256_bist.toml``). The macros count at the specification's
 4.46 mW per ``fakeram7_256x256`` and 1.34 mW per ``fakeram_256x64``,
 16.96 mW in all, and their row adds what the macro views give under each
-load (0.04 mW under the stream). Sign-off reads a copy of the 256x256's
+load (0.05 mW under the stream). Sign-off reads a copy of the 256x256's
 Liberty view with its power groups removed. The 256x256's views are typical
 only like the others, so the macros' power, the totals, the static drop and
 the slack of every path through a macro are estimates (see Estimates). Both
-loads meet the goals of 30.0 mW and 2.2%. Under both the worst VDD drop
-lies at the table macro ``u_sram_rt0_even.u_macro`` at (146.11, 101.90) um,
-and the worst VSS drop at the clock buffer ``clkbuf_2_0_0_clk``
-(121.34, 37.53) um, at the foot of line buffer 1.
+loads meet the goals of 30.0 mW and 2.2%. Under the stream the worst VDD
+drop lies at the table macro ``u_sram_rt0_even.u_macro`` at
+(146.11, 101.90) um, and the worst VSS drop at the clock leaf buffer
+``clkbuf_leaf_123_clk`` (113.40, 35.37) um, in the corridor under line
+buffer 1. Under BIST both lie west of line buffer 1, the VDD drop at the
+cell ``_28842_`` (102.82, 82.62) um in the channel between the line buffers
+and the VSS drop at the clock leaf buffer ``clkbuf_leaf_104_clk``
+(97.09, 14.85) um in the corridor below that channel.
 
 The derivative assumes 5 x 3 bumps at a 50 um pitch with 16 um pads, VDD
 and VSS alternating in a checkerboard and centred on the die, with VDD at
@@ -1130,32 +1140,36 @@ running from y = 1.881 to 122.859 um. Six row ends get their own M5 pair.
      - Flops
      - Lockup latches
      - Inverting
-   * - 0, 2, 3, 5, 6, 8, 12, 13, 15
+   * - 0, 2, 4, 6, 8, 13, 15
      - 593 each
      - 0
      - yes
-   * - 1, 4, 7, 11, 14
+   * - 1, 3, 5, 7, 12, 14
      - 594 each
      - 0
      - no
    * - 9
      - 593
-     - 10
+     - 12
      - yes
    * - 10
-     - 593
+     - 594
      - 4
+     - no
+   * - 11
+     - 593
+     - 2
      - yes
 
-The 16 chains hold 9,493 flops and 14 lockup latches, and 153 of the flops
+The 16 chains hold 9,495 flops and 18 lockup latches, and 153 of the flops
 belong to the ``pclk`` domain. Every chain starts and ends on a ``clk``
 flop, and a full load takes 594 shift cycles. The longest hop between
-neighbours on a chain is 20.63 um. The spare cells are the same 64 clusters
+neighbours on a chain is 19.82 um. The spare cells are the same 64 clusters
 and four groups, 1,104 cells and 116.6 um², placed for the derivative's
-registers. Every register is within 21.11 um of a complete cluster, and
-within 24.57 um with the worst single cluster (cluster 15) used. Every APB
-register is within 20.12 um of each ``pclk`` group and every TAP register
-within 15.88 um of each ``tck`` group.
+registers. Every register is within 20.30 um of a complete cluster, and
+within 23.41 um with the worst single cluster (cluster 14) used. Every APB
+register is within 21.95 um of each ``pclk`` group and every TAP register
+within 17.85 um of each ``tck`` group.
 
 ``make views PART=lb256`` builds the derivative's hand-off views into
 ``build/flow-lb256/views``. On its hand-off layout ``make views-check
