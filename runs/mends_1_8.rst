@@ -110,13 +110,13 @@ final RTL:
    * - ``make mutant-proofs PART=lb256``
      - 11 lemma 66 s and miter 460 s, 21 miter 66 s, 106 miter 34 s,
        13-write 410 s, 13-read 346 s, 13-bist lemma 54 s: PASS
-   * - ``make mutant-proofs-bad`` (2:1), on the RTL of 5ea4100
-     - all four broken inputs fail
-   * - ``make mutant-proofs-bad PART=lb256``, on the RTL of 5ea4100
-     - eight of nine fail; ``13-read-disparity`` runs into the time-out,
-       as before
-
-The broken inputs were not run again on the RTL with the mask's gates.
+   * - ``make mutant-proofs-bad`` (2:1), on the RTL of 5ea4100 and again
+       on that of e2195d0
+     - all four broken inputs fail in both
+   * - ``make mutant-proofs-bad PART=lb256``, on the RTL of 5ea4100 and
+       again on that of e2195d0
+     - eight of nine fail in both; ``13-read-disparity`` runs into the
+       time-out, as before
 
 Layouts
 -------
