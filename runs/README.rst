@@ -875,3 +875,13 @@ derivative). Its sign-off figures are over every mode and corner.
      - 0 (deck on 65 windows); every own check passes (``tck`` group
        reach 12.74 um)
      - 5,583.0
+   * - release 1.8, commit 4029b5c, the three parts from a clean clone with
+       ``make signoff SIGNOFF_RELEASE=--release`` (2:1, square, derivative)
+     - sign-off, release bars
+     - +78.0, +59.7, +83.3
+     - 0, 0, 0
+     - +18.0, +18.0, +17.7
+     - 27.68 and 28.19, 27.86 and 28.37, 27.93 and 28.47
+     - 0, 0, one edge by one track
+     - 0 (deck on 65 windows of each die); every own check passes
+     - 5,583.0, 5,597.1, 5,755.8

@@ -13,7 +13,8 @@ made the block a 1.25 GHz grade of revision 2, a new full-mask part with
 release 1.2's die. Release 1.4 added the square derivative and kept release
 1.3's 2:1 layout, and its figures stand in section Release 1.4 below.
 Releases 1.5 and 1.6 stand in a section of their own, and release 1.7 in
-another, whose figures the README's targets table also gives.
+another. Release 1.8's figures stand in the README's targets table and in
+its record (``runs/release_1_8.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +78,14 @@ another, whose figures the README's targets table also gives.
        Release 1.7)
      - run r17 (record Release 1.7: BIST, status copy and TAP mends), whose
        hand-off DEFs are byte-equal to the release's
+     - one draw of each part in the release run
+   * - 1.8, 2:1, square and line-buffer parts
+     - 4029b5c
+     - the same from a clean clone, three parts, 92 min 42 s (record
+       Release 1.8)
+     - runs r20 (2:1) and r19 (square part and derivative), record Release
+       1.8: BIST start near the core's release, whose hand-off DEFs are
+       byte-equal to the release's
      - one draw of each part in the release run
 
 Figures are from the release runs unless a row names another. The release
