@@ -30,7 +30,8 @@ RTL (M1 to M4), and its section of the specification by a reviewer who had
 no part in it, given the requirements, the plan and the section, with
 release 1.5's RTL to read (N1 to N5). R20 to R23 came from reading release
 1.5's results and records, and R24 and R25 from deriving the derivative's
-inequalities again. Only faults shown with a failing case
+inequalities again. F1 came from a one-line fault of release 1.8's RTL that
+passed every CI run. Only faults shown with a failing case
 are listed. No requirement was eased; S1 records where the derivative's
 outline departs from the requirements' at the order of the part, and P3
 where the revision's window departs from the requirements' shift-register
@@ -865,3 +866,13 @@ check that covers the finding.
      - Both sections state the deferred write and the interlock (the sweep
        waits for the line's forward writes).
      - ``line_ends``; ``make lockstep``
+   * - F1
+     - The APB registers' reset of COMMIT_ABANDONED could be left out and
+       every run passed: no run applied ``presetn`` while the bit was set,
+       and the bench's two-state simulation starts an unreset flop at 0.
+     - medium
+     - No RTL change. The ``apb`` run sets the bit by a clear while the core
+       is in reset, then applies ``presetn`` with the core still in reset
+       and again after its release, and reads CONTROL each time (0x2, then
+       the reset values). The RTL with the reset left out fails both reads.
+     - ``apb`` run

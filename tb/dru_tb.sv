@@ -2714,6 +2714,38 @@ module dru_tb;
     apb_expect(REG_STATUS, 32'd0, "abandoned commit pending later");
     apb_expect(REG_ACTIVE_LINE_TIME, 32'h0000_FFFF, "abandoned commit loaded later");
     apb_expect(REG_LINE_TIME, 32'd2500, "LINE_TIME through rst_n");
+    abandoned_through_apb_reset();
+  endtask
+
+  // presetn clears COMMIT_ABANDONED (CONTROL resets to 0), with the core in
+  // reset and after its release; the bit is set by a clear while the core is
+  // in reset, which changes no configuration
+  task automatic abandoned_through_apb_reset();
+    logic [31:0] data;
+    rst_n = 1'b0;
+    #100.0;
+    apb_write(REG_CONTROL, CONTROL_CLEAR);
+    apb_poll(REG_CONTROL, CONTROL_BUSY, 32'd0, 2000.0, "clear before presetn with the core in reset", data);
+    expect_equal("CONTROL before presetn with the core in reset", data, CONTROL_CORE_IN_RESET | CONTROL_ABANDONED);
+    pulse_reset(1, 0.0);
+    wait_reset_pulse(1);
+    #100.0;
+    apb_expect(REG_CONTROL, CONTROL_CORE_IN_RESET, "CONTROL after presetn with the core in reset");
+    apb_expect(REG_LINE_TIME, 32'h0000_FFFF, "LINE_TIME after presetn with the core in reset");
+
+    apb_write(REG_CONTROL, CONTROL_CLEAR);
+    apb_poll(REG_CONTROL, CONTROL_BUSY, 32'd0, 2000.0, "second clear with the core in reset", data);
+    expect_equal("CONTROL after a second clear with the core in reset", data,
+                 CONTROL_CORE_IN_RESET | CONTROL_ABANDONED);
+    #(RESET_NS);
+    rst_n = 1'b1;
+    active_line_time = 16'hFFFF;
+    apb_poll(REG_CONTROL, CONTROL_CORE_IN_RESET, 32'd0, 1000.0, "rst_n release before presetn", data);
+    expect_equal("CONTROL before presetn", data, CONTROL_ABANDONED);
+    pulse_reset(1, 0.0);
+    wait_reset_pulse(1);
+    #100.0;
+    check_apb_reset_values("after presetn with COMMIT_ABANDONED set");
   endtask
 
   // each run in a process of its own, which keeps the generated functions small
